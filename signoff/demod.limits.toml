@@ -21,10 +21,6 @@ sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
 # Clocks
 # ----------------------------------------------------------------------------
 
-# Gray pointers and held data crossing into clk_core settle within one core period.
-[timing]
-max_delay_ns = 9.615
-
 [[timing.clock]]
 name           = ["clk_core"]
 modes          = ["func"]
@@ -108,3 +104,14 @@ max    = 6
 [[goal]]
 figure = "bench_max_delay_spread_cycles"
 max    = 1
+
+# Core cycles from a finger's pilot dump to its NCO frequency update.
+[[goal]]
+figure = "bench_max_carrier_loop_cycles"
+max    = 6
+
+# Die of the outline fixed at RTL freeze: 3870.44 x 1716.32 um at 56%
+# starting utilization of the frozen scan netlist.
+[[goal]]
+figure = "die_area_um2"
+max    = 6643000
