@@ -83,10 +83,11 @@ global_route -start_incremental
 # far mux selects. The case is lifted for the repair and set again after.
 unset_case_analysis [get_ports scan_mode]
 
-# Sign-off extracts a little above this stage, so pins within a few percent
-# of the transition and load limits are repaired as well.
-set slew_margin 3
-set cap_margin  3
+# Sign-off's extraction read up to 3% above this stage's on the nets that
+# run 6 left at the transition limit, so pins within 10% of the transition
+# and load limits are repaired as well.
+set slew_margin 10
+set cap_margin  10
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 set_case_analysis 0 [get_ports scan_mode]

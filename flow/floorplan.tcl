@@ -41,47 +41,20 @@ set tap_master   [$db findMaster $tap_cell]
 set tap_area     [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 set tap_fraction [expr {$tap_area / (2.0 * $tap_distance * $row_height)}]
 
-set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_fraction)) / ($target_utilization - $tap_fraction)}]
+set start_utilization [expr {($cell_area + $macro_area * (1.0 - $tap_fraction)) / ($core_width * $core_height) + $tap_fraction}]
+
+puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $start_utilization}]]
+
+if {$start_utilization > $start_utilization_ceiling} {
+  puts [format "Error: the netlist needs %.1f%% of the frozen core, above the %.0f%% ceiling" \
+    [expr {100.0 * $start_utilization}] [expr {100.0 * $start_utilization_ceiling}]]
+  exit 1
+}
 
 # ============================================================================
 # Outline
 # ============================================================================
-
-set core_width  [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_area / $core_width}]
-
-# Each macro row must hold its macros, their channels and its pin zone.
-# Where it needs more width, the outline keeps its area, so that the
-# utilization target holds, and grows longer than the aspect ratio.
-set row_widths {}
-foreach {groups zone} [list \
-    [list $north_west_group $north_east_group] $north_zone_min \
-    [list $south_west_group $south_east_group] $south_zone_min] {
-  set width [expr {$macro_west_channel + $zone + $macro_east_gap}]
-  foreach group $groups {
-    foreach label $group {
-      set master [[$block findInst [dict get $macro_instances $label]] getMaster]
-      set width [expr {$width + [$master getWidth] / double($dbu)}]
-    }
-    set width [expr {$width + ([llength $group] - 1) * $macro_spacing}]
-  }
-  lappend row_widths $width
-}
-set row_width [tcl::mathfunc::max {*}$row_widths]
-if {$core_width < $row_width} {
-  puts [format "Macro rows need a core %.1f um wide, not %.1f um" $row_width $core_width]
-  set core_width  $row_width
-  set core_height [expr {$core_area / $core_width}]
-}
-
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-
-set die_width   [expr {$core_width + 2.0 * $core_margin_x}]
-set die_height  [expr {$core_height + 2.0 * $core_margin_y}]
-
-puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -7,13 +7,21 @@
 # ============================================================================
 
 set design_top          demod
-set target_utilization  0.56
 
-# Taps, repair and the clock tree add up to ten points, and met1 to met4
-# no longer route clean above this
-set utilization_ceiling 0.68
+# Outline frozen with the RTL, sized at 56% starting utilization of the
+# first scan netlist
+set die_width           3870.44
+set die_height          1716.32
+set core_width          3845.60
+set core_height         1689.12
 set aspect_ratio        2.2
 set aspect_tolerance    0.10
+
+# The floorplan stops above this starting utilization. Taps, repair and the
+# clock tree added 2.5 points up to routing, and met1 to met4 no longer
+# route clean above the final ceiling.
+set start_utilization_ceiling 0.60
+set utilization_ceiling       0.68
 set site_width          0.46
 set row_height          2.72
 set manufacturing_grid  0.005

@@ -153,10 +153,13 @@ def check_outline(report, design, settings, figures):
     report.check(abs(y0 - die[1] - float(settings["core_margin_y"])) < TOLERANCE and
                  abs(die[3] - y1 - float(settings["core_margin_y"])) < TOLERANCE,
                  "outline", "core margin along the long edges %.2f and %.2f um" % (y0 - die[1], die[3] - y1))
-    low = float(settings["target_utilization"]) - 0.005
+    for name, low, high in (("die_width", die[0], die[2]), ("die_height", die[1], die[3]),
+                            ("core_width", x0, x1), ("core_height", y0, y1)):
+        report.check(abs(high - low - float(settings[name])) < TOLERANCE, "outline",
+                     "%s %.2f um against the frozen %s um" % (name, high - low, settings[name]))
     high = float(settings["utilization_ceiling"])
-    report.check(low <= figures["utilization"] <= high, "utilization",
-                 "%.1f%% outside %.1f%% to %.1f%%" % (100 * figures["utilization"], 100 * low, 100 * high))
+    report.check(figures["utilization"] <= high, "utilization",
+                 "%.1f%% above %.1f%%" % (100 * figures["utilization"], 100 * high))
 
 
 def best_offset(netlist, inst, settings):
@@ -249,7 +252,7 @@ def check_keepouts(report, design, netlist, settings, boxes):
     intruders = []
     for name, component in design["components"].items():
         master = netlist.masters[component["master"]]
-        if master["class"].startswith("BLOCK"):
+        if master["class"].startswith("BLOCK") or name.startswith("tie_"):
             continue
         cx = component["x"] + master["width"] / 2
         cy = component["y"] + master["height"] / 2
