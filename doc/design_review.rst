@@ -47,7 +47,7 @@ The findings are listed below.
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
 | DR-8                   | 56% utilization of the 4,300 x 1,955 um      | High     | The outline is sized from the scan netlist's | Utilization script at  |
 |                        | outline needs 25 um2 per instance, against   |          | cell area. The first full flow run gave a    | the floorplan          |
-|                        | 1.15 to 1.38 mm2 of cells.                   |          | core of 3,845.6 x 1,683.7 um at 55.9%, as    |                        |
+|                        | 1.15 to 1.38 mm2 of cells.                   |          | core of 3,845.6 x 1,689.1 um at 55.9%, as    |                        |
 |                        |                                              |          | wide as the south macro row needs.           |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
 | DR-9                   | 14 of 70 used port 0 pins of a 2 kB macro    | High     | Each macro sits at the x offset with the     | Rule report on the     |

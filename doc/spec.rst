@@ -578,23 +578,27 @@ are released later. In scan mode the raw rst_core_n pin replaces every copy.
 7.1 Outline
 -----------
 
-The outline is sized at 56% starting utilization, counting the scan
-netlist's standard cells, taps and macros over the core area. The six 2 kB
-macros (683.1 x 416.5 um) take 1.707 mm2 and the five 1 kB macros (479.8 x
-397.5 um) 0.954 mm2, 2.661 mm2 in all. The scan netlist of the first full
-flow run has a cell area of 0.905 mm2, and with its taps the core needs
-about 6.48 mm2. At the planned aspect of 2.2 with the long side west to east
-this would be 3,776 um wide, narrower than the 3,845.6 um that the south
-macro row needs (section 7.2). The core therefore takes the row's width and
-keeps its area, which gives the outline below at an aspect of 2.28 and a
-utilization of 55.9% at the floorplan.
+The outline was sized at 56% starting utilization, counting the scan
+netlist's standard cells, taps and macros over the core area, and is fixed
+since the RTL freeze. The six 2 kB macros (683.1 x 416.5 um) take 1.707 mm2
+and the five 1 kB macros (479.8 x 397.5 um) 0.954 mm2, 2.661 mm2 in all. The
+scan netlist of the first full flow run had a cell area of 0.905 mm2, and
+with its taps the core needed about 6.48 mm2. At the planned aspect of 2.2
+this would have been 3,776 um wide, narrower than the 3,845.6 um that the
+south macro row needs (section 7.2), so the core took the row's width and
+kept its area. The frozen outline is listed below.
 
 ===========  =====================  ==========================================
 Outline      Size (um)              Note
 ===========  =====================  ==========================================
-Core         3,845.6 x 1,683.7      Width from the south row, 619 rows
-Die          3,870.4 x 1,710.9      Core margins of section 7.2
+Core         3,845.60 x 1,689.12    Width from the south row, 621 rows
+Die          3,870.44 x 1,716.32    Core margins of section 7.2, 6.643 mm2
 ===========  =====================  ==========================================
+
+The floorplan script takes both boxes as constants. It reports the starting
+utilization of the current scan netlist on them and stops above 60%, since
+taps, repair and the clock trees added 2.5 points up to routing and met1 to
+met4 no longer route clean above a final 68%.
 
 7.2 Macro rows
 --------------
@@ -602,8 +606,8 @@ Die          3,870.4 x 1,710.9      Core margins of section 7.2
 The macros form two rows along the long edges, flush with the core edge, with
 their port faces toward a logic band along the long axis. The south row is
 mirrored (MX) so that port 0 faces north. The core stands five rows (13.6 um)
-inside the die on the long edges, so that the tie-offs of clk1 and addr1 on
-the far faces can be routed in that margin. Neighbours stand at least 60 um
+inside the die on the long edges, which leaves the far faces' pins room for
+their vias and short tie-off wires. Neighbours stand at least 60 um
 apart for the port 0 control channel on each west face, and the last macro of
 each row keeps an east gap of 60 um for its csb1 tie-off. A west channel of 60
 um precedes the first macro of each row. The macro order is listed below.
@@ -620,11 +624,22 @@ With its west channel and east gap the south row needs 2 x 683.1 + 4 x 479.8 +
 200 + 6 x 60 = 3,845.4 um, which sets the core width of 3,845.6 um on the site
 grid. The north row needs 4 x 683.1 + 800 + 4 x 60 = 3,772.4 um, and its AXI
 pin zone takes the remaining width of about 870 um. The band between the rows
-is 1,683.7 - 2 x 416.5 = 850.7 um tall. From west to east it holds the FIFO
+is 1,689.1 - 2 x 416.5 = 856.1 um tall. From west to east it holds the FIFO
 and sample writer between the sample banks, the capture flops and spine start,
 fingers F0 to F4 in order along the spine, the deinterleaver and AXI logic
 under the AXI pins, the combiner around C, the decoder over V0 to V3, and the
 output logic at the middle of the east edge.
+
+Port 1 of every macro is tied off, with clk1 and the first address bits
+on the far face near its east end and csb1 on the east face near the far
+corner. The channel east of each row macro that a neighbour or the core edge
+follows therefore carries two short cell rows at its far corner, with taps
+every 20 um, one tie cell for the low pins and one for csb1, and placement
+blockages over the remaining sites. No tie net then runs round a macro. The
+other tie-off pins lie on the port face or low on the east face, and their
+tie cells are placed in the band beside them. The macros that a pin zone
+follows (B1, B3) have cell rows beyond their 60 um halo, where their tie
+cells are placed with the rest.
 
 7.3 Reserved tracks and padding
 -------------------------------
@@ -678,7 +693,7 @@ The static IR budget is 2% per rail, 36 mV at 1.8 V. The block draws about 150
 mW, of which 44 mW is the eleven macros at 4 mW each and about 105 mW is logic
 in the band. A 1.6 um met5 strap across the 3,845.6 um core has about 2,400
 squares, or about 68 ohm at 0.0285 ohm per square. At a 27 um strap pitch the
-band's 850.7 um holds about 31 straps of each net, so each carries 105 mW /
+band's 856.1 um holds about 31 straps of each net, so each carries 105 mW /
 1.8 V / 31 = 1.9 mA. A strap fed at both ends with a uniform load drops I R /
 8 at its middle, about 16 mV or 0.9%, which leaves a margin of 2.2 to the
 limit for the met4 and met1 levels and for power above the estimate. The
