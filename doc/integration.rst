@@ -1,0 +1,555 @@
+=============================
+demod Integration Notes
+=============================
+
+1. Block
+========
+
+The demod block is the S-DMB (System E) CDM demodulator core, delivered as
+one flat hardened macro in sky130hd with eleven SRAM macros of the kit inside
+it. ADC samples enter on the west edge and decoded bytes leave on the east
+edge. The AXI4 master to the SDRAM controller sits on the north edge, and the
+register ring, the test ports, clk_core, clk_ring and their resets are on the
+south edge. What the block does is given in the demod Specification, and its
+ports and registers in the demod Ports, Ring Packets and Registers document.
+
+The block is not signed off, and its open items are listed in section 13.
+Every figure that depends on the layout is taken from run 6, the last whole
+sign-off run, made on the layout of the frozen RTL (commit e89ae9f). These
+figures are refreshed at release. The physical figures of run 6 are listed
+below.
+
+====================================  ==============================================
+Item                                  Value
+====================================  ==============================================
+Die                                   3,870.44 x 1,716.32 um (6.643 mm2)
+Core                                  3,845.60 x 1,689.12 um
+Signal routing                        met1 to met4
+Supply straps and pins                met5
+Signal pins                           386, on met2 (north, south) and met3 (west, east)
+Placed cells, utilization             102,003, 58.4%
+Standard cell area                    1.077 mm2
+SRAM area                             2.661 mm2
+Corners                               ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+====================================  ==============================================
+
+
+2. Clocks
+=========
+
+2.1 Clock pins
+--------------
+
+The three clocks are mutually asynchronous. No path is timed between them,
+and each crossing is bounded to one core period without clock latency. The
+clock pins are listed below.
+
+==========  =====  ==========  ===========  ==========
+Pin         Edge   Period      Frequency    Registers
+==========  =====  ==========  ===========  ==========
+clk_core    south  9.615 ns    104 MHz      17,181
+clk_adc     west   30.517 ns   32.768 MHz   279
+clk_ring    south  40.0 ns     25 MHz       189
+==========  =====  ==========  ===========  ==========
+
+Each SRAM takes its clock from a buffer of its own, which the tree balances
+with the register clock pins. The SRAM clock pins and the clock gates are not
+counted as registers in the figures below.
+
+2.2 Insertion delay and skew
+----------------------------
+
+The insertion delay from each clock pin to the register clock pins of run 6
+is listed below, in ns, for the functional mode. The shift mode has the same
+trees and the same figures.
+
+==========  ============  =====  =====  =====  =====  ====================
+Clock       Corner        Min    Mean   Max    Skew   Port register spread
+==========  ============  =====  =====  =====  =====  ====================
+clk_core    ss_100C_1v60  5.638  5.793  5.986  0.349  0.193
+clk_core    tt_025C_1v80  3.126  3.223  3.304  0.178  0.076
+clk_core    ff_n40C_1v95  2.083  2.154  2.204  0.121  0.039
+clk_adc     ss_100C_1v60  2.042  2.075  2.102  0.059  0.027
+clk_adc     tt_025C_1v80  1.124  1.137  1.157  0.033  0.020
+clk_adc     ff_n40C_1v95  0.748  0.758  0.770  0.022  0.012
+clk_ring    ss_100C_1v60  2.419  2.432  2.455  0.036  0.023
+clk_ring    tt_025C_1v80  1.329  1.339  1.366  0.037  0.027
+clk_ring    ff_n40C_1v95  0.885  0.894  0.916  0.031  0.022
+==========  ============  =====  =====  =====  =====  ====================
+
+The port register spread is the largest distance from the mean of any
+register on a port path. The core reset release register
+(u_reset_control.core_release) is clocked three buffer levels early on
+purpose, so that the release reaches every unit within the period. It
+arrives at 5.067 ns at ss, 2.826 ns at tt and 1.889 ns at ff, and is left out
+of the minimum and the skew above. With it, the skew of clk_core at ss is
+0.920 ns, which is the figure that the sign-off report gives. The worst clock
+slew at tt is 115.9 ps.
+
+2.3 Mean-arrival convention
+---------------------------
+
+Every port budget in section 4 counts from the mean clock arrival at the
+block's registers, not from the clock pin. The mean is taken at each corner
+over the rising-edge register clock pins of the port's clock, without SRAMs
+and clock gates. The constraints name the register nearest that mean as the
+reference pin of every port delay, so the budget moves with the tree. For
+example, an AXI input with a 5.3 ns budget must reach its pin no later than
+5.3 ns after the clk_core edge reaches the block's registers on average, that
+is, after the edge at the clk_core pin plus the mean insertion delay of
+section 2.2 at the same corner. The share of the
+period left inside the block is derived in the demod Specification, section
+9.
+
+2.4 Balance at chip level
+-------------------------
+
+The chip clocks the registers that exchange data with the block at the
+block's mean arrival. Its own tree must therefore reach those registers later
+than it reaches the block's clock pin by the mean insertion delay of section
+2.2. The block's insertion delay at ss is 2.7 times that at ff, so a tree
+balanced at one corner is off at the others. The port paths must be closed at
+all three corners against the Liberty views of section 12, which carry the
+insertion delays. The three clocks need no balance between them in
+functional operation.
+
+
+3. Resets
+=========
+
+3.1 Power-on order
+------------------
+
+Every reset is active low. rst_core_n, rst_adc_n and rst_ring_n are asserted
+asynchronously and released through a two-stage synchronizer of each domain
+that uses them. axi_aresetn clears the AXI master directly and must be
+released synchronously to clk_core. The effect of each reset alone is given
+in the demod Specification, section 6.1.
+
+The power-on order below is the one that the testbench uses in every run.
+
+1. Assert all four resets at power-up, with axi_aresetn asserted together
+   with the SDRAM controller's own reset. Only axi_aresetn brings the AXI
+   master to a known state, and the drain that rst_core_n starts needs that
+   state.
+2. Release axi_aresetn just after a rising edge of clk_core. Its recovery and
+   removal are timed as an AXI input (section 4.3).
+3. Release rst_core_n and rst_ring_n. The core logic leaves reset on the
+   fourth rising edge of clk_core after rst_core_n rises. Until then the ring
+   node answers every access with core_reset set, so firmware reads ID until
+   the status is 0.
+4. Write the registers over the ring while rst_adc_n is still low.
+5. Release rst_adc_n last. Sample 0 is then the sample present at the third
+   rising edge of clk_adc after the release.
+
+Later in operation each reset may be asserted alone. A core reset first
+drains the AXI master, which holds the core in reset for up to 520 core
+cycles after the pin falls when the SDRAM answers at the longest latency of
+section 5.
+
+3.2 Minimum lengths
+-------------------
+
+Each reset must be held long enough for every synchronizer on the far side to
+see it and for every handshake leg that it clears to return. The minimum
+lengths at the pin are listed below, and their derivation is in the demod
+Specification, section 6.2.
+
+============  ================================
+Reset         Minimum at the pin
+============  ================================
+rst_adc_n     3 clk_adc cycles (92 ns)
+rst_ring_n    3 clk_ring cycles (120 ns)
+rst_core_n    13 clk_core cycles (125 ns)
+axi_aresetn   3 clk_core cycles
+============  ================================
+
+
+4. Port Timing
+==============
+
+The budgets below are delays outside the block, counted from the mean arrival
+of section 2.3. An input must arrive no later than its maximum after that
+edge and may change at the edge itself (minimum 0 ns). For an output the
+maximum is the time that the chip needs from the block's pin to its capturing
+register, setup included, and the output holds its value at least until the
+edge. Timing assumes a sky130_fd_sc_hd__buf_4 driving every input, clocks
+included, and 20 fF on every port. The slacks are the worst of each group in
+run 6, setup at ss_100C_1v60 and hold at ff_n40C_1v95, in functional mode.
+
+Pin positions are given here by stretch of edge, and exactly in the LEF
+abstract. Every bus keeps its bits together and in order.
+
+4.1 West edge
+-------------
+
+The west pins lie on met3 at the die edge, between y = 586.50 and 636.82 um.
+Their timing is listed below.
+
+==================  ===  ========  =========  =========  =============  ============
+Ports               Dir  Clock     Max (ns)   Min (ns)   Setup slack    Hold slack
+==================  ===  ========  =========  =========  =============  ============
+adc_i, adc_q        in   clk_adc   12.0       0.0        +16.158        +0.076
+rst_adc_n           in   none      9.615      none       +8.096         none
+clk_adc             in   clock
+==================  ===  ========  =========  =========  =============  ============
+
+The three domain resets carry no budget of their own. Each is bounded to
+9.615 ns from its pin to the registers it reaches, without clock latency,
+and has no hold check, so the chip may drive it from any clock.
+
+4.2 East edge
+-------------
+
+The east pins lie on met3 at the die edge, between y = 650.42 and 666.74 um.
+Their timing is listed below.
+
+============================================  ===  ========  ========  ========  ===========  ==========
+Ports                                         Dir  Clock     Max (ns)  Min (ns)  Setup slack  Hold slack
+============================================  ===  ========  ========  ========  ===========  ==========
+out_data, out_channel, out_frame, out_valid   out  clk_core  4.3       0.0       +3.047       +0.408
+out_ready                                     in   clk_core  4.3       0.0       +0.896       +0.240
+============================================  ===  ========  ========  ========  ===========  ==========
+
+4.3 North edge
+--------------
+
+The AXI pins lie on met2 at the die edge, between x = 1,945.11 and 2,369.23
+um. Their timing is listed below.
+
+===================================================  ===  ========  ========  ========  ===========  ==========
+Ports                                                Dir  Clock     Max (ns)  Min (ns)  Setup slack  Hold slack
+===================================================  ===  ========  ========  ========  ===========  ==========
+AW, W and AR channels, axi_bready, axi_rready        out  clk_core  5.3       0.0       +1.868       +0.344
+axi_awready, axi_wready, axi_arready, B, R channels  in   clk_core  5.3       0.0       +0.579       +0.190
+axi_aresetn                                          in   clk_core  5.3       0.0       +0.546       +0.280
+===================================================  ===  ========  ========  ========  ===========  ==========
+
+The worst input is axi_wready and the worst output is axi_rready. For
+axi_aresetn the slacks are those of its recovery and removal checks.
+
+4.4 South edge
+--------------
+
+The south pins lie on met2 at the die edge, between x = 1,499.83 and 1,693.95
+um, with the scan ports to the west, then clk_core, clk_ring, rst_core_n,
+rst_ring_n and the ring ports. Their timing in functional mode is listed
+below.
+
+=============================  ====  =========  ========  ========  ===========  ==========
+Ports                          Dir   Clock      Max (ns)  Min (ns)  Setup slack  Hold slack
+=============================  ====  =========  ========  ========  ===========  ==========
+ring_in_valid, ring_in_data    in    clk_ring   16.0      0.0       +17.132      +0.371
+ring_out_valid, ring_out_data  out   clk_ring   16.0      0.0       +20.610      +0.533
+rst_core_n                     in    none       9.615     none      +2.589       none
+rst_ring_n                     in    none       9.615     none      +7.963       none
+scan_in[0], scan_out[0]        both  clk_adc    12.207    0.0
+scan_in[1], scan_out[1]        both  clk_ring   16.0      0.0
+scan_in[15:2], scan_out[15:2]  both  clk_core   3.846     0.0
+scan_en, scan_mode             in    all three  40%       0.0
+clk_core, clk_ring             in    clock
+=============================  ====  =========  ========  ========  ===========  ==========
+
+The test ports have 40% of their clock's period in functional mode, and the
+worst of them in run 6 are +1.970 ns (setup, scan_out) and +0.164 ns (hold,
+scan_in). scan_en and scan_mode are held at 0 in functional operation. Shift
+timing is given in section 11.
+
+
+5. AXI Master
+=============
+
+The AXI4 master issues fixed transfers, whose settings are listed below. The
+port list is in the demod Ports, Ring Packets and Registers document, section
+1.4.
+
+=================================  ==============================================
+Setting                            Value
+=================================  ==============================================
+Data width                         64 bits
+Write and read ID                  0, so B and R responses return in order
+Burst                              INCR, 8 beats of 8 bytes (64 bytes), 64-byte aligned
+AxCACHE, AxPROT, AxQOS, AxLOCK     0011, 000, 0000, 0
+Write bursts on the W channel      1 at most
+Writes waiting for B               4 at most
+Reads outstanding                  4 at most
+axi_rready                         high at most every other cycle
+Latency hidden                     512 clk_core cycles for a write and for a read
+=================================  ==============================================
+
+The latency of a write counts from AWVALID to the B handshake, and that of a
+read from ARVALID to the last R beat. Their sum is further limited at small
+branch counts, as the demod Specification gives in section 2.7. A burst that
+comes later leaves its words as erasures and sets STATUS.deint_underrun.
+
+The deinterleaver store starts at DI_BASE, a 64-byte aligned byte address,
+and holds 16 KB for each of the B branches of DI_SHAPE. B takes the values
+1, 2, 4, 8 and 16. The footprint and the deinterleaver span at each branch
+count are listed below, for the smallest and the largest unit delay U, with
+one symbol of 3.906 us.
+
+==========  =========  ============================  =====================  ========================
+Branches B  Footprint  Address range                 Span at U = 0          Span at U = 255
+==========  =========  ============================  =====================  ========================
+1           16 KB      DI_BASE to DI_BASE + 0x03FFF  18 symbols (70 us)     18 symbols (70 us)
+2           32 KB      DI_BASE to DI_BASE + 0x07FFF  36 symbols (141 us)    546 symbols (2.13 ms)
+4           64 KB      DI_BASE to DI_BASE + 0x0FFFF  72 symbols (281 us)    3,132 symbols (12.2 ms)
+8           128 KB     DI_BASE to DI_BASE + 0x1FFFF  144 symbols (563 us)   14,424 symbols (56.3 ms)
+16          256 KB     DI_BASE to DI_BASE + 0x3FFFF  288 symbols (1.13 ms)  61,488 symbols (240 ms)
+==========  =========  ============================  =====================  ========================
+
+The chip's SDRAM map must reserve the footprint of the largest branch count
+that firmware will set, 256 KB at most. DI_BASE and DI_SHAPE are written only
+while CONTROL.run is 0.
+
+
+6. Register Ring
+================
+
+The ring node answers to node address 4'h5. The address is the parameter
+NODE_ADDRESS of the ring node and is fixed in the hardened block, so no other
+node on the chip's ring may use it. The packet format, the register map and
+the moment each setting takes effect are given in the demod Ports, Ring
+Packets and Registers document, sections 2 and 3.
+
+
+7. Power
+========
+
+The block has one supply, VPWR with ground VGND, at 1.80 V nominal and from
+1.60 V (ss) to 1.95 V (ff) across the corners. Its supply pins are its met5
+straps, which run west to east across the whole die and which the chip feeds
+at both the west and the east die edges. The grid is listed below.
+
+======  =====  ==========  ==============  ================================================
+Layer   Dir    Width (um)  Pitch (um)      Use
+======  =====  ==========  ==============  ================================================
+met5    horiz  1.6         27.0 per net    62 VPWR and 63 VGND straps, the block's supply pins
+met4    vert   1.6         58.88 per net   Between reserved tracks (section 8)
+met1    horiz  0.48        row pitch       Cell rails
+======  =====  ==========  ==============  ================================================
+
+The lowest VGND strap is centred at y = 20.35 um and the lowest VPWR strap at
+y = 33.85 um, each net repeating at its pitch. The met5 straps that cross an
+SRAM drop onto its vccd1 and vssd1 rings.
+
+The static IR budget is 2% per rail. The power figures of run 6 are listed
+below.
+
+================================  ======================================================
+Figure                            Run 6
+================================  ======================================================
+Total power                       119.3 mW at tt_025C_1v80 with the workload's activity
+Logic and clock tree              91.9 mW
+SRAMs                             27.4 mW
+Leakage                           0.15 mW
+Static IR drop                    not measured
+================================  ======================================================
+
+The sign-off power check of run 6 stopped at a bench check of scan_out that
+holds for the RTL only. It passed when rerun on the same layout after the
+check was removed, and the figures above are the sum of that rerun's table of
+instance power. The activity comes from a simulation without cell delays, so
+glitch power is left out, and the SRAMs count only what their Liberty
+states. The IR drop of that rerun was still being computed when the run
+record was written. The demod Specification, section 8, estimates it at 0.9%
+at the middle of a strap fed at both ends.
+
+
+8. Reserved met4 Tracks
+=======================
+
+Every fourth met4 track, counted from the die's west edge, is reserved for
+the chip. Outside the SRAMs no block wire, strap or pin lies on such a track,
+and block metal keeps the clearance below from its centre. The rule is
+listed below.
+
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+Track centres                   x = 0.46 + 3.68 k um, k = 0 to 1,051
+Reserved tracks                 1,052
+Wire width on the track         0.30 um
+Clearance of block metal        0.45 um from the track centre
+Pin-access stub                 at most 1.0 um, at an SRAM pin only
+==============================  ==========================================
+
+An SRAM blocks every reserved track over its outline. The LEF abstract leaves
+each reserved track open wherever no SRAM stands on it, so a track that meets
+a macro can still be used from the die edge up to the macro. In run 6, 126
+tracks are clear from the south edge to the north edge, in the ranges listed
+below.
+
+==============  =====================  =====
+Tracks k        x of the centres (um)  Count
+==============  =====================  =====
+0 to 19         0.46 to 70.38          20
+206 to 221      758.54 to 813.74       16
+408 to 460      1,501.90 to 1,693.26   53
+591 to 607      2,175.34 to 2,234.22   17
+1,032 to 1,051  3,798.22 to 3,868.14   20
+==============  =====================  =====
+
+A stub is allowed where an SRAM port 0 pin or a tied-off
+port 1 pin lies on a reserved track, because the macro already blocks that
+track and the via cannot be placed inside the pin. Each macro stands at the x
+offset that puts the fewest of its used pins on reserved tracks. Run 6 has
+135 such stubs (130 at port 0 pins and 5 at addr1[6] tie-offs), the longest
+reaching 0.79 um from the pin.
+
+
+9. Keep-outs and Placement Blockages
+====================================
+
+The chip routes over the block only on the reserved met4 tracks. The LEF
+abstract obstructs met1 to met4 over the rest of the die, and met5 over the
+block carries power only. The pins keep 20 um from the die corners.
+
+Inside the block, the blockages below shape the placement. They are given
+for reference, because the chip sees them only through the abstract.
+
+===================================  =======================================================
+Blockage                             Extent
+===================================  =======================================================
+Core margin, long edges              13.60 um between die and core, for the SRAM port 1 tie-off wires
+Core margin, short edges             12.42 um between die and core
+SRAM halo beside each macro          60 um, free of cells and rails
+SRAM halo along the port faces       8 um
+West channel of each macro row       60 um before the first macro
+East gap of each macro row           60 um after the last macro, for its csb1 tie-off
+Padding                              one site beside scan flops, clock gates and wide gates, four beside clock buffers
+===================================  =======================================================
+
+The padded cells are listed in the demod Specification, section 7.3.
+
+
+10. SRAMs
+=========
+
+The block holds eleven SRAM macros of the kit, each used through port 0 only.
+Port 1 is held deselected (csb1 high, clk1 low, addr1 at 0) and dout1 is
+left open. The macros and their places in run 6 are listed below.
+
+======  ======================================  ==================================  =====================  ======
+Label   Instance                                Macro                               Origin (um)            Orient
+======  ======================================  ==================================  =====================  ======
+B0      u_sample_buffer.u_bank0.u_macro         sky130_sram_2kbyte_1rw1r_32x512_8   (73.11, 13.60)         FS
+B1      u_sample_buffer.u_bank1.u_macro         sky130_sram_2kbyte_1rw1r_32x512_8   (816.47, 13.60)        FS
+B2      u_sample_buffer.u_bank2.u_macro         sky130_sram_2kbyte_1rw1r_32x512_8   (73.11, 1,286.18)      N
+B3      u_sample_buffer.u_bank3.u_macro         sky130_sram_2kbyte_1rw1r_32x512_8   (816.47, 1,286.18)     N
+DI0     u_deinterleaver.u_stage_write.u_macro   sky130_sram_2kbyte_1rw1r_32x512_8   (2,369.43, 1,286.18)   N
+DI1     u_deinterleaver.u_stage_read.u_macro    sky130_sram_2kbyte_1rw1r_32x512_8   (3,112.79, 1,286.18)   N
+C       u_combiner.u_buffer.u_macro             sky130_sram_1kbyte_1rw1r_32x256_8   (2,235.63, 650.08)     N
+V0      u_viterbi.u_survivor0.u_macro           sky130_sram_1kbyte_1rw1r_32x256_8   (1,694.67, 13.60)      FS
+V1      u_viterbi.u_survivor1.u_macro           sky130_sram_1kbyte_1rw1r_32x256_8   (2,235.63, 13.60)      FS
+V2      u_viterbi.u_survivor2.u_macro           sky130_sram_1kbyte_1rw1r_32x256_8   (2,776.59, 13.60)      FS
+V3      u_viterbi.u_survivor3.u_macro           sky130_sram_1kbyte_1rw1r_32x256_8   (3,317.55, 13.60)      FS
+======  ======================================  ==================================  =====================  ======
+
+The kit gives these macros a typical timing view only (TT, 1.8 V, 25 C). It
+serves every corner, with a derate of 10% on the macros' delays (0.90 early,
+1.10 late) in place of the 5% of the library cells, and every path through a
+macro is an estimate. A chip-level run on the block's netlist must apply
+the same derate.
+
+Their Liberty limits the slew at addr0, wmask0 and addr1 to 0.04 ns, which no
+cell meets at the slow corner. wmask0 is tied high, strong drivers stand
+beside the other pins, and these 232 pins are held to the SDC's maximum
+transition of 0.75 ns in place of their own limit. The Liberty copies that
+the flow reads set these pins to 0.20 ns as the repair aim, and the LEF
+copies add an antenna gate area of 0.06 um2 to every input pin, which the
+kit's views lack.
+
+The block's DRC and LVS treat the macros as black boxes and do not check
+inside them, and the layout density was not checked.
+
+
+11. Scan
+========
+
+Scan uses 16 chains, each within one clock domain, so no lockup latch is
+needed. Chain n runs from scan_in[n] to scan_out[n]. The chains of run 6 are
+listed below.
+
+=========  ========  ====================================
+Chains     Clock     Flops in each chain
+=========  ========  ====================================
+0          clk_adc   279
+1          clk_ring  189
+2 to 15    clk_core  1,228 in chains 6, 11 and 15, 1,227 in the others
+=========  ========  ====================================
+
+The chains hold all 17,649 flops. The test settings are listed below.
+
+====================  ========================================================
+Setting               Value
+====================  ========================================================
+scan_mode             1, so the raw reset pins replace the synchronizers
+Domain resets         held at 1 (released) while shifting
+scan_en               1 to shift, which also enables every clock gate
+Shift clock           25 MHz (40 ns), one tester clock on all three clock pins
+Port budget in shift  40% of the period (16 ns) on every timed port
+====================  ========================================================
+
+The shift constraints of run 6 still model the three clock pins as
+unrelated 25 MHz clocks, so the scan_en paths between clocks are not bounded
+(section 13). In run 6 the shift
+mode has a setup slack of +6.829 ns at ss and a hold slack of +0.076 ns at
+ff, and scan_en meets its budget with +10.394 ns (setup) and +0.219 ns (hold).
+A shift of 1,536 bits through the 16 chains of the routed netlist passed.
+
+In functional mode scan_out carries the last flop of each chain and toggles.
+It reads 0 only in the RTL, before the chains are stitched.
+
+
+12. Hand-off Views
+==================
+
+``make handoff`` builds the views below from the routed layout.
+
+=============================  =================================================================
+View                           Contents
+=============================  =================================================================
+GDS                            Merged layout with the kit's cells and SRAMs, top cell demod
+LEF abstract                   Size, pins with layer and position, met5 supply pins, obstructions on met1 to met4, reserved tracks left open
+Reserved track notes           Clear x-ranges of the reserved met4 tracks
+Liberty                        Timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with port setup, hold, clock-to-output and insertion delay
+Netlists                       Final Verilog with and without supply pins, final DEF
+SPEF                           Extracted parasitics at each corner
+SDC                            Functional and shift constraints as signed off
+Scan table                     Each chain with its clock, ports, length and flop order, and the test settings
+Manifest                       Size, SHA-256, commit and run of every view
+=============================  =================================================================
+
+The routed netlist of run 6 was proved equal to the RTL with scan_en held at
+0. The SDC files find each port's reference pin with the at_mean_arrival
+procedure of the sign-off environment. A chip-level run that reads them needs
+that procedure. The SDC that the flow writes with the final netlist has every
+reference pin resolved, but it leaves scan_en free, as layout does.
+
+
+13. Known Limits
+================
+
+The open points of the design, the open items of the sign-off and the later
+review findings are listed below. DR numbers refer to the demod Design
+Review, and run 7 is the next whole sign-off run.
+
+==========================  ============================  ========================================================================
+Item                        Run 6                         Cause and remedy
+==========================  ============================  ========================================================================
+Delay at an ADC offset      7 core cycles at 20 ppm       Each timebase move steps the west-to-east delay by one ADC sample (dr1_fast, 84,410 to 84,417 cycles on channel 0) against a limit of one cycle. Release from the accumulator's whole and fractional position (DR-13, run 7)
+Deinterleaver span          0.24 s at most                8-bit unit delay, 4,096-row rings and 16-bit symbol index, where several seconds are asked. Fields widened to reach at least 4 s (DR-14, run 7)
+Counter wrap                design rule                   B must divide 65,536 and FRAME_BYTES 8,192, so a 188-byte packet cannot be marked by out_frame across the 16-bit index wrap
+Code loop rule              design rule                   The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6)
+Transition at ss            6 pins over, worst 0.820 ns   Port 1 tie-off net of V0 (addr1, clk1), which layout repair skips as constant, and four data nets at 0.776 ns that the ECO stage reads about 3% lighter. One tie cell per pin or pin group and a wider ECO margin (DR-19, run 7)
+scan_en crossings in shift  no bound between clocks       A 16 ns budget against each of three clocks, which no bound of one core period can hold, also in the early checks. One tester clock in the shift constraints (DR-16, run 7)
+clk_core insertion delay    over half the period at ss    A planned trunk from the south pin to the band's centre, aiming at 3.5 ns (DR-17, run 7)
+Carrier loop bound          not measured                  The 6-cycle bound is held by an assertion, and no run reports it. A checker prints FIGURE carrier_loop_cycles (DR-15, run 7)
+Frozen outline              sized from the netlist        The floorplan derived the outline from the current netlist. Constant die and core boxes, with a stop above the utilization ceiling (DR-18, run 7)
+Mutants caught              63% of 30, control 65% of 20  Limits 85% and 70%. The 11 and 7 survivors need better tests
+Gate-level simulation       final netlist not passed      Every run passed on the synthesized netlist. On the final netlist every run failed at the bench's scan_out check, since removed, and the rerun had not finished
+Static IR drop              not measured                  The rerun passed power and was still computing the drop (section 7)
+SRAM timing                 estimates                     Typical-only views under a 10% derate (section 10)
+PN sequences                project's values              The System E polynomials, seeds and period are not available to the project, and firmware enters them (demod Ports, Ring Packets and Registers, section 3.2)
+==========================  ============================  ========================================================================
