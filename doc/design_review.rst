@@ -7,8 +7,10 @@ were given only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was fixed before the RTL
 was written. Four further cases were raised against the fixed plan. The demod
 Specification gives a rule for three of them and keeps the fourth as an open
-point. Each row names the test or run that covers the finding, where bench
-runs are named as in the specification's test plan.
+point. Findings DR-13 to DR-19 came later, against the frozen design and its
+layout, and run 7 is the next whole sign-off run. Each row names the test or
+run that covers the finding, where bench runs are named as in the
+specification's test plan.
 
 The findings are listed below.
 
@@ -85,4 +87,36 @@ The findings are listed below.
 | power-up               | random power-up state, because the counts of |          | controller's reset, clears the AXI state     |                        |
 |                        | outstanding bursts are unknown.              |          | directly, and rst_core_n only starts the     |                        |
 |                        |                                              |          | drain.                                       |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| DR-13                  | Under a 20 ppm ADC offset each timebase move | High     | Bytes are released at a time taken from the  | dr1_slow, dr1_fast and |
+|                        | steps the west-to-east delay by one ADC      |          | accumulator's whole and fractional sample    | a dithering-reference  |
+|                        | sample, so dr1_fast spreads by 7 core cycles |          | position, with a sub-sample estimate from    | run, each printing     |
+|                        | against 1.                                   |          | the reference finger's code loop.            | delay_spread_cycles    |
+|                        |                                              |          |                                              | (run 7)                |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| DR-14                  | The deinterleaver span reaches only 0.24 s   | High     | The unit delay, the row rings and the symbol | dr3_short_span and a   |
+|                        | (8-bit unit delay, 4,096-row rings, 16-bit   |          | index are widened so that the longest span   | run at the longest     |
+|                        | symbol index) against a multi-second store.  |          | reaches at least 4 s.                        | span (run 7)           |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| DR-15                  | The carrier loop's 6-cycle bound from pilot  | Medium   | A checker measures every finger's cycles     | Every bench run,       |
+|                        | dump to NCO write is held by an assertion,   |          | from pilot dump to NCO write and prints      | against the 6-cycle    |
+|                        | and no run measures it.                      |          | FIGURE carrier_loop_cycles.                  | goal (run 7)           |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| DR-16                  | In shift, scan_en has a 16 ns budget against | Medium   | The tester drives all three clock pins from  | Sign-off constrained   |
+|                        | each of three unrelated clocks, and its      |          | one 25 MHz clock, so the shift constraints   | and slack checks in    |
+|                        | paths between clocks have no bound.          |          | model one tester clock.                      | shift (run 7)          |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| DR-17                  | The clk_core insertion delay at ss is        | Medium   | A planned trunk runs from the south clk_core | Sign-off clocks check  |
+|                        | 5.65 ns in run 5 and 5.79 ns in run 6, over  |          | pin to the band's centre, with the tree      | at every corner        |
+|                        | half the period, which costs OCV margin and  |          | builder below its taps, aiming at 3.5 ns.    | (run 7)                |
+|                        | hands the chip a late clock to balance.      |          |                                              |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| DR-18                  | The floorplan still sized the outline from   | Medium   | The frozen die and core boxes are constants, | Floorplan stage and    |
+|                        | the current netlist after the freeze, so a   |          | and the flow stops if the netlist no longer  | the die area goal      |
+|                        | later netlist change would move the frozen   |          | fits under the utilization ceiling.          | (run 7)                |
+|                        | die.                                         |          |                                              |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| DR-19                  | The SRAM port 1 tie-off nets cross a macro   | Medium   | One tie cell stands beside the pins for each | Sign-off electrical    |
+|                        | face and miss the 0.75 ns transition limit   |          | pin or small pin group.                      | check at ss (run 7)    |
+|                        | at ss (0.82 ns on V0).                       |          |                                              |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
