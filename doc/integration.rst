@@ -5,16 +5,16 @@ demod Integration Notes
 1. Block
 ========
 
-The demod block is the S-DMB (System E) CDM demodulator core, delivered as
-one flat hardened macro in sky130hd with eleven SRAM macros of the kit inside
-it. ADC samples enter on the west edge and decoded bytes leave on the east
-edge. The AXI4 master to the SDRAM controller sits on the north edge, and the
+The demod block is the S-DMB (System E) CDM demodulator core, delivered as one
+flat hardened macro in sky130hd with eleven SRAM macros of the kit inside it.
+ADC samples enter on the west edge and decoded bytes leave on the east edge.
+The AXI4 master to the SDRAM controller sits on the north edge, and the
 register ring, the test ports, clk_core, clk_ring and their resets are on the
 south edge. What the block does is given in the demod Specification, and its
 ports and registers in the demod Ports, Ring Packets and Registers document.
 
-The block is not signed off, and its open items are listed in section 13.
-Every figure that depends on the layout is taken from run 6, the last whole
+The block is not signed off, and its open items are listed in section 13. The
+figures that depend on the layout are taken from run 6, the last whole
 sign-off run, made on the layout of the frozen RTL (commit e89ae9f). These
 figures are refreshed at release. The physical figures of run 6 are listed
 below.
@@ -40,9 +40,9 @@ Corners                               ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
 2.1 Clock pins
 --------------
 
-The three clocks are mutually asynchronous. No path is timed between them,
-and each crossing is bounded to one core period without clock latency. The
-clock pins are listed below.
+The three clocks are mutually asynchronous. No path is timed between them, and
+each crossing is bounded to one core period without clock latency. The clock
+pins are listed below.
 
 ==========  =====  ==========  ===========  ==========
 Pin         Edge   Period      Frequency    Registers
@@ -52,15 +52,15 @@ clk_adc     west   30.517 ns   32.768 MHz   279
 clk_ring    south  40.0 ns     25 MHz       189
 ==========  =====  ==========  ===========  ==========
 
-Each SRAM takes its clock from a buffer of its own, which the tree balances
-with the register clock pins. The SRAM clock pins and the clock gates are not
+Each SRAM takes its clock from a separate buffer, which the tree balances with
+the register clock pins. The SRAM clock pins and the clock gates are not
 counted as registers in the figures below.
 
 2.2 Insertion delay and skew
 ----------------------------
 
-The insertion delay from each clock pin to the register clock pins of run 6
-is listed below, in ns, for the functional mode. The shift mode has the same
+The insertion delay from each clock pin to the register clock pins of run 6 is
+listed below, in ns, for the functional mode. The shift mode has the same
 trees and the same figures.
 
 ==========  ============  =====  =====  =====  =====  ====================
@@ -77,41 +77,38 @@ clk_ring    tt_025C_1v80  1.329  1.339  1.366  0.037  0.027
 clk_ring    ff_n40C_1v95  0.885  0.894  0.916  0.031  0.022
 ==========  ============  =====  =====  =====  =====  ====================
 
-The port register spread is the largest distance from the mean of any
-register on a port path. The core reset release register
-(u_reset_control.core_release) is clocked three buffer levels early on
-purpose, so that the release reaches every unit within the period. It
-arrives at 5.067 ns at ss, 2.826 ns at tt and 1.889 ns at ff, and is left out
-of the minimum and the skew above. With it, the skew of clk_core at ss is
-0.920 ns, which is the figure that the sign-off report gives. The worst clock
-slew at tt is 115.9 ps.
+The port register spread is the largest distance from the mean of any register
+on a port path. The core reset release register (u_reset_control.core_release)
+is clocked three buffer levels early on purpose, so that the release reaches
+all units within the period. It arrives at 5.067 ns at ss, 2.826 ns at tt and
+1.889 ns at ff, and is left out of the minimum and the skew above. With it,
+the skew of clk_core at ss is 0.920 ns, which is the figure that the sign-off
+report gives. The worst clock slew at tt is 115.9 ps.
 
 2.3 Mean-arrival convention
 ---------------------------
 
-Every port budget in section 4 counts from the mean clock arrival at the
-block's registers, not from the clock pin. The mean is taken at each corner
-over the rising-edge register clock pins of the port's clock, without SRAMs
-and clock gates. The constraints name the register nearest that mean as the
-reference pin of every port delay, so the budget moves with the tree. For
-example, an AXI input with a 5.3 ns budget must reach its pin no later than
-5.3 ns after the clk_core edge reaches the block's registers on average, that
-is, after the edge at the clk_core pin plus the mean insertion delay of
-section 2.2 at the same corner. The share of the
-period left inside the block is derived in the demod Specification, section
-9.
+The port budgets in section 4 count from the mean clock arrival at the block's
+registers, not from the clock pin. The mean is taken at each corner over the
+rising-edge register clock pins of the port's clock, without SRAMs and clock
+gates. The constraints name the register nearest that mean as the reference
+pin of each port delay, so the budget moves with the tree. For example, an AXI
+input with a 5.3 ns budget must reach its pin no later than 5.3 ns after the
+clk_core edge reaches the block's registers on average, that is, after the
+edge at the clk_core pin plus the mean insertion delay of section 2.2 at the
+same corner. The share of the period left inside the block is derived in the
+demod Specification, section 9.
 
 2.4 Balance at chip level
 -------------------------
 
-The chip clocks the registers that exchange data with the block at the
-block's mean arrival. Its own tree must therefore reach those registers later
-than it reaches the block's clock pin by the mean insertion delay of section
-2.2. The block's insertion delay at ss is 2.7 times that at ff, so a tree
-balanced at one corner is off at the others. The port paths must be closed at
-all three corners against the Liberty views of section 12, which carry the
-insertion delays. The three clocks need no balance between them in
-functional operation.
+The chip clocks the registers that exchange data with the block at the block's
+mean arrival. The chip's tree must therefore reach those registers later than
+it reaches the block's clock pin by the mean insertion delay of section 2.2.
+The block's insertion delay at ss is 2.7 times that at ff, so a tree balanced
+at one corner is off at the others. The port paths must be closed at all three
+corners against the Liberty views of section 12, which carry the insertion
+delays. The three clocks need no balance between them in functional operation.
 
 
 3. Resets
@@ -120,38 +117,37 @@ functional operation.
 3.1 Power-on order
 ------------------
 
-Every reset is active low. rst_core_n, rst_adc_n and rst_ring_n are asserted
+All resets are active low. rst_core_n, rst_adc_n and rst_ring_n are asserted
 asynchronously and released through a two-stage synchronizer of each domain
 that uses them. axi_aresetn clears the AXI master directly and must be
-released synchronously to clk_core. The effect of each reset alone is given
-in the demod Specification, section 6.1.
+released synchronously to clk_core. The effect of each reset alone is given in
+the demod Specification, section 6.1.
 
-The power-on order below is the one that the testbench uses in every run.
+The power-on order below is the one that the testbench uses.
 
 1. Assert all four resets at power-up, with axi_aresetn asserted together
-   with the SDRAM controller's own reset. Only axi_aresetn brings the AXI
+   with the SDRAM controller's reset. Only axi_aresetn brings the AXI
    master to a known state, and the drain that rst_core_n starts needs that
    state.
 2. Release axi_aresetn just after a rising edge of clk_core. Its recovery and
    removal are timed as an AXI input (section 4.3).
 3. Release rst_core_n and rst_ring_n. The core logic leaves reset on the
    fourth rising edge of clk_core after rst_core_n rises. Until then the ring
-   node answers every access with core_reset set, so firmware reads ID until
+   node answers each access with core_reset set, so firmware reads ID until
    the status is 0.
 4. Write the registers over the ring while rst_adc_n is still low.
 5. Release rst_adc_n last. Sample 0 is then the sample present at the third
    rising edge of clk_adc after the release.
 
-Later in operation each reset may be asserted alone. A core reset first
-drains the AXI master, which holds the core in reset for up to 520 core
-cycles after the pin falls when the SDRAM answers at the longest latency of
-section 5.
+Later in operation each reset may be asserted alone. A core reset first drains
+the AXI master, which holds the core in reset for up to 520 core cycles after
+the pin falls when the SDRAM answers at the longest latency of section 5.
 
 3.2 Minimum lengths
 -------------------
 
-Each reset must be held long enough for every synchronizer on the far side to
-see it and for every handshake leg that it clears to return. The minimum
+Each reset must be held long enough for the synchronizers on the far side to
+see it and for the handshake legs that it clears to return. The minimum
 lengths at the pin are listed below, and their derivation is in the demod
 Specification, section 6.2.
 
@@ -169,16 +165,16 @@ axi_aresetn   3 clk_core cycles
 ==============
 
 The budgets below are delays outside the block, counted from the mean arrival
-of section 2.3. An input must arrive no later than its maximum after that
-edge and may change at the edge itself (minimum 0 ns). For an output the
-maximum is the time that the chip needs from the block's pin to its capturing
-register, setup included, and the output holds its value at least until the
-edge. Timing assumes a sky130_fd_sc_hd__buf_4 driving every input, clocks
-included, and 20 fF on every port. The slacks are the worst of each group in
-run 6, setup at ss_100C_1v60 and hold at ff_n40C_1v95, in functional mode.
+of section 2.3. An input must arrive no later than its maximum after that edge
+and may change at the edge itself (minimum 0 ns). For an output the maximum is
+the time that the chip needs from the block's pin to its capturing register,
+setup included, and the output holds its value at least until the edge. Timing
+assumes a sky130_fd_sc_hd__buf_4 driving each input, clocks included, and 20
+fF on each port. The slacks are the worst of each group in run 6, setup at
+ss_100C_1v60 and hold at ff_n40C_1v95, in functional mode.
 
-Pin positions are given here by stretch of edge, and exactly in the LEF
-abstract. Every bus keeps its bits together and in order.
+Pin positions are given here by stretch of edge, and in full in the LEF
+abstract. Each bus keeps its bits together and in order.
 
 4.1 West edge
 -------------
@@ -194,9 +190,9 @@ rst_adc_n           in   none      9.615      none       +8.096         none
 clk_adc             in   clock
 ==================  ===  ========  =========  =========  =============  ============
 
-The three domain resets carry no budget of their own. Each is bounded to
-9.615 ns from its pin to the registers it reaches, without clock latency,
-and has no hold check, so the chip may drive it from any clock.
+The three domain resets carry no port budget. Each is bounded to 9.615 ns from
+its pin to the registers it reaches, without clock latency, and has no hold
+check, so the chip may drive it from any clock.
 
 4.2 East edge
 -------------
@@ -282,11 +278,11 @@ read from ARVALID to the last R beat. Their sum is further limited at small
 branch counts, as the demod Specification gives in section 2.7. A burst that
 comes later leaves its words as erasures and sets STATUS.deint_underrun.
 
-The deinterleaver store starts at DI_BASE, a 64-byte aligned byte address,
-and holds 16 KB for each of the B branches of DI_SHAPE. B takes the values
-1, 2, 4, 8 and 16. The footprint and the deinterleaver span at each branch
-count are listed below, for the smallest and the largest unit delay U, with
-one symbol of 3.906 us.
+The deinterleaver store starts at DI_BASE, a 64-byte aligned byte address, and
+holds 16 KB for each of the B branches of DI_SHAPE. B takes the values 1, 2,
+4, 8 and 16. The footprint and the deinterleaver span at each branch count are
+listed below, for the smallest and the largest unit delay U, with one symbol
+of 3.906 us.
 
 ==========  =========  ============================  =====================  ========================
 Branches B  Footprint  Address range                 Span at U = 0          Span at U = 255
@@ -350,19 +346,19 @@ The sign-off power check of run 6 stopped at a bench check of scan_out that
 holds for the RTL only. It passed when rerun on the same layout after the
 check was removed, and the figures above are the sum of that rerun's table of
 instance power. The activity comes from a simulation without cell delays, so
-glitch power is left out, and the SRAMs count only what their Liberty
-states. The IR drop of that rerun was still being computed when the run
-record was written. The demod Specification, section 8, estimates it at 0.9%
-at the middle of a strap fed at both ends.
+glitch power is left out, and the SRAMs count only what their Liberty states.
+The IR drop of that rerun was still being computed when the run record was
+written. The demod Specification, section 8, estimates it at 0.9% at the
+middle of a strap fed at both ends.
 
 
 8. Reserved met4 Tracks
 =======================
 
-Every fourth met4 track, counted from the die's west edge, is reserved for
-the chip. Outside the SRAMs no block wire, strap or pin lies on such a track,
-and block metal keeps the clearance below from its centre. The rule is
-listed below.
+Every fourth met4 track, counted from the die's west edge, is reserved for the
+chip. Outside the SRAMs no block wire, strap or pin lies on such a track, and
+block metal keeps the clearance below from its centre. The rule is listed
+below.
 
 ==============================  ==========================================
 Item                            Value
@@ -374,7 +370,7 @@ Clearance of block metal        0.45 um from the track centre
 Pin-access stub                 at most 1.0 um, at an SRAM pin only
 ==============================  ==========================================
 
-An SRAM blocks every reserved track over its outline. The LEF abstract leaves
+An SRAM blocks the reserved tracks over its outline. The LEF abstract leaves
 each reserved track open wherever no SRAM stands on it, so a track that meets
 a macro can still be used from the die edge up to the macro. In run 6, 126
 tracks are clear from the south edge to the north edge, in the ranges listed
@@ -390,12 +386,12 @@ Tracks k        x of the centres (um)  Count
 1,032 to 1,051  3,798.22 to 3,868.14   20
 ==============  =====================  =====
 
-A stub is allowed where an SRAM port 0 pin or a tied-off
-port 1 pin lies on a reserved track, because the macro already blocks that
-track and the via cannot be placed inside the pin. Each macro stands at the x
-offset that puts the fewest of its used pins on reserved tracks. Run 6 has
-135 such stubs (130 at port 0 pins and 5 at addr1[6] tie-offs), the longest
-reaching 0.79 um from the pin.
+A stub is allowed where an SRAM port 0 pin or a tied-off port 1 pin lies on a
+reserved track, because the macro already blocks that track and the via cannot
+be placed inside the pin. Each macro stands at the x offset that puts the
+fewest of its used pins on reserved tracks. Run 6 has 135 such stubs (130 at
+port 0 pins and 5 at addr1[6] tie-offs), the longest reaching 0.79 um from the
+pin.
 
 
 9. Keep-outs and Placement Blockages
@@ -405,8 +401,8 @@ The chip routes over the block only on the reserved met4 tracks. The LEF
 abstract obstructs met1 to met4 over the rest of the die, and met5 over the
 block carries power only. The pins keep 20 um from the die corners.
 
-Inside the block, the blockages below shape the placement. They are given
-for reference, because the chip sees them only through the abstract.
+Inside the block, the blockages below shape the placement. They are given for
+reference, because the chip sees them only through the abstract.
 
 ===================================  =======================================================
 Blockage                             Extent
@@ -427,8 +423,8 @@ The padded cells are listed in the demod Specification, section 7.3.
 =========
 
 The block holds eleven SRAM macros of the kit, each used through port 0 only.
-Port 1 is held deselected (csb1 high, clk1 low, addr1 at 0) and dout1 is
-left open. The macros and their places in run 6 are listed below.
+Port 1 is held deselected (csb1 high, clk1 low, addr1 at 0) and dout1 is left
+open. The macros and their places in run 6 are listed below.
 
 ======  ======================================  ==================================  =====================  ======
 Label   Instance                                Macro                               Origin (um)            Orient
@@ -448,17 +444,17 @@ V3      u_viterbi.u_survivor3.u_macro           sky130_sram_1kbyte_1rw1r_32x256_
 
 The kit gives these macros a typical timing view only (TT, 1.8 V, 25 C). It
 serves every corner, with a derate of 10% on the macros' delays (0.90 early,
-1.10 late) in place of the 5% of the library cells, and every path through a
-macro is an estimate. A chip-level run on the block's netlist must apply
-the same derate.
+1.10 late) in place of the 5% of the library cells, and all paths through a
+macro are estimates. A chip-level run on the block's netlist must apply the
+same derate.
 
 Their Liberty limits the slew at addr0, wmask0 and addr1 to 0.04 ns, which no
 cell meets at the slow corner. wmask0 is tied high, strong drivers stand
 beside the other pins, and these 232 pins are held to the SDC's maximum
-transition of 0.75 ns in place of their own limit. The Liberty copies that
-the flow reads set these pins to 0.20 ns as the repair aim, and the LEF
-copies add an antenna gate area of 0.06 um2 to every input pin, which the
-kit's views lack.
+transition of 0.75 ns in place of the Liberty limit. The Liberty copies that
+the flow reads set these pins to 0.20 ns as the repair aim, and the LEF copies
+add an antenna gate area of 0.06 um2 to each input pin, which the kit's views
+lack.
 
 The block's DRC and LVS treat the macros as black boxes and do not check
 inside them, and the layout density was not checked.
@@ -491,12 +487,12 @@ Shift clock           25 MHz (40 ns), one tester clock on all three clock pins
 Port budget in shift  40% of the period (16 ns) on every timed port
 ====================  ========================================================
 
-The shift constraints of run 6 still model the three clock pins as
-unrelated 25 MHz clocks, so the scan_en paths between clocks are not bounded
-(section 13). In run 6 the shift
-mode has a setup slack of +6.829 ns at ss and a hold slack of +0.076 ns at
-ff, and scan_en meets its budget with +10.394 ns (setup) and +0.219 ns (hold).
-A shift of 1,536 bits through the 16 chains of the routed netlist passed.
+The shift constraints of run 6 still model the three clock pins as unrelated
+25 MHz clocks, so the scan_en paths between clocks are not bounded (section
+13). In run 6 the shift mode has a setup slack of +6.829 ns at ss and a hold
+slack of +0.076 ns at ff, and scan_en meets its budget with +10.394 ns (setup)
+and +0.219 ns (hold). A shift of 1,536 bits through the 16 chains of the
+routed netlist passed.
 
 In functional mode scan_out carries the last flop of each chain and toggles.
 It reads 0 only in the RTL, before the chains are stitched.
@@ -524,16 +520,16 @@ Manifest                       Size, SHA-256, commit and run of every view
 The routed netlist of run 6 was proved equal to the RTL with scan_en held at
 0. The SDC files find each port's reference pin with the at_mean_arrival
 procedure of the sign-off environment. A chip-level run that reads them needs
-that procedure. The SDC that the flow writes with the final netlist has every
-reference pin resolved, but it leaves scan_en free, as layout does.
+that procedure. The SDC that the flow writes with the final netlist has all
+reference pins resolved, but it leaves scan_en free, as layout does.
 
 
 13. Known Limits
 ================
 
 The open points of the design, the open items of the sign-off and the later
-review findings are listed below. DR numbers refer to the demod Design
-Review, and run 7 is the next whole sign-off run.
+review findings are listed below. DR numbers refer to the demod Design Review,
+and run 7 is the next whole sign-off run.
 
 ==========================  ============================  ========================================================================
 Item                        Run 6                         Cause and remedy
