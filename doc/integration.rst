@@ -543,7 +543,7 @@ scan_en crossings in shift  no bound between clocks       A 16 ns budget against
 clk_core insertion delay    over half the period at ss    A planned trunk from the south pin to the band's centre, aiming at 3.5 ns (DR-17, run 7)
 Carrier loop bound          not measured                  The 6-cycle bound is held by an assertion, and no run reports it. A checker prints FIGURE carrier_loop_cycles (DR-15, run 7)
 Frozen outline              sized from the netlist        The floorplan derived the outline from the current netlist. Constant die and core boxes, with a stop above the utilization ceiling (DR-18, run 7)
-Mutants caught              63% of 30, control 65% of 20  Limits 85% and 70%. The 11 and 7 survivors need better tests
+Mutants caught              19 of 30, control 13 of 20    63% and 65% against limits of 85% and 70%. The 11 and 7 survivors need better tests
 Gate-level simulation       final netlist not passed      Every run passed on the synthesized netlist. On the final netlist every run failed at the bench's scan_out check, since removed, and the rerun had not finished
 Static IR drop              not measured                  The rerun passed power and was still computing the drop (section 7)
 SRAM timing                 estimates                     Typical-only views under a 10% derate (section 10)
