@@ -89,6 +89,7 @@ $(eval $(call stage,9_place,detail_place,$(FLOW_DIR)/8_scan_stitch.odb $(SDC_FIL
 
 include mk/route.mk
 include mk/checks.mk
+include mk/handoff.mk
 include tools/equiv.mk
 
 floorplan: $(FLOW_DIR)/6_scan_swap.odb
