@@ -2,7 +2,7 @@
 # handoff.mk    Hand-off views of the routed block and their checks
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-check handoff-check-lef handoff-check-liberty
+.PHONY: handoff handoff-check handoff-check-lef handoff-check-liberty handoff-check-faults
 
 HANDOFF_DIR     = build/handoff
 HANDOFF_WORK    = $(HANDOFF_DIR)/work
@@ -115,3 +115,7 @@ handoff-check-liberty: $(HANDOFF_MODELS) $(HANDOFF_DIR)/demod.v $(foreach mode,$
 	  done; \
 	done; \
 	exit $$status
+
+# Every check run on a damaged view, which it must fail
+handoff-check-faults: $(HANDOFF_SMALL) $(HANDOFF_LARGE) $(HANDOFF_WORK)/func_view.sdc
+	PNR="$(PNR)" STA="$(STA)" PYTHON_EXE=$(PYTHON_EXE) HANDOFF_DIR=$(HANDOFF_DIR) bash scripts/handoff_check_faults.sh
