@@ -1,0 +1,234 @@
+.. ----------------------------------------------------------------------------
+.. handoff.rst    Hand-off views of the demod block
+.. ----------------------------------------------------------------------------
+
+===========================
+demod Hand-off Views
+===========================
+
+The demod block is handed to chip integration as one hardened macro of
+3870.44 x 1716.32 um in sky130hd. Its views are built by ``make handoff``
+from the routed database of the final layout, and ``make handoff-check``
+compares them with that layout. The small text views are kept in
+``handoff/``, and the large files are rebuilt into ``build/handoff/``, where
+the manifest names each of them with its size and SHA-256.
+
+1. Views
+========
+
+The hand-off set is listed below. Sizes are those of the views of run 6.
+
+===============================  ===========  =========  =======================================================
+File                             Kept in      Size       Content
+===============================  ===========  =========  =======================================================
+demod.lef                        handoff/     246 kB     abstract: size, pins, supply straps, obstructions
+demod_reserved_tracks.txt        handoff/     1.6 kB     clear spans of the reserved met4 tracks
+demod_func_CORNER.lib            handoff/     0.8 MB     timing model of the functional mode, one a corner
+demod_shift_CORNER.lib           handoff/     0.8 MB     timing model of the scan shift mode, one a corner
+func.sdc, shift.sdc              handoff/     8 kB       signed-off constraints of each mode
+demod_scan.txt                   handoff/     1.1 MB     scan chains, test-mode settings and order of flops
+MANIFEST.txt                     handoff/     3 kB       commit, run, sizes and SHA-256 of every file
+demod.gds                        build/       177 MB     merged layout, top cell demod
+demod.def                        build/       150 MB     final DEF
+demod.v                          build/       16.5 MB    final netlist without supply pins
+demod_pg.v                       build/       23.2 MB    final netlist with VPWR and VGND on every cell
+demod_CORNER.spef                build/       151 MB     parasitics of each corner
+===============================  ===========  =========  =======================================================
+
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The netlists
+leave out fill and tap cells, which carry no logic.
+
+2. Abstract
+===========
+
+2.1 Pins
+--------
+
+Every signal pin of the LEF has the shape, layer and position of the DEF, in
+um from the die's south-west corner. The pins lie on the edges listed below.
+
+=======  =====  =====  ===============================================
+Edge     Layer  Pins   Ports
+=======  =====  =====  ===============================================
+West     met3   18     adc_i, adc_q, clk_adc, rst_adc_n
+South    met2   72     ring, scan, clk_core, clk_ring, rst_core_n, rst_ring_n
+East     met3   13     out_data, out_channel, out_frame, out_valid, out_ready
+North    met2   283    AXI master
+=======  =====  =====  ===============================================
+
+The clock ports are marked USE CLOCK. The supply pins VPWR and VGND are the
+block's met5 straps, 1.6 um wide at a 27 um pitch, which run across the whole
+die (62 for VPWR and 63 for VGND). The chip feeds them at the west and east
+ends.
+
+2.2 Obstructions
+----------------
+
+Obstructions cover all block metal on li1 to met4. li1 and met1 are
+obstructed over the whole die. On met2 and met3 the obstructions leave only
+the signal pin shapes open. They abut each pin, because the wire that lands
+on a pin is wider than the pin in places. On met4 the obstructions leave the
+reserved tracks open over their clear spans. met5 carries only the supply
+straps and has no obstruction.
+
+2.3 Reserved met4 tracks
+------------------------
+
+The chip owns every fourth met4 track, at x = 0.46 + 3.68k um from the die's
+west edge (1,052 tracks). A track is clear where no block metal lies within
+0.45 um of its centre, which is half of a 0.30 um wire plus the met4 spacing
+of 0.30 um. An SRAM blocks every track whose band it enters, over its
+outline and 1.0 um beyond each face, where the block's pin-access stubs may
+stand. The notes file lists the clear y spans of each group of neighbouring
+tracks, and the LEF leaves the same bands open. Of the 1,052 tracks, 126 are
+clear from the south edge to the north edge.
+
+3. Timing Models
+================
+
+3.1 Content
+-----------
+
+Each model is one Liberty cell named demod, written from the routed database
+with the parasitics of its corner and the signed-off SDC of its mode, in a
+session with that corner alone. With several corners loaded, a fast model
+can take the slow clock-to-output delays and hide hold misses at the top.
+The clock ports have no driving cell in the SDC from which the models are
+written, so no outside driver enters the arcs. The data inputs keep the
+SDC's sky130_fd_sc_hd__buf_4.
+
+A model holds, for each port:
+
+* setup and hold checks of every input against each clock it reaches, as
+  tables of the clock and data transition,
+* clock-to-output arcs of every output, as tables of the load, with the
+  early arcs in the groups that carry ``sdf_cond : "1'b1"``,
+* minimum and maximum clock insertion delay (min_clock_tree_path and
+  max_clock_tree_path), minimum period and minimum pulse width of each clock,
+* pin capacitance, transition limit and, on outputs, capacitance limit.
+
+3.2 Use at the top
+------------------
+
+The setup and hold checks of a model already hold the block's own on-chip
+variation (5% on cells and nets, 10% on the SRAMs). Its delay arcs
+(clock-to-output, insertion and combinational) are underated, so the top's
+cell derates are applied to the block as to any cell. The models hold no
+clock uncertainty.
+
+In the functional mode the constraints bound rst_core_n, rst_adc_n and
+rst_ring_n by a maximum delay of 9.615 ns that ignores clock latency, with no
+hold check, because each reset is released through a synchronizer. A model
+can carry this bound only as a setup arc, so the top must hold the bound
+from its reset source to the block pin with a budget of its own. In the
+shift mode the resets are held released.
+
+3.3 Clock insertion
+-------------------
+
+The insertion delays of the functional models are given below, for a rising
+edge at the clock pin with no transition.
+
+==========  ==================  ==================  ==================
+Clock       ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
+==========  ==================  ==================  ==================
+clk_core    4.77 to 5.69        2.62 to 3.10        1.75 to 2.06
+clk_adc     1.85 to 1.90        1.01 to 1.03        0.67 to 0.69
+clk_ring    2.16 to 2.20        1.17 to 1.21        0.78 to 0.81
+==========  ==================  ==================  ==================
+
+Input pin capacitance is 0.1 to 61.5 fF at ss_100C_1v60.
+
+4. Scan
+=======
+
+The block has 16 scan chains, each within one clock domain and clocked on the
+rising edge, with 17,649 flops in all. No chain inverts. The chains are
+listed below.
+
+=======  ==========  ===========================  ==============
+Chains   Clock       Ports                        Length (flops)
+=======  ==========  ===========================  ==============
+0        clk_adc     scan_in[0], scan_out[0]      279
+1        clk_ring    scan_in[1], scan_out[1]      189
+2 to 15  clk_core    scan_in[k], scan_out[k]      1,227 or 1,228
+=======  ==========  ===========================  ==============
+
+During test scan_mode is held at 1, which hands the raw reset pins to the
+flops, and rst_core_n, rst_adc_n, rst_ring_n and axi_aresetn are held at 1.
+scan_en is 1 while shifting and 0 for capture. Every clock shifts at 25 MHz.
+The order of the flops, from scan_in to scan_out, is in ``demod_scan.txt``,
+which is traced from the final netlist in the same way as the scan shift
+check of the project.
+
+5. Checks
+=========
+
+5.1 Results
+-----------
+
+The checks of ``make handoff-check`` and their results on the views of run 6
+are listed below.
+
+==================================  =================================================  ===============================
+Check                               Rule                                               Result
+==================================  =================================================  ===============================
+LEF pins                            same names, directions, layers and shapes as the   388 pins equal
+                                    DEF, and the same shapes as the GDS pin datatype
+GDS                                 top cell demod, every pin label on a LEF shape     pass
+                                    of its pin
+Obstructions                        no block metal of the GDS on li1 to met4 outside   0 uncovered pieces
+                                    the obstructions and pin shapes
+Reserved tracks                     no block metal of the GDS on met4 within a clear   1,052 tracks, 0 shapes
+                                    span, and no obstruction over one
+Timing models                       every port slack of the model within 20 ps of      worst 13.0 ps (ss), 9.0 ps
+                                    the block's, per clock, setup and hold              (tt), 6.4 ps (ff), both modes
+==================================  =================================================  ===============================
+
+The timing check times the routed block, with parasitics extracted afresh at
+the model's corner, and a wrapper of the model in OpenSTA, under the same
+port context: the mode's clocks, port case analysis, drivers and loads,
+port delays of zero against one clock at a time and the clocks asynchronous
+to each other. Cell and net derates apply on both sides, and the SRAM
+derates and case analysis on inner pins on the block alone. A port whose
+path is timed on one side only fails as well. The functional models are
+compared on 624 port checks and the shift models on 630.
+
+5.2 Checks on damaged views
+---------------------------
+
+``make handoff-check-faults`` runs each check on a damaged view and passes
+only if the check fails with the expected message. The damaged views are
+listed below, and every one is caught.
+
+================================================  =====================================================
+Damage                                            Message
+================================================  =====================================================
+LEF pin adc_i[0] moved by 5 nm                    pin shapes differ from the DEF
+One met2 obstruction left out                     block metal outside the obstructions and pins
+Tracks 20 to 205 listed clear over the SRAMs      1,168 block shapes inside clear spans
+GDS top cell renamed                              top cells differ
+GDS label of adc_i[0] 10 um off its pin           label lies on no LEF shape of the pin
+Slow model checked as the fast one                624 port checks out of tolerance, worst 5.9 ns
+out_valid clock-to-output 50 ps late              out_valid clock-to-output off by 56 ps
+================================================  =====================================================
+
+5.3 Not checked
+---------------
+
+The reset ports of the functional mode are not compared (section 3.2). Pin
+capacitance, insertion delay, minimum period and pulse width are not compared
+on their own. Insertion delay and capacitance enter every port slack that is
+compared. The abstract is not checked against the chip's design rules, and
+no via layer is obstructed. The SPEF and netlists are checked only through
+the models that are built from them.
+
+6. Build
+========
+
+``make handoff`` rebuilds every view from ``build/flow/final.odb``,
+``final.def`` and ``final.gds`` in about 90 s at four threads, and copies
+the small views into ``handoff/``. The views of a rebuild from the same
+layout are equal to the committed ones byte for byte, except for the
+manifest's commit line. ``make handoff-check`` takes about 70 s and ``make
+handoff-check-faults`` about 90 s.
