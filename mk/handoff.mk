@@ -12,6 +12,9 @@ HANDOFF_MODES   = func shift
 FINAL_ODB       = $(FLOW_DIR)/final.odb
 STA            ?= sta -no_splash -exit
 
+# The finishing stage writes the database after the DEF
+$(FINAL_ODB): $(FLOW_DIR)/final.def ;
+
 # A generated view starts with a line that names its generator
 generated_line = sed -i -e '1i $(1)' -e '1{/^\/\* generated-by/d}' $(2)
 
