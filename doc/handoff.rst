@@ -182,7 +182,9 @@ Obstructions                        no block metal of the GDS on li1 to met4 out
 Reserved tracks                     no block metal of the GDS on met4 within a clear   1,052 tracks, 0 shapes
                                     span, and no obstruction over one
 Timing models                       every port slack of the model within 20 ps of      worst 13.0 ps (ss), 9.0 ps
-                                    the block's, per clock, setup and hold              (tt), 6.4 ps (ff), both modes
+                                    the block's, per clock, setup and hold, and each   (tt), 6.4 ps (ff), both modes
+                                    clock's early and late insertion delay within
+                                    20 ps of the block's
 ==================================  =================================================  ===============================
 
 The timing check times the routed block, with parasitics extracted afresh at
@@ -191,8 +193,11 @@ port context: the mode's clocks, port case analysis, drivers and loads,
 port delays of zero against one clock at a time and the clocks asynchronous
 to each other. Cell and net derates apply on both sides, and the SRAM
 derates and case analysis on inner pins on the block alone. A port whose
-path is timed on one side only fails as well. The functional models are
-compared on 624 port checks and the shift models on 630.
+path is timed on one side only fails as well. The insertion delays of the
+block are its early and late clock latency without derates, against the
+first entry, at zero clock transition, of the model's clock tree path
+tables. The functional models are compared on 636 checks and the shift
+models on 642.
 
 5.2 Checks on damaged views
 ---------------------------
@@ -209,17 +214,18 @@ One met2 obstruction left out                     block metal outside the obstru
 Tracks 20 to 205 listed clear over the SRAMs      1,168 block shapes inside clear spans
 GDS top cell renamed                              top cells differ
 GDS label of adc_i[0] 10 um off its pin           label lies on no LEF shape of the pin
-Slow model checked as the fast one                624 port checks out of tolerance, worst 5.9 ns
+Slow model checked as the fast one                636 checks out of tolerance, worst 5.9 ns
 out_valid clock-to-output 50 ps late              out_valid clock-to-output off by 56 ps
+clk_adc late insertion 30 ps short                clk_adc insertion off by 30 ps
 ================================================  =====================================================
 
 5.3 Not checked
 ---------------
 
 The reset ports of the functional mode are not compared (section 3.2). Pin
-capacitance, insertion delay, minimum period and pulse width are not compared
-on their own. Insertion delay and capacitance enter every port slack that is
-compared. The abstract is not checked against the chip's design rules, and
+capacitance, minimum period and pulse width are not compared on their own.
+Pin capacitance enters every input slack that is compared, through the
+input driver. The abstract is not checked against the chip's design rules, and
 no via layer is obstructed. The SPEF and netlists are checked only through
 the models that are built from them.
 
@@ -230,5 +236,5 @@ the models that are built from them.
 ``final.def`` and ``final.gds`` in about 90 s at four threads, and copies
 the small views into ``handoff/``. The views of a rebuild from the same
 layout are equal to the committed ones byte for byte, except for the
-manifest's commit line. ``make handoff-check`` takes about 70 s and ``make
-handoff-check-faults`` about 90 s.
+manifest's commit line. ``make handoff-check`` takes about 60 s and ``make
+handoff-check-faults`` about 110 s.

@@ -116,5 +116,21 @@ EOF
 liberty_check --liberty "$work/demod_func_tt_late_output.lib" --corner tt_025C_1v80 > "$work/liberty_output.log" 2>&1
 expect_failure "clock-to-output 50 ps late" "FAIL out_valid clk_core clock-to-output" "$work/liberty_output.log" $?
 
+# Largest insertion delay of clk_adc 30 ps short
+python3 - "$handoff/demod_func_ff_n40C_1v95.lib" "$work/demod_func_ff_short_tree.lib" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+start = text.index('pin("clk_adc")')
+group = text.index("timing_type : max_clock_tree_path", start)
+end = text.index("}", text.index("cell_fall", group))
+def earlier(match):
+    return re.sub(r"-?\d+\.?\d*(?:e-?\d+)?", lambda number: f"{float(number.group(0)) - 0.03:g}", match.group(0))
+block = re.sub(r'values\("[^;]*', earlier, text[group:end])
+open(sys.argv[2], "w").write(text[:group] + block + text[end:])
+EOF
+liberty_check --liberty "$work/demod_func_ff_short_tree.lib" --corner ff_n40C_1v95 > "$work/liberty_tree.log" 2>&1
+expect_failure "clk_adc insertion 30 ps short" "FAIL clk_adc rise insertion late" "$work/liberty_tree.log" $?
+
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ] && [ "$caught" -gt 0 ]

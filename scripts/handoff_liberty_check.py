@@ -58,12 +58,40 @@ def run_session(command, environment, log):
 
 def read_slacks(path):
     slacks = {}
+    insertion = {}
     with open(path) as handle:
         next(handle)
         for line in handle:
-            port, direction, clock, setup, hold = line.split()
+            words = line.split()
+            if words[0] == "insertion":
+                clock, edge, early, late = words[1:]
+                insertion[(clock, edge)] = (float(early), float(late))
+                continue
+            port, direction, clock, setup, hold = words
             slacks[(port, clock)] = (direction, setup, hold)
-    return slacks
+    return slacks, insertion
+
+
+# First value, at zero clock transition, of the clock tree path tables
+def model_insertion(liberty, clock):
+    with open(liberty) as handle:
+        text = handle.read()
+    start = text.find(f'pin("{clock}")')
+    if start < 0:
+        return None
+    end = text.find("    pin(", start + 1)
+    block = text[start:end if end > 0 else len(text)]
+    values = {}
+    for kind, index in (("min_clock_tree_path", 0), ("max_clock_tree_path", 1)):
+        group = block.find(f"timing_type : {kind}")
+        if group < 0:
+            return None
+        for edge in ("rise", "fall"):
+            match = re.search(rf'cell_{edge}\(\w+\) \{{\s*values\("([-0-9.e]+)', block[group:])
+            if not match:
+                return None
+            values.setdefault(edge, [None, None])[index] = float(match.group(1))
+    return values
 
 
 def main():
@@ -86,8 +114,8 @@ def main():
                 dict(environment, CHECK_SIDE="model", CHECK_OUT=model_slacks,
                      CHECK_LIBERTY=arguments.liberty, CHECK_WRAPPER=wrapper), stem + ".model.log")
 
-    block = read_slacks(block_slacks)
-    model = read_slacks(model_slacks)
+    block, block_insertion = read_slacks(block_slacks)
+    model, _ = read_slacks(model_slacks)
     if not block or set(block) != set(model):
         sys.exit(f"FAIL port lists differ: {len(block)} block and {len(model)} model entries")
 
@@ -117,6 +145,26 @@ def main():
                 rows.append(f"FAIL {key[0]} {key[1]} {label}: block slack {block_value} ns, model {model_value} ns, "
                             f"difference {difference * 1000:+.1f} ps")
 
+    # Clock insertion delays
+    if not block_insertion:
+        failures += 1
+        rows.append("FAIL no insertion delay measured on the block")
+    for clock in sorted({clock for clock, _ in block_insertion}):
+        values = model_insertion(arguments.liberty, clock)
+        if values is None:
+            failures += 1
+            rows.append(f"FAIL {clock}: no clock tree path in the model")
+            continue
+        for edge in ("rise", "fall"):
+            for label, block_value, model_value in zip(("early", "late"), block_insertion[(clock, edge)], values[edge]):
+                timed += 1
+                difference = model_value - block_value
+                worst = max(worst, abs(difference))
+                if abs(difference) > TOLERANCE_NS:
+                    failures += 1
+                    rows.append(f"FAIL {clock} {edge} insertion {label}: block {block_value:.4f} ns, "
+                                f"model {model_value:.4f} ns, difference {difference * 1000:+.1f} ps")
+
     with open(stem + ".compare.txt", "w") as handle:
         handle.write("\n".join(rows) + "\n")
     for row in rows[:20]:
@@ -126,7 +174,7 @@ def main():
     name = os.path.basename(arguments.liberty)
     if bounded:
         print(f"not compared, bounded by a maximum delay: {' '.join(bounded)}")
-    summary = f"{name}: {timed} port checks, worst difference {worst * 1000:.1f} ps, tolerance {TOLERANCE_NS * 1000:.0f} ps"
+    summary = f"{name}: {timed} port and insertion checks, worst difference {worst * 1000:.1f} ps, tolerance {TOLERANCE_NS * 1000:.0f} ps"
     if not timed:
         sys.exit(f"FAIL {name}: no port check was timed on both sides")
     if failures:

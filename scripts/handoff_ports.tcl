@@ -117,6 +117,28 @@ proc slack_text {value} {
   return [format %.4f $value]
 }
 
+# Insertion delay of each clock, measured without derates, because the
+# model's clock tree paths carry none
+set insertion {}
+if {$side eq "block"} {
+  set derate_lines [lsearch -all -inline -regexp $lines {^set_timing_derate }]
+  unset_timing_derate
+  foreach clock [all_clocks] {
+    with_output_to_variable text { report_clock_latency -clock $clock -digits 4 }
+    foreach edge {rise fall} {
+      set pattern [format {%s -> %s.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\n} $edge $edge]
+      if {![regexp $pattern $text -> early late]} {
+        puts "FAIL no $edge latency of [get_name $clock] in the report"
+        exit 2
+      }
+      lappend insertion [list [get_name $clock] $edge $early $late]
+    }
+  }
+  foreach line $derate_lines {
+    eval $line
+  }
+}
+
 set data_inputs [all_inputs -no_clocks]
 set outputs     [all_outputs]
 set report      [open $env(CHECK_OUT) w]
@@ -142,6 +164,11 @@ foreach clock [all_clocks] {
     }
     puts $report [format "%s %s %s %s %s" $name [get_property $port direction] $clock_name \
       [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]]]
+  }
+}
+if {$side eq "block"} {
+  foreach entry $insertion {
+    puts $report "insertion [join $entry { }]"
   }
 }
 close $report
