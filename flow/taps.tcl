@@ -135,7 +135,7 @@ foreach entry $row_macros {
     if {![dict exists $groups $level]} {
       continue
     }
-    set tie [odb::dbInst_create $block $tie_master tie_${label}_[string tolower $level]]
+    set tie [odb::dbInst_create $block $tie_master tie_cell_${label}_[string tolower $level]]
     place_fixed $tie $x [lindex $ys 0] [dict get $row_orient [lindex $ys 0]]
     set net [odb::dbNet_create $block tie_${label}_[string tolower $level]]
     [$tie findITerm $level] connect $net
