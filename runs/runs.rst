@@ -24,6 +24,7 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 4    Rules, scan enable and ECO  sign-off   5        +0.25     0         +0.09      0         0    1.06 mm2
 5    Rules, scan enable and ECO  ECO        5        +0.25     0         +0.09      0         0    1.06 mm2
 6    Final run                   sign-off   5        +0.55     0         +0.07      0         0    1.08 mm2
+7    Layout closure              sign-off   5        +0.43     0         +0.09      0         \-   1.07 mm2
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
@@ -49,3 +50,6 @@ A record of its own is kept for each run that decided something:
   enable tree, and the ECO stage.
 * Final run (run 6): the layout of the last RTL, its sign-off and the open
   items.
+* Frozen outline, tie rows and shift crossings (run 7): the outline as
+  constants, tie cells beside the far SRAM pins, the ECO margin, and the
+  scan_en bound between clocks in shift, with the layout checks only.
