@@ -8,6 +8,7 @@ from system_e import (CHIPS_PER_SYMBOL, DELAY_MAX, DELAY_MIN, COS_TABLE,
                       SIN_TABLE, pn_values, walsh_signs)
 
 MASK32 = 0xFFFFFFFF
+SYMBOL_MASK = 0xFFFFFF
 RELEASE_SYMBOLS = 34
 VITERBI_LAG = 95
 
@@ -82,7 +83,7 @@ class Settings:
             self.lock_threshold = data & 0xFFFF
         elif address == 0x019:
             self.branches = data & 0x1F
-            self.unit_delay = (data >> 8) & 0xFF
+            self.unit_delay = (data >> 8) & 0x1FFF
         elif address == 0x020:
             self.frame_bytes = data & 0xFFFF
         elif 0x100 <= address < 0x100 + 16 * self.fingers:
@@ -339,7 +340,7 @@ class Receiver:
             if cpi[-1] + 1 >= self.count:
                 break
             self.apply_writes(int(cpi[0]))
-            symbol = (raw_symbol + settings.align) & 0xFFFF
+            symbol = (raw_symbol + settings.align) & SYMBOL_MASK
             chip_base = raw_symbol * CHIPS_PER_SYMBOL
 
             results = []
@@ -379,6 +380,67 @@ def deinterleave(soft_words, first, last, branches, unit_delay):
         source = index + branch * unit_delay * branches
         if source in soft_words:
             output[index] = soft_words[source]
+    return output
+
+
+def deinterleaver_branches(branches):
+    return min(max(branches, 1), 16)
+
+
+def deinterleaver_span(branches, unit_delay):
+    branches = deinterleaver_branches(branches)
+    return branches * ((branches - 1) * unit_delay + 18)
+
+
+# ----------------------------------------------------------------------------
+# Deinterleaver store traffic
+# ----------------------------------------------------------------------------
+
+RING_ROWS = 1 << 17
+BRANCH_BYTES = 4 * RING_ROWS
+LEAD_ROWS = 2
+
+
+def store_address(base, branch, row):
+    burst = branch * (RING_ROWS // 16) + (row % RING_ROWS) // 16
+    return ((base & ~63) + 64 * burst) & MASK32
+
+
+def store_traffic(inputs, branches, unit_delay, base):
+    """Write and read bursts queued for a run of consecutive input symbols
+    that starts with a restart, each as (input symbol, byte address)."""
+    branches = deinterleaver_branches(branches)
+    writes = []
+    reads = []
+    for age, symbol in enumerate(inputs):
+        branch = symbol % branches
+        row = symbol // branches
+        if row % 16 == 15:
+            writes.append((symbol, store_address(base, branch, row)))
+        delay_rows = (branches - 1 - branch) * unit_delay + 18
+        ahead_row = (row - delay_rows + LEAD_ROWS) & SYMBOL_MASK
+        stored = symbol - delay_rows * branches
+        ahead_last = stored + (16 + LEAD_ROWS - 1) * branches
+        if ahead_row % 16 == 0 and (symbol - ahead_last) & SYMBOL_MASK <= age:
+            reads.append((symbol, store_address(base, branch, ahead_row)))
+    return writes, reads
+
+
+def store_output(soft_words, inputs, branches, unit_delay):
+    """Words that leave the deinterleaver, keyed by the decoder's index. A
+    word stored before the first input leaves as an erasure."""
+    branches = deinterleaver_branches(branches)
+    span = deinterleaver_span(branches, unit_delay)
+    erasure = np.zeros((4, 2), dtype=np.int64)
+    output = {}
+    for age, symbol in enumerate(inputs):
+        branch = symbol % branches
+        stored = (symbol - ((branches - 1 - branch) * unit_delay + 18) * branches) & SYMBOL_MASK
+        index = (symbol - span) & SYMBOL_MASK
+        if (symbol - stored) & SYMBOL_MASK > age:
+            output[index] = erasure
+        else:
+            output[index] = soft_words.get(stored, erasure)
     return output
 
 
@@ -436,7 +498,7 @@ def viterbi(words, channel):
         metrics = np.where(choose_odd, candidate_odd, candidate_even)
         decisions[index] = choose_odd.astype(np.int64)
 
-        if previous is not None and index == ((previous + 1) & 0xFFFF):
+        if previous is not None and index == ((previous + 1) & SYMBOL_MASK):
             run_length += 1
         else:
             run_length = 0
@@ -450,10 +512,10 @@ def viterbi(words, channel):
             state = best
             bits = {}
             for step in range(96):
-                symbol = (index - step) & 0xFFFF
+                symbol = (index - step) & SYMBOL_MASK
                 bits[symbol] = state >> 5
                 state = ((state & 31) << 1) | int(decisions[symbol][state])
-            block = [bits[(index - 95 + k) & 0xFFFF] for k in range(32)]
+            block = [bits[(index - 95 + k) & SYMBOL_MASK] for k in range(32)]
             blocks.append((index, block))
     return blocks
 
@@ -461,13 +523,14 @@ def viterbi(words, channel):
 def pack_bytes(blocks, channel, frame_bytes):
     output = []
     for index, block in blocks:
-        first = (index - 95) & 0xFFFF
+        first = (index - 95) & SYMBOL_MASK
         for number in range(4):
             value = 0
             for bit in block[8 * number: 8 * number + 8]:
                 value = (value << 1) | bit
-            start = (first + 8 * number) & 0xFFFF
-            frame = int(frame_bytes != 0 and (start // 8) % frame_bytes == 0)
+            start = (first + 8 * number) & SYMBOL_MASK
+            # The decoder counts bytes from bits 15:0 of the index
+            frame = int(frame_bytes != 0 and ((start & 0xFFFF) // 8) % frame_bytes == 0)
             output.append((index, number, channel, value, frame, start))
     return output
 

@@ -21,6 +21,7 @@ FINGERS = 5
 CHANNEL_CODES = (3, 21, 42, 60)
 OTHER_CODES = (7, 12, 26, 35, 49, 55)
 SYNC_BYTE = 0x47
+DI_BASE = 0x00100000
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
@@ -115,6 +116,15 @@ CASES = {
         "pn_wraps": 1, "start_symbol_offset": 5,
         "notes": "Stimulus starts mid-frame at interleaver branch 5, and "
                  "ALIGN_SYMBOLS restores the symbol phase.",
+    },
+    "long_span": {
+        "seed": 20, "samples": 131072, "paths": WORKLOAD_PATHS[:4],
+        "fingers": [0, 1, 2, 3], "carrier_hz": 80.0, "ppm": 0.0,
+        "snr_db": 10.0, "rms": 28.0, "branches": 16, "unit_delay": 8191,
+        "axi_latency": "longest", "store_check": True,
+        "notes": "Longest deinterleaver span (7.68 s). Only the first 4 ms "
+                 "run, so the store traffic and the erasures of words older "
+                 "than the first input are checked, not decoded frames.",
     },
 }
 
@@ -228,7 +238,7 @@ def register_writes(case, start_chip):
         (0x00C, PN_PERIOD),
         (0x010, (soft_shift << 8) | combiner_shift),
         (0x011, case["lock_threshold"]),
-        (0x018, 0x00100000),
+        (0x018, DI_BASE),
         (0x019, shape),
         (0x020, case["frame_bytes"]),
         (0x005, (32 * case["pn_wraps"]) & 0xFFFF),
@@ -332,6 +342,58 @@ def expected_bytes(case, decoded, channel_data, receiver, start_chip):
     return lines, references
 
 
+# Inputs that reach the deinterleaver: the combiner releases index n - 34 at
+# strobe n, from the first strobe, whose index is the ALIGN_SYMBOLS offset.
+# The last few strobes are left out, so that every listed burst has been
+# issued before the stimulus ends.
+def store_inputs(receiver):
+    first = receiver.settings.align - demod_model.RELEASE_SYMBOLS
+    return [(first + k) & demod_model.SYMBOL_MASK
+            for k in range(receiver.symbols - 8)]
+
+
+def store_bytes(case, receiver, inputs, start_chip):
+    """Decoded bytes of the words that leave the store, erasures included,
+    from the first frame of each channel to the last byte that leaves
+    before the stimulus ends."""
+    settings = receiver.settings
+    words = demod_model.store_output(receiver.soft_words, inputs,
+                                     settings.branches, settings.unit_delay)
+    span = demod_model.deinterleaver_span(settings.branches, settings.unit_delay)
+    lag = demod_model.VITERBI_LAG + span + demod_model.RELEASE_SYMBOLS
+    last_input = inputs[-1]
+    chosen = []
+    for channel in range(4):
+        blocks = demod_model.viterbi(words, channel)
+        stream = demod_model.pack_bytes(blocks, channel, case["frame_bytes"])
+        stream = [item for item in stream
+                  if (last_input - item[5] - lag - 2) & demod_model.SYMBOL_MASK
+                  < 1 << 23]
+        starts = [n for n, item in enumerate(stream) if item[4]]
+        if not starts:
+            raise RuntimeError(f"channel {channel}: no frame marker decoded")
+        kept = stream[starts[0]:]
+        complete = (len(kept) // case["frame_bytes"]) * case["frame_bytes"]
+        if complete < 2 * case["frame_bytes"]:
+            raise RuntimeError(f"channel {channel}: fewer than two frames")
+        chosen.extend(kept[:complete])
+
+    # Indices before the first input are negative, wrapped to 24 bits
+    def signed(index):
+        return index - (1 << 24) if index >= 1 << 23 else index
+
+    interleaving = (settings.branches - 1) * settings.unit_delay * settings.branches
+    reference_delay = case["paths"][0]["delay"]
+    lines = []
+    references = []
+    chosen.sort(key=lambda item: (signed(item[5]), item[2]))
+    for item in chosen:
+        chip = (signed(item[5]) + interleaving) * CHIPS_PER_SYMBOL
+        lines.append((item[2], item[3], item[4], signed(item[5]) // 8))
+        references.append(int(np.floor(2.0 * (chip - start_chip) + reference_delay)))
+    return lines, references
+
+
 # ----------------------------------------------------------------------------
 # Case generation
 # ----------------------------------------------------------------------------
@@ -368,12 +430,18 @@ def build(name):
         settings.write(address, data)
     writes = traffic_writes(case, start_chip)
     receiver = demod_model.Receiver(samples, settings, writes).run()
+    if case.get("store_check"):
+        inputs = store_inputs(receiver)
+        lines, references = store_bytes(case, receiver, inputs, start_chip)
+        traffic = demod_model.store_traffic(inputs, settings.branches,
+                                            settings.unit_delay, DI_BASE)
+        return case, samples, start_chip, writes, lines, references, receiver, traffic
     decoded = demod_model.decode(receiver.soft_words,
                                  min(receiver.soft_words),
                                  max(receiver.soft_words), settings)
     lines, references = expected_bytes(case, decoded, channel_data, receiver,
                                        start_chip)
-    return case, samples, start_chip, writes, lines, references, receiver
+    return case, samples, start_chip, writes, lines, references, receiver, None
 
 
 def header(kind):
@@ -382,7 +450,7 @@ def header(kind):
 
 
 def write_case(name, folder):
-    case, samples, start_chip, writes, lines, references, receiver = build(name)
+    case, samples, start_chip, writes, lines, references, receiver, traffic = build(name)
     os.makedirs(folder, exist_ok=True)
 
     with open(os.path.join(folder, "adc.hex"), "w") as handle:
@@ -412,6 +480,13 @@ def write_case(name, folder):
         for reference in references:
             handle.write(f"{reference}\n")
 
+    if traffic is not None:
+        with open(os.path.join(folder, "axi.txt"), "w") as handle:
+            handle.write(f"// {header('Store bursts in issue order, W or R, input symbol, address,')}\n")
+            for kind, bursts in (("W", traffic[0]), ("R", traffic[1])):
+                for symbol, address in bursts:
+                    handle.write(f"{kind} {symbol} {address:08X}\n")
+
     moves = [finger.moves for finger in receiver.fingers]
     description = {
         "generated_by": "model/generate.py",
@@ -433,6 +508,10 @@ def write_case(name, folder):
         "model_timebase_moves": receiver.moves_applied,
         "notes": case["notes"],
     }
+    if traffic is not None:
+        description["span_symbols"] = demod_model.deinterleaver_span(
+            case["branches"], case["unit_delay"])
+        description["store_bursts"] = [len(traffic[0]), len(traffic[1])]
     with open(os.path.join(folder, "case.json"), "w") as handle:
         json.dump(description, handle, indent=2)
         handle.write("\n")
