@@ -9,14 +9,14 @@ module combiner #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        symbol_strobe,
-  input  logic [15:0] symbol_index,
+  input  logic [23:0] symbol_index,
   input  logic        chain_valid,
   input  logic [165:0] chain_data,
   input  logic [4:0]  combiner_shift,
   input  logic [4:0]  soft_shift,
   output logic        soft_valid,
   output logic [31:0] soft_word,
-  output logic [15:0] soft_symbol
+  output logic [23:0] soft_symbol
 );
 
   localparam int RELEASE_SYMBOLS = 34;
@@ -88,7 +88,7 @@ module combiner #(
   logic        release_start;
   logic        release_pending;
   logic [1:0]  release_channel;
-  logic [15:0] release_symbol;
+  logic [23:0] release_symbol;
   logic        initializing;
   logic [7:0]  initialize_address;
 
@@ -153,7 +153,7 @@ module combiner #(
   );
 
   always_ff @(posedge release_clk) begin
-    release_symbol <= symbol_index - 16'(RELEASE_SYMBOLS);
+    release_symbol <= symbol_index - 24'(RELEASE_SYMBOLS);
   end
 
   // Operand selection

@@ -13,17 +13,17 @@ module deinterleaver (
   // Soft words in symbol order
   input  logic        soft_valid,
   input  logic [31:0] soft_word,
-  input  logic [15:0] soft_symbol,
+  input  logic [23:0] soft_symbol,
 
   // Soft words in code order
   output logic        out_valid,
   output logic [31:0] out_word,
-  output logic [15:0] out_symbol,
+  output logic [23:0] out_symbol,
 
   // Settings and status
   input  logic [31:0] di_base,
   input  logic [4:0]  di_branches,
-  input  logic [7:0]  di_unit_delay,
+  input  logic [12:0] di_unit_delay,
   output logic        underrun,
   input  logic        underrun_clear,
   output logic        axi_error,
@@ -78,15 +78,15 @@ module deinterleaver (
 
   // A break in the symbol sequence (reset or alignment) restarts the stream.
   // Words older than the first one after a restart leave as erasures and
-  // raise no underrun. Spans reach 61,488 symbols, beyond the reach of a
-  // signed 16-bit difference, so the stream age is counted instead and
-  // every symbol comparison is made as a distance back from the last input.
+  // raise no underrun. The stream age is counted, and every symbol
+  // comparison is made as a distance back from the last input, so none
+  // depends on where the 24-bit index wraps.
   logic [7:0]  tick_cycle;
   logic        started;
   logic        restart;
   logic        epoch;
-  logic [15:0] stream_age;
-  logic [15:0] last_symbol;
+  logic [23:0] stream_age;
+  logic [23:0] last_symbol;
   logic [31:0] input_word;
   logic        input_clk;
 
@@ -122,7 +122,7 @@ module deinterleaver (
     last_symbol <= soft_symbol;
     if (restart) begin
       stream_age <= '0;
-    end else if (stream_age != 16'hFFFF) begin
+    end else if (stream_age != 24'hFFFFFF) begin
       stream_age <= stream_age + 1'b1;
     end
   end
@@ -133,12 +133,12 @@ module deinterleaver (
 
   logic        schedule_done;
   logic [3:0]  branch;
-  logic [11:0] in_row;
+  logic [16:0] in_row;
   logic [8:0]  out_row;
-  logic [15:0] output_symbol;
-  logic [15:0] stored_symbol;
-  logic [11:0] ahead_row;
-  logic [15:0] ahead_last_symbol;
+  logic [23:0] output_symbol;
+  logic [23:0] stored_symbol;
+  logic [16:0] ahead_row;
+  logic [23:0] ahead_last_symbol;
 
   deinterleaver_schedule u_schedule (
     .clk               (clk),
@@ -164,20 +164,20 @@ module deinterleaver (
   // Write bursts waiting for the burst buffer: branch, group, last symbol, epoch
   logic        pending_push;
   logic        pending_pop;
-  logic [28:0] pending_head;
+  logic [41:0] pending_head;
   logic        pending_empty;
   logic        pending_full;
 
   // Write bursts waiting for a response: last symbol, epoch
   logic        issued_push;
-  logic [16:0] issued_head;
+  logic [24:0] issued_head;
   logic        issued_empty;
   logic        issued_full;
 
   // Reads waiting for their data to be written: branch, group, last symbol
   logic        request_push;
   logic        request_pop;
-  logic [27:0] request_head;
+  logic [40:0] request_head;
   logic        request_empty;
   logic        request_full;
 
@@ -208,26 +208,26 @@ module deinterleaver (
   // AXI reset, which discards those transactions.
   assign queue_rst_n = rst_n && axi_rst_n;
 
-  deinterleaver_queue #(.WIDTH(29)) u_pending (
+  deinterleaver_queue #(.WIDTH(42)) u_pending (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .flush     (1'b0),
     .push      (pending_push),
-    .push_data ({branch, in_row[11:4], last_symbol, epoch}),
+    .push_data ({branch, in_row[16:4], last_symbol, epoch}),
     .pop       (pending_pop),
     .head      (pending_head),
     .empty     (pending_empty),
     .full      (pending_full)
   );
 
-  deinterleaver_queue #(.WIDTH(17)) u_issued (
+  deinterleaver_queue #(.WIDTH(25)) u_issued (
     .clk       (clk),
     .rst_n     (queue_rst_n),
     .scan_en   (scan_en),
     .flush     (1'b0),
     .push      (issued_push),
-    .push_data ({pending_head[16:1], pending_head[0]}),
+    .push_data ({pending_head[24:1], pending_head[0]}),
     .pop       (write_done),
     .head      (issued_head),
     .empty     (issued_empty),
@@ -239,13 +239,13 @@ module deinterleaver (
   assign before_start_ahead = last_symbol - ahead_last_symbol > stream_age;
   assign request_push       = schedule_done && ahead_row[3:0] == 4'd0 && !before_start_ahead;
 
-  deinterleaver_queue #(.WIDTH(28)) u_request (
+  deinterleaver_queue #(.WIDTH(41)) u_request (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .flush     (restart),
     .push      (request_push),
-    .push_data ({branch, ahead_row[11:4], ahead_last_symbol}),
+    .push_data ({branch, ahead_row[16:4], ahead_last_symbol}),
     .pop       (request_pop),
     .head      (request_head),
     .empty     (request_empty),
@@ -258,7 +258,7 @@ module deinterleaver (
     .scan_en   (scan_en),
     .flush     (1'b0),
     .push      (request_pop),
-    .push_data ({request_head[27:24], request_head[20:16], epoch}),
+    .push_data ({request_head[40:37], request_head[28:24], epoch}),
     .pop       (destination_pop),
     .head      (destination_head),
     .empty     (destination_empty),
@@ -305,7 +305,7 @@ module deinterleaver (
     if (schedule_done) begin
       stage_write_address <= {in_row[4], branch, in_row[3:0]};
     end else begin
-      stage_write_address <= {pending_head[17], pending_head[28:25], copy_count[3:0]};
+      stage_write_address <= {pending_head[25], pending_head[41:38], copy_count[3:0]};
     end
     stage_write_wdata <= input_word;
   end
@@ -370,9 +370,9 @@ module deinterleaver (
     .gated_clk (write_address_clk)
   );
 
-  // One 16 kB ring per branch, 256 bursts of 64 bytes each
+  // One 512 kB ring per branch, 8,192 bursts of 64 bytes each
   always_ff @(posedge write_address_clk) begin
-    write_address <= {di_base[31:6] + {14'd0, pending_head[28:17]}, 6'd0};
+    write_address <= {di_base[31:6] + {9'd0, pending_head[41:25]}, 6'd0};
   end
 
   // ==========================================================================
@@ -380,7 +380,7 @@ module deinterleaver (
   // ==========================================================================
 
   logic        written_valid;
-  logic [15:0] written_symbol;
+  logic [23:0] written_symbol;
   logic        request_written;
   logic        read_address_clk;
 
@@ -396,12 +396,12 @@ module deinterleaver (
 
   always_ff @(posedge clk) begin
     if (write_done && !issued_empty && issued_head[0] == epoch) begin
-      written_symbol <= issued_head[16:1];
+      written_symbol <= issued_head[24:1];
     end
   end
 
   assign request_written = written_valid
-                           && last_symbol - written_symbol <= last_symbol - request_head[15:0];
+                           && last_symbol - written_symbol <= last_symbol - request_head[23:0];
   assign request_pop     = !request_empty && request_written && read_free && !read_start
                            && !destination_full;
 
@@ -421,7 +421,7 @@ module deinterleaver (
   );
 
   always_ff @(posedge read_address_clk) begin
-    read_address <= {di_base[31:6] + {14'd0, request_head[27:16]}, 6'd0};
+    read_address <= {di_base[31:6] + {9'd0, request_head[40:24]}, 6'd0};
   end
 
   // ==========================================================================

@@ -6,17 +6,17 @@ module deinterleaver_schedule (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [15:0] symbol,
+  input  logic [23:0] symbol,
   input  logic [4:0]  branches,
-  input  logic [7:0]  unit_delay,
+  input  logic [12:0] unit_delay,
   output logic        done,
   output logic [3:0]  branch,
-  output logic [11:0] in_row,
+  output logic [16:0] in_row,
   output logic [8:0]  out_row,
-  output logic [15:0] out_symbol,
-  output logic [15:0] stored_symbol,
-  output logic [11:0] ahead_row,
-  output logic [15:0] ahead_last_symbol
+  output logic [23:0] out_symbol,
+  output logic [23:0] stored_symbol,
+  output logic [16:0] ahead_row,
+  output logic [23:0] ahead_last_symbol
 );
 
   // Rows of common delay and of read lead
@@ -34,23 +34,23 @@ module deinterleaver_schedule (
   } state_t;
 
   state_t      state;
-  logic [3:0]  count;
+  logic [4:0]  count;
   logic [4:0]  divisor;
-  logic [15:0] dividend;
+  logic [23:0] dividend;
   logic [3:0]  remainder;
   logic [4:0]  shifted;
   logic [4:0]  multiplier;
-  logic [15:0] multiplicand;
-  logic [15:0] accumulator;
-  logic [15:0] delay_rows;
-  logic [15:0] start_symbol;
-  logic [15:0] extra_symbols;
-  logic [15:0] ahead_symbols;
-  logic [15:0] quotient;
-  logic [15:0] output_row;
-  logic [15:0] lead_row;
-  logic [11:0] total_rows;
-  logic [15:0] total_symbols;
+  logic [23:0] multiplicand;
+  logic [23:0] accumulator;
+  logic [23:0] delay_rows;
+  logic [23:0] start_symbol;
+  logic [23:0] extra_symbols;
+  logic [23:0] ahead_symbols;
+  logic [23:0] quotient;
+  logic [23:0] output_row;
+  logic [23:0] lead_row;
+  logic [16:0] total_rows;
+  logic [23:0] total_symbols;
 
   // ==========================================================================
   // Settings
@@ -74,13 +74,13 @@ module deinterleaver_schedule (
   // Every word is delayed by B ((B - 1) U + 18) symbols in all, so the
   // coded index is the input symbol less this constant, whatever the branch.
   always_ff @(posedge clk) begin
-    extra_symbols <= 16'(divisor) * 16'(EXTRA_ROWS);
-    ahead_symbols <= 16'(divisor) * 16'(16 + LEAD_ROWS - 1);
-    total_rows    <= 12'(divisor - 5'd1) * 12'(unit_delay) + 12'(EXTRA_ROWS);
-    total_symbols <= 16'(divisor) * 16'(total_rows);
+    extra_symbols <= 24'(divisor) * 24'(EXTRA_ROWS);
+    ahead_symbols <= 24'(divisor) * 24'(16 + LEAD_ROWS - 1);
+    total_rows    <= 17'(divisor - 5'd1) * 17'(unit_delay) + 17'(EXTRA_ROWS);
+    total_symbols <= 24'(divisor) * 24'(total_rows);
   end
 
-  assign shifted = {remainder[3:0], dividend[15]};
+  assign shifted = {remainder[3:0], dividend[23]};
 
   // ==========================================================================
   // Sequence
@@ -97,26 +97,26 @@ module deinterleaver_schedule (
         IDLE: begin
           if (start) begin
             state <= DIVIDE;
-            count <= 4'd15;
+            count <= 5'd23;
           end
         end
         DIVIDE: begin
           count <= count - 1'b1;
-          if (count == 4'd0) begin
+          if (count == 5'd0) begin
             state <= MULTIPLY_ROWS;
-            count <= 4'd3;
+            count <= 5'd3;
           end
         end
         MULTIPLY_ROWS: begin
           count <= count - 1'b1;
-          if (count == 4'd0) begin
+          if (count == 5'd0) begin
             state <= MULTIPLY_SYMBOLS;
-            count <= 4'd4;
+            count <= 5'd4;
           end
         end
         MULTIPLY_SYMBOLS: begin
           count <= count - 1'b1;
-          if (count == 4'd0) begin
+          if (count == 5'd0) begin
             state <= SUBTRACT;
           end
         end
@@ -157,14 +157,14 @@ module deinterleaver_schedule (
       DIVIDE: begin
         if (shifted >= divisor) begin
           remainder <= 4'(shifted - divisor);
-          dividend  <= {dividend[14:0], 1'b1};
+          dividend  <= {dividend[22:0], 1'b1};
         end else begin
           remainder <= shifted[3:0];
-          dividend  <= {dividend[14:0], 1'b0};
+          dividend  <= {dividend[22:0], 1'b0};
         end
-        if (count == 4'd0) begin
+        if (count == 5'd0) begin
           multiplier   <= divisor - 5'd1 - (shifted >= divisor ? shifted - divisor : shifted);
-          multiplicand <= 16'(unit_delay);
+          multiplicand <= 24'(unit_delay);
           accumulator  <= '0;
         end
       end
@@ -174,7 +174,7 @@ module deinterleaver_schedule (
         end
         multiplier   <= multiplier >> 1;
         multiplicand <= multiplicand << 1;
-        if (count == 4'd0) begin
+        if (count == 5'd0) begin
           delay_rows   <= multiplier[0] ? accumulator + multiplicand : accumulator;
           multiplier   <= divisor;
           multiplicand <= multiplier[0] ? accumulator + multiplicand : accumulator;
@@ -196,11 +196,11 @@ module deinterleaver_schedule (
         out_symbol    <= start_symbol - total_symbols;
       end
       OFFSET: begin
-        output_row    <= output_row - 16'(EXTRA_ROWS);
+        output_row    <= output_row - 24'(EXTRA_ROWS);
         stored_symbol <= stored_symbol - extra_symbols;
       end
       AHEAD: begin
-        lead_row          <= output_row + 16'(LEAD_ROWS);
+        lead_row          <= output_row + 24'(LEAD_ROWS);
         ahead_last_symbol <= stored_symbol + ahead_symbols;
       end
       default: begin
@@ -208,13 +208,13 @@ module deinterleaver_schedule (
     endcase
   end
 
-  // Rows wrap with the 4096-row ring of each branch
-  assign in_row    = quotient[11:0];
+  // Rows wrap with the 131,072-row ring of each branch
+  assign in_row    = quotient[16:0];
   assign out_row   = output_row[8:0];
-  assign ahead_row = lead_row[11:0];
+  assign ahead_row = lead_row[16:0];
 
   logic unused_rows;
 
-  assign unused_rows = ^{quotient[15:12], output_row[15:9], lead_row[15:12]};
+  assign unused_rows = ^{quotient[23:17], output_row[23:9], lead_row[23:17]};
 
 endmodule

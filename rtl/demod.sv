@@ -172,7 +172,7 @@ module demod #(
   logic [15:0]           lock_threshold;
   logic [31:0]           di_base;
   logic [4:0]            di_branches;
-  logic [7:0]            di_unit_delay;
+  logic [12:0]           di_unit_delay;
   logic [15:0]           frame_bytes;
   logic [FINGERS-1:0]    finger_enable;
   logic [FINGERS*12-1:0] finger_delay;
@@ -187,7 +187,7 @@ module demod #(
   logic                  output_overflow;
   logic                  strobe_overrun;
   logic                  axi_error;
-  logic [15:0]           symbol_index;
+  logic [23:0]           symbol_index;
   logic [FINGERS-1:0]    finger_lock;
   logic [FINGERS-1:0]    finger_at_limit;
   logic [FINGERS-1:0]    finger_settled;
@@ -400,7 +400,7 @@ module demod #(
 
   logic        soft_valid;
   logic [31:0] soft_word;
-  logic [15:0] soft_symbol;
+  logic [23:0] soft_symbol;
 
   combiner #(
     .FINGERS (FINGERS)
@@ -425,7 +425,9 @@ module demod #(
 
   logic        coded_valid;
   logic [31:0] coded_word;
-  logic [15:0] coded_symbol;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0] coded_symbol;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        released_valid;
 
   // Release words enter the deinterleaver only once firmware sets run
@@ -494,13 +496,15 @@ module demod #(
   // Viterbi decoder and output
   // ==========================================================================
 
+  // The decoder keeps only bits 15:0 of the index. Its byte and frame
+  // counts agree with the whole index while FRAME_BYTES divides 8,192.
   viterbi u_viterbi (
     .clk            (clk_core),
     .rst_n          (unit_rst_n[RESET_VITERBI]),
     .scan_en        (scan_en),
     .in_valid       (coded_valid),
     .in_word        (coded_word),
-    .in_symbol      (coded_symbol),
+    .in_symbol      (coded_symbol[15:0]),
     .frame_bytes    (frame_bytes),
     .out_valid      (out_valid),
     .out_ready      (out_ready),

@@ -34,7 +34,7 @@ module registers #(
   output logic [15:0]          lock_threshold,
   output logic [31:0]          di_base,
   output logic [4:0]           di_branches,
-  output logic [7:0]           di_unit_delay,
+  output logic [12:0]          di_unit_delay,
   output logic [15:0]          frame_bytes,
   output logic [FINGERS-1:0]    finger_enable,
   output logic [FINGERS*12-1:0] finger_delay,
@@ -45,7 +45,7 @@ module registers #(
 
   // Status
   input  logic [4:0]           sticky_status,
-  input  logic [15:0]          symbol_index,
+  input  logic [23:0]          symbol_index,
   input  logic [FINGERS-1:0]    finger_lock,
   input  logic [FINGERS-1:0]    finger_at_limit,
   input  logic [FINGERS-1:0]    finger_settled,
@@ -99,7 +99,7 @@ module registers #(
   localparam logic [4:0]  RESET_SOFT_SHIFT        = 5'd8;
   localparam logic [15:0] RESET_LOCK_THRESHOLD    = 16'h0040;
   localparam logic [4:0]  RESET_DI_BRANCHES       = 5'd4;
-  localparam logic [7:0]  RESET_DI_UNIT_DELAY     = 8'd1;
+  localparam logic [12:0] RESET_DI_UNIT_DELAY     = 13'd1;
   localparam logic [15:0] RESET_FRAME_BYTES       = 16'd188;
   localparam logic [11:0] RESET_F_DELAY           = 12'd2048;
   localparam logic [23:0] RESET_F_CODES           = {6'd4, 6'd3, 6'd2, 6'd1};
@@ -259,7 +259,7 @@ module registers #(
         end
         ADDRESS_DI_SHAPE: begin
           di_branches   <= access_data[4:0];
-          di_unit_delay <= access_data[15:8];
+          di_unit_delay <= access_data[20:8];
         end
         ADDRESS_FRAME_BYTES: begin
           frame_bytes <= access_data[15:0];
@@ -434,7 +434,7 @@ module registers #(
       ADDRESS_CONTROL:         global_next = {31'd0, run};
       ADDRESS_STATUS:          global_next = {27'd0, sticky_status};
       ADDRESS_CHIP_CYCLES_MAX: global_next = {28'd0, chip_cycles_max};
-      ADDRESS_SYMBOL_INDEX:    global_next = {16'd0, symbol_index};
+      ADDRESS_SYMBOL_INDEX:    global_next = {8'd0, symbol_index};
       ADDRESS_TIMING:          global_next = {20'd0, timing_gain_shift, 4'd0, ref_finger};
       ADDRESS_PN_POLY_I:       global_next = {17'd0, pn_poly_i};
       ADDRESS_PN_POLY_Q:       global_next = {17'd0, pn_poly_q};
@@ -444,7 +444,7 @@ module registers #(
       ADDRESS_COMBINE:         global_next = {19'd0, soft_shift, 3'd0, combiner_shift};
       ADDRESS_LOCK_THRESHOLD:  global_next = {16'd0, lock_threshold};
       ADDRESS_DI_BASE:         global_next = di_base;
-      ADDRESS_DI_SHAPE:        global_next = {16'd0, di_unit_delay, 3'd0, di_branches};
+      ADDRESS_DI_SHAPE:        global_next = {11'd0, di_unit_delay, 3'd0, di_branches};
       ADDRESS_FRAME_BYTES:     global_next = {16'd0, frame_bytes};
       default:                 global_next = 32'd0;
     endcase

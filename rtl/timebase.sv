@@ -26,7 +26,7 @@ module timebase #(
   output logic [11:0]        chip_position_int,
   output logic [10:0]        chip_index,
   output logic [5:0]         chip_in_symbol,
-  output logic [15:0]        symbol_index,
+  output logic [23:0]        symbol_index,
   output logic               symbol_strobe,
   output logic [2:0]         cycle_in_chip,
 
@@ -341,7 +341,7 @@ module timebase #(
   end
 
   // Alignment offset, taken at the next symbol start
-  logic [15:0] align_step;
+  logic [23:0] align_step;
   logic        align_pending;
   logic        align_clk;
 
@@ -354,7 +354,7 @@ module timebase #(
 
   // Held with the symbol increment already added
   always_ff @(posedge align_clk) begin
-    align_step <= align_offset + 16'd1;
+    align_step <= {{8{align_offset[15]}}, align_offset} + 24'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -377,11 +377,11 @@ module timebase #(
   // The first symbol start after reset brings the index to zero
   always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_index <= 16'hFFFF;
+      symbol_index <= 24'hFFFFFF;
     end else if (align_pending) begin
       symbol_index <= symbol_index + align_step;
     end else begin
-      symbol_index <= symbol_index + 16'd1;
+      symbol_index <= symbol_index + 24'd1;
     end
   end
 
