@@ -349,29 +349,49 @@ def expected_bytes(case, decoded, channel_data, receiver, start_chip):
 def store_inputs(receiver):
     first = receiver.settings.align - demod_model.RELEASE_SYMBOLS
     return [(first + k) & demod_model.SYMBOL_MASK
-            for k in range(receiver.symbols - 8)]
+            for k in range(receiver.symbols - 16)]
 
 
 def store_bytes(case, receiver, inputs, start_chip):
     """Decoded bytes of the words that leave the store, erasures included,
-    from the first frame of each channel to the last byte that leaves
-    before the stimulus ends."""
+    from the first frame of each channel that does not depend on the words
+    of unsettled fingers, to the last byte that leaves before the stimulus
+    ends."""
     settings = receiver.settings
     words = demod_model.store_output(receiver.soft_words, inputs,
                                      settings.branches, settings.unit_delay)
+
+    # The model is not bit-exact before the fingers settle, so a second
+    # decode takes noise for those words, and bytes count only from the
+    # first frame after which both decodes agree.
+    clean = first_clean_bit(case, start_chip)
+    rng = np.random.default_rng(case["seed"])
+    noisy = {symbol: (rng.integers(-7, 8, (4, 2)) if symbol < clean else word)
+             for symbol, word in receiver.soft_words.items()}
+    other = demod_model.store_output(noisy, inputs, settings.branches,
+                                     settings.unit_delay)
+
     span = demod_model.deinterleaver_span(settings.branches, settings.unit_delay)
     lag = demod_model.VITERBI_LAG + span + demod_model.RELEASE_SYMBOLS
     last_input = inputs[-1]
     chosen = []
     for channel in range(4):
-        blocks = demod_model.viterbi(words, channel)
-        stream = demod_model.pack_bytes(blocks, channel, case["frame_bytes"])
-        stream = [item for item in stream
-                  if (last_input - item[5] - lag - 2) & demod_model.SYMBOL_MASK
-                  < 1 << 23]
-        starts = [n for n, item in enumerate(stream) if item[4]]
+        streams = []
+        for source in (words, other):
+            blocks = demod_model.viterbi(source, channel)
+            stream = demod_model.pack_bytes(blocks, channel, case["frame_bytes"])
+            streams.append([item for item in stream
+                            if (last_input - item[5] - lag - 2) & demod_model.SYMBOL_MASK
+                            < 1 << 23])
+        stream, alternative = streams
+        if len(stream) != len(alternative):
+            raise RuntimeError(f"channel {channel}: decodes differ in length")
+        agree = len(stream)
+        while agree > 0 and stream[agree - 1][3:5] == alternative[agree - 1][3:5]:
+            agree -= 1
+        starts = [n for n, item in enumerate(stream) if item[4] and n >= agree]
         if not starts:
-            raise RuntimeError(f"channel {channel}: no frame marker decoded")
+            raise RuntimeError(f"channel {channel}: no settled frame marker decoded")
         kept = stream[starts[0]:]
         complete = (len(kept) // case["frame_bytes"]) * case["frame_bytes"]
         if complete < 2 * case["frame_bytes"]:
