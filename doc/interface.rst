@@ -140,9 +140,27 @@ The master never drops a valid before its ready, and write data follows the
 order of the write addresses. At most one write burst is on the W channel, at
 most four writes wait for their B response and at most four reads are
 outstanding. axi_rready is high at most every other cycle, so the slave must
-accept it low on any cycle. The deinterleaver store takes 256 KB from
-DI_BASE: row r of branch j is the 32-bit word at DI_BASE + 16384 j +
-4 (r mod 4096), and each burst holds 16 consecutive rows of one branch.
+accept it low on any cycle.
+
+1.4.1 Store footprint
+~~~~~~~~~~~~~~~~~~~~~
+
+Row r of branch j is the 32-bit word at DI_BASE + 524288 j + 4 (r mod
+131072), and each burst holds 16 consecutive rows of one branch. A store of B
+branches therefore takes 524288 B bytes, from DI_BASE to DI_BASE + 524288 B
+- 1, whatever the unit delay. The store must not cross the 4 GB boundary,
+because the address wraps there. The footprint of each branch count is
+listed below.
+
+========  =========  ========================================
+Branches  Bytes      Address range from DI_BASE
+========  =========  ========================================
+1         512 KB     0x000000 to 0x07FFFF
+2         1 MB       0x000000 to 0x0FFFFF
+4         2 MB       0x000000 to 0x1FFFFF
+8         4 MB       0x000000 to 0x3FFFFF
+16        8 MB       0x000000 to 0x7FFFFF
+========  =========  ========================================
 
 1.5 Register ring (south)
 -------------------------
@@ -282,8 +300,8 @@ Address  Name             Access  Reset        Fields
 0x001    CONTROL          RW      0x00000000   [0] run
 0x002    STATUS           W1C     0x00000000   [0] fifo_overflow, [1] deint_underrun, [2] output_overflow, [3] strobe_overrun, [4] axi_error
 0x003    CHIP_CYCLES_MAX  RO      0x00000000   [3:0] largest strobe-to-last-accumulation count, any write restarts it
-0x004    SYMBOL_INDEX     RO      0x0000FFFF   [15:0] aligned symbol index now in the timebase, 0 from the first symbol after reset
-0x005    ALIGN_SYMBOLS    WO      0x00000000   [15:0] signed offset added to the symbol index at the next symbol boundary
+0x004    SYMBOL_INDEX     RO      0x00FFFFFF   [23:0] aligned symbol index now in the timebase, 0 from the first symbol after reset
+0x005    ALIGN_SYMBOLS    WO      0x00000000   [15:0] signed offset, extended to 24 bits and added to the symbol index at the next symbol boundary
 0x006    TIMING           RW      0x00000F00   [3:0] ref_finger, [11:8] timing_gain_shift
 0x008    PN_POLY_I        RW      0x00000003   [14:0] feedback taps of the I sequence
 0x009    PN_POLY_Q        RW      0x00000011   [14:0] feedback taps of the Q sequence
@@ -293,7 +311,7 @@ Address  Name             Access  Reset        Fields
 0x010    COMBINE          RW      0x0000080A   [4:0] combiner_shift, [12:8] soft_shift
 0x011    LOCK_THRESHOLD   RW      0x00000040   [15:0] pilot energy above which a settled finger reports lock
 0x018    DI_BASE          RW      0x00000000   [31:6] SDRAM byte address of the deinterleaver store
-0x019    DI_SHAPE         RW      0x00000104   [4:0] branches (1 to 16), [15:8] unit_delay (0 to 255)
+0x019    DI_SHAPE         RW      0x00000104   [4:0] branches (1 to 16), [20:8] unit_delay (0 to 8191)
 0x020    FRAME_BYTES      RW      0x000000BC   [15:0] bytes per frame and channel (1 to 65535)
 =======  ===============  ======  ===========  =================================
 
@@ -316,10 +334,13 @@ the next cycle it holds the largest of them. It reads 0 only until a finger
 has measured.
 
 DI_SHAPE.branches reads back as written, but the deinterleaver uses 1 branch
-for a value of 0 and 16 branches for any value above 16. FRAME_BYTES may take
-any value from 1 to 65535, but the frame phase survives the 16-bit index wrap
-only when FRAME_BYTES divides 8,192, as the demod Specification states in
-section 2.9.
+for a value of 0 and 16 branches for any value above 16. The span that
+DI_SHAPE sets is B ((B - 1) U + 18) symbols, from 18 symbols to 1,966,128
+symbols (7.68 s). The branch phase survives the wrap of the 24-bit index only
+when B is 1, 2, 4, 8 or 16. FRAME_BYTES may take any value from 1 to 65535,
+but the frame phase survives the wrap of bits 15:0 of the index only when
+FRAME_BYTES divides 8,192, as the demod Specification states in sections 2.7
+and 2.9.
 
 3.3 Finger registers
 --------------------

@@ -117,7 +117,7 @@ the paths' relative motion.
 
 The timebase counts chip_index modulo PN_PERIOD and the raw symbol count. The
 aligned symbol index is the raw count plus the offset that ALIGN_SYMBOLS
-writes have added. A write takes effect at the next symbol strobe, so every
+writes have added, modulo 2^24. A write takes effect at the next symbol strobe, so every
 unit downstream sees one jump of the index. The combiner, deinterleaver,
 decoder and output derive their branch, byte and frame counters from the
 aligned index only (section 5).
@@ -320,25 +320,51 @@ a 16-word burst of one branch and 2 B for the write, its response, the read
 and the prefetch lead. The shortest span is 18 B symbols, reached with U = 0,
 and 18 symbols at B = 1.
 
-Branch j, row r = floor(s / B) is stored at DI_BASE + 16,384 j + 4 (r mod
-4,096), so the store takes 256 KB. Writes gather 16 rows of one branch in the
-write staging macro and leave as one 8-beat burst. Reads are issued only for
-bursts whose write response has returned, prefetch into the read staging
-macro, and words leave on the symbol schedule, 45 cycles after the input word
-of the same symbol. A write latency (AWVALID to the B handshake) and a read
-latency (ARVALID to the last R beat) of up to 512 cycles each are hidden, with
-write plus read at most 3 B T - 30 cycles for a symbol of T cycles. A burst
-that is later leaves its words as erasures and sets STATUS.deint_underrun. A
-B or R beat whose response is not OKAY sets STATUS.axi_error, and a read burst
-with such a beat is treated as late, so its words leave as erasures and
-deint_underrun is set as well. A word older than the first input after a
-restart also leaves as an erasure, without the flag.
+Branch j, row r = floor(s / B) is stored at DI_BASE + 524,288 j + 4 (r mod
+131,072), so each branch has a ring of 131,072 rows (512 KB) and the store
+takes B x 512 KB. Writes gather 16 rows of one branch in the write staging
+macro and leave as one 8-beat burst. Reads are issued only for bursts whose
+write response has returned, prefetch into the read staging macro, and words
+leave on the symbol schedule, 45 cycles after the input word of the same
+symbol. A write latency (AWVALID to the B handshake) and a read latency
+(ARVALID to the last R beat) of up to 512 cycles each are hidden, with write
+plus read at most 3 B T - 38 cycles for a symbol of T cycles. A burst that is
+later leaves its words as erasures and sets STATUS.deint_underrun. A B or R
+beat whose response is not OKAY sets STATUS.axi_error, and a read burst with
+such a beat is treated as late, so its words leave as erasures and
+deint_underrun is set as well.
 
-With unit_delay at most 255 the longest span is 16 (15 x 255 + 18) = 61,488
-symbols (0.24 s), and the rows then stay within the 4,096-row rings. The
-branch and row come from the 16-bit
-symbol index, so B must divide 65,536 for the branch phase to survive the
-index wrap.
+A word older than the first input after a restart leaves as an erasure,
+without the flag. The store is never trusted across a restart, because after
+a reset or an ALIGN_SYMBOLS write its contents belong to another stream or
+phase. After a restart the output therefore carries real words on every
+branch only once D symbols have passed.
+
+The unit delay is 13 bits (0 to 8,191), the rings are 131,072 rows and the
+aligned symbol index is 24 bits. The longest span at each branch count is
+listed below, with U = 8,191 and 256,000 symbols per second.
+
+========  ===================  ========
+Branches  Longest span         Seconds
+========  ===================  ========
+1         18 symbols           0.00007
+2         16,418 symbols       0.064
+4         98,364 symbols       0.38
+8         458,840 symbols      1.79
+16        1,966,128 symbols    7.68
+========  ===================  ========
+
+A span of at least 4 s (1,024,000 symbols) needs B = 16 and U >= 4,266. A
+word waits at most (B - 1) U + 18 <= 122,883 rows between its write and its
+read, so a row is never overwritten before it has been read. The branch and
+row come from the 24-bit index, so B must divide 2^24 (1, 2, 4, 8 or 16) for
+the branch phase and the ring position to survive the index wrap, which comes
+every 65.5 s.
+
+The schedule that derives the branch, rows and symbols of each input word is
+a restoring division of the index by B followed by two shift-and-add
+products, and it ends 36 cycles after the input word, ahead of the output
+read at cycle 40.
 
 2.8 Viterbi decoder
 -------------------
@@ -380,9 +406,10 @@ block stay held until words resume, and a core reset clears them.
 With out_ready held at 1 the FIFO never holds more than one byte. A stall
 lets the backlog build up to 8 bytes, and it then drains at one byte per
 cycle, after which the fixed timing applies again. A byte that meets a full
-FIFO is dropped and sets STATUS.output_overflow. FRAME_BYTES must divide
-8,192 for the frame phase to survive the 16-bit index wrap, so a 188-byte
-transport packet cannot be marked by out_frame across the wrap.
+FIFO is dropped and sets STATUS.output_overflow. The decoder and the output
+count bytes and frames from bits 15:0 of the index, so FRAME_BYTES must divide
+8,192 for the frame phase to survive the wrap of those bits, and a 188-byte
+transport packet cannot be marked by out_frame across it.
 
 
 3. Register Ring and Register File
@@ -727,10 +754,13 @@ The points below are known limits of the design as specified.
 * The delay steps by one ADC sample at each timebase move when the ADC clock
   is off the transmitter's chip clock (section 4.2). The one-cycle limit holds
   only while the timebase does not move.
-* The span is limited to 0.24 s by the 8-bit unit delay and the 4,096-row
-  rings, where the plan asks for several seconds (section 2.7).
-* B and FRAME_BYTES must divide 65,536 and 8,192, because the branch, byte and
-  frame counters derive from the 16-bit symbol index (sections 2.7 and 2.9).
+* B and FRAME_BYTES must divide 2^24 and 8,192, because the branch counter
+  derives from the 24-bit symbol index and the byte and frame counters from
+  its bits 15:0 (sections 2.7 and 2.9).
+* After a restart the deinterleaver erases every word stored before it, so a
+  run at a span of several seconds decodes nothing for the first D symbols,
+  and no simulation of the project reaches the end of the longest span
+  (section 11.1).
 * The code loop's 3:1 rule has no hysteresis and follows only paths whose
   pilot stands about 10 dB over noise and interference in one symbol. A
   reference finger that moves back and forth steps the delay each time
@@ -764,7 +794,23 @@ dr5_axi_reset   workload            rst_core_n at each beat of a read and a writ
 dr6_ring_reset  workload            rst_ring_n and rst_core_n at each cycle of a ring write and read
 dr7_moves       dr7_moves           Code-loop moves through every sample phase of a line, bytes bit-exact
 align           align               Stimulus starts mid-frame at branch 5, ALIGN_SYMBOLS from registers.txt restores the phase
+long_span       long_span           B = 16 and U = 8,191 (1,966,128 symbols) with 512-cycle AXI latency, burst addresses and erasures
 ==============  ==================  ========================================================================
+
+The long_span run covers 4 ms of a 7.68 s span, because a run that reaches
+the end of the span would simulate for hours, and a store filled before the
+run cannot shorten it, since the block erases every word stored before its
+first input (section 2.7). The run checks that the write and read burst
+addresses on the AXI port equal those of axi.txt, in order, and that no
+underrun or AXI error is set. In that time only branch 15 returns stored
+words and every other word leaves as an erasure, so the decoded bytes are
+zero. expected.txt holds them from the first frame that does not depend on
+the words of unsettled fingers, and a word that leaves unerased when it
+should be erased makes them differ. The run leaves unchecked whether the
+branch 15 words that are read back reach the decoder (the bytes are zero
+either way), the reads of branches 0 to 14, the ring wrap after 131,072
+rows, the index wrap and every decoded frame at this setting.
+
 
 11.2 Cases raised against the plan
 ----------------------------------
@@ -801,6 +847,7 @@ writes.txt     Ring writes during traffic, "SAMPLE ADDR DATA", sent in order onc
 expected.txt   Expected bytes, "CHANNEL BYTE FRAME" in hex, hex and 0 or 1
 delay.txt      West sample (section 4.1) of each line of expected.txt, in decimal
 case.json      Sample count, ppm offset, core clock, fingers used, AXI latency, shape, model figures
+axi.txt        Store bursts of long_span in issue order, "W|R SYMBOL ADDRESS", the input symbol in decimal and the byte address in hex
 =============  ===================================================================
 
 The output before the deinterleaver and decoder have filled is not defined,
