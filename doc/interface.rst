@@ -147,10 +147,10 @@ accept it low on any cycle.
 
 Row r of branch j is the 32-bit word at DI_BASE + 524288 j + 4 (r mod
 131072), and each burst holds 16 consecutive rows of one branch. A store of B
-branches therefore takes 524288 B bytes, from DI_BASE to DI_BASE + 524288 B
-- 1, whatever the unit delay. The store must not cross the 4 GB boundary,
-because the address wraps there. The footprint of each branch count is
-listed below.
+branches therefore takes 524288 B bytes, whatever the unit delay, from
+DI_BASE to DI_BASE + 524288 B - 1. The store must not cross the 4 GB
+boundary, because the address wraps there. The footprint of each branch
+count is listed below.
 
 ========  =========  ========================================
 Branches  Bytes      Address range from DI_BASE

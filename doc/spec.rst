@@ -117,10 +117,10 @@ the paths' relative motion.
 
 The timebase counts chip_index modulo PN_PERIOD and the raw symbol count. The
 aligned symbol index is the raw count plus the offset that ALIGN_SYMBOLS
-writes have added, modulo 2^24. A write takes effect at the next symbol strobe, so every
-unit downstream sees one jump of the index. The combiner, deinterleaver,
-decoder and output derive their branch, byte and frame counters from the
-aligned index only (section 5).
+writes have added, modulo 2^24. A write takes effect at the next symbol
+strobe, so every unit downstream sees one jump of the index. The combiner,
+deinterleaver, decoder and output derive their branch, byte and frame
+counters from the aligned index only (section 5).
 
 2.4 Sample buffer
 -----------------
