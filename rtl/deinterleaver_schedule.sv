@@ -49,6 +49,7 @@ module deinterleaver_schedule (
   logic [23:0] quotient;
   logic [23:0] output_row;
   logic [23:0] lead_row;
+  logic [16:0] unit_rows;
   logic [16:0] total_rows;
   logic [23:0] total_symbols;
 
@@ -73,10 +74,13 @@ module deinterleaver_schedule (
 
   // Every word is delayed by B ((B - 1) U + 18) symbols in all, so the
   // coded index is the input symbol less this constant, whatever the branch.
+  // The product and the sum take a cycle each to meet timing from the
+  // register file, which DI_SHAPE writes only while run is 0.
   always_ff @(posedge clk) begin
     extra_symbols <= 24'(divisor) * 24'(EXTRA_ROWS);
     ahead_symbols <= 24'(divisor) * 24'(16 + LEAD_ROWS - 1);
-    total_rows    <= 17'(divisor - 5'd1) * 17'(unit_delay) + 17'(EXTRA_ROWS);
+    unit_rows     <= 17'(divisor - 5'd1) * 17'(unit_delay);
+    total_rows    <= unit_rows + 17'(EXTRA_ROWS);
     total_symbols <= 24'(divisor) * 24'(total_rows);
   end
 
