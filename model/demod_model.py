@@ -10,6 +10,10 @@ from system_e import (CHIPS_PER_SYMBOL, DELAY_MAX, DELAY_MIN, COS_TABLE,
 MASK32 = 0xFFFFFFFF
 RELEASE_SYMBOLS = 34
 VITERBI_LAG = 95
+RELEASE_LEAD = 8
+RELEASE_FRACTION = 24
+RELEASE_COUNT_MAX = 1023
+DISCRIMINATOR_BITS = 10
 
 
 def sat(value, low, high):
@@ -124,6 +128,8 @@ class Finger:
         self.estimate_q = 0
         self.early_sum = 0
         self.late_sum = 0
+        self.early_total = (0, 0)
+        self.late_total = (0, 0)
         self.count = 0
         self.at_limit = False
         self.symbols = 0
@@ -165,6 +171,13 @@ class Receiver:
         self.timebase_move = 0
         self.soft_words = {}
         self.moves_applied = 0
+        self.release_position = 0
+        self.release_rate = 128 << RELEASE_FRACTION
+        self.release_count = 0
+        self.release_adjust = 0
+        self.release_rate_adjust = 0
+        self.release_positions = []
+        self.strobe_positions = []
 
     # ------------------------------------------------------------------------
     # Ring writes during traffic
@@ -193,6 +206,18 @@ class Receiver:
     def chip_positions(self):
         positions = np.zeros(CHIPS_PER_SYMBOL, dtype=np.int64)
         position = self.position
+
+        # Release instant of the symbol, taken at chip 0
+        if not self.release_count:
+            self.release_position = position << (RELEASE_FRACTION - 16)
+        self.release_positions.append(
+            (self.release_position >> (RELEASE_FRACTION - 16)) + (RELEASE_LEAD << 16))
+        self.strobe_positions.append(position >> 16)
+        self.release_rate += self.release_rate_adjust
+        self.release_position += self.release_adjust + self.release_rate
+        self.release_adjust = 0
+        self.release_rate_adjust = 0
+
         for chip in range(CHIPS_PER_SYMBOL):
             if chip == 2 and self.timebase_move:
                 position += self.timebase_move << 16
@@ -298,6 +323,10 @@ class Receiver:
         # Code loop
         finger.early_sum += magnitude(*early) >> loop_log2
         finger.late_sum += magnitude(*late) >> loop_log2
+        finger.early_total = (finger.early_total[0] + (early[0] >> loop_log2),
+                              finger.early_total[1] + (early[1] >> loop_log2))
+        finger.late_total = (finger.late_total[0] + (late[0] >> loop_log2),
+                             finger.late_total[1] + (late[1] >> loop_log2))
         finger.count += 1
         if finger.count >= (1 << loop_log2):
             move = 0
@@ -305,6 +334,12 @@ class Receiver:
                 move = 1
             elif finger.late_sum > 3 * finger.early_sum:
                 move = -1
+            if finger.number == settings.reference_finger:
+                self.track_release(magnitude(*finger.early_total),
+                                   magnitude(*finger.late_total),
+                                   loop_log2)
+            finger.early_total = (0, 0)
+            finger.late_total = (0, 0)
             finger.early_sum = 0
             finger.late_sum = 0
             finger.count = 0
@@ -322,6 +357,30 @@ class Receiver:
         return (symbol & 63,
                 [(int(sat16(i)), int(sat16(q))) for i, q in data],
                 (finger.estimate_i, finger.estimate_q))
+
+    # ------------------------------------------------------------------------
+    # Release position from the reference finger's discriminator
+    # ------------------------------------------------------------------------
+
+    def track_release(self, early_sum, late_sum, period_log2):
+        total = early_sum + late_sum
+        quotient = 0
+        if total:
+            quotient = (abs(early_sum - late_sum) << DISCRIMINATOR_BITS) // total
+        discriminator = quotient if early_sum >= late_sum else -quotient
+        measured = (((self.position >> 16) << DISCRIMINATOR_BITS) - discriminator) \
+            << (RELEASE_FRACTION - DISCRIMINATOR_BITS)
+        if not self.release_count:
+            self.release_position = self.position << (RELEASE_FRACTION - 16)
+        error = measured - self.release_position
+        if self.release_count < RELEASE_COUNT_MAX:
+            self.release_count += 1
+        order = self.release_count.bit_length() - 1
+        if order == 0:
+            self.release_adjust = error
+            return
+        self.release_adjust = error >> (order - 1)
+        self.release_rate_adjust = error >> (2 * order - 1 + period_log2)
 
     def advance_phase(self, finger, chips):
         finger.phase = (finger.phase + chips * finger.frequency) & MASK32

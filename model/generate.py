@@ -17,6 +17,7 @@ from system_e import (CHIPS_PER_SYMBOL, PN_PERIOD, PN_POLY_I, PN_POLY_Q,
                       PN_SEED_I, PN_SEED_Q, encode, pn_values, walsh_signs)
 
 SAMPLE_RATE = 32.768e6
+ADC_PERIOD_NS = 1e3 / 32.768
 FINGERS = 5
 CHANNEL_CODES = (3, 21, 42, 60)
 OTHER_CODES = (7, 12, 26, 35, 49, 55)
@@ -107,6 +108,15 @@ CASES = {
         "notes": "Two paths drift by more than 12 samples each, so the code "
                  "loops of four fingers move their delays through every "
                  "sample phase of a line.",
+    },
+    "dr1_dither": {
+        "seed": 20, "samples": 98304,
+        "paths": [path(0.48, 1.0, 0.3, drift=1.0e-6)] + [WORKLOAD_PATHS[k] for k in (2, 3, 4)],
+        "fingers": [0, 1, 2, 3], "carrier_hz": 80.0, "ppm": 0.0,
+        "snr_db": 15.0, "rms": 28.0,
+        "notes": "ADC locked, with the reference path half a sample off the "
+                 "on-time sample and drifting across that point, so the "
+                 "reference finger moves the timebase back and forth.",
     },
     "align": {
         "seed": 19, "samples": 114688, "paths": WORKLOAD_PATHS[:4],
@@ -218,6 +228,14 @@ def finger_delay(case, start_chip, path_number, pn_wraps):
     return int(round(delay))
 
 
+def reference_sample(case, start_chip, chip):
+    """Sample position of the chip's peak on the reference path."""
+    rate = 1.0 + case["ppm"] * 1e-6
+    entry = case["paths"][case["fingers"][0]]
+    return ((chip - start_chip + entry["delay"] / 2.0)
+            / (1.0 / (2.0 * rate) - entry["drift"] / 2.0))
+
+
 def register_writes(case, start_chip):
     combiner_shift, soft_shift = case["combine"]
     shape = (case["unit_delay"] << 8) | case["branches"]
@@ -317,19 +335,66 @@ def expected_bytes(case, decoded, channel_data, receiver, start_chip):
             raise RuntimeError(f"channel {channel}: fewer than two frames")
         chosen.extend(entry[2] for entry in kept)
 
-    rate = 1.0 + case["ppm"] * 1e-6
-    reference_delay = case["paths"][0]["delay"]
     lines = []
     references = []
     chosen.sort(key=lambda item: (item[5], item[2]))
     for item in chosen:
         number = item[5] // 8
         transmit_symbol = item[5] + span
-        chip = transmit_symbol * CHIPS_PER_SYMBOL
-        sample = 2.0 * (chip - start_chip) * rate + reference_delay
+        sample = reference_sample(case, start_chip,
+                                  transmit_symbol * CHIPS_PER_SYMBOL)
+        whole = int(np.floor(sample))
         lines.append((item[2], item[3], item[4], number))
-        references.append(int(np.floor(sample)))
+        references.append((whole, int((sample - whole) * 65536)))
     return lines, references
+
+
+# ----------------------------------------------------------------------------
+# Model delay figures
+# ----------------------------------------------------------------------------
+
+def delay_figures(case, start_chip, receiver, lines, references):
+    """Delay spread in core cycles of the strobe and release timings."""
+    settings = receiver.settings
+    cycles_per_sample = case["clk_core_mhz"] * ADC_PERIOD_NS / 1e3
+    reference_finger = settings.reference_finger
+    reference_delay = settings.delay[reference_finger]
+    anchor = 129 + 18 * settings.branches
+
+    # Symbols whose timing releases an expected byte
+    first = min(whole for whole, _ in references)
+    last = max(whole for whole, _ in references)
+    symbols = range(len(receiver.release_positions))
+    chosen = []
+    for symbol in symbols:
+        transmit = symbol + settings.align
+        sample = reference_sample(case, start_chip, transmit * CHIPS_PER_SYMBOL)
+        released = sample - 128 * anchor
+        if first <= released <= last:
+            chosen.append((symbol, sample))
+
+    strobe = []
+    release = []
+    for symbol, sample in chosen:
+        position = sample + reference_delay
+        strobe.append(receiver.strobe_positions[symbol] + 1 - position)
+        release.append(receiver.release_positions[symbol] / 65536.0 - position)
+    strobe = np.array(strobe) * cycles_per_sample
+    release = np.array(release) * cycles_per_sample
+
+    # Whole cycles at 16 phases of clk_core against clk_adc, worst case
+    positions = np.array([sample + reference_delay for _, sample in chosen])
+    whole = 0
+    for phase in np.arange(16) / 16.0:
+        start = positions * cycles_per_sample + phase
+        cycles = np.ceil(start + release) - np.floor(start)
+        whole = max(whole, int(np.ptp(cycles)))
+    return {
+        "symbols": len(chosen),
+        "strobe_spread_cycles": round(float(np.ptp(strobe)), 2),
+        "release_spread_cycles": round(float(np.ptp(release)), 2),
+        "release_spread_whole_cycles": whole,
+    }
 
 
 # ----------------------------------------------------------------------------
@@ -373,7 +438,8 @@ def build(name):
                                  max(receiver.soft_words), settings)
     lines, references = expected_bytes(case, decoded, channel_data, receiver,
                                        start_chip)
-    return case, samples, start_chip, writes, lines, references, receiver
+    figures = delay_figures(case, start_chip, receiver, lines, references)
+    return case, samples, start_chip, writes, lines, references, receiver, figures
 
 
 def header(kind):
@@ -382,7 +448,8 @@ def header(kind):
 
 
 def write_case(name, folder):
-    case, samples, start_chip, writes, lines, references, receiver = build(name)
+    (case, samples, start_chip, writes, lines, references, receiver,
+     figures) = build(name)
     os.makedirs(folder, exist_ok=True)
 
     with open(os.path.join(folder, "adc.hex"), "w") as handle:
@@ -408,9 +475,9 @@ def write_case(name, folder):
             handle.write(f"{channel:X} {value:02X} {frame}\n")
 
     with open(os.path.join(folder, "delay.txt"), "w") as handle:
-        handle.write(f"// {header('Reference ADC sample of each expected byte,')}\n")
-        for reference in references:
-            handle.write(f"{reference}\n")
+        handle.write(f"// {header('Reference sample of each expected byte, whole and fraction in 2^-16,')}\n")
+        for whole, fraction in references:
+            handle.write(f"{whole} {fraction}\n")
 
     moves = [finger.moves for finger in receiver.fingers]
     description = {
@@ -431,6 +498,7 @@ def write_case(name, folder):
             for channel in range(4)],
         "model_code_loop_moves": moves,
         "model_timebase_moves": receiver.moves_applied,
+        "model_delay": figures,
         "notes": case["notes"],
     }
     with open(os.path.join(folder, "case.json"), "w") as handle:
@@ -453,7 +521,8 @@ def main():
         print(f"{name}: {description['expected_bytes']} bytes, "
               f"{description['frames_per_channel']} frames per channel, "
               f"moves {description['model_code_loop_moves']}, "
-              f"timebase {description['model_timebase_moves']}")
+              f"timebase {description['model_timebase_moves']}, "
+              f"delay {description['model_delay']}")
 
 
 if __name__ == "__main__":
