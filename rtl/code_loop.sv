@@ -20,7 +20,10 @@ module code_loop (
     output logic [11:0]        move_delay,
     output logic               at_limit,
     output logic               move_early,
-    output logic               move_late
+    output logic               move_late,
+    output logic               timing_valid,
+    output logic signed [11:0] timing_error,
+    output logic [3:0]         timing_log2
 );
 
     localparam logic [11:0] DELAY_MIN = 12'd24;
@@ -182,5 +185,132 @@ module code_loop (
             end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Release discriminator
+    // ------------------------------------------------------------------------
+
+    // Complex sums of the period, each dump scaled like the magnitude sums
+    logic signed [19:0] early_total_i;
+    logic signed [19:0] early_total_q;
+    logic signed [19:0] late_total_i;
+    logic signed [19:0] late_total_q;
+
+    always_ff @(posedge clk) begin
+        if (flush | cancel | step == DECIDE) begin
+            early_total_i <= '0;
+            early_total_q <= '0;
+            late_total_i  <= '0;
+            late_total_q  <= '0;
+        end else if (step == IDLE && start) begin
+            early_total_i <= early_total_i + 20'(early_i >>> integration_log2);
+            early_total_q <= early_total_q + 20'(early_q >>> integration_log2);
+            late_total_i  <= late_total_i + 20'(late_i >>> integration_log2);
+            late_total_q  <= late_total_q + 20'(late_q >>> integration_log2);
+        end
+    end
+
+    function automatic logic [19:0] magnitude(input logic signed [19:0] real_part,
+                                              input logic signed [19:0] imaginary_part);
+        logic [19:0] a;
+        logic [19:0] b;
+        a = real_part[19] ? 20'(-real_part) : 20'(real_part);
+        b = imaginary_part[19] ? 20'(-imaginary_part) : 20'(imaginary_part);
+        magnitude = (a > b) ? a + (b >> 1) : b + (a >> 1);
+    endfunction
+
+    // Restoring division of |E - L| by E + L, one bit per cycle
+    localparam int QUOTIENT_BITS = 11;
+
+    logic [20:0] early_magnitude;
+    logic [20:0] late_magnitude;
+    logic [21:0] remainder;
+    logic [20:0] divisor;
+    logic [10:0] quotient;
+    logic [3:0]  divide_count;
+    logic [1:0]  divide_phase;
+    logic        early_larger;
+    logic        reference_held;
+
+    localparam logic [1:0] DIVIDE_IDLE      = 2'd0;
+    localparam logic [1:0] DIVIDE_MAGNITUDE = 2'd1;
+    localparam logic [1:0] DIVIDE_LOAD      = 2'd2;
+    localparam logic [1:0] DIVIDE_RUN       = 2'd3;
+
+    wire [20:0] remainder_less = 21'(remainder - {1'b0, divisor});
+    wire        quotient_bit   = remainder >= {1'b0, divisor};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            divide_phase <= DIVIDE_IDLE;
+            divide_count <= '0;
+            timing_valid <= 1'b0;
+        end else if (flush | cancel) begin
+            divide_phase <= DIVIDE_IDLE;
+            timing_valid <= 1'b0;
+        end else begin
+            timing_valid <= 1'b0;
+            case (divide_phase)
+                DIVIDE_IDLE: begin
+                    if (decision_valid) begin
+                        divide_phase <= DIVIDE_MAGNITUDE;
+                    end
+                end
+                DIVIDE_MAGNITUDE: begin
+                    divide_phase <= DIVIDE_LOAD;
+                end
+                DIVIDE_LOAD: begin
+                    divide_phase <= DIVIDE_RUN;
+                    divide_count <= 4'(QUOTIENT_BITS - 1);
+                end
+                default: begin
+                    divide_count <= divide_count - 4'd1;
+                    if (divide_count == 4'd0) begin
+                        divide_phase <= DIVIDE_IDLE;
+                        timing_valid <= reference_held;
+                    end
+                end
+            endcase
+        end
+    end
+
+    logic signed [19:0] early_held_i;
+    logic signed [19:0] early_held_q;
+    logic signed [19:0] late_held_i;
+    logic signed [19:0] late_held_q;
+
+    always_ff @(posedge clk) begin
+        case (divide_phase)
+            DIVIDE_IDLE: begin
+                if (decision_valid) begin
+                    early_held_i   <= early_total_i;
+                    early_held_q   <= early_total_q;
+                    late_held_i    <= late_total_i;
+                    late_held_q    <= late_total_q;
+                    reference_held <= reference;
+                    timing_log2    <= log2_held;
+                end
+            end
+            DIVIDE_MAGNITUDE: begin
+                early_magnitude <= 21'(magnitude(early_held_i, early_held_q));
+                late_magnitude  <= 21'(magnitude(late_held_i, late_held_q));
+            end
+            DIVIDE_LOAD: begin
+                early_larger <= early_magnitude >= late_magnitude;
+                divisor      <= early_magnitude + late_magnitude;
+                remainder    <= early_magnitude >= late_magnitude ? 22'(early_magnitude - late_magnitude)
+                                                                  : 22'(late_magnitude - early_magnitude);
+                quotient     <= '0;
+            end
+            default: begin
+                quotient  <= {quotient[9:0], quotient_bit};
+                remainder <= quotient_bit ? {remainder_less[20:0], 1'b0} : {remainder[20:0], 1'b0};
+            end
+        endcase
+    end
+
+    // An empty period gives no estimate
+    assign timing_error = divisor == '0 ? '0
+                        : early_larger ? 12'(quotient) : -12'(quotient);
 
 endmodule

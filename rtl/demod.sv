@@ -264,16 +264,20 @@ module demod #(
     .overflow_clear (status_clear[0])
   );
 
-  logic [11:0]        sample_index;
-  logic               history_full;
-  logic [FINGERS-1:0] move_early;
-  logic [FINGERS-1:0] move_late;
-  logic               chip_strobe;
-  logic [11:0]        chip_position_int;
-  logic [10:0]        chip_index;
-  logic [5:0]         chip_in_symbol;
-  logic               symbol_strobe;
-  logic [2:0]         cycle_in_chip;
+  logic [11:0]           sample_index;
+  logic                  history_full;
+  logic [FINGERS-1:0]    move_early;
+  logic [FINGERS-1:0]    move_late;
+  logic [FINGERS-1:0]    timing_valid;
+  logic [FINGERS*12-1:0] timing_error;
+  logic [FINGERS*4-1:0]  timing_log2;
+  logic                  release_tick;
+  logic                  chip_strobe;
+  logic [11:0]           chip_position_int;
+  logic [10:0]           chip_index;
+  logic [5:0]            chip_in_symbol;
+  logic                  symbol_strobe;
+  logic [2:0]            cycle_in_chip;
 
   timebase #(
     .FINGERS (FINGERS)
@@ -286,6 +290,9 @@ module demod #(
     .history_full         (history_full),
     .move_early           (move_early),
     .move_late            (move_late),
+    .timing_valid         (timing_valid),
+    .timing_error         (timing_error),
+    .timing_log2          (timing_log2),
     .ref_finger           (ref_finger),
     .timing_gain_shift    (timing_gain_shift),
     .pn_period            (pn_period),
@@ -299,7 +306,8 @@ module demod #(
     .symbol_strobe        (symbol_strobe),
     .cycle_in_chip        (cycle_in_chip),
     .strobe_overrun       (strobe_overrun),
-    .strobe_overrun_clear (status_clear[3])
+    .strobe_overrun_clear (status_clear[3]),
+    .release_tick         (release_tick)
   );
 
   // ==========================================================================
@@ -390,7 +398,10 @@ module demod #(
       .delay_now         (finger_delay_now[f*12 +: 12]),
       .chip_cycles       (finger_chip_cycles[f*4 +: 4]),
       .move_early        (move_early[f]),
-      .move_late         (move_late[f])
+      .move_late         (move_late[f]),
+      .timing_valid      (timing_valid[f]),
+      .timing_error      (timing_error[f*12 +: 12]),
+      .timing_log2       (timing_log2[f*4 +: 4])
     );
   end
 
@@ -501,6 +512,7 @@ module demod #(
     .in_valid       (coded_valid),
     .in_word        (coded_word),
     .in_symbol      (coded_symbol),
+    .timed_release  (release_tick),
     .frame_bytes    (frame_bytes),
     .out_valid      (out_valid),
     .out_ready      (out_ready),

@@ -57,7 +57,10 @@ module finger #(
 
     // Timebase steering
     output logic         move_early,
-    output logic         move_late
+    output logic         move_late,
+    output logic         timing_valid,
+    output logic [11:0]  timing_error,
+    output logic [3:0]   timing_log2
 );
 
     localparam logic [3:0] FINGER_NUMBER = 4'(FINGER_ID);
@@ -429,7 +432,10 @@ module finger #(
         .move_delay       (move_delay),
         .at_limit         (at_limit),
         .move_early       (move_early),
-        .move_late        (move_late)
+        .move_late        (move_late),
+        .timing_valid     (timing_valid),
+        .timing_error     (timing_error),
+        .timing_log2      (timing_log2)
     );
 
     pilot_filter u_pilot_filter (

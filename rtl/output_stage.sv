@@ -15,6 +15,7 @@ module output_stage (
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic        release_word,
+  input  logic        timed_release,
   input  logic [15:0] frame_bytes,
 
   output logic        out_valid,
@@ -35,6 +36,8 @@ module output_stage (
   localparam int RELEASE_DELAY  = 152;
   localparam int CHANNEL_CYCLES = 110;
   localparam int RELEASE_LAST   = RELEASE_DELAY + 3 * CHANNEL_CYCLES;
+  localparam int SLOT_FIRST     = 52;
+  localparam int SLOT_LAST      = SLOT_FIRST + 3 * CHANNEL_CYCLES;
 
   // ==========================================================================
   // Block sequence
@@ -236,7 +239,7 @@ module output_stage (
   assign push       = block_first || release_pop;
   assign push_entry = block_first ? {channel, frame_start, bits[31:24]}
                                   : {release_channel, held[release_channel][26:18]};
-  assign pop        = valid[0] && out_ready;
+  assign pop        = out_valid && out_ready;
   assign accept     = push && (!valid[DEPTH-1] || pop);
   assign above      = {1'b0, valid[DEPTH-1:1]};
 
@@ -297,8 +300,66 @@ module output_stage (
     assign entry[i] = {channel_held, frame_held, data_held};
   end
 
-  assign out_valid                         = valid[0];
   assign {out_channel, out_frame, out_data} = entry[0];
+
+  // ==========================================================================
+  // Timed release
+  // ==========================================================================
+  // A byte enters the FIFO on the decoder's schedule and may leave only
+  // from the next slot after it. Each release tick starts four slots, 110
+  // cycles apart from SLOT_FIRST. A push falls 38 cycles or more from the
+  // slots on either side, which covers the jitter of the strobes against
+  // the tick, so every byte of a channel takes the same slot. Channels 2
+  // and 3 take the slots of the following tick.
+  logic       slot_running;
+  logic [8:0] slot_count;
+  logic       slot;
+  logic [3:0] waiting;
+  logic [3:0] credit;
+  logic       grant;
+
+  always_comb begin
+    slot = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      if (slot_count == 9'(SLOT_FIRST + c * CHANNEL_CYCLES)) begin
+        slot = slot_running;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_running <= 1'b0;
+      slot_count   <= '0;
+    end else if (timed_release) begin
+      slot_running <= 1'b1;
+      slot_count   <= 9'd1;
+    end else if (slot_running) begin
+      slot_running <= slot_count != 9'(SLOT_LAST);
+      slot_count   <= slot_count + 9'd1;
+    end
+  end
+
+  assign grant = slot && waiting != 4'd0;
+
+  // Credit after a transfer and without one, selected by out_ready
+  logic [3:0] credit_pop;
+  logic [3:0] credit_hold;
+
+  assign credit_hold = credit + 4'(grant);
+  assign credit_pop  = credit_hold - 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting   <= '0;
+      credit    <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      waiting   <= waiting + 4'(accept) - 4'(grant);
+      credit    <= pop ? credit_pop : credit_hold;
+      out_valid <= pop ? credit_pop != 4'd0 : credit_hold != 4'd0;
+    end
+  end
 
   // ==========================================================================
   // Overflow status

@@ -13,8 +13,11 @@ module timebase #(
   output logic [11:0]        sample_index,
   output logic               history_full,
 
-  input  logic [FINGERS-1:0] move_early,
-  input  logic [FINGERS-1:0] move_late,
+  input  logic [FINGERS-1:0]    move_early,
+  input  logic [FINGERS-1:0]    move_late,
+  input  logic [FINGERS-1:0]    timing_valid,
+  input  logic [FINGERS*12-1:0] timing_error,
+  input  logic [FINGERS*4-1:0]  timing_log2,
   input  logic [3:0]         ref_finger,
   input  logic [3:0]         timing_gain_shift,
 
@@ -31,7 +34,9 @@ module timebase #(
   output logic [2:0]         cycle_in_chip,
 
   output logic               strobe_overrun,
-  input  logic               strobe_overrun_clear
+  input  logic               strobe_overrun_clear,
+
+  output logic               release_tick
 );
 
   localparam int          STEP_BITS    = 18;
@@ -39,6 +44,7 @@ module timebase #(
   localparam logic [17:0] STEP_NOMINAL = 18'h2_0000;
   localparam int          OFFSET_LIMIT = 4096;
   localparam logic [2:0]  LAST_CYCLE   = 3'd5;
+  localparam logic [11:0] RELEASE_LEAD = 12'd8;
 
   // ==========================================================================
   // Sample counter
@@ -382,6 +388,271 @@ module timebase #(
       symbol_index <= symbol_index + align_step;
     end else begin
       symbol_index <= symbol_index + 16'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Release position
+  // ==========================================================================
+
+  // The release position is 12.24 in samples, in the same frame as
+  // due_position. It follows the reference path's on-time point and never
+  // takes the whole-sample moves, so no move steps the byte release.
+  logic [5:0]          declared_chip;
+  logic                symbol_capture;
+  logic [35:0]         release_state;
+  logic [35:0]         release_base;
+  logic [35:0]         release_captured;
+  logic [11:0]         symbol_whole;
+  logic [31:0]         release_rate;
+  logic [9:0]          release_count;
+  logic                release_apply;
+  logic signed [35:0]  release_adjust;
+  logic signed [31:0]  rate_adjust;
+  logic                release_clk;
+
+  assign symbol_capture = declare && declared_chip == 6'd0;
+  assign release_base   = release_count == 10'd0 ? {due_position, 8'd0} : release_state;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      declared_chip <= '0;
+    end else if (declare) begin
+      declared_chip <= declared_chip + 6'd1;
+    end
+  end
+
+  clock_gate u_release_gate (
+    .clk       (clk),
+    .enable    (symbol_capture || release_apply),
+    .scan_en   (scan_en),
+    .gated_clk (release_clk)
+  );
+
+  // A capture and a correction in the same cycle both land
+  always_ff @(posedge release_clk) begin
+    if (symbol_capture) begin
+      release_captured <= release_base;
+      symbol_whole     <= due_position[27:16];
+      release_state    <= release_base + {4'd0, release_rate}
+                        + (release_apply ? 36'(release_adjust) : 36'd0);
+    end else begin
+      release_state <= release_state + 36'(release_adjust);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_rate <= 32'h8000_0000;
+    end else if (release_apply) begin
+      release_rate <= release_rate + 32'(rate_adjust);
+    end
+  end
+
+  // Reference finger's discriminator
+  logic [16*12-1:0] error_by_finger;
+  logic [16*4-1:0]  log2_by_finger;
+  logic [15:0]      valid_by_finger;
+  logic             measure_valid;
+  logic [11:0]      measure_error;
+  logic [3:0]       measure_log2;
+
+  assign valid_by_finger = 16'(timing_valid);
+  assign error_by_finger = (16*12)'(timing_error);
+  assign log2_by_finger  = (16*4)'(timing_log2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_valid <= 1'b0;
+    end else begin
+      measure_valid <= valid_by_finger[ref_finger];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    measure_error <= error_by_finger[ref_finger*12 +: 12];
+    measure_log2  <= log2_by_finger[ref_finger*4 +: 4];
+  end
+
+  // Growing-memory fit of position and rate. The n-th measurement, with
+  // k = floor(log2(n)), corrects the position by e / 2^(k-1) and the rate
+  // per symbol by e / 2^(2k-1+L) for a period of 2^L symbols. The rate
+  // correction also enters the position, which has already stepped by
+  // the old rate.
+  logic [9:0]         count_next;
+  logic [3:0]         count_order;
+  logic [35:0]        measured;
+  logic signed [35:0] filter_error;
+  logic [3:0]         filter_order;
+  logic [3:0]         filter_log2;
+  logic               filter_valid;
+
+  assign count_next = release_count == 10'h3FF ? release_count : release_count + 10'd1;
+  assign measured   = {symbol_whole, 24'd0} - 36'({{24{measure_error[11]}}, measure_error} << 14);
+
+  always_comb begin
+    count_order = 4'd0;
+    for (int bit_index = 1; bit_index < 10; bit_index++) begin
+      if (count_next[bit_index]) begin
+        count_order = 4'(bit_index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_count <= '0;
+      filter_valid  <= 1'b0;
+      release_apply <= 1'b0;
+    end else begin
+      filter_valid  <= measure_valid;
+      release_apply <= filter_valid;
+      if (measure_valid) begin
+        release_count <= count_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (measure_valid) begin
+      filter_error <= measured - release_captured;
+      filter_order <= count_order;
+      filter_log2  <= measure_log2;
+    end
+  end
+
+  logic [5:0] rate_shift;
+
+  assign rate_shift = 6'(2 * filter_order) - 6'd1 + 6'(filter_log2);
+
+  always_ff @(posedge clk) begin
+    if (filter_valid) begin
+      if (filter_order == 4'd0) begin
+        release_adjust <= filter_error;
+        rate_adjust    <= '0;
+      end else begin
+        release_adjust <= (filter_error >>> (filter_order - 4'd1)) + (filter_error >>> rate_shift);
+        rate_adjust    <= 32'(filter_error >>> rate_shift);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sample phase in core cycles
+  // ==========================================================================
+
+  // Sample arrivals give the clk_adc edges to one core cycle. The phase
+  // below, in 2^-12 cycle, predicts each arrival from the last by the
+  // measured period and is clamped to the cycle of arrival, so it settles
+  // within the core period's rounding and keeps the fraction that a
+  // single arrival loses.
+  logic [15:0] cycle_count;
+  logic [15:0] wrap_cycle;
+  logic [15:0] period_cycles;
+  logic [27:0] arrival_phase;
+  logic [27:0] phase_predicted;
+  logic [27:0] phase_difference;
+  logic [12:0] phase_offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 16'd1;
+    end
+  end
+
+  // Cycles per 4,096 samples, from the second wrap on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wrap_cycle    <= '0;
+      period_cycles <= '0;
+    end else if (sample_valid && &sample_index) begin
+      wrap_cycle <= cycle_count;
+      if (history_full) begin
+        period_cycles <= cycle_count - wrap_cycle;
+      end
+    end
+  end
+
+  assign phase_predicted  = arrival_phase + 28'(period_cycles);
+  assign phase_difference = phase_predicted - {cycle_count, 12'd0};
+
+  always_comb begin
+    if (phase_difference[27]) begin
+      phase_offset = '0;
+    end else if (phase_difference > 28'h000_1000) begin
+      phase_offset = 13'h1000;
+    end else begin
+      phase_offset = phase_difference[12:0];
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_phase <= '0;
+    end else begin
+      arrival_phase <= {cycle_count, 12'd0} + 28'(phase_offset);
+    end
+  end
+
+  // ==========================================================================
+  // Release tick
+  // ==========================================================================
+
+  logic [11:0] release_whole;
+  logic [9:0]  release_fraction;
+  logic [14:0] fraction_cycles;
+  logic        release_armed;
+  logic        release_hit;
+  logic [12:0] hit_offset;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] arrival_lead;
+  logic [15:0] wait_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        arrival;
+  logic [3:0]  wait_count;
+  logic        waiting;
+
+  assign arrival_lead = sample_index - release_whole;
+  assign arrival      = release_armed && sample_valid && !arrival_lead[11];
+
+  always_ff @(posedge clk) begin
+    if (symbol_capture) begin
+      release_whole    <= release_base[35:24] + RELEASE_LEAD;
+      release_fraction <= release_base[23:14];
+    end
+    fraction_cycles <= 15'((26'(release_fraction) * 26'(period_cycles)) >> 10);
+    if (arrival) begin
+      hit_offset <= phase_offset;
+    end
+  end
+
+  assign wait_sum = 16'(hit_offset) + 16'(fraction_cycles) + 16'h0FFF;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_armed <= 1'b0;
+      release_hit   <= 1'b0;
+      waiting       <= 1'b0;
+      wait_count    <= '0;
+      release_tick  <= 1'b0;
+    end else begin
+      release_hit  <= arrival;
+      release_tick <= waiting && wait_count == 4'd0;
+      if (symbol_capture) begin
+        release_armed <= 1'b1;
+      end else if (arrival) begin
+        release_armed <= 1'b0;
+      end
+      if (release_hit) begin
+        waiting    <= 1'b1;
+        wait_count <= wait_sum[15:12];
+      end else if (waiting && wait_count == 4'd0) begin
+        waiting <= 1'b0;
+      end else if (waiting) begin
+        wait_count <= wait_count - 4'd1;
+      end
     end
   end
 

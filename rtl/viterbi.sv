@@ -10,6 +10,7 @@ module viterbi (
   input  logic        in_valid,
   input  logic [31:0] in_word,
   input  logic [15:0] in_symbol,
+  input  logic        timed_release,
 
   input  logic [15:0] frame_bytes,
 
@@ -338,6 +339,7 @@ module viterbi (
     .block_channel  (traceback_channel),
     .block_symbol   (block_first_symbol),
     .release_word   (in_valid && in_symbol[2:0] == 3'd7),
+    .timed_release  (timed_release),
     .frame_bytes    (frame_bytes),
     .out_valid      (out_valid),
     .out_ready      (out_ready),
