@@ -190,32 +190,11 @@ module code_loop (
     // Release discriminator
     // ------------------------------------------------------------------------
 
-    // Complex sums of the period, each dump scaled like the magnitude sums
-    logic signed [19:0] early_total_i;
-    logic signed [19:0] early_total_q;
-    logic signed [19:0] late_total_i;
-    logic signed [19:0] late_total_q;
+    function automatic logic [19:0] absolute_total(input logic signed [19:0] value);
+        absolute_total = value[19] ? 20'(-value) : 20'(value);
+    endfunction
 
-    always_ff @(posedge clk) begin
-        if (flush | cancel | step == DECIDE) begin
-            early_total_i <= '0;
-            early_total_q <= '0;
-            late_total_i  <= '0;
-            late_total_q  <= '0;
-        end else if (step == IDLE && start) begin
-            early_total_i <= early_total_i + 20'(early_i >>> integration_log2);
-            early_total_q <= early_total_q + 20'(early_q >>> integration_log2);
-            late_total_i  <= late_total_i + 20'(late_i >>> integration_log2);
-            late_total_q  <= late_total_q + 20'(late_q >>> integration_log2);
-        end
-    end
-
-    function automatic logic [19:0] magnitude(input logic signed [19:0] real_part,
-                                              input logic signed [19:0] imaginary_part);
-        logic [19:0] a;
-        logic [19:0] b;
-        a = real_part[19] ? 20'(-real_part) : 20'(real_part);
-        b = imaginary_part[19] ? 20'(-imaginary_part) : 20'(imaginary_part);
+    function automatic logic [19:0] magnitude(input logic [19:0] a, input logic [19:0] b);
         magnitude = (a > b) ? a + (b >> 1) : b + (a >> 1);
     endfunction
 
@@ -228,14 +207,67 @@ module code_loop (
     logic [20:0] divisor;
     logic [10:0] quotient;
     logic [3:0]  divide_count;
-    logic [1:0]  divide_phase;
+    logic [2:0]  divide_phase;
+    logic [21:0] difference;
     logic        early_larger;
     logic        reference_held;
 
-    localparam logic [1:0] DIVIDE_IDLE      = 2'd0;
-    localparam logic [1:0] DIVIDE_MAGNITUDE = 2'd1;
-    localparam logic [1:0] DIVIDE_LOAD      = 2'd2;
-    localparam logic [1:0] DIVIDE_RUN       = 2'd3;
+    localparam logic [2:0] DIVIDE_IDLE      = 3'd0;
+    localparam logic [2:0] DIVIDE_ABSOLUTE  = 3'd1;
+    localparam logic [2:0] DIVIDE_MAGNITUDE = 3'd2;
+    localparam logic [2:0] DIVIDE_LOAD      = 3'd3;
+    localparam logic [2:0] DIVIDE_SIGN      = 3'd4;
+    localparam logic [2:0] DIVIDE_RUN       = 3'd5;
+
+    // Complex sums of the period, each dump scaled like the magnitude sums.
+    // The scaling shift is registered ahead of the add.
+    logic signed [17:0] early_scaled_i;
+    logic signed [17:0] early_scaled_q;
+    logic signed [17:0] late_scaled_i;
+    logic signed [17:0] late_scaled_q;
+    logic               scaled_valid;
+    logic signed [19:0] early_total_i;
+    logic signed [19:0] early_total_q;
+    logic signed [19:0] late_total_i;
+    logic signed [19:0] late_total_q;
+
+    always_ff @(posedge clk) begin
+        if (step == IDLE && start) begin
+            early_scaled_i <= early_i >>> integration_log2;
+            early_scaled_q <= early_q >>> integration_log2;
+            late_scaled_i  <= late_i >>> integration_log2;
+            late_scaled_q  <= late_q >>> integration_log2;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scaled_valid <= 1'b0;
+        end else begin
+            scaled_valid <= step == IDLE && start && !(flush | cancel);
+        end
+    end
+
+    // The sums turn into magnitudes in place after the decision and clear
+    // before the next symbol, which starts hundreds of cycles later.
+    always_ff @(posedge clk) begin
+        if (flush | cancel | divide_phase == DIVIDE_MAGNITUDE) begin
+            early_total_i <= '0;
+            early_total_q <= '0;
+            late_total_i  <= '0;
+            late_total_q  <= '0;
+        end else if (divide_phase == DIVIDE_ABSOLUTE) begin
+            early_total_i <= 20'(absolute_total(early_total_i));
+            early_total_q <= 20'(absolute_total(early_total_q));
+            late_total_i  <= 20'(absolute_total(late_total_i));
+            late_total_q  <= 20'(absolute_total(late_total_q));
+        end else if (scaled_valid) begin
+            early_total_i <= early_total_i + 20'(early_scaled_i);
+            early_total_q <= early_total_q + 20'(early_scaled_q);
+            late_total_i  <= late_total_i + 20'(late_scaled_i);
+            late_total_q  <= late_total_q + 20'(late_scaled_q);
+        end
+    end
 
     wire [20:0] remainder_less = 21'(remainder - {1'b0, divisor});
     wire        quotient_bit   = remainder >= {1'b0, divisor};
@@ -253,13 +285,19 @@ module code_loop (
             case (divide_phase)
                 DIVIDE_IDLE: begin
                     if (decision_valid) begin
-                        divide_phase <= DIVIDE_MAGNITUDE;
+                        divide_phase <= DIVIDE_ABSOLUTE;
                     end
+                end
+                DIVIDE_ABSOLUTE: begin
+                    divide_phase <= DIVIDE_MAGNITUDE;
                 end
                 DIVIDE_MAGNITUDE: begin
                     divide_phase <= DIVIDE_LOAD;
                 end
                 DIVIDE_LOAD: begin
+                    divide_phase <= DIVIDE_SIGN;
+                end
+                DIVIDE_SIGN: begin
                     divide_phase <= DIVIDE_RUN;
                     divide_count <= 4'(QUOTIENT_BITS - 1);
                 end
@@ -274,32 +312,25 @@ module code_loop (
         end
     end
 
-    logic signed [19:0] early_held_i;
-    logic signed [19:0] early_held_q;
-    logic signed [19:0] late_held_i;
-    logic signed [19:0] late_held_q;
-
     always_ff @(posedge clk) begin
         case (divide_phase)
             DIVIDE_IDLE: begin
                 if (decision_valid) begin
-                    early_held_i   <= early_total_i;
-                    early_held_q   <= early_total_q;
-                    late_held_i    <= late_total_i;
-                    late_held_q    <= late_total_q;
                     reference_held <= reference;
                     timing_log2    <= log2_held;
                 end
             end
             DIVIDE_MAGNITUDE: begin
-                early_magnitude <= 21'(magnitude(early_held_i, early_held_q));
-                late_magnitude  <= 21'(magnitude(late_held_i, late_held_q));
+                early_magnitude <= 21'(magnitude(early_total_i, early_total_q));
+                late_magnitude  <= 21'(magnitude(late_total_i, late_total_q));
             end
             DIVIDE_LOAD: begin
-                early_larger <= early_magnitude >= late_magnitude;
-                divisor      <= early_magnitude + late_magnitude;
-                remainder    <= early_magnitude >= late_magnitude ? 22'(early_magnitude - late_magnitude)
-                                                                  : 22'(late_magnitude - early_magnitude);
+                divisor    <= early_magnitude + late_magnitude;
+                difference <= 22'(early_magnitude) - 22'(late_magnitude);
+            end
+            DIVIDE_SIGN: begin
+                early_larger <= !difference[21];
+                remainder    <= difference[21] ? 22'(-difference) : difference;
                 quotient     <= '0;
             end
             default: begin
