@@ -76,10 +76,10 @@ The findings are listed below.
 |                        | clock brings two strobes about 3 cycles      |          | after the previous strobe, two wait at most, | and dr1_fast)          |
 |                        | apart, inside the 6-cycle finger schedule.   |          | and a third sets strobe_overrun.             |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
-| Delay with a           | The timebase moves in whole samples, so each | Medium   | None in the design, so the case stays an     | dr1_offset, step size  |
-| free-running ADC       | move steps the delay by one ADC sample (3.17 |          | open point. The delay is defined from the    | only                   |
-|                        | core cycles).                                |          | reference path and held within one cycle     |                        |
-|                        |                                              |          | while the timebase stands.                   |                        |
+| Delay with a           | The timebase moves in whole samples, so each | Medium   | Bytes leave at ticks of a release position   | dr1_offset,            |
+| free-running ADC       | move steps the delay by one ADC sample (3.17 |          | fitted to the reference path, which takes no | dr1_dither, delay      |
+|                        | core cycles).                                |          | timebase move. The fast 20 ppm case still    | spread                 |
+|                        |                                              |          | spreads by 2 cycles (open point).            |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
 | AXI drain state at     | A core reset drain cannot start from a       | High     | axi_aresetn, asserted with the SDRAM         | dr5_axi_reset, resets  |
 | power-up               | random power-up state, because the counts of |          | controller's reset, clears the AXI state     |                        |

@@ -74,7 +74,7 @@ Port          Dir  Width  Function
 out_data      out  8      Decoded byte, first decoded bit in bit 7
 out_channel   out  2      Channel of the byte, 0 to 3
 out_frame     out  1      1 on the first byte of each frame of the channel
-out_valid     out  1      A byte is waiting in the output FIFO
+out_valid     out  1      A byte has reached its release time
 out_ready     in   1      The transport stage takes the byte
 ============  ===  =====  ======================================================
 

@@ -115,6 +115,36 @@ to 1/16 sample per chip, which gives the timebase a second-order loop. The rake 
 follows the received chip rate, and the other fingers' delays move only with
 the paths' relative motion.
 
+The timebase also keeps the release position, a 12.24 fixed-point sample
+index in the frame of chip_position that follows the on-time point of the
+reference path. It advances once per symbol by its own rate, when chip 0 is
+declared, and never takes the whole-sample moves. After a core reset the rate
+is 128 samples per symbol, and the position copies chip_position at chip 0
+until the first estimate arrives.
+
+The estimate comes from the reference finger's code loop once per period of
+2^L counted symbols, where L is code_loop_symbols_log2 (section 2.5.6). The
+measured position is the integer part of chip_position at the last chip 0
+less the discriminator d. For the n-th estimate, with e the measured position
+less the position taken at that chip 0 and k = floor(log2 n), the first
+estimate loads the position, and each later one adds e / 2^(k-1) to the
+position and e / 2^(2k-1+L) to both the rate and the position. n stops at
+1,023. This is a growing-memory fit of a straight line to every estimate
+since reset, which averages their noise and follows a constant rate offset
+without lag.
+
+The release instant of a symbol is its release position at chip 0 plus 8
+samples, which is later than every sample that the strobe of chip 0 waits
+for. Its whole sample W and its fraction f, to 2^-10 sample, are taken when
+chip 0 is declared. The timebase times the clk_adc edges in core cycles to
+2^-12 cycle. It counts the core cycles of every 4,096 samples, predicts the
+arrival of each sample from the previous one by that period, and clamps the
+prediction into the cycle in which the sample arrives. After sample W arrives,
+the release tick is issued in the first core cycle at or after its predicted
+arrival plus f sample periods, 2 to 7 cycles after the arrival. The instant is
+therefore rounded to a core cycle once, and a move, a path that dithers across
+a sample boundary or the 3 cycles of strobe jitter at a move do not change it.
+
 The timebase counts chip_index modulo PN_PERIOD and the raw symbol count. The
 aligned symbol index is the raw count plus the offset that ALIGN_SYMBOLS
 writes have added. A write takes effect at the next symbol strobe, so every
@@ -248,6 +278,14 @@ early sum it moves one sample newer. The new delay is used from chip 2 of the
 symbol after the deciding one. A move that would leave 24 to 4,064 samples is
 not made and sets F_STATUS.at_limit.
 
+The loop of the reference finger also sums the early and late dumps of the
+period as complex values, each shifted right by code_loop_symbols_log2. With E
+and L the magnitudes of the two sums, the discriminator d = (E - L) / (E + L)
+is formed to 2^-10 by an 11-step division, and it is 0 when both sums are 0.
+For the triangular chip pulse of the test signal d is the distance in samples
+from the path's peak to the on-time sample, positive when the on-time sample
+is late. The timebase takes it as the estimate of section 2.3.
+
 For a chip pulse of one chip's width, the early-to-late ratio is 3 when the
 on-time sample lies half a sample from the pulse peak, which is exactly the
 point where a move of one sample leaves the path on the mirror side. The rule
@@ -368,9 +406,18 @@ and a byte has out_frame set when (n div 8) mod FRAME_BYTES is 0 for its
 first bit. Byte b (0 to 3) of a block leaves with the word of index T + 8b,
 so every byte leaves with the word 95 indices after its first bit. Bytes of
 one word enter the 8-byte output FIFO 152 + 110c cycles after that word for
-channel c and reach the port one cycle later. Pacing the bytes this way keeps
-the delay of every bit the same, because a whole block released at once would
-give the four bytes of a channel delays 8, 16 and 24 symbols apart.
+channel c. Pacing the bytes this way keeps the delay of every bit the same,
+because a whole block released at once would give the four bytes of a channel
+delays 8, 16 and 24 symbols apart.
+
+A byte in the FIFO is released at the next slot of the timebase's release tick
+(section 2.3), and it is valid at the port from the cycle after its slot. Each
+tick opens four slots, 52, 162, 272 and 382 cycles after it. A byte enters at
+least 30 cycles away from the slots on either side (34 in the 20 ppm fast
+case), which covers the jitter of the strobes against the tick, so every byte
+of a channel takes the same slot. Channels 0 and 1 take the third and fourth
+slots of one tick, and channels 2 and 3 the first and second slots of the
+next.
 
 The frame bit of a byte is formed when its block is decoded, so a FRAME_BYTES
 write reaches bytes 1 to 3 of a block already decoded only from the next
@@ -408,45 +455,85 @@ the request.
 4.1 Definition
 --------------
 
-The delay of an output byte is measured from its west sample to the clk_core
-edge at which the byte is transferred. The west sample of a byte whose first
-bit is u(n) is the ADC sample that carries, on the reference finger's path,
-the on-time sample of chip 0 of transmitted symbol n + (B - 1) U B, the
-position that the byte's first code word would have without interleaving.
-Counted this way every stage contributes a fixed number of samples or cycles.
-While the timebase does not move, the delay of channel c is
+The delay of an output byte is measured from its reference instant to the
+clk_core edge at which the byte is transferred. The reference instant of a
+byte whose first bit is u(n) is the arrival at the west port of the on-time
+sample point of chip 0 of transmitted symbol n + (B - 1) U B on the reference
+finger's path, the position that the byte's first code word would have
+without interleaving. It is a whole and fractional sample position x, which
+the case generator knows from the transmitter's timing. Its time is the
+clk_adc edge that carries sample floor(x) plus frac(x) ADC periods, and it is
+counted in the core cycle in progress at that time, by the same rule that
+counts a whole sample at its capture edge. The delay of the byte is its
+transfer cycle less that cycle. The spread of a run is the largest difference
+between the delays of two bytes of one channel, taken over the channels. With
+the ADC locked to the transmitter frac(x) is 0 on a reference path that sits
+on a whole sample.
 
-    128 (129 + 18 B) + d_ref + 1 sample periods
+Every stage contributes a fixed number of samples or cycles, and the release
+tick of section 2.3 follows the reference instant of its symbol by a fixed
+time. At 104 MHz the delay of channel c is
 
-plus the cycles from the arrival of the last sample of the strobing chip to
-its strobe (2 or 3 cycles of FIFO latency and one to issue) and 224 + 110 c
-cycles from that strobe to the port. Here d_ref is the reference finger's
-delay in samples. The FIFO latency is the only variation, so the delay holds
-to within one core cycle for a fixed finger setup.
+    128 (129 + 18 B) + d_ref + 8 sample periods + 283 + 110 c cycles
 
-4.2 Timebase moves
-------------------
+for channels 0 and 1, and
 
-With the ADC clock locked to the transmitter's chip clock the accumulator
-never moves. With a frequency offset the reference finger moves the timebase
-by one sample whenever the drift reaches about half a chip of early-late
-imbalance, which at 20 ppm is about every 1.5 ms. Each move changes the delay
-of every later byte by one ADC sample (30.5 ns, 3.17 core cycles), shorter
-for a slow ADC and longer for a fast one, while bytes whose samples straddle
-the move see the step once. The block cannot keep the one-cycle limit across
-a timebase move, because the timebase works in whole samples. The transport
-stage sees a step of one sample at each move, and this is an open point of
-the design (section 10).
+    128 (130 + 18 B) + d_ref + 8 sample periods + 63 + 110 (c - 2) cycles
 
-4.3 Measured figure
--------------------
+for channels 2 and 3, which take the slots of the next tick. Here d_ref is
+the reference finger's delay in samples. The cycle constants include the
+rounding of the release instant, so a delay takes one of two adjacent values
+while the release position holds the reference path exactly.
 
-The testbench prints FIGURE delay_spread_cycles N, where N is the largest
-difference, over the bytes of one channel and then over the channels, between
-the delays of two bytes in core cycles. The figure is taken in the runs whose
-ADC is locked (workload and rate98). The runs with a 20 ppm offset check
-instead that every change of the delay is one ADC sample, to within one core
-cycle, and that no symbol is lost.
+4.2 Timebase moves and dithering
+--------------------------------
+
+With a frequency offset between the ADC clock and the transmitter's chip
+clock, the reference finger moves the timebase by one sample whenever the
+drift reaches about half a chip of early-late imbalance, which at 20 ppm is
+about every 1.4 ms. A move changes chip_position and steps the strobes by one
+sample (3.17 core cycles), but the release position does not take it.
+A byte waits in the output FIFO for its slot, and the wait absorbs the step,
+so the bytes keep their delay across the move.
+
+A reference path near the half-sample point makes the 3:1 rule move the
+timebase back and forth (section 2.5.6). Each move shifts the on-time sample
+by one sample and the discriminator by about one sample the other way, so the
+measured position does not step either. The remaining error is the
+discriminator's gain. With the reset PN sequences neighbouring chips
+correlate by 0.09 on average over the period, and by -0.14 to 0.67 within
+single symbols, which shrinks d by about 20% and by a varying amount from one
+period to the next. The estimates on the two sides of a sample boundary
+therefore differ by up to about 0.2 sample, and those of one period scatter
+by about 0.1 sample. The fit averages both over all estimates since reset. In
+the model the release position still wanders by 0.02 to 0.18 sample (0.06 to
+0.56 core cycles) against the reference instants over the bytes of a case.
+
+4.3 Measured figures
+--------------------
+
+The testbench prints FIGURE delay_spread_cycles N, the spread of section 4.1
+in core cycles, in the runs without output stalls. The limit is 1 core cycle
+in every such run, with the ADC locked or offset and with a dithering
+reference path. The figures below were measured with the reference instant of
+section 4.1 from the fraction in delay.txt, on the RTL before the release tick
+(commit 651bdc8) and with it (commit d6c5999). The model's figure is the
+spread of its release position against the reference instants in core
+cycles, before the rounding.
+
+=============  ====================  ============  ==========  ===========
+Case           ADC                   Before        After       Model
+=============  ====================  ============  ==========  ===========
+workload       locked                1             1           0.21
+rate98         locked, 98.304 MHz    0             1           0.12
+dr1_slow       20 ppm slow           6             1           0.17
+dr1_fast       20 ppm fast           6             2           0.43
+dr1_dither     locked, dithering     4             1           0.56
+=============  ====================  ============  ==========  ===========
+
+The 2 cycles of dr1_fast are on channels 2 and 3 only, and channels 0 and 1
+hold 1 (section 10). The last whole sign-off run gave 7 cycles in dr1_fast,
+with the reference instant rounded down to a whole sample.
 
 
 5. Alignment
@@ -713,10 +800,11 @@ SRAMs' Liberty limits the slew at their address, data and control inputs to
 drivers stand next to every other input pin. The SDC limits the transition of
 every net of the design to 0.75 ns, and the SRAM pins are held to that limit
 in place of their Liberty's. A spine stage spans about 700 um between flops,
-within the 8.5 ns budget with repeaters. The carrier loop (section 2.5.4) and
-the constant delay (section 4) allow no added pipeline stage, so their paths
-are closed by structure: gains as shifts, single additions per cycle and a
-fixed schedule.
+within the 8.5 ns budget with repeaters. The carrier loop (section 2.5.4)
+allows no added pipeline stage, so its paths are closed by structure: gains
+as shifts, single additions per cycle and a fixed schedule. The constant
+delay (section 4) does not depend on the depth of the data path, because the
+bytes wait for the release ticks, and the release logic is pipelined freely.
 
 
 10. Open Points
@@ -724,17 +812,19 @@ fixed schedule.
 
 The points below are known limits of the design as specified.
 
-* The delay steps by one ADC sample at each timebase move when the ADC clock
-  is off the transmitter's chip clock (section 4.2). The one-cycle limit holds
-  only while the timebase does not move.
+* The release position wanders by up to about 0.18 sample from the
+  discriminator's gain and scatter (section 4.2), and the rounding to core
+  cycles adds one cycle, so the one-cycle limit holds only while that
+  wander stays within the rounding. The 20 ppm fast case spreads by 2 cycles on
+  channels 2 and 3 (section 4.3).
 * The span is limited to 0.24 s by the 8-bit unit delay and the 4,096-row
   rings, where the plan asks for several seconds (section 2.7).
 * B and FRAME_BYTES must divide 65,536 and 8,192, because the branch, byte and
   frame counters derive from the 16-bit symbol index (sections 2.7 and 2.9).
 * The code loop's 3:1 rule has no hysteresis and follows only paths whose
-  pilot stands about 10 dB over noise and interference in one symbol. A
-  reference finger that moves back and forth steps the delay each time
-  (section 2.5.6).
+  pilot stands about 10 dB over noise and interference in one symbol
+  (section 2.5.6). A reference finger that moves back and forth no longer
+  steps the delay (section 4.2).
 
 
 11. Test Plan
@@ -756,7 +846,8 @@ Run             Case                Checks
 workload        workload            Bytes bit-exact, FIGURE chip_cycles from CHIP_CYCLES_MAX, FIGURE delay_spread_cycles, activity for power
 rate98          rate98              clk_core at 98.304 MHz (6 cycles per chip), bytes bit-exact, no FIFO or strobe overrun
 resets          workload            Each reset alone in mid-traffic and all together at minimum length, random start, access in the first cycle after each release
-dr1_offset      dr1_slow, dr1_fast  ADC 20 ppm slow and fast, bytes bit-exact, no strobe overrun, delay changes in steps of one sample
+dr1_offset      dr1_slow, dr1_fast  ADC 20 ppm slow and fast, bytes bit-exact, no strobe overrun, FIGURE delay_spread_cycles (section 4.1)
+dr1_dither      dr1_dither          Reference path at a sample boundary with the ADC locked, bytes bit-exact, FIGURE delay_spread_cycles (section 4.1)
 dr2_fullscale   dr2_fullscale       Every finger on one path at full-scale input, bytes bit-exact
 dr3_short_span  dr3_short_span      B = 1 and U = 0 (18 symbols) with 512-cycle AXI latency, no underrun, bytes bit-exact
 dr4_enable      dr4_enable          Gapped enables, then enable, disable and delay rewrites during traffic from writes.txt
@@ -769,17 +860,15 @@ align           align               Stimulus starts mid-frame at branch 5, ALIGN
 11.2 Cases raised against the plan
 ----------------------------------
 
-The four cases below were raised against the plan after its review. Three
-have a rule in this specification and a run that covers it. The delay across
-timebase moves with a free-running ADC is an open point of the design
-(section 10), and the run named for it checks only the size of each step.
+The four cases below were raised against the plan after its review. Each
+has a rule in this specification and a run that covers it.
 
 =================================  ===================================  ====================================================
 Case                               Run                                  Rule
 =================================  ===================================  ====================================================
 No alignment of the counters       align                                ALIGN_SYMBOLS moves the aligned index, from which branch, byte and frame derive (section 5)
 Strobes 3 cycles apart at a slip   dr1_offset (dr1_slow and dr1_fast)   Due chips queue for the 6-cycle spacing, two at most (section 2.3)
-Delay with a free-running ADC      dr1_offset, step size only           Open point, each timebase move steps the delay by one ADC sample (section 4.2)
+Delay with a free-running ADC      dr1_offset, dr1_dither               Bytes leave at ticks of the release position, which takes no timebase move (section 4.2)
 AXI drain state at power-up        dr5_axi_reset, resets                axi_aresetn clears the AXI state, rst_core_n only starts the drain (section 6)
 =================================  ===================================  ====================================================
 
@@ -799,8 +888,8 @@ adc.hex        One sample per line, four hex digits QQII (two's complement)
 registers.txt  Ring writes before traffic, "ADDR DATA" in hex, in order
 writes.txt     Ring writes during traffic, "SAMPLE ADDR DATA", sent in order once sample SAMPLE has been presented, each after the previous response
 expected.txt   Expected bytes, "CHANNEL BYTE FRAME" in hex, hex and 0 or 1
-delay.txt      West sample (section 4.1) of each line of expected.txt, in decimal
-case.json      Sample count, ppm offset, core clock, fingers used, AXI latency, shape, model figures
+delay.txt      Reference instant (section 4.1) of each line of expected.txt, as the whole sample and the fraction in units of 2^-16 sample, in decimal
+case.json      Sample count, ppm offset, core clock, fingers used, AXI latency, shape, model figures (moves and delay spread)
 =============  ===================================================================
 
 The output before the deinterleaver and decoder have filled is not defined,
@@ -819,8 +908,10 @@ and 60, and six further codes of random traffic, all scrambled by the two PN
 sequences. The paths have the gap-filler delays of each case, a triangular
 chip pulse, a carrier offset of up to 250 Hz and white noise, and the ADC rate
 offset is applied to the signal so that clk_adc stays at its nominal period.
-The reference path of every case sits on a whole sample, so the reference
-finger does not move unless the ADC rate is offset. Cases use fingers 0 to 4
+The reference path of every case but one sits on a whole sample, so the
+reference finger does not move unless the ADC rate is offset. In dr1_dither it
+starts 0.48 sample off and drifts by 10^-6 sample per sample, so the 3:1 rule
+moves the timebase four times, back and forth. Cases use fingers 0 to 4
 and hold 90,112 to 131,072 samples (2.8 to 4.0 ms). The first expected frame
 of a channel starts at least 64 symbols after the last finger has settled, so
 the comparison does not depend on what a finger reads before its window has
