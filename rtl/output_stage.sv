@@ -342,6 +342,14 @@ module output_stage (
 
   assign grant = slot && waiting != 4'd0;
 
+  // Every byte must be released before the next one enters, 110 cycles
+  // later. A byte still waiting has missed its slot, and its channel's delay
+  // has stepped.
+  slot_taken : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    accept |-> waiting == 4'd0
+  );
+
   // Credit after a transfer and without one, selected by out_ready
   logic [3:0] credit_pop;
   logic [3:0] credit_hold;

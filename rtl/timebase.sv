@@ -615,6 +615,13 @@ module timebase #(
   logic        waiting;
 
   assign arrival_lead = sample_index - release_whole;
+
+  // The release sample must still be ahead when it is armed, or the tick
+  // would come late
+  release_ahead : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(symbol_capture) |-> arrival_lead[11]
+  );
   assign arrival      = release_armed && sample_valid && !arrival_lead[11];
 
   always_ff @(posedge clk) begin
