@@ -248,8 +248,8 @@ module code_loop (
         end
     end
 
-    // The sums turn into magnitudes in place after the decision and clear
-    // before the next symbol, which starts hundreds of cycles later.
+    // The sums turn into absolute values in place after the decision and
+    // clear before the next symbol, which starts hundreds of cycles later.
     always_ff @(posedge clk) begin
         if (flush | cancel | divide_phase == DIVIDE_MAGNITUDE) begin
             early_total_i <= '0;

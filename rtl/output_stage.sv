@@ -307,8 +307,8 @@ module output_stage (
   // ==========================================================================
   // A byte enters the FIFO on the decoder's schedule and may leave only
   // from the next slot after it. Each release tick starts four slots, 110
-  // cycles apart from SLOT_FIRST. A push falls 38 cycles or more from the
-  // slots on either side, which covers the jitter of the strobes against
+  // cycles apart from SLOT_FIRST. A push falls about 30 cycles or more from
+  // the slots on either side, which covers the jitter of the strobes against
   // the tick, so every byte of a channel takes the same slot. Channels 2
   // and 3 take the slots of the following tick.
   logic       slot_running;
