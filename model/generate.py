@@ -13,8 +13,9 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import demod_model
-from system_e import (CHIPS_PER_SYMBOL, PN_PERIOD, PN_POLY_I, PN_POLY_Q,
-                      PN_SEED_I, PN_SEED_Q, encode, pn_values, walsh_signs)
+from system_e import (CHIPS_PER_SYMBOL, DELAY_MAX, DELAY_MIN, PN_PERIOD,
+                      PN_POLY_I, PN_POLY_Q, PN_SEED_I, PN_SEED_Q, encode,
+                      pn_values, walsh_signs)
 
 SAMPLE_RATE = 32.768e6
 FINGERS = 5
@@ -79,10 +80,18 @@ CASES = {
     "dr3_short_span": {
         "seed": 16, "samples": 90112, "paths": WORKLOAD_PATHS[:3],
         "fingers": [0, 1, 2], "carrier_hz": 60.0, "ppm": 0.0,
-        "snr_db": 8.0, "rms": 28.0, "branches": 1, "unit_delay": 0,
-        "axi_latency": "longest",
+        "snr_db": -6.0, "rms": 28.0, "branches": 1, "unit_delay": 0,
+        "axi_latency": "longest", "combine": (10, 6), "exact": True,
+        "writes": [
+            (8, "delay", 0, 0),
+            (10, "delay", 1, 1),
+            (12, "delay", 2, 2),
+        ],
         "notes": "Shortest deinterleaver span with the longest AXI latency "
-                 "that the specification hides.",
+                 "that the specification hides. The input is noisy enough "
+                 "that the decoder makes errors, and the expected bytes are "
+                 "the model's, errors included. Each finger is restarted "
+                 "once its whole window holds samples.",
     },
     "dr4_enable": {
         "seed": 17, "samples": 98304, "paths": WORKLOAD_PATHS,
@@ -123,7 +132,7 @@ DEFAULTS = {
     "gains": 0x3395, "timing": 0xF00, "lock_threshold": 0x0040,
     "pn_wraps": 0, "start_symbol_offset": 6, "axi_latency": "typical",
     "power": (0.20, 0.40),
-    "clk_core_mhz": 104.0,
+    "clk_core_mhz": 104.0, "exact": False,
 }
 
 
@@ -305,7 +314,13 @@ def expected_bytes(case, decoded, channel_data, receiver, start_chip):
         for position, (number, correct, item) in enumerate(good):
             if number % frame_bytes != 0 or 8 * number < earliest:
                 continue
-            if all(entry[1] for entry in good[position:]):
+            # An exact case keeps the decoder's errors and needs only the
+            # two bytes that the bench aligns on to be right.
+            if case["exact"]:
+                clean = good[position:position + 2]
+            else:
+                clean = good[position:]
+            if all(entry[1] for entry in clean):
                 first = position
                 break
         if first is None:
@@ -330,6 +345,72 @@ def expected_bytes(case, decoded, channel_data, receiver, start_chip):
         lines.append((item[2], item[3], item[4], number))
         references.append(int(np.floor(sample)))
     return lines, references
+
+
+# ----------------------------------------------------------------------------
+# Finger state after the stimulus
+# ----------------------------------------------------------------------------
+
+def receiver_settings(case, start_chip):
+    settings = demod_model.Settings(FINGERS)
+    for address, data in register_writes(case, start_chip):
+        settings.write(address, data)
+    return settings
+
+
+def trailing_samples(case, start_chip):
+    """Zero samples after the stimulus that leave every finger at rest."""
+    delays = [finger_delay(case, start_chip, p, case["pn_wraps"])
+              for p in case["fingers"] if p is not None]
+    loop_symbols = 1 << ((case["gains"] >> 8) & 0xF)
+    samples = max(delays) + CHIPS_PER_SYMBOL * 2 * (loop_symbols + 4)
+    return -(-samples // 512) * 512
+
+
+def final_state(case, samples, start_chip, writes):
+    """Enable, delay, frequency word, status and whether the frequency word
+    is predicted, for each finger at rest.
+
+    Zero input gives a zero pilot dump, so the loop integral, the frequency
+    word and the delay stop changing once every finger sees only zeros.
+    """
+    padded = np.concatenate([samples,
+                             np.zeros(trailing_samples(case, start_chip),
+                                      dtype=samples.dtype)])
+    receiver = demod_model.Receiver(padded, receiver_settings(case, start_chip),
+                                    writes)
+
+    # The model counts symbols after a run of missing samples from 0, where
+    # the RTL counts from 1 as the specification gives, and its dump of the
+    # symbol in which a finger or the timebase moves differs by a few units.
+    # So only a finger that missed at most its restart symbol, in a case
+    # where nothing moved, has a predicted delay and frequency word.
+    missing = [0] * FINGERS
+    run_finger = receiver.run_finger
+
+    def observed(finger, symbol, positions, chip_base):
+        if finger.pending_restart:
+            missing[finger.number] = 0
+            delay = min(max(finger.pending_delay, DELAY_MIN), DELAY_MAX)
+        else:
+            delay = finger.delay
+        if positions[0] - delay - 1 < 0:
+            missing[finger.number] += 1
+        return run_finger(finger, symbol, positions, chip_base)
+
+    receiver.run_finger = observed
+    receiver.run()
+
+    state = []
+    for finger in receiver.fingers:
+        filter_symbols = 1 << ((finger.gains >> 12) & 0xF)
+        settled = finger.symbols - 1 >= 1 + filter_symbols
+        status = (int(settled) << 2) | (int(finger.at_limit) << 1)
+        predicted = (finger.moves == 0 and receiver.moves_applied == 0
+                     and missing[finger.number] <= 1)
+        state.append((finger.number, int(finger.enabled), finger.delay,
+                      finger.frequency, status, int(predicted)))
+    return state
 
 
 # ----------------------------------------------------------------------------
@@ -363,9 +444,7 @@ def build(name):
     samples = quantize(receive(case, stream, start_chip), case, rng)
 
     # Receiver model
-    settings = demod_model.Settings(FINGERS)
-    for address, data in register_writes(case, start_chip):
-        settings.write(address, data)
+    settings = receiver_settings(case, start_chip)
     writes = traffic_writes(case, start_chip)
     receiver = demod_model.Receiver(samples, settings, writes).run()
     decoded = demod_model.decode(receiver.soft_words,
@@ -412,6 +491,12 @@ def write_case(name, folder):
         for reference in references:
             handle.write(f"{reference}\n")
 
+    with open(os.path.join(folder, "fingers.txt"), "w") as handle:
+        handle.write(f"// {header('Finger state at rest, FINGER ENABLE F_DELAY F_FREQUENCY F_STATUS PREDICTED,')}\n")
+        for number, enabled, delay, frequency, status, predicted in final_state(
+                case, samples, start_chip, writes):
+            handle.write(f"{number} {enabled} {delay:03X} {frequency:08X} {status:X} {predicted}\n")
+
     moves = [finger.moves for finger in receiver.fingers]
     description = {
         "generated_by": "model/generate.py",
@@ -431,6 +516,8 @@ def write_case(name, folder):
             for channel in range(4)],
         "model_code_loop_moves": moves,
         "model_timebase_moves": receiver.moves_applied,
+        "exact": case["exact"],
+        "trailing_samples": trailing_samples(case, start_chip),
         "notes": case["notes"],
     }
     with open(os.path.join(folder, "case.json"), "w") as handle:

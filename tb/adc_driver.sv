@@ -20,6 +20,7 @@ module adc_driver (
   int          next_sample;
   int          current;
   int          driven;
+  int          trailing;
 
   initial begin
     adc_i       = 8'h00;
@@ -30,6 +31,7 @@ module adc_driver (
     next_sample = 0;
     current     = -1;
     driven      = 0;
+    trailing    = 0;
   end
 
   // ==========================================================================
@@ -73,6 +75,7 @@ module adc_driver (
     repeat (capture_edge - 1) @(posedge clk_adc);
     next_sample = first;
     driven      = first;
+    trailing    = 0;
     streaming   = 1'b1;
   endtask
 
@@ -81,8 +84,9 @@ module adc_driver (
     streaming = 1'b0;
   endtask
 
+  // Zero samples after the file count on from its last index
   task automatic wait_sample(input int index);
-    while (driven <= index) begin
+    while (driven + trailing <= index) begin
       @(posedge clk_adc);
     end
   endtask
@@ -121,6 +125,8 @@ module adc_driver (
       sample_cycle[current] = core_cycle;
       driven                = current + 1;
       presented             = 1'b0;
+    end else if (streaming && next_sample >= samples.size() && !random_samples) begin
+      trailing = trailing + 1;
     end
   end
 

@@ -1239,6 +1239,7 @@ module demod_tb;
     check_stream_status();
     check_fingers_settled();
     check_delays_kept();
+    check_fingers_at_rest();
     stop_and_drain();
   endtask
 
@@ -1256,6 +1257,7 @@ module demod_tb;
     wait_bytes();
     stalls_enabled = 1'b0;
     check_stream_status();
+    check_fingers_at_rest();
     stop_and_drain();
   endtask
 
@@ -1624,6 +1626,63 @@ module demod_tb;
     wait_bytes();
     check_stream_status();
     stop_and_drain();
+  endtask
+
+  // ==========================================================================
+  // Finger state at rest
+  // ==========================================================================
+
+  localparam int F_FREQUENCY = 9;
+
+  // Zero samples after the stimulus give zero pilot dumps, so the frequency
+  // word, delay and status of every enabled finger stop changing and must
+  // equal the model's. The frequency word carries the sum of every pilot
+  // error since the finger restarted, so one wrong product in any symbol
+  // shows here. Delay and frequency word are compared only where the case
+  // marks them predicted.
+  task automatic check_fingers_at_rest();
+    int         file;
+    string      line;
+    int         trailing;
+    int         compared;
+    int         finger;
+    int         enabled;
+    int         delay;
+    int         frequency;
+    int         status;
+    int         predicted;
+    int         words;
+    logic [9:0] base;
+
+    trailing = int'(case_number("trailing_samples", -1.0));
+    file     = $fopen({case_folder, "/fingers.txt"}, "r");
+    if (trailing < 0 || file == 0) begin
+      fail("the case gives no finger state at rest");
+      if (file != 0) $fclose(file);
+      return;
+    end
+    adc.wait_sample(sample_total + trailing);
+
+    compared = 0;
+    words    = 0;
+    while ($fgets(line, file) != 0) begin
+      if (comment_line(line)) continue;
+      if ($sscanf(line, "%d %d %h %h %h %d", finger, enabled, delay, frequency, status,
+                  predicted) != 6) continue;
+      if (enabled == 0 || finger >= FINGERS) continue;
+      base = 10'('h100 + 16 * finger);
+      expect_register(base + 10'(F_STATUS), 32'h0000_0006, 32'(status));
+      if (predicted != 0) begin
+        expect_register(base + 10'(F_DELAY), 32'h0000_0FFF, 32'(delay));
+        expect_register(base + 10'(F_FREQUENCY), 32'hFFFF_FFFF, 32'(frequency));
+        words++;
+      end
+      compared++;
+    end
+    $fclose(file);
+    if (compared == 0) fail("no enabled finger in the state at rest");
+    $display("%s: %0d fingers at rest compared with the model, %0d with delay and frequency word",
+             test_name, compared, words);
   endtask
 
   // ==========================================================================
