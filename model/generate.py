@@ -80,7 +80,7 @@ CASES = {
     "dr3_short_span": {
         "seed": 16, "samples": 90112, "paths": WORKLOAD_PATHS[:3],
         "fingers": [0, 1, 2], "carrier_hz": 60.0, "ppm": 0.0,
-        "snr_db": -6.0, "rms": 28.0, "branches": 1, "unit_delay": 0,
+        "snr_db": -7.0, "rms": 28.0, "branches": 1, "unit_delay": 0,
         "axi_latency": "longest", "combine": (10, 6), "exact": True,
         "writes": [
             (8, "delay", 0, 0),
