@@ -96,7 +96,7 @@
     "seconds": 75,
     "plusargs": [
       "+test=workload",
-      "+test=rate98",
+      "+test=rate98 +index_offset=DE80",
       "+test=resets",
       "+test=dr1_offset +dr1_sign=slow",
       "+test=dr1_offset +dr1_sign=fast",

@@ -1057,6 +1057,7 @@ module demod_tb;
   // until then
   task automatic start_case();
     program_setup();
+    offset_symbol_index();
     bytes.restart();
     bytes.comparing = 1'b1;
     start_samples();
@@ -1240,6 +1241,7 @@ module demod_tb;
     check_fingers_settled();
     check_delays_kept();
     check_fingers_at_rest();
+    check_symbol_index_offset();
     stop_and_drain();
   endtask
 
@@ -1641,18 +1643,19 @@ module demod_tb;
   // shows here. Delay and frequency word are compared only where the case
   // marks them predicted.
   task automatic check_fingers_at_rest();
-    int         file;
-    string      line;
-    int         trailing;
-    int         compared;
-    int         finger;
-    int         enabled;
-    int         delay;
-    int         frequency;
-    int         status;
-    int         predicted;
-    int         words;
-    logic [9:0] base;
+    int          file;
+    string       line;
+    int          trailing;
+    int          compared;
+    int          finger;
+    int          enabled;
+    int          delay;
+    int          frequency;
+    int          status;
+    int          predicted;
+    int          words;
+    logic [31:0] data;
+    logic [9:0]  base;
 
     trailing = int'(case_number("trailing_samples", -1.0));
     file     = $fopen({case_folder, "/fingers.txt"}, "r");
@@ -1669,8 +1672,20 @@ module demod_tb;
       if (comment_line(line)) continue;
       if ($sscanf(line, "%d %d %h %h %h %d", finger, enabled, delay, frequency, status,
                   predicted) != 6) continue;
-      if (enabled == 0 || finger >= FINGERS) continue;
+      if (finger >= FINGERS) continue;
       base = 10'('h100 + 16 * finger);
+
+      // Only a restart clears the word, so a finger switched off in traffic
+      // keeps the last one it had
+      if (enabled == 0) begin
+        read_register(base + 10'(F_FREQUENCY), data);
+        if (frequency == 0 && data != 32'h0) begin
+          fail($sformatf("finger %0d was never on but its frequency word reads 0x%08h", finger, data));
+        end else if (frequency != 0 && data == 32'h0) begin
+          fail($sformatf("finger %0d lost its frequency word when switched off", finger));
+        end
+        continue;
+      end
       expect_register(base + 10'(F_STATUS), 32'h0000_0006, 32'(status));
       if (predicted != 0) begin
         expect_register(base + 10'(F_DELAY), 32'h0000_0FFF, 32'(delay));
@@ -1683,6 +1698,49 @@ module demod_tb;
     if (compared == 0) fail("no enabled finger in the state at rest");
     $display("%s: %0d fingers at rest compared with the model, %0d with delay and frequency word",
              test_name, compared, words);
+  endtask
+
+  // ==========================================================================
+  // Symbol index offset
+  // ==========================================================================
+
+  // +index_offset=HEX adds to the case's ALIGN_SYMBOLS write. An offset that
+  // is a multiple of the block length, the branch count and the frame length
+  // in bits keeps every output byte, and one that puts a multiple of 8,192
+  // inside the run carries into the high index bits that short cases never
+  // reach.
+  int index_offset;
+
+  initial begin
+    if (!$value$plusargs("index_offset=%h", index_offset)) index_offset = 0;
+  end
+
+  task automatic offset_symbol_index();
+    int branches;
+    int frame_bits;
+
+    if (index_offset == 0) return;
+    branches   = int'(setup_value(DI_SHAPE_ADDRESS) & 32'h1F);
+    frame_bits = 8 * int'(setup_value(FRAME_ADDRESS) & 32'hFFFF);
+    if (branches == 0 || frame_bits == 0 || index_offset % 32 != 0 ||
+        index_offset % branches != 0 || index_offset % frame_bits != 0) begin
+      fail($sformatf("index offset 0x%0h would move the block, branch or frame phase", index_offset));
+      return;
+    end
+    write_register(ALIGN_ADDRESS, 32'((int'(setup_value(ALIGN_ADDRESS)) + index_offset) & 'hFFFF));
+  endtask
+
+  // The index must have moved by the offset, so that the run exercised it
+  task automatic check_symbol_index_offset();
+    logic [31:0] data;
+    int          lowest;
+
+    if (index_offset == 0) return;
+    read_register(SYMBOL_ADDRESS, data);
+    lowest = (int'(setup_value(ALIGN_ADDRESS)) + index_offset) & 'hFFFF;
+    if (int'(data[15:0]) < lowest || int'(data[15:0]) > lowest + sample_total / 64) begin
+      fail($sformatf("SYMBOL_INDEX reads 0x%04h with an offset of 0x%04h", data[15:0], index_offset));
+    end
   endtask
 
   // ==========================================================================
