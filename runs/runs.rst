@@ -49,3 +49,5 @@ A record of its own is kept for each run that decided something:
   enable tree, and the ECO stage.
 * Final run (run 6): the layout of the last RTL, its sign-off and the open
   items.
+* Mutant survivors (run 6): why each survivor of the draw lived, the bench
+  checks added for them, and the draw measured again.
