@@ -53,3 +53,5 @@ A record of its own is kept for each run that decided something:
 * Frozen outline, tie rows and shift crossings (run 7): the outline as
   constants, tie cells beside the far SRAM pins, the ECO margin, and the
   scan_en bound between clocks in shift, with the layout checks only.
+* Mutant survivors (run 6): why each survivor of the draw lived, the bench
+  checks added for them, and the draw measured again.

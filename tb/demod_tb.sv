@@ -1057,6 +1057,7 @@ module demod_tb;
   // until then
   task automatic start_case();
     program_setup();
+    offset_symbol_index();
     bytes.restart();
     bytes.comparing = 1'b1;
     start_samples();
@@ -1239,6 +1240,8 @@ module demod_tb;
     check_stream_status();
     check_fingers_settled();
     check_delays_kept();
+    check_fingers_at_rest();
+    check_symbol_index_offset();
     stop_and_drain();
   endtask
 
@@ -1256,6 +1259,7 @@ module demod_tb;
     wait_bytes();
     stalls_enabled = 1'b0;
     check_stream_status();
+    check_fingers_at_rest();
     stop_and_drain();
   endtask
 
@@ -1624,6 +1628,119 @@ module demod_tb;
     wait_bytes();
     check_stream_status();
     stop_and_drain();
+  endtask
+
+  // ==========================================================================
+  // Finger state at rest
+  // ==========================================================================
+
+  localparam int F_FREQUENCY = 9;
+
+  // Zero samples after the stimulus give zero pilot dumps, so the frequency
+  // word, delay and status of every enabled finger stop changing and must
+  // equal the model's. The frequency word carries the sum of every pilot
+  // error since the finger restarted, so one wrong product in any symbol
+  // shows here. Delay and frequency word are compared only where the case
+  // marks them predicted.
+  task automatic check_fingers_at_rest();
+    int          file;
+    string       line;
+    int          trailing;
+    int          compared;
+    int          finger;
+    int          enabled;
+    int          delay;
+    int          frequency;
+    int          status;
+    int          predicted;
+    int          words;
+    logic [31:0] data;
+    logic [9:0]  base;
+
+    trailing = int'(case_number("trailing_samples", -1.0));
+    file     = $fopen({case_folder, "/fingers.txt"}, "r");
+    if (trailing < 0 || file == 0) begin
+      fail("the case gives no finger state at rest");
+      if (file != 0) $fclose(file);
+      return;
+    end
+    adc.wait_sample(sample_total + trailing);
+
+    compared = 0;
+    words    = 0;
+    while ($fgets(line, file) != 0) begin
+      if (comment_line(line)) continue;
+      if ($sscanf(line, "%d %d %h %h %h %d", finger, enabled, delay, frequency, status,
+                  predicted) != 6) continue;
+      if (finger >= FINGERS) continue;
+      base = 10'('h100 + 16 * finger);
+
+      // Only a restart clears the word, so a finger switched off in traffic
+      // keeps the last one it had
+      if (enabled == 0) begin
+        read_register(base + 10'(F_FREQUENCY), data);
+        if (frequency == 0 && data != 32'h0) begin
+          fail($sformatf("finger %0d was never on but its frequency word reads 0x%08h", finger, data));
+        end else if (frequency != 0 && data == 32'h0) begin
+          fail($sformatf("finger %0d lost its frequency word when switched off", finger));
+        end
+        continue;
+      end
+      expect_register(base + 10'(F_STATUS), 32'h0000_0006, 32'(status));
+      if (predicted != 0) begin
+        expect_register(base + 10'(F_DELAY), 32'h0000_0FFF, 32'(delay));
+        expect_register(base + 10'(F_FREQUENCY), 32'hFFFF_FFFF, 32'(frequency));
+        words++;
+      end
+      compared++;
+    end
+    $fclose(file);
+    if (compared == 0) fail("no enabled finger in the state at rest");
+    $display("%s: %0d fingers at rest compared with the model, %0d with delay and frequency word",
+             test_name, compared, words);
+  endtask
+
+  // ==========================================================================
+  // Symbol index offset
+  // ==========================================================================
+
+  // +index_offset=HEX adds to the case's ALIGN_SYMBOLS write. An offset that
+  // is a multiple of the block length, the branch count and the frame length
+  // in bits keeps every output byte, and one that puts a multiple of 8,192
+  // inside the run carries into the high index bits that short cases never
+  // reach.
+  int index_offset;
+
+  initial begin
+    if (!$value$plusargs("index_offset=%h", index_offset)) index_offset = 0;
+  end
+
+  task automatic offset_symbol_index();
+    int branches;
+    int frame_bits;
+
+    if (index_offset == 0) return;
+    branches   = int'(setup_value(DI_SHAPE_ADDRESS) & 32'h1F);
+    frame_bits = 8 * int'(setup_value(FRAME_ADDRESS) & 32'hFFFF);
+    if (branches == 0 || frame_bits == 0 || index_offset % 32 != 0 ||
+        index_offset % branches != 0 || index_offset % frame_bits != 0) begin
+      fail($sformatf("index offset 0x%0h would move the block, branch or frame phase", index_offset));
+      return;
+    end
+    write_register(ALIGN_ADDRESS, 32'((int'(setup_value(ALIGN_ADDRESS)) + index_offset) & 'hFFFF));
+  endtask
+
+  // The index must have moved by the offset, so that the run exercised it
+  task automatic check_symbol_index_offset();
+    logic [31:0] data;
+    int          lowest;
+
+    if (index_offset == 0) return;
+    read_register(SYMBOL_ADDRESS, data);
+    lowest = (int'(setup_value(ALIGN_ADDRESS)) + index_offset) & 'hFFFF;
+    if (int'(data[15:0]) < lowest || int'(data[15:0]) > lowest + sample_total / 64) begin
+      fail($sformatf("SYMBOL_INDEX reads 0x%04h with an offset of 0x%04h", data[15:0], index_offset));
+    end
   endtask
 
   // ==========================================================================
