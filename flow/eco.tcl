@@ -92,6 +92,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 set_case_analysis 0 [get_ports scan_mode]
 
+# Resizing for transition can take back delay that hold repair added before
+# routing, so hold is repaired again on the routed parasitics.
+set hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin
+
 set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
