@@ -1166,6 +1166,32 @@ module demod_tb;
   endtask
 
   // ==========================================================================
+  // Carrier loop
+  // ==========================================================================
+
+  // The checker is bound into the RTL finger only, so netlist runs have no
+  // instance of it and report that instead of a figure
+  localparam int CARRIER_LOOP_CYCLES_MAX = 6;
+
+  function automatic void report_carrier_loop();
+    if (carrier_loop_results::bound == 0) begin
+      $display("%s: carrier loop checker not bound (netlist run)", test_name);
+      return;
+    end
+    $display("%s: carrier loop, %0d pilot dumps measured, %0d left the word unchanged, %0d cancelled",
+             test_name, carrier_loop_results::measured, carrier_loop_results::unchanged,
+             carrier_loop_results::abandoned);
+    if (carrier_loop_results::measured == 0) begin
+      fail("no pilot dump reached the NCO");
+      return;
+    end
+    $display("FIGURE carrier_loop_cycles %0d", carrier_loop_results::largest);
+    if (carrier_loop_results::largest > CARRIER_LOOP_CYCLES_MAX) begin
+      fail($sformatf("pilot dump to NCO word took %0d cycles", carrier_loop_results::largest));
+    end
+  endfunction
+
+  // ==========================================================================
   // Result
   // ==========================================================================
 
@@ -1187,6 +1213,7 @@ module demod_tb;
       $display("%s: %0d first accesses after a ring reset were refused with core_reset", test_name,
                refused_after_ring_reset);
     end
+    report_carrier_loop();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
