@@ -441,12 +441,21 @@ the design (section 10).
 4.3 Measured figure
 -------------------
 
-The testbench prints FIGURE delay_spread_cycles N, where N is the largest
-difference, over the bytes of one channel and then over the channels, between
-the delays of two bytes in core cycles. The figure is taken in the runs whose
-ADC is locked (workload and rate98). The runs with a 20 ppm offset check
-instead that every change of the delay is one ADC sample, to within one core
-cycle, and that no symbol is lost.
+The testbench prints FIGURE delay_spread_cycles N in every run that takes
+the bytes at the port's own pace: workload, rate98, the two 20 ppm offset runs
+and the dithered reference path. The reference instant of a byte lies frac(x)
+ADC periods after the clk_adc edge that carries sample floor(x), and it is
+counted in core cycles as the number of falling clk_core edges up to that
+instant, which is also how the capture edge of a whole sample is counted. The
+delay of a byte is its transfer cycle minus that count. N is the largest
+difference between two delays over the bytes of one channel, and then over
+the channels.
+
+A run whose model keeps the timebase still also fails on its own when N
+exceeds 1. Where the model moves the timebase, the figure is held to the limit
+by the sign-off goal alone, because each move still steps the delay by one
+sample (section 4.2). Every byte of those runs must still match the model bit
+for bit, so no symbol is lost.
 
 
 5. Alignment

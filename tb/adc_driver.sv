@@ -14,6 +14,7 @@ module adc_driver (
 
   logic [15:0] samples[$];
   longint      sample_cycle[];
+  real         sample_time[];
   bit          streaming;
   bit          random_samples;
   bit          presented;
@@ -53,8 +54,10 @@ module adc_driver (
     end
     $fclose(file);
     sample_cycle = new[samples.size()];
+    sample_time  = new[samples.size()];
     foreach (sample_cycle[index]) begin
       sample_cycle[index] = -1;
+      sample_time[index]  = -1.0;
     end
     return samples.size();
   endfunction
@@ -94,6 +97,13 @@ module adc_driver (
     return sample_cycle[index];
   endfunction
 
+  function automatic real time_of(input int index);
+    if (index < 0 || index >= sample_time.size()) begin
+      return -1.0;
+    end
+    return sample_time[index];
+  endfunction
+
   // ==========================================================================
   // Drive
   // ==========================================================================
@@ -115,10 +125,11 @@ module adc_driver (
     end
   end
 
-  // Stamp each sample with the core cycle of its capture edge
+  // Stamp each sample with the core cycle and time of its capture edge
   always @(posedge clk_adc) begin
     if (presented) begin
       sample_cycle[current] = core_cycle;
+      sample_time[current]  = $realtime;
       driven                = current + 1;
       presented             = 1'b0;
     end
