@@ -121,6 +121,43 @@ module axi_slave_memory (
   // handshake, so a read issued before the write response returns old data.
   logic [63:0] memory[bit [28:0]];
 
+  // memory.hex of a case fills the store before traffic. It holds one
+  // 64-bit word a line in hex, and an @ line gives the word address (byte
+  // address / 8) of the word after it.
+  function automatic int load(input string path);
+    int          file;
+    string       line;
+    bit [28:0]   key;
+    logic [31:0] address;
+    logic [63:0] word;
+    int          words;
+
+    memory.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      return 0;
+    end
+    key   = '0;
+    words = 0;
+    while ($fgets(line, file) != 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
+      if (line.len() >= 1 && line[0] == "@") begin
+        if ($sscanf(line, "@%h", address) != 1 || address[31:29] != 3'b000) begin
+          $error("sdram: bad address line in %s: %s", path, line);
+          return -1;
+        end
+        key = address[28:0];
+        continue;
+      end
+      if ($sscanf(line, "%h", word) != 1) continue;
+      memory[key] = word;
+      key++;
+      words++;
+    end
+    $fclose(file);
+    return words;
+  endfunction
+
   function automatic logic [63:0] read_word(input logic [31:0] address);
     bit [28:0] key;
 

@@ -383,6 +383,7 @@ module demod_tb;
   int              byte_fraction[$];
   int              sample_total;
   int              expected_total;
+  int              preloaded_words;
 
   function automatic bit comment_line(input string line);
     return line.len() < 2 || line.substr(0, 1) == "//";
@@ -537,6 +538,7 @@ module demod_tb;
       $finish;
     end
     void'(load_timed({case_folder, "/writes.txt"}));
+    preloaded_words = sdram.load({case_folder, "/memory.hex"});
     if (load_references({case_folder, "/delay.txt"}) != expected_total) begin
       byte_reference.delete();
       byte_fraction.delete();
@@ -545,9 +547,9 @@ module demod_tb;
     ppm_offset   = case_number("ppm", 0.0);
     core_mhz     = case_number("clk_core_mhz", 104.0);
     latency_mode = case_value("axi_latency");
-    $display("%s: case %s, %0d samples, %0d bytes, %0d setup writes, %0d timed writes, %0.1f ppm, AXI %s",
+    $display("%s: case %s, %0d samples, %0d bytes, %0d setup writes, %0d timed writes, %0.1f ppm, AXI %s, %0d words in store",
              test_name, case_name, sample_total, expected_total, setup_writes.size(),
-             timed_writes.size(), ppm_offset, latency_mode);
+             timed_writes.size(), ppm_offset, latency_mode, preloaded_words);
   endtask
 
   // ==========================================================================
@@ -937,6 +939,7 @@ module demod_tb;
   initial begin
     stalls_enabled = 1'b0;
     forever begin
+      wait (stalls_enabled);
       @(negedge clk_core);
       if (stalls_enabled && $urandom_range(999) < 2) begin
         out_ready = 1'b0;
@@ -1075,13 +1078,19 @@ module demod_tb;
 
   // Program the case and stream it from sample 0 with the ADC held in reset
   // until then
+  bit timed_writes_done;
+
   task automatic start_case();
     program_setup();
     bytes.restart();
-    bytes.comparing = 1'b1;
+    bytes.comparing   = 1'b1;
+    timed_writes_done = 1'b0;
     start_samples();
     fork
-      issue_timed_writes();
+      begin
+        issue_timed_writes();
+        timed_writes_done = 1'b1;
+      end
     join_none
   endtask
 
@@ -1093,8 +1102,11 @@ module demod_tb;
     late = 0;
     while (!bytes.complete() && late < 20000) begin
       @(posedge clk_core);
+      ring_quiet = timed_writes_done;
       if (adc.driven >= sample_total) late++;
     end
+    ring_quiet = 1'b0;
+    wait_ring(2);
     if (!bytes.complete()) begin
       fail($sformatf("%0d expected bytes missing 20000 cycles after the last sample, %0d skipped, channels aligned %b%b%b%b",
                      bytes.missing(), bytes.skipped, bytes.aligned[3], bytes.aligned[2],
@@ -1403,6 +1415,7 @@ module demod_tb;
     power_up();
     wait_core_ready();
     check_reset_values();
+    ring_reset_phase();
     random_state(2000);
 
     // Ring reset alone, mid-access
@@ -1538,16 +1551,14 @@ module demod_tb;
 
   // Core reset with a write burst held after each beat count and a read
   // burst held after the same count, at the longest latency, in traffic on
-  // random samples; then a clean stream shows that every drain left the
-  // SDRAM interface and the deinterleaver in order
-  task automatic run_axi_reset();
+  // random samples. The stream that follows must come without another AXI
+  // reset, so that it shows every drain left the SDRAM interface and the
+  // deinterleaver in order.
+  task automatic axi_reset_phase();
     int held_reads;
     int held_writes;
 
-    prepare(4000.0);
     sdram.configure(AXI_LATENCY_LONGEST, AXI_LATENCY_LONGEST, 100, 0);
-    power_up();
-    wait_core_ready();
     program_one_branch();
     adc.random_samples = 1'b1;
     @(negedge clk_adc);
@@ -1585,6 +1596,13 @@ module demod_tb;
     rst_adc_n = 1'b0;
     pulse_core_reset(CORE_RESET_MIN_CYCLES);
     wait_core_ready();
+  endtask
+
+  task automatic run_axi_reset();
+    prepare(AXI_RESET_PHASE_US);
+    power_up();
+    wait_core_ready();
+    axi_reset_phase();
     ring.latency_checked = 1'b1;
     start_case();
     wait_bytes();
@@ -1593,16 +1611,13 @@ module demod_tb;
   endtask
 
   // Each reset alone at each ring cycle of a register write and read
-  task automatic run_ring_reset();
+  task automatic ring_reset_phase();
     logic [31:0] old_value;
     logic [31:0] data;
     logic [15:0] status;
     logic [31:0] value;
     word_queue_t words;
 
-    prepare(2000.0);
-    power_up();
-    wait_core_ready();
     check_ring_packets();
 
     for (int kind = 0; kind < 6; kind++) begin
@@ -1674,6 +1689,7 @@ module demod_tb;
         end
       end
     end
+  endtask
 
     ring.latency_checked = 1'b1;
     start_case();
