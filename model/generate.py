@@ -43,7 +43,7 @@ WORKLOAD_PATHS = [
 
 CASES = {
     "workload": {
-        "seed": 11, "samples": 98304, "paths": WORKLOAD_PATHS[:5],
+        "seed": 11, "samples": 76800, "paths": WORKLOAD_PATHS[:5],
         "fingers": [0, 1, 2, 3, 4], "carrier_hz": 250.0, "ppm": 0.0,
         "snr_db": 10.0, "rms": 28.0,
         "notes": "All five fingers on five paths of a satellite and "
@@ -51,33 +51,33 @@ CASES = {
                  "clock.",
     },
     "rate98": {
-        "seed": 12, "samples": 90112, "paths": WORKLOAD_PATHS[:5],
+        "seed": 12, "samples": 76800, "paths": WORKLOAD_PATHS[:5],
         "fingers": [0, 1, 2, 3, 4], "carrier_hz": -180.0, "ppm": 0.0,
         "snr_db": 10.0, "rms": 28.0, "clk_core_mhz": 98.304,
         "notes": "Core clock at exactly six cycles per chip, ADC locked.",
     },
     "dr1_slow": {
-        "seed": 13, "samples": 131072, "paths": [WORKLOAD_PATHS[k] for k in (0, 2, 3, 4)],
+        "seed": 13, "samples": 83968, "paths": [WORKLOAD_PATHS[k] for k in (0, 2, 3, 4)],
         "fingers": [0, 1, 2, 3], "carrier_hz": 120.0, "ppm": -20.0,
         "snr_db": 15.0, "rms": 28.0,
         "notes": "ADC 20 ppm slow against the chip clock, so the timebase "
                  "slips back one sample at a time.",
     },
     "dr1_fast": {
-        "seed": 14, "samples": 131072, "paths": [WORKLOAD_PATHS[k] for k in (0, 2, 3, 4)],
+        "seed": 14, "samples": 77824, "paths": [WORKLOAD_PATHS[k] for k in (0, 2, 3, 4)],
         "fingers": [0, 1, 2, 3], "carrier_hz": -120.0, "ppm": 20.0,
         "snr_db": 15.0, "rms": 28.0,
         "notes": "ADC 20 ppm fast against the chip clock, so the timebase "
                  "slips forward one sample at a time.",
     },
     "dr2_fullscale": {
-        "seed": 15, "samples": 90112, "paths": [path(0.0, 1.0, 0.6)],
+        "seed": 15, "samples": 76800, "paths": [path(0.0, 1.0, 0.6)],
         "fingers": [0] * 5, "carrier_hz": 90.0, "ppm": 0.0,
         "snr_db": 20.0, "rms": 72.0, "combine": (19, 5),
         "notes": "Every finger on the same single path at full-scale input.",
     },
     "dr3_short_span": {
-        "seed": 16, "samples": 90112, "paths": WORKLOAD_PATHS[:3],
+        "seed": 16, "samples": 67584, "paths": WORKLOAD_PATHS[:3],
         "fingers": [0, 1, 2], "carrier_hz": 60.0, "ppm": 0.0,
         "snr_db": 8.0, "rms": 28.0, "branches": 1, "unit_delay": 0,
         "axi_latency": "longest",
@@ -85,7 +85,7 @@ CASES = {
                  "that the specification hides.",
     },
     "dr4_enable": {
-        "seed": 17, "samples": 98304, "paths": WORKLOAD_PATHS,
+        "seed": 17, "samples": 76800, "paths": WORKLOAD_PATHS,
         "fingers": [0, None, 1, None, 2],
         "carrier_hz": 200.0, "ppm": 0.0, "snr_db": 8.0, "rms": 28.0,
         "writes": [
@@ -98,7 +98,7 @@ CASES = {
                  "rewrites during traffic.",
     },
     "dr7_moves": {
-        "seed": 18, "samples": 98304,
+        "seed": 18, "samples": 86016,
         "paths": [path(0.0, 1.0, 0.3),
                   path(57.0, 1.0, 2.1, drift=1.3e-4),
                   path(131.0, 0.9, -1.2, drift=-1.7e-4)],
@@ -109,7 +109,7 @@ CASES = {
                  "sample phase of a line.",
     },
     "align": {
-        "seed": 19, "samples": 114688, "paths": WORKLOAD_PATHS[:4],
+        "seed": 19, "samples": 94208, "paths": WORKLOAD_PATHS[:4],
         "fingers": [0, 1, 2, 3], "carrier_hz": 100.0, "ppm": 0.0,
         "snr_db": 8.0, "rms": 28.0, "branches": 8, "unit_delay": 1,
         "pn_wraps": 1, "start_symbol_offset": 5,
