@@ -94,7 +94,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 75,
+    "seconds": 48,
     "plusargs": [
       "+test=workload",
       "+test=rate98",
@@ -104,8 +104,6 @@
       "+test=dr2_fullscale",
       "+test=dr3_short_span",
       "+test=dr4_enable",
-      "+test=dr5_axi_reset",
-      "+test=dr6_ring_reset",
       "+test=dr7_moves",
       "+test=align"
     ]

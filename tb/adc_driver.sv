@@ -108,7 +108,7 @@ module adc_driver (
   // Drive
   // ==========================================================================
 
-  // Data changes at the falling edge, half a period clear of the capture edge.
+  // Data changes at the falling edge, at least 10 ns clear of the capture edge.
   always @(negedge clk_adc) begin
     presented = streaming && next_sample < samples.size();
     if (presented) begin

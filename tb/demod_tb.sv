@@ -332,6 +332,17 @@ module demod_tb;
   // precision never accumulates into a drift between the clocks.
   bit clocks_ready;
 
+  // The falling edges of clk_adc and clk_ring are moved onto the nearest
+  // clk_core edge, so that they cost no time step of their own. Neither
+  // domain uses its falling edge, and each still falls at least 10 ns from a
+  // rising edge.
+  function automatic real core_edge_near(input real instant);
+    longint half_periods;
+
+    half_periods = longint'($floor(instant / (core_period_ns / 2.0) + 0.5));
+    return half_periods * core_period_ns / 2.0;
+  endfunction
+
   initial begin
     clk_core = 1'b0;
     wait (clocks_ready);
@@ -345,17 +356,25 @@ module demod_tb;
     clk_adc = 1'b0;
     wait (clocks_ready);
     for (longint edge_count = 1; ; edge_count++) begin
-      #(edge_count * adc_period_ns / 2.0 - $realtime);
+      if (edge_count % 2 == 1) #(edge_count * adc_period_ns / 2.0 - $realtime);
+      else #(core_edge_near(edge_count * adc_period_ns / 2.0) - $realtime);
       clk_adc = ~clk_adc;
     end
   end
 
+  // The ring clock is held low while a stream runs with no ring access
+  // left to make. A clock edge costs simulation time in every domain, and
+  // the ring domain has nothing to do then.
+  bit ring_quiet;
+
   initial begin
-    clk_ring = 1'b0;
+    clk_ring   = 1'b0;
+    ring_quiet = 1'b0;
     wait (clocks_ready);
     for (longint edge_count = 1; ; edge_count++) begin
-      #(edge_count * RING_PERIOD_NS / 2.0 - $realtime);
-      clk_ring = ~clk_ring;
+      if (edge_count % 2 == 1) #(edge_count * RING_PERIOD_NS / 2.0 - $realtime);
+      else #(core_edge_near(edge_count * RING_PERIOD_NS / 2.0) - $realtime);
+      if (clk_ring || !ring_quiet) clk_ring = ~clk_ring;
     end
   end
 
@@ -1479,6 +1498,7 @@ module demod_tb;
     wait_core_ready();
     check_reset_values();
 
+    axi_reset_phase();
     start_case();
     while (bytes.checked < expected_total / 2) @(posedge clk_core);
 
@@ -1691,6 +1711,11 @@ module demod_tb;
     end
   endtask
 
+  task automatic run_ring_reset();
+    prepare(RING_RESET_PHASE_US);
+    power_up();
+    wait_core_ready();
+    ring_reset_phase();
     ring.latency_checked = 1'b1;
     start_case();
     wait_bytes();
@@ -1713,6 +1738,7 @@ module demod_tb;
       "workload":       run_stream(1'b1, 1'b0);
       "rate98":         run_stream(1'b0, 1'b0);
       "dr1_offset":     run_stream(1'b0, 1'b0);
+      "dr1_dither":     run_stream(1'b0, 1'b0);
       "dr2_fullscale":  run_stream(1'b0, 1'b1);
       "dr3_short_span": run_stream(1'b0, 1'b1);
       "dr4_enable":     run_stream(1'b0, 1'b1);
