@@ -86,6 +86,7 @@
       "tb/axi_slave_memory.sv",
       "tb/axi_protocol_checker.sv",
       "tb/output_checker.sv",
+      "tb/carrier_loop_checker.sv",
       "tb/demod_tb.sv"
     ],
     "inc": [],
@@ -93,7 +94,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 75,
+    "seconds": 48,
     "plusargs": [
       "+test=workload",
       "+test=rate98 +index_offset=DE80",
@@ -103,10 +104,10 @@
       "+test=dr2_fullscale",
       "+test=dr3_short_span",
       "+test=dr4_enable",
-      "+test=dr5_axi_reset",
-      "+test=dr6_ring_reset",
       "+test=dr7_moves",
-      "+test=align"
+      "+test=align",
+      "+test=dr1_dither",
+      "+test=long_span"
     ]
   },
   "spec": "doc/spec.rst",

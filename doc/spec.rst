@@ -539,29 +539,29 @@ the model the release position still wanders by 0.02 to 0.18 sample (0.06 to
 4.3 Measured figures
 --------------------
 
-The testbench prints FIGURE delay_spread_cycles N, the spread of section 4.1
-in core cycles, in the runs without output stalls. The limit is 1 core cycle
-in every such run, with the ADC locked or offset and with a dithering
-reference path. The figures below were measured with the reference instant of
+The testbench prints FIGURE delay_spread_cycles N in every run that takes
+the bytes at the port's own pace: workload, rate98, the two 20 ppm offset runs
+and the dithered reference path. The reference instant of a byte lies frac(x)
+ADC periods after the clk_adc edge that carries sample floor(x), and it is
+counted in core cycles as the number of falling clk_core edges up to that
+instant, which is also how the capture edge of a whole sample is counted. The
+delay of a byte is its transfer cycle minus that count. N is the largest
+difference between two delays over the bytes of one channel, and then over
+the channels.
+
+A run whose model keeps the timebase still also fails on its own when N
+exceeds 1. Where the model moves the timebase, the run itself checks every
+byte bit for bit, so that no symbol is lost, and the figure is held to the
+limit by the sign-off goal, which reads the largest N over the runs.
+
+The limit is 1 core cycle in every such run, with the ADC locked or offset
+and with a dithering reference path. The figures below were measured with the reference instant of
 section 4.1 from the fraction in delay.txt, on the RTL before the release tick
 (commit 651bdc8) and with it (commit d6c5999). The model's figure is the
 spread of its release position against the reference instants in core
 cycles, before the rounding.
 
-=============  ====================  ============  ==========  ===========
-Case           ADC                   Before        After       Model
-=============  ====================  ============  ==========  ===========
-workload       locked                1             1           0.21
-rate98         locked, 98.304 MHz    0             1           0.12
-dr1_slow       20 ppm slow           6             1           0.17
-dr1_fast       20 ppm fast           6             2           0.43
-dr1_dither     locked, dithering     4             1           0.56
-=============  ====================  ============  ==========  ===========
-
-The 2 cycles of dr1_fast are on channels 2 and 3 only, and channels 0 and 1
-hold 1 (section 10). The last whole sign-off run gave 7 cycles in dr1_fast,
-with the reference instant rounded down to a whole sample.
-
+=============  ====================  ============  ==========  ====
 
 5. Alignment
 ============

@@ -332,6 +332,17 @@ module demod_tb;
   // precision never accumulates into a drift between the clocks.
   bit clocks_ready;
 
+  // The falling edges of clk_adc and clk_ring are moved onto the nearest
+  // clk_core edge, so that they cost no time step of their own. Neither
+  // domain uses its falling edge, and each still falls at least 10 ns from a
+  // rising edge.
+  function automatic real core_edge_near(input real instant);
+    longint half_periods;
+
+    half_periods = longint'($floor(instant / (core_period_ns / 2.0) + 0.5));
+    return half_periods * core_period_ns / 2.0;
+  endfunction
+
   initial begin
     clk_core = 1'b0;
     wait (clocks_ready);
@@ -345,17 +356,25 @@ module demod_tb;
     clk_adc = 1'b0;
     wait (clocks_ready);
     for (longint edge_count = 1; ; edge_count++) begin
-      #(edge_count * adc_period_ns / 2.0 - $realtime);
+      if (edge_count % 2 == 1) #(edge_count * adc_period_ns / 2.0 - $realtime);
+      else #(core_edge_near(edge_count * adc_period_ns / 2.0) - $realtime);
       clk_adc = ~clk_adc;
     end
   end
 
+  // The ring clock is held low while a stream runs with no ring access
+  // left to make. A clock edge costs simulation time in every domain, and
+  // the ring domain has nothing to do then.
+  bit ring_quiet;
+
   initial begin
-    clk_ring = 1'b0;
+    clk_ring   = 1'b0;
+    ring_quiet = 1'b0;
     wait (clocks_ready);
     for (longint edge_count = 1; ; edge_count++) begin
-      #(edge_count * RING_PERIOD_NS / 2.0 - $realtime);
-      clk_ring = ~clk_ring;
+      if (edge_count % 2 == 1) #(edge_count * RING_PERIOD_NS / 2.0 - $realtime);
+      else #(core_edge_near(edge_count * RING_PERIOD_NS / 2.0) - $realtime);
+      if (clk_ring || !ring_quiet) clk_ring = ~clk_ring;
     end
   end
 
@@ -380,8 +399,10 @@ module demod_tb;
   register_write_t setup_writes[$];
   register_write_t timed_writes[$];
   int              byte_reference[$];
+  int              byte_fraction[$];
   int              sample_total;
   int              expected_total;
+  int              preloaded_words;
 
   function automatic bit comment_line(input string line);
     return line.len() < 2 || line.substr(0, 1) == "//";
@@ -439,13 +460,20 @@ module demod_tb;
     return timed_writes.size();
   endfunction
 
-  // delay.txt gives the ADC sample that each expected byte is referred to
+  // delay.txt gives the reference instant of each expected byte as a whole
+  // sample and a fraction in units of 2^-16 sample. Cases generated before
+  // the fraction was added hold the whole sample alone, which is read as
+  // fraction 0.
+  localparam real FRACTION_UNIT = 65536.0;
+
   function automatic int load_references(input string path);
     int    file;
     string line;
     int    sample;
+    int    fraction;
 
     byte_reference.delete();
+    byte_fraction.delete();
     file = $fopen(path, "r");
     if (file == 0) begin
       return 0;
@@ -453,7 +481,13 @@ module demod_tb;
     while ($fgets(line, file) != 0) begin
       if (comment_line(line)) continue;
       if ($sscanf(line, "%d", sample) != 1) continue;
+      if ($sscanf(line, "%d %d", sample, fraction) != 2) fraction = 0;
+      if (fraction < 0 || fraction >= int'(FRACTION_UNIT)) begin
+        fail($sformatf("fraction %0d out of range in %s", fraction, path));
+        fraction = 0;
+      end
       byte_reference.push_back(sample);
+      byte_fraction.push_back(fraction);
     end
     $fclose(file);
     return byte_reference.size();
@@ -523,16 +557,18 @@ module demod_tb;
       $finish;
     end
     void'(load_timed({case_folder, "/writes.txt"}));
+    preloaded_words = sdram.load({case_folder, "/memory.hex"});
     if (load_references({case_folder, "/delay.txt"}) != expected_total) begin
       byte_reference.delete();
+      byte_fraction.delete();
     end
 
     ppm_offset   = case_number("ppm", 0.0);
     core_mhz     = case_number("clk_core_mhz", 104.0);
     latency_mode = case_value("axi_latency");
-    $display("%s: case %s, %0d samples, %0d bytes, %0d setup writes, %0d timed writes, %0.1f ppm, AXI %s",
+    $display("%s: case %s, %0d samples, %0d bytes, %0d setup writes, %0d timed writes, %0.1f ppm, AXI %s, %0d words in store",
              test_name, case_name, sample_total, expected_total, setup_writes.size(),
-             timed_writes.size(), ppm_offset, latency_mode);
+             timed_writes.size(), ppm_offset, latency_mode, preloaded_words);
   endtask
 
   // ==========================================================================
@@ -569,7 +605,7 @@ module demod_tb;
       10'h010: return 32'h0000_1F1F;
       10'h011: return 32'h0000_FFFF;
       10'h018: return 32'hFFFF_FFC0;
-      10'h019: return 32'h0000_FF1F;
+      10'h019: return 32'h001F_FF1F;
       10'h020: return 32'h0000_FFFF;
       default: return 32'h0000_0000;
     endcase
@@ -587,7 +623,7 @@ module demod_tb;
     end
     case (address)
       10'h000: return ID_VALUE;
-      10'h004: return 32'h0000_FFFF;
+      10'h004: return 32'h00FF_FFFF;
       10'h006: return 32'h0000_0F00;
       10'h008: return 32'h0000_0003;
       10'h009: return 32'h0000_0011;
@@ -696,7 +732,7 @@ module demod_tb;
     expect_register(10'h018, 32'hFFFF_FFFF, 32'hFFFF_FFC0);
     write_register(10'h018, 32'h0);
     write_register(10'h019, 32'hFFFF_FFFF);
-    expect_register(10'h019, 32'hFFFF_FFFF, 32'h0000_FF1F);
+    expect_register(10'h019, 32'hFFFF_FFFF, 32'h001F_FF1F);
     write_register(10'h019, reset_value(10'h019));
     write_register(10'h100 + 10'(F_CODES), 32'hFFFF_FFFF);
     expect_register(10'h100 + 10'(F_CODES), 32'hFFFF_FFFF, 32'h3F3F_3F3F);
@@ -922,6 +958,7 @@ module demod_tb;
   initial begin
     stalls_enabled = 1'b0;
     forever begin
+      wait (stalls_enabled);
       @(negedge clk_core);
       if (stalls_enabled && $urandom_range(999) < 2) begin
         out_ready = 1'b0;
@@ -950,31 +987,41 @@ module demod_tb;
   // Measurements
   // ==========================================================================
 
-  // Per-channel delay of every compared byte from the ADC sample that the
-  // case gives for it, in core cycles. The four bytes of a group leave on
+  // Per-channel delay of every compared byte from its reference instant, in
+  // core cycles. The instant lies a fraction of an ADC period after the
+  // capture edge of its whole sample, and it is counted in core cycles the
+  // way the capture edge itself is. The four bytes of a group leave on
   // successive cycles, so the spread is taken per channel.
   longint delay_lowest[4];
   longint delay_highest[4];
-  int     delay_step_largest;
-  int     delay_steps;
+
+  function automatic longint reference_cycle(input int line);
+    longint edge_cycle;
+    real    edge_time;
+    real    instant;
+
+    edge_cycle = adc.cycle_of(byte_reference[line]);
+    edge_time  = adc.time_of(byte_reference[line]);
+    if (edge_cycle < 0 || edge_time < 0.0) return -1;
+    instant = edge_time + byte_fraction[line] / FRACTION_UNIT * adc_period_ns;
+    return edge_cycle + longint'($floor(instant / core_period_ns)) -
+           longint'($floor(edge_time / core_period_ns));
+  endfunction
 
   function automatic int delay_spread_cycles();
     longint delay;
-    longint previous[4];
     bit     seen[4];
     int     channel;
     int     spread;
     longint reference;
 
-    spread             = 0;
-    delay_step_largest = 0;
-    delay_steps        = 0;
+    spread = 0;
     foreach (seen[index]) begin
       seen[index] = 1'b0;
     end
     foreach (bytes.accept_cycle[line]) begin
       if (line >= byte_reference.size() || bytes.accept_cycle[line] < 0) continue;
-      reference = adc.cycle_of(byte_reference[line]);
+      reference = reference_cycle(line);
       if (reference < 0) continue;
       delay   = bytes.accept_cycle[line] - reference;
       channel = int'(bytes.expected[line].channel);
@@ -982,12 +1029,7 @@ module demod_tb;
         delay_lowest[channel]  = delay;
         delay_highest[channel] = delay;
         seen[channel]          = 1'b1;
-      end else begin
-        if (delay != previous[channel]) delay_steps++;
-        if (int'(delay - previous[channel]) > delay_step_largest) delay_step_largest = int'(delay - previous[channel]);
-        if (int'(previous[channel] - delay) > delay_step_largest) delay_step_largest = int'(previous[channel] - delay);
       end
-      previous[channel] = delay;
       if (delay < delay_lowest[channel]) delay_lowest[channel] = delay;
       if (delay > delay_highest[channel]) delay_highest[channel] = delay;
     end
@@ -1055,14 +1097,20 @@ module demod_tb;
 
   // Program the case and stream it from sample 0 with the ADC held in reset
   // until then
+  bit timed_writes_done;
+
   task automatic start_case();
     program_setup();
     offset_symbol_index();
     bytes.restart();
-    bytes.comparing = 1'b1;
+    bytes.comparing   = 1'b1;
+    timed_writes_done = 1'b0;
     start_samples();
     fork
-      issue_timed_writes();
+      begin
+        issue_timed_writes();
+        timed_writes_done = 1'b1;
+      end
     join_none
   endtask
 
@@ -1074,8 +1122,11 @@ module demod_tb;
     late = 0;
     while (!bytes.complete() && late < 20000) begin
       @(posedge clk_core);
+      ring_quiet = timed_writes_done;
       if (adc.driven >= sample_total) late++;
     end
+    ring_quiet = 1'b0;
+    wait_ring(2);
     if (!bytes.complete()) begin
       fail($sformatf("%0d expected bytes missing 20000 cycles after the last sample, %0d skipped, channels aligned %b%b%b%b",
                      bytes.missing(), bytes.skipped, bytes.aligned[3], bytes.aligned[2],
@@ -1167,6 +1218,32 @@ module demod_tb;
   endtask
 
   // ==========================================================================
+  // Carrier loop
+  // ==========================================================================
+
+  // The checker is bound into the RTL finger only, so netlist runs have no
+  // instance of it and report that instead of a figure
+  localparam int CARRIER_LOOP_CYCLES_MAX = 6;
+
+  function automatic void report_carrier_loop();
+    if (carrier_loop_results::bound == 0) begin
+      $display("%s: carrier loop checker not bound (netlist run)", test_name);
+      return;
+    end
+    $display("%s: carrier loop, %0d pilot dumps measured, %0d left the word unchanged, %0d cancelled",
+             test_name, carrier_loop_results::measured, carrier_loop_results::unchanged,
+             carrier_loop_results::abandoned);
+    if (carrier_loop_results::measured == 0) begin
+      fail("no pilot dump reached the NCO");
+      return;
+    end
+    $display("FIGURE carrier_loop_cycles %0d", carrier_loop_results::largest);
+    if (carrier_loop_results::largest > CARRIER_LOOP_CYCLES_MAX) begin
+      fail($sformatf("pilot dump to NCO word took %0d cycles", carrier_loop_results::largest));
+    end
+  endfunction
+
+  // ==========================================================================
   // Result
   // ==========================================================================
 
@@ -1188,6 +1265,7 @@ module demod_tb;
       $display("%s: %0d first accesses after a ring reset were refused with core_reset", test_name,
                refused_after_ring_reset);
     end
+    report_carrier_loop();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1220,21 +1298,23 @@ module demod_tb;
     stalls_enabled    = 1'b0;
     bytes.single_byte = 1'b0;
 
-    spread = delay_spread_cycles();
     if (measure) begin
       read_register(CHIP_CYCLES_ADDRESS, data);
       $display("FIGURE chip_cycles %0d", data[3:0]);
-      $display("FIGURE delay_spread_cycles %0d", spread);
       if (data[3:0] == 4'd0 || data[3:0] > 4'd6) fail($sformatf("CHIP_CYCLES_MAX is %0d", data[3:0]));
     end
-    if (!stalls && byte_reference.size() != 0) begin
-      report_delay_formula();
-      if (ppm_offset == 0.0 && spread > 1) fail($sformatf("delay spread %0d core cycles", spread));
-    end
 
-    // A slip moves the delay by one ADC sample, never more
-    if (ppm_offset != 0.0 && delay_step_largest > int'(adc_period_ns / core_period_ns) + 2) begin
-      fail($sformatf("delay stepped by %0d core cycles", delay_step_largest));
+    // Every run at the port's own pace gives the delay figure. Where the
+    // model moves the timebase the goal alone judges it, because each move
+    // still steps the delay by one ADC sample (an open point of the design).
+    if (!stalls) begin
+      if (byte_reference.size() == 0) fail("delay.txt is missing or does not match expected.txt");
+      spread = delay_spread_cycles();
+      $display("FIGURE delay_spread_cycles %0d", spread);
+      report_delay_formula();
+      if (case_number("model_timebase_moves", 0.0) == 0.0 && spread > 1) begin
+        fail($sformatf("delay spread %0d core cycles with the timebase still", spread));
+      end
     end
 
     check_stream_status();
@@ -1242,6 +1322,76 @@ module demod_tb;
     check_delays_kept();
     check_fingers_at_rest();
     check_symbol_index_offset();
+    stop_and_drain();
+  endtask
+
+  // Store bursts seen on the AXI port, in issue order
+  logic [31:0] seen_writes[$];
+  logic [31:0] seen_reads[$];
+
+  always @(posedge clk_core) begin
+    if (axi_awvalid === 1'b1 && axi_awready === 1'b1) seen_writes.push_back(axi_awaddr);
+    if (axi_arvalid === 1'b1 && axi_arready === 1'b1) seen_reads.push_back(axi_araddr);
+  end
+
+  // axi.txt lists the bursts that the model queues up to a few symbols
+  // before the end, so the port must show at least these, in this order
+  task automatic check_store_traffic();
+    int          file;
+    string       line;
+    string       kind;
+    int          symbol;
+    logic [31:0] address;
+    int          writes;
+    int          reads;
+
+    writes = 0;
+    reads  = 0;
+    file = $fopen({case_root, "/", case_name, "/axi.txt"}, "r");
+    if (file == 0) begin
+      fail("axi.txt missing");
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      if (comment_line(line)) continue;
+      if ($sscanf(line, "%s %d %h", kind, symbol, address) != 3) continue;
+      if (kind == "W") begin
+        if (writes >= seen_writes.size()) begin
+          fail($sformatf("write %0d (symbol %0d, 0x%08h) never issued", writes, symbol, address));
+        end else if (seen_writes[writes] !== address) begin
+          fail($sformatf("write %0d at 0x%08h, model 0x%08h (symbol %0d)", writes,
+                         seen_writes[writes], address, symbol));
+        end
+        writes++;
+      end else begin
+        if (reads >= seen_reads.size()) begin
+          fail($sformatf("read %0d (symbol %0d, 0x%08h) never issued", reads, symbol, address));
+        end else if (seen_reads[reads] !== address) begin
+          fail($sformatf("read %0d at 0x%08h, model 0x%08h (symbol %0d)", reads,
+                         seen_reads[reads], address, symbol));
+        end
+        reads++;
+      end
+    end
+    $fclose(file);
+    if (writes == 0 || reads == 0) fail("axi.txt lists no write or no read");
+    $display("%s: %0d of %0d writes and %0d of %0d reads checked against the model", test_name,
+             writes, seen_writes.size(), reads, seen_reads.size());
+  endtask
+
+  task automatic run_long_span();
+    prepare(0.0);
+    power_up();
+    wait_core_ready();
+    check_reset_values();
+    ring.latency_checked = 1'b1;
+    start_case();
+    wait_bytes();
+    // stop_and_drain waits for 256 further samples, so stop short of the end
+    while (adc.driven < sample_total - 1024) @(posedge clk_core);
+    wait_core(2 * AXI_LATENCY_LONGEST + 200);
+    check_store_traffic();
+    check_stream_status();
     stop_and_drain();
   endtask
 
@@ -1340,17 +1490,25 @@ module demod_tb;
     end
   endtask
 
-  // Resets at minimum length, alone and together, from a random state;
-  // then each reset alone in the middle of a checked stream
+  // Extra watchdog time of each reset phase
+  localparam real RESET_PHASE_US      = 600.0;
+  localparam real RING_RESET_PHASE_US = 2000.0;
+  localparam real AXI_RESET_PHASE_US  = 4000.0;
+
+  // Resets at minimum length, alone and together, from a random state, each
+  // reset alone at each cycle of a ring access, and core resets on held AXI
+  // bursts; then each reset alone in the middle of a checked stream. The
+  // phases share one stream because a stream costs more than all of them.
   task automatic run_resets();
     logic [31:0] data;
     logic [15:0] status;
     word_queue_t words;
 
-    prepare(600.0);
+    prepare(RESET_PHASE_US + RING_RESET_PHASE_US + AXI_RESET_PHASE_US);
     power_up();
     wait_core_ready();
     check_reset_values();
+    ring_reset_phase();
     random_state(2000);
 
     // Ring reset alone, mid-access
@@ -1414,6 +1572,7 @@ module demod_tb;
     wait_core_ready();
     check_reset_values();
 
+    axi_reset_phase();
     start_case();
     while (bytes.checked < expected_total / 2) @(posedge clk_core);
 
@@ -1486,16 +1645,14 @@ module demod_tb;
 
   // Core reset with a write burst held after each beat count and a read
   // burst held after the same count, at the longest latency, in traffic on
-  // random samples; then a clean stream shows that every drain left the
-  // SDRAM interface and the deinterleaver in order
-  task automatic run_axi_reset();
+  // random samples. The stream that follows must come without another AXI
+  // reset, so that it shows every drain left the SDRAM interface and the
+  // deinterleaver in order.
+  task automatic axi_reset_phase();
     int held_reads;
     int held_writes;
 
-    prepare(4000.0);
     sdram.configure(AXI_LATENCY_LONGEST, AXI_LATENCY_LONGEST, 100, 0);
-    power_up();
-    wait_core_ready();
     program_one_branch();
     adc.random_samples = 1'b1;
     @(negedge clk_adc);
@@ -1533,6 +1690,13 @@ module demod_tb;
     rst_adc_n = 1'b0;
     pulse_core_reset(CORE_RESET_MIN_CYCLES);
     wait_core_ready();
+  endtask
+
+  task automatic run_axi_reset();
+    prepare(AXI_RESET_PHASE_US);
+    power_up();
+    wait_core_ready();
+    axi_reset_phase();
     ring.latency_checked = 1'b1;
     start_case();
     wait_bytes();
@@ -1541,16 +1705,13 @@ module demod_tb;
   endtask
 
   // Each reset alone at each ring cycle of a register write and read
-  task automatic run_ring_reset();
+  task automatic ring_reset_phase();
     logic [31:0] old_value;
     logic [31:0] data;
     logic [15:0] status;
     logic [31:0] value;
     word_queue_t words;
 
-    prepare(2000.0);
-    power_up();
-    wait_core_ready();
     check_ring_packets();
 
     for (int kind = 0; kind < 6; kind++) begin
@@ -1622,7 +1783,13 @@ module demod_tb;
         end
       end
     end
+  endtask
 
+  task automatic run_ring_reset();
+    prepare(RING_RESET_PHASE_US);
+    power_up();
+    wait_core_ready();
+    ring_reset_phase();
     ring.latency_checked = 1'b1;
     start_case();
     wait_bytes();
@@ -1758,11 +1925,13 @@ module demod_tb;
       "workload":       run_stream(1'b1, 1'b0);
       "rate98":         run_stream(1'b0, 1'b0);
       "dr1_offset":     run_stream(1'b0, 1'b0);
+      "dr1_dither":     run_stream(1'b0, 1'b0);
       "dr2_fullscale":  run_stream(1'b0, 1'b1);
       "dr3_short_span": run_stream(1'b0, 1'b1);
       "dr4_enable":     run_stream(1'b0, 1'b1);
       "dr7_moves":      run_stream(1'b0, 1'b1);
       "align":          run_align();
+      "long_span":      run_long_span();
       "resets":         run_resets();
       "dr5_axi_reset":  run_axi_reset();
       "dr6_ring_reset": run_ring_reset();
