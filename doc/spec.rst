@@ -889,15 +889,15 @@ they use are listed below.
 Run             Case                Checks
 ==============  ==================  ========================================================================
 workload        workload            Bytes bit-exact, FIGURE chip_cycles from CHIP_CYCLES_MAX, FIGURE delay_spread_cycles, activity for power
-rate98          rate98              clk_core at 98.304 MHz (6 cycles per chip), bytes bit-exact, no FIFO or strobe overrun
-resets          workload            Each reset alone in mid-traffic and all together at minimum length, random start, access in the first cycle after each release
+rate98          rate98              clk_core at 98.304 MHz (6 cycles per chip), symbol index started near 0xDE80, bytes bit-exact, no FIFO or strobe overrun
+resets          workload            Each reset alone in mid-traffic and all together at minimum length, random start, access in the first cycle after each release, then the phases of dr6_ring_reset and dr5_axi_reset on one stream
 dr1_offset      dr1_slow, dr1_fast  ADC 20 ppm slow and fast, bytes bit-exact, no strobe overrun, FIGURE delay_spread_cycles (section 4.1)
 dr1_dither      dr1_dither          Reference path at a sample boundary with the ADC locked, bytes bit-exact, FIGURE delay_spread_cycles (section 4.1)
 dr2_fullscale   dr2_fullscale       Every finger on one path at full-scale input, bytes bit-exact
 dr3_short_span  dr3_short_span      B = 1 and U = 0 (18 symbols) with 512-cycle AXI latency, no underrun, bytes bit-exact
 dr4_enable      dr4_enable          Gapped enables, then enable, disable and delay rewrites during traffic from writes.txt
-dr5_axi_reset   workload            rst_core_n at each beat of a read and a write burst at 512-cycle latency, AXI checker clean
-dr6_ring_reset  workload            rst_ring_n and rst_core_n at each cycle of a ring write and read
+dr5_axi_reset   workload            rst_core_n at each beat of a read and a write burst at 512-cycle latency, AXI checker clean (run within resets)
+dr6_ring_reset  workload            rst_ring_n and rst_core_n at each cycle of a ring write and read (run within resets)
 dr7_moves       dr7_moves           Code-loop moves through every sample phase of a line, bytes bit-exact
 align           align               Stimulus starts mid-frame at branch 5, ALIGN_SYMBOLS from registers.txt restores the phase
 long_span       long_span           B = 16 and U = 8,191 (1,966,128 symbols) with 512-cycle AXI latency, burst addresses and erasures
@@ -974,7 +974,7 @@ The reference path of every case but one sits on a whole sample, so the
 reference finger does not move unless the ADC rate is offset. In dr1_dither it
 starts 0.48 sample off and drifts by 10^-6 sample per sample, so the 3:1 rule
 moves the timebase four times, back and forth. Cases use fingers 0 to 4
-and hold 90,112 to 131,072 samples (2.8 to 4.0 ms). The first expected frame
+and hold 67,584 to 131,072 samples (2.1 to 4.0 ms). The first expected frame
 of a channel starts at least 64 symbols after the last finger has settled, so
 the comparison does not depend on what a finger reads before its window has
 filled.
