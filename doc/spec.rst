@@ -555,13 +555,26 @@ byte bit for bit, so that no symbol is lost, and the figure is held to the
 limit by the sign-off goal, which reads the largest N over the runs.
 
 The limit is 1 core cycle in every such run, with the ADC locked or offset
-and with a dithering reference path. The figures below were measured with the reference instant of
-section 4.1 from the fraction in delay.txt, on the RTL before the release tick
+and with a dithering reference path. The figures below were measured with
+the reference instant of section 4.1 from the fraction in delay.txt, on the RTL before the release tick
 (commit 651bdc8) and with it (commit d6c5999). The model's figure is the
 spread of its release position against the reference instants in core
 cycles, before the rounding.
 
-=============  ====================  ============  ==========  ====
+=============  ====================  ============  ==========  ===========
+Case           ADC                   Before        After       Model
+=============  ====================  ============  ==========  ===========
+workload       locked                1             1           0.21
+rate98         locked, 98.304 MHz    0             1           0.12
+dr1_slow       20 ppm slow           6             1           0.17
+dr1_fast       20 ppm fast           6             2           0.43
+dr1_dither     locked, dithering     4             1           0.56
+=============  ====================  ============  ==========  ===========
+
+The 2 cycles of dr1_fast are on channels 2 and 3 only, and channels 0 and 1
+hold 1 (section 10). The last whole sign-off run gave 7 cycles in dr1_fast,
+with the reference instant rounded down to a whole sample.
+
 
 5. Alignment
 ============
