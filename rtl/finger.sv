@@ -54,6 +54,7 @@ module finger #(
     output logic         at_limit,
     output logic         settled,
     output logic [3:0]   chip_cycles,
+    output logic [3:0]   carrier_cycles,
 
     // Timebase steering
     output logic         move_early,
@@ -412,7 +413,8 @@ module finger #(
         .pilot_q            (pilot_q),
         .proportional_shift (gains_active[3:0]),
         .integral_shift     (gains_active[7:4]),
-        .frequency          (frequency)
+        .frequency          (frequency),
+        .loop_cycles        (carrier_cycles)
     );
 
     code_loop u_code_loop (

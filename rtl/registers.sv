@@ -52,30 +52,32 @@ module registers #(
   input  logic [FINGERS*32-1:0] finger_frequency,
   input  logic [FINGERS*16-1:0] finger_pilot_energy,
   input  logic [FINGERS*12-1:0] finger_delay_now,
-  input  logic [FINGERS*4-1:0]  finger_chip_cycles
+  input  logic [FINGERS*4-1:0]  finger_chip_cycles,
+  input  logic [FINGERS*4-1:0]  finger_carrier_cycles
 );
 
   // ==========================================================================
   // Register map
   // ==========================================================================
 
-  localparam logic [9:0] ADDRESS_ID              = 10'h000;
-  localparam logic [9:0] ADDRESS_CONTROL         = 10'h001;
-  localparam logic [9:0] ADDRESS_STATUS          = 10'h002;
-  localparam logic [9:0] ADDRESS_CHIP_CYCLES_MAX = 10'h003;
-  localparam logic [9:0] ADDRESS_SYMBOL_INDEX    = 10'h004;
-  localparam logic [9:0] ADDRESS_ALIGN_SYMBOLS   = 10'h005;
-  localparam logic [9:0] ADDRESS_TIMING          = 10'h006;
-  localparam logic [9:0] ADDRESS_PN_POLY_I       = 10'h008;
-  localparam logic [9:0] ADDRESS_PN_POLY_Q       = 10'h009;
-  localparam logic [9:0] ADDRESS_PN_SEED_I       = 10'h00A;
-  localparam logic [9:0] ADDRESS_PN_SEED_Q       = 10'h00B;
-  localparam logic [9:0] ADDRESS_PN_PERIOD       = 10'h00C;
-  localparam logic [9:0] ADDRESS_COMBINE         = 10'h010;
-  localparam logic [9:0] ADDRESS_LOCK_THRESHOLD  = 10'h011;
-  localparam logic [9:0] ADDRESS_DI_BASE         = 10'h018;
-  localparam logic [9:0] ADDRESS_DI_SHAPE        = 10'h019;
-  localparam logic [9:0] ADDRESS_FRAME_BYTES     = 10'h020;
+  localparam logic [9:0] ADDRESS_ID                 = 10'h000;
+  localparam logic [9:0] ADDRESS_CONTROL            = 10'h001;
+  localparam logic [9:0] ADDRESS_STATUS             = 10'h002;
+  localparam logic [9:0] ADDRESS_CHIP_CYCLES_MAX    = 10'h003;
+  localparam logic [9:0] ADDRESS_SYMBOL_INDEX       = 10'h004;
+  localparam logic [9:0] ADDRESS_ALIGN_SYMBOLS      = 10'h005;
+  localparam logic [9:0] ADDRESS_TIMING             = 10'h006;
+  localparam logic [9:0] ADDRESS_CARRIER_CYCLES_MAX = 10'h007;
+  localparam logic [9:0] ADDRESS_PN_POLY_I          = 10'h008;
+  localparam logic [9:0] ADDRESS_PN_POLY_Q          = 10'h009;
+  localparam logic [9:0] ADDRESS_PN_SEED_I          = 10'h00A;
+  localparam logic [9:0] ADDRESS_PN_SEED_Q          = 10'h00B;
+  localparam logic [9:0] ADDRESS_PN_PERIOD          = 10'h00C;
+  localparam logic [9:0] ADDRESS_COMBINE            = 10'h010;
+  localparam logic [9:0] ADDRESS_LOCK_THRESHOLD     = 10'h011;
+  localparam logic [9:0] ADDRESS_DI_BASE            = 10'h018;
+  localparam logic [9:0] ADDRESS_DI_SHAPE           = 10'h019;
+  localparam logic [9:0] ADDRESS_FRAME_BYTES        = 10'h020;
 
   localparam logic [3:0] OFFSET_F_CONTROL        = 4'h0;
   localparam logic [3:0] OFFSET_F_DELAY          = 4'h1;
@@ -396,6 +398,48 @@ module registers #(
   end
 
   // ==========================================================================
+  // Carrier cycle maximum
+  // ==========================================================================
+
+  logic [FINGERS*4-1:0] carrier_cycles_input;
+  logic [15:0]          carrier_cycles_seen;
+  logic [15:0]          carrier_cycles_now;
+  logic                 carrier_cycles_clear;
+  logic [3:0]           carrier_cycles_max;
+
+  assign carrier_cycles_clear = write_cycle && access_address == ADDRESS_CARRIER_CYCLES_MAX;
+
+  always_comb begin
+    carrier_cycles_now = 16'd0;
+    for (int f = 0; f < FINGERS; f++) begin
+      carrier_cycles_now[carrier_cycles_input[f*4 +: 4]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_cycles_input <= '0;
+      carrier_cycles_seen  <= 16'd0;
+    end else begin
+      carrier_cycles_input <= finger_carrier_cycles;
+      if (carrier_cycles_clear) begin
+        carrier_cycles_seen <= carrier_cycles_now;
+      end else begin
+        carrier_cycles_seen <= carrier_cycles_seen | carrier_cycles_now;
+      end
+    end
+  end
+
+  always_comb begin
+    carrier_cycles_max = 4'd0;
+    for (int v = 1; v < 16; v++) begin
+      if (carrier_cycles_seen[v]) begin
+        carrier_cycles_max = 4'(v);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Read, first stage
   // ==========================================================================
 
@@ -430,23 +474,24 @@ module registers #(
   always_comb begin
     global_next = 32'd0;
     case (access_address)
-      ADDRESS_ID:              global_next = ID_VALUE;
-      ADDRESS_CONTROL:         global_next = {31'd0, run};
-      ADDRESS_STATUS:          global_next = {27'd0, sticky_status};
-      ADDRESS_CHIP_CYCLES_MAX: global_next = {28'd0, chip_cycles_max};
-      ADDRESS_SYMBOL_INDEX:    global_next = {8'd0, symbol_index};
-      ADDRESS_TIMING:          global_next = {20'd0, timing_gain_shift, 4'd0, ref_finger};
-      ADDRESS_PN_POLY_I:       global_next = {17'd0, pn_poly_i};
-      ADDRESS_PN_POLY_Q:       global_next = {17'd0, pn_poly_q};
-      ADDRESS_PN_SEED_I:       global_next = {17'd0, pn_seed_i};
-      ADDRESS_PN_SEED_Q:       global_next = {17'd0, pn_seed_q};
-      ADDRESS_PN_PERIOD:       global_next = {20'd0, pn_period};
-      ADDRESS_COMBINE:         global_next = {19'd0, soft_shift, 3'd0, combiner_shift};
-      ADDRESS_LOCK_THRESHOLD:  global_next = {16'd0, lock_threshold};
-      ADDRESS_DI_BASE:         global_next = di_base;
-      ADDRESS_DI_SHAPE:        global_next = {11'd0, di_unit_delay, 3'd0, di_branches};
-      ADDRESS_FRAME_BYTES:     global_next = {16'd0, frame_bytes};
-      default:                 global_next = 32'd0;
+      ADDRESS_ID:                 global_next = ID_VALUE;
+      ADDRESS_CONTROL:            global_next = {31'd0, run};
+      ADDRESS_STATUS:             global_next = {27'd0, sticky_status};
+      ADDRESS_CHIP_CYCLES_MAX:    global_next = {28'd0, chip_cycles_max};
+      ADDRESS_SYMBOL_INDEX:       global_next = {8'd0, symbol_index};
+      ADDRESS_TIMING:             global_next = {20'd0, timing_gain_shift, 4'd0, ref_finger};
+      ADDRESS_CARRIER_CYCLES_MAX: global_next = {28'd0, carrier_cycles_max};
+      ADDRESS_PN_POLY_I:          global_next = {17'd0, pn_poly_i};
+      ADDRESS_PN_POLY_Q:          global_next = {17'd0, pn_poly_q};
+      ADDRESS_PN_SEED_I:          global_next = {17'd0, pn_seed_i};
+      ADDRESS_PN_SEED_Q:          global_next = {17'd0, pn_seed_q};
+      ADDRESS_PN_PERIOD:          global_next = {20'd0, pn_period};
+      ADDRESS_COMBINE:            global_next = {19'd0, soft_shift, 3'd0, combiner_shift};
+      ADDRESS_LOCK_THRESHOLD:     global_next = {16'd0, lock_threshold};
+      ADDRESS_DI_BASE:            global_next = di_base;
+      ADDRESS_DI_SHAPE:           global_next = {11'd0, di_unit_delay, 3'd0, di_branches};
+      ADDRESS_FRAME_BYTES:        global_next = {16'd0, frame_bytes};
+      default:                    global_next = 32'd0;
     endcase
   end
 
