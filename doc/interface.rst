@@ -283,7 +283,7 @@ header. After a response with core_reset set, firmware must repeat the write.
 Registers are 32 bits wide at word addresses in the clk_core register file.
 Unlisted addresses read 0 and ignore writes, and unlisted bits read 0. RW
 registers read back the value written. RO registers ignore writes, except
-CHIP_CYCLES_MAX. W1C bits are cleared by writing 1 and are unchanged by 0. WO
+CHIP_CYCLES_MAX and CARRIER_CYCLES_MAX. W1C bits are cleared by writing 1 and are unchanged by 0. WO
 registers read 0. Every register is cleared to its reset value by the core
 logic reset and by nothing else.
 
@@ -293,27 +293,28 @@ logic reset and by nothing else.
 The block registers are listed below. The PN reset values are the project's
 own choice and stand in until the System E figures are entered by firmware.
 
-=======  ===============  ======  ===========  =================================
-Address  Name             Access  Reset        Fields
-=======  ===============  ======  ===========  =================================
-0x000    ID               RO      0x444D0001   Block identifier
-0x001    CONTROL          RW      0x00000000   [0] run
-0x002    STATUS           W1C     0x00000000   [0] fifo_overflow, [1] deint_underrun, [2] output_overflow, [3] strobe_overrun, [4] axi_error
-0x003    CHIP_CYCLES_MAX  RO      0x00000000   [3:0] largest strobe-to-last-accumulation count, any write restarts it
-0x004    SYMBOL_INDEX     RO      0x00FFFFFF   [23:0] aligned symbol index now in the timebase, 0 from the first symbol after reset
-0x005    ALIGN_SYMBOLS    WO      0x00000000   [15:0] signed offset, extended to 24 bits and added to the symbol index at the next symbol boundary
-0x006    TIMING           RW      0x00000F00   [3:0] ref_finger, [11:8] timing_gain_shift
-0x008    PN_POLY_I        RW      0x00000003   [14:0] feedback taps of the I sequence
-0x009    PN_POLY_Q        RW      0x00000011   [14:0] feedback taps of the Q sequence
-0x00A    PN_SEED_I        RW      0x00000001   [14:0] I state at chip 0 of each PN period
-0x00B    PN_SEED_Q        RW      0x00007FFF   [14:0] Q state at chip 0 of each PN period
-0x00C    PN_PERIOD        RW      0x00000800   [11:0] PN period in chips, 64 to 2048, multiple of 64
-0x010    COMBINE          RW      0x0000080A   [4:0] combiner_shift, [12:8] soft_shift
-0x011    LOCK_THRESHOLD   RW      0x00000040   [15:0] pilot energy above which a settled finger reports lock
-0x018    DI_BASE          RW      0x00000000   [31:6] SDRAM byte address of the deinterleaver store
-0x019    DI_SHAPE         RW      0x00000104   [4:0] branches (1 to 16), [20:8] unit_delay (0 to 8191)
-0x020    FRAME_BYTES      RW      0x000000BC   [15:0] bytes per frame and channel (1 to 65535)
-=======  ===============  ======  ===========  =================================
+=======  ==================  ======  ===========  ==============================
+Address  Name                Access  Reset        Fields
+=======  ==================  ======  ===========  ==============================
+0x000    ID                  RO      0x444D0001   Block identifier
+0x001    CONTROL             RW      0x00000000   [0] run
+0x002    STATUS              W1C     0x00000000   [0] fifo_overflow, [1] deint_underrun, [2] output_overflow, [3] strobe_overrun, [4] axi_error
+0x003    CHIP_CYCLES_MAX     RO      0x00000000   [3:0] largest strobe-to-last-accumulation count, any write restarts it
+0x004    SYMBOL_INDEX        RO      0x00FFFFFF   [23:0] aligned symbol index now in the timebase, 0 from the first symbol after reset
+0x005    ALIGN_SYMBOLS       WO      0x00000000   [15:0] signed offset, extended to 24 bits and added to the symbol index at the next symbol boundary
+0x006    TIMING              RW      0x00000F00   [3:0] ref_finger, [11:8] timing_gain_shift
+0x007    CARRIER_CYCLES_MAX  RO      0x00000000   [3:0] largest pilot-dump-to-NCO-write count, any write restarts it
+0x008    PN_POLY_I           RW      0x00000003   [14:0] feedback taps of the I sequence
+0x009    PN_POLY_Q           RW      0x00000011   [14:0] feedback taps of the Q sequence
+0x00A    PN_SEED_I           RW      0x00000001   [14:0] I state at chip 0 of each PN period
+0x00B    PN_SEED_Q           RW      0x00007FFF   [14:0] Q state at chip 0 of each PN period
+0x00C    PN_PERIOD           RW      0x00000800   [11:0] PN period in chips, 64 to 2048, multiple of 64
+0x010    COMBINE             RW      0x0000080A   [4:0] combiner_shift, [12:8] soft_shift
+0x011    LOCK_THRESHOLD      RW      0x00000040   [15:0] pilot energy above which a settled finger reports lock
+0x018    DI_BASE             RW      0x00000000   [31:6] SDRAM byte address of the deinterleaver store
+0x019    DI_SHAPE            RW      0x00000104   [4:0] branches (1 to 16), [20:8] unit_delay (0 to 8191)
+0x020    FRAME_BYTES         RW      0x000000BC   [15:0] bytes per frame and channel (1 to 65535)
+=======  ==================  ======  ===========  ==============================
 
 Each PN sequence comes from a 15-stage shift register whose bit 0 gives the
 chip's PN bit. At every chip the register shifts toward bit 0 and bit 14
@@ -332,6 +333,12 @@ Each finger holds its last strobe-to-last-accumulation count. A write to
 CHIP_CYCLES_MAX restarts the maximum from the fingers' latest counts, so in
 the next cycle it holds the largest of them. It reads 0 only until a finger
 has measured.
+
+CARRIER_CYCLES_MAX follows the same rule for the carrier loop. Each finger
+holds the core cycles from its last counted pilot dump to the write of its
+NCO frequency word, limited to 15, and the register keeps the largest of
+these counts. A sequence cancelled by a restart or by disabling the finger
+leaves the held count unchanged.
 
 DI_SHAPE.branches reads back as written, but the deinterleaver uses 1 branch
 for a value of 0 and 16 branches for any value above 16. The span that
@@ -416,6 +423,7 @@ Ring write of F_DELAY and code-loop move, same boundary     The written delay is
 Two ring writes of F_DELAY before one boundary              The last written value is applied
 W1C write and a new sticky event, same cycle                The event wins and the bit stays 1
 CHIP_CYCLES_MAX write and a new measurement, same cycle     The register takes the new measurement
+CARRIER_CYCLES_MAX write and a new measurement, same cycle  The register takes the new measurement
 Two ALIGN_SYMBOLS writes before one boundary                The last written offset is applied, once
 AXI read of a burst whose write is not yet acknowledged     The read waits until the write response has returned
 Finger reconfigured while running                           Applied at its next symbol boundary, results dropped until settled

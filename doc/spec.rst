@@ -250,7 +250,9 @@ Cycle  Step
 
 The gains are shifts, and both sums are single 32-bit additions, so the loop
 takes 4 cycles and leaves 2 cycles of margin to the limit. An assertion in the
-finger checks the bound. The dump is registered 6 cycles after the strobe of
+finger checks the bound. Each finger also counts the cycles from the dump to
+the write of the word, and CARRIER_CYCLES_MAX reports the largest count,
+which is 4 in every finger. The dump is registered 6 cycles after the strobe of
 the symbol's last chip, so the new word is in place 10 cycles after that
 strobe, before the strobe of chip 1 of the next symbol (12 cycles at the
 earliest). The phase of chip 0 of the next symbol still advances by the old
