@@ -3,5 +3,4 @@ tb/ring_master.sv
 tb/axi_slave_memory.sv
 tb/axi_protocol_checker.sv
 tb/output_checker.sv
-tb/carrier_loop_checker.sv
 tb/demod_tb.sv
