@@ -91,6 +91,8 @@ include mk/route.mk
 include mk/checks.mk
 include mk/handoff.mk
 include tools/equiv.mk
+include mk/clock.mk
+include mk/signoff.mk
 
 floorplan: $(FLOW_DIR)/6_scan_swap.odb
 	python3 scripts/utilization.py $(FLOW_DIR)/6_scan_swap.def

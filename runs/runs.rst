@@ -25,13 +25,15 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 5    Rules, scan enable and ECO  ECO        5        +0.25     0         +0.09      0         0    1.06 mm2
 6    Final run                   sign-off   5        +0.55     0         +0.07      0         0    1.08 mm2
 7    Layout closure              sign-off   5        +0.43     0         +0.09      0         \-   1.07 mm2
+8    Planned core clock tree     sign-off   5        +0.20     0         +0.06      0         1    \-
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
 which prices wires by fan-out and repairs nothing, so its slack only ranks
 paths. Run 2 gives the placed hold before the clock tree is built, with ideal
-clocks. Runs 4 to 6 give the sign-off command's own figures, with extracted
-parasitics in both modes at every corner; the DRC column of run 4 is the
+clocks. Runs 4 to 8 give the sign-off command's own figures, with extracted
+parasitics in both modes at every corner, runs 7 and 8 from the layout
+checks alone; the DRC column of run 4 is the
 kit's deck on the GDS, the others the router's check. Cell area counts standard cells without taps and fill; the eleven
 SRAMs add 2.661 mm2.
 
@@ -55,3 +57,6 @@ A record of its own is kept for each run that decided something:
   scan_en bound between clocks in shift, with the layout checks only.
 * Mutant survivors (run 6): why each survivor of the draw lived, the bench
   checks added for them, and the draw measured again.
+* Planned core clock tree (run 8, not adopted): the clk_core trunk and
+  fan-out that reach 3.36 ns, the clock report, three attempts at the port
+  skew they cost, and why the final layout keeps the builder's own tree.
