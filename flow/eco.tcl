@@ -93,8 +93,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_mode]
 
 # Resizing for transition can take back delay that hold repair added before
-# routing, so hold is repaired again on the routed parasitics.
-set hold_margin 0.03
+# routing, so setup and then hold are repaired again on the routed
+# parasitics, each with a small margin.
+set setup_margin 0.03
+set hold_margin  0.03
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 set changed_insts {}

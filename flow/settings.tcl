@@ -159,11 +159,12 @@ set padding_sites       1
 # same padding.
 set tie_padding_cells   {sky130_fd_sc_hd__conb_1}
 
-# Tree buffers keep four sites clear on each side. Packed side by side, the
-# roots of neighbouring gated trees left no free met3 above each other's
-# outputs for the spaced trunk wires, and the router ran met1 or met2 past
-# the pin-access limit to find a landing.
-set clock_buffer_cells   {sky130_fd_sc_hd__clkbuf_*}
+# Tree buffers and clock gates keep four sites clear on each side. Packed
+# side by side, the roots of neighbouring gated trees, and the AXI word
+# gates, left no free met3 above each other's outputs for the spaced trunk
+# wires, and the router ran met1 or met2 past the pin-access limit to find
+# a landing.
+set clock_buffer_cells   {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__sdlclkp_*}
 set clock_buffer_padding 4
 
 # Repair may use delay cells for hold, but no cell that synthesis keeps out
