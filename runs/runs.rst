@@ -57,6 +57,9 @@ A record of its own is kept for each run that decided something:
   scan_en bound between clocks in shift, with the layout checks only.
 * Mutant survivors (run 6): why each survivor of the draw lived, the bench
   checks added for them, and the draw measured again.
+* Carrier loop latency measured by the block: the bound checker that the
+  sign-off command rejected, the count in CARRIER_CYCLES_MAX, and its
+  failing demonstration.
 * Planned core clock tree (run 8, not adopted): the clk_core trunk and
   fan-out that reach 3.36 ns, the clock report, three attempts at the port
   skew they cost, and why the final layout keeps the builder's own tree.

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. 006-mutant-survivors.rst    Survivors of the run 6 mutant draw
+.. 008-mutant-survivors.rst    Survivors of the run 6 mutant draw
 .. ----------------------------------------------------------------------------
 
 =======================
