@@ -8,7 +8,7 @@ failing case worked through the plan, and the plan was fixed before the RTL
 was written. Four further cases were raised against the fixed plan. The demod
 Specification gives a rule for three of them and keeps the fourth as an open
 point. Findings DR-13 to DR-19 came later, against the frozen design and its
-layout, and run 7 is the next whole sign-off run. Each row names the test or
+layout, and run 9 is the whole sign-off run of the final layout. Each row names the test or
 run that covers the finding, where bench runs are named as in the
 specification's test plan.
 
@@ -88,35 +88,38 @@ The findings are listed below.
 |                        | outstanding bursts are unknown.              |          | directly, and rst_core_n only starts the     |                        |
 |                        |                                              |          | drain.                                       |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
-| DR-13                  | Under a 20 ppm ADC offset each timebase move | High     | Bytes are released at a time taken from the  | dr1_slow, dr1_fast and |
-|                        | steps the west-to-east delay by one ADC      |          | accumulator's whole and fractional sample    | a dithering-reference  |
-|                        | sample, so dr1_fast spreads by 7 core cycles |          | position, with a sub-sample estimate from    | run, each printing     |
-|                        | against 1.                                   |          | the reference finger's code loop.            | delay_spread_cycles    |
-|                        |                                              |          |                                              | (run 7)                |
+| DR-13                  | Under a 20 ppm ADC offset each timebase move | High     | Bytes leave at ticks of a release position   | dr1_offset (slow and   |
+|                        | steps the west-to-east delay by one ADC      |          | fitted to the reference path to a fraction   | fast) and dr1_dither,  |
+|                        | sample, so dr1_fast spreads by 7 core cycles |          | of a sample, which takes no timebase move.   | each printing          |
+|                        | against 1.                                   |          | One 20 ppm run still spreads by 2 cycles     | delay_spread_cycles    |
+|                        |                                              |          | (open point).                                | (run 9)                |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
-| DR-14                  | The deinterleaver span reaches only 0.24 s   | High     | The unit delay, the row rings and the symbol | dr3_short_span and a   |
-|                        | (8-bit unit delay, 4,096-row rings, 16-bit   |          | index are widened so that the longest span   | run at the longest     |
-|                        | symbol index) against a multi-second store.  |          | reaches at least 4 s.                        | span (run 7)           |
+| DR-14                  | The deinterleaver span reaches only 0.24 s   | High     | The unit delay widens to 13 bits, the rings  | dr3_short_span and     |
+|                        | (8-bit unit delay, 4,096-row rings, 16-bit   |          | to 131,072 rows and the symbol index to 24   | long_span (run 9)      |
+|                        | symbol index) against a multi-second store.  |          | bits, so the longest span is 7.68 s.         |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
-| DR-15                  | The carrier loop's 6-cycle bound from pilot  | Medium   | A checker measures every finger's cycles     | Every bench run,       |
-|                        | dump to NCO write is held by an assertion,   |          | from pilot dump to NCO write and prints      | against the 6-cycle    |
-|                        | and no run measures it.                      |          | FIGURE carrier_loop_cycles.                  | goal (run 7)           |
+| DR-15                  | The carrier loop's 6-cycle bound from pilot  | Medium   | Every finger counts its dump to write        | workload, against the  |
+|                        | dump to NCO write is held by an assertion,   |          | cycles, CARRIER_CYCLES_MAX holds the         | 6-cycle goal (run 9)   |
+|                        | and no run measures it.                      |          | largest, and the workload run prints it as   |                        |
+|                        |                                              |          | FIGURE carrier_loop_cycles.                  |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
-| DR-16                  | In shift, scan_en has a 16 ns budget against | Medium   | The tester drives all three clock pins from  | Sign-off constrained   |
-|                        | each of three unrelated clocks, and its      |          | one 25 MHz clock, so the shift constraints   | and slack checks in    |
-|                        | paths between clocks have no bound.          |          | model one tester clock.                      | shift (run 7)          |
+| DR-16                  | In shift, scan_en has a 16 ns budget against | Medium   | The tester drives the three clock pins and   | Sign-off crossings and |
+|                        | each of three clocks, and its paths between  |          | scan_en from one 25 MHz clock, so the pairs  | constrained checks in  |
+|                        | clocks are false paths with no bound.        |          | between clocks are bounded at the 40 ns      | shift (run 7, run 9)   |
+|                        |                                              |          | shift period without clock latency.          |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
-| DR-17                  | The clk_core insertion delay at ss is        | Medium   | A planned trunk runs from the south clk_core | Sign-off clocks check  |
-|                        | 5.65 ns in run 5 and 5.79 ns in run 6, over  |          | pin to the band's centre, with the tree      | at every corner        |
-|                        | half the period, which costs OCV margin and  |          | builder below its taps, aiming at 3.5 ns.    | (run 7)                |
-|                        | hands the chip a late clock to balance.      |          |                                              |                        |
+| DR-17                  | The clk_core insertion delay at ss is 5.65   | Medium   | A planned trunk reached 3.36 ns, but three   | Clock report and sign- |
+|                        | ns in run 5 and 5.79 ns in run 6, over half  |          | attempts left the port registers' skew over  | off clocks check (run  |
+|                        | the period, which costs OCV margin and hands |          | sign-off's limit, so the builder's tree      | 8, run 9)              |
+|                        | the chip a late clock to balance.            |          | stays and the aim is open.                   |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
 | DR-18                  | The floorplan still sized the outline from   | Medium   | The frozen die and core boxes are constants, | Floorplan stage and    |
-|                        | the current netlist after the freeze, so a   |          | and the flow stops if the netlist no longer  | the die area goal      |
-|                        | later netlist change would move the frozen   |          | fits under the utilization ceiling.          | (run 7)                |
+|                        | the current netlist after the freeze, so a   |          | and the flow stops above 60% starting        | the die area goal (run |
+|                        | later netlist change would move the frozen   |          | utilization.                                 | 9)                     |
 |                        | die.                                         |          |                                              |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
-| DR-19                  | The SRAM port 1 tie-off nets cross a macro   | Medium   | One tie cell stands beside the pins for each | Sign-off electrical    |
-|                        | face and miss the 0.75 ns transition limit   |          | pin or small pin group.                      | check at ss (run 7)    |
-|                        | at ss (0.82 ns on V0).                       |          |                                              |                        |
+| DR-19                  | The SRAM port 1 tie-off nets run round a     | Medium   | Tie rows at each macro's far corner hold a   | Sign-off electrical    |
+|                        | macro face and miss the 0.75 ns transition   |          | tie cell for each pin group, and every other | check at ss (run 7,    |
+|                        | limit at ss (0.82 ns on V0).                 |          | constant load gets its own tie cell before   | run 9)                 |
+|                        |                                              |          | placement.                                   |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
