@@ -67,6 +67,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # ============================================================================
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set masters_before   {}
 set locations_before {}
@@ -99,6 +100,59 @@ set setup_margin 0.03
 set hold_margin  0.03
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Layout repair leaves clock nets alone, and a long routed tree wire can
+# pass the SDC's clock-path limit of 0.25 ns at ss. The driver of each such
+# wire is upsized by one clock buffer size, and where it is already the
+# largest, a clock buffer halfway to the slow sinks takes them over.
+set clock_slew_aim     0.23
+set clock_buffer_sizes {1 2 4 8 16}
+set clock_slew_fixes   0
+foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__clkbuf_*"] {
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  if {![sta::is_clock $output]} {
+    continue
+  }
+  set slow_loads {}
+  set worst [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $clock_slew_aim} {
+      lappend slow_loads $pin
+    }
+  }
+  if {$worst <= $clock_slew_aim} {
+    continue
+  }
+  regexp {clkbuf_(\d+)$} [get_property $inst ref_name] -> size
+  set index [lsearch -exact $clock_buffer_sizes $size]
+  if {$index >= 0 && $index < [llength $clock_buffer_sizes] - 1} {
+    replace_cell $inst sky130_fd_sc_hd__clkbuf_[lindex $clock_buffer_sizes [expr {$index + 1}]]
+    incr clock_slew_fixes
+    continue
+  }
+  if {![llength $slow_loads]} {
+    puts "Clock buffer [get_full_name $inst] at [format %.3f $worst] ns has no larger size"
+    continue
+  }
+  set driver [$block findInst [get_full_name $inst]]
+  set driver_x [[$driver getBBox] xCenter]
+  set driver_y [[$driver getBBox] yCenter]
+  set load_x 0.0
+  set load_y 0.0
+  foreach pin $slow_loads {
+    set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set load_x [expr {$load_x + [[$load getBBox] xCenter]}]
+    set load_y [expr {$load_y + [[$load getBBox] yCenter]}]
+  }
+  set x [expr {($driver_x + $load_x / [llength $slow_loads]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $load_y / [llength $slow_loads]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $slow_loads -location [list $x $y] \
+    -buffer_name clock_slew -net_name clock_slew
+  incr clock_slew_fixes
+}
+puts "Clock nets repaired for slew: $clock_slew_fixes"
 
 set changed_insts {}
 foreach inst [$block getInsts] {
