@@ -808,6 +808,18 @@ gate wrapper around sky130_fd_sc_hd__sdlclkp, whose test pin is scan_en, and a
 disabled finger is gated whole. Scan uses 16 chains, each within one clock
 domain.
 
+Tree pins are held to 0.25 ns of slew at every corner, which the slow
+corner binds, and the tree is built to 0.20 ns at ss. The ECO stage upsizes
+the driver of a routed tree wire that passes 0.23 ns at ss, or buffers its
+slow sinks when the driver is already the largest clock buffer. The tree
+that the builder makes from the pin reaches the clk_core registers at ss in
+6.34 ns on average (5.51 to 6.66 ns), at tt in 3.47 ns and at ff in 2.31 ns,
+which is over the aim of 3.5 ns at ss. A planned trunk from the pin to the
+band's centre reached 3.36 ns, but it spread the port registers' clocks by
+0.78 ns against sign-off's 0.5 ns, and three attempts left that open, so
+the layout keeps the builder's tree. The insertion delay is an open point
+(section 10), and the attempts are recorded with the runs.
+
 
 8. Power Grid
 =============
@@ -872,8 +884,11 @@ The points below are known limits of the design as specified.
 * The release position wanders by up to about 0.18 sample from the
   discriminator's gain and scatter (section 4.2), and the rounding to core
   cycles adds one cycle, so the one-cycle limit holds only while that
-  wander stays within the rounding. The 20 ppm fast case spreads by 2 cycles on
-  channels 2 and 3 (section 4.3).
+  wander stays within the rounding. A 20 ppm case spreads by 2 cycles on
+  channels 2 and 3 (section 4.3), the slow case of the shortened runs where
+  the table of section 4.3 gave the fast one.
+* clk_core reaches its registers 6.34 ns after the pin at ss, over the aim
+  of 3.5 ns (section 7.4).
 * B and FRAME_BYTES must divide 2^24 and 8,192, because the branch counter
   derives from the 24-bit symbol index and the byte and frame counters from
   its bits 15:0 (sections 2.7 and 2.9).
