@@ -20,6 +20,7 @@ source flow/padding.tcl
 # its tree here.
 estimate_parasitics -placement
 buffer_ports
+
 repair_design
 repair_timing -setup
 
