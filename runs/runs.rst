@@ -26,6 +26,7 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 6    Final run                   sign-off   5        +0.55     0         +0.07      0         0    1.08 mm2
 7    Layout closure              sign-off   5        +0.43     0         +0.09      0         \-   1.07 mm2
 8    Planned core clock tree     sign-off   5        +0.20     0         +0.06      0         1    \-
+9    Final run                   sign-off   5        +0.17     0         +0.09      0         21   1.25 mm2
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
@@ -60,6 +61,8 @@ A record of its own is kept for each run that decided something:
 * Carrier loop latency measured by the block: the bound checker that the
   sign-off command rejected, the count in CARRIER_CYCLES_MAX, and its
   failing demonstration.
+* Final run of the changed RTL (run 9): the layout of the release, its
+  sign-off and the items left open.
 * Planned core clock tree (run 8, not adopted): the clk_core trunk and
   fan-out that reach 3.36 ns, the clock report, three attempts at the port
   skew they cost, and why the final layout keeps the builder's own tree.
