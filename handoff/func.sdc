@@ -45,6 +45,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 # 0.04 ns no cell meets at the slow corner.
 set_max_transition 0.75 [current_design]
 
+# Clock tree pins are held to 0.25 ns, which the slow corner binds. The
+# tree is built to 0.20 ns at ss, and the project's clock report reads
+# every tree pin against this limit.
+set_max_transition -clock_path 0.25 [get_clocks {clk_core clk_adc clk_ring}]
+
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]

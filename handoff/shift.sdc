@@ -7,8 +7,9 @@
 # Clocks
 # ============================================================================
 
-# The tester drives every clock at 25 MHz. The clocks stay unrelated,
-# because each scan chain lies inside one clock domain.
+# The tester drives all three clock pins from one 25 MHz clock. Each clock
+# keeps its own name, because every scan chain lies inside one clock domain
+# and each tree has its own insertion delay.
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_adc  -period 40.0 [get_ports clk_adc]
 create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
@@ -48,6 +49,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 # Also the limit for the SRAM address, mask and control pins, whose own
 # 0.04 ns no cell meets at the slow corner.
 set_max_transition 0.75 [current_design]
+
+# Clock tree pins are held to 0.25 ns, which the slow corner binds. The
+# tree is built to 0.20 ns at ss, and the project's clock report reads
+# every tree pin against this limit.
+set_max_transition -clock_path 0.25 [get_clocks {clk_core clk_adc clk_ring}]
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_inputs]
@@ -119,12 +125,17 @@ set_input_delay {*}$adc_edge  -min 0.0     $test_controls -add_delay
 set_input_delay {*}$ring_edge -max $budget $test_controls -add_delay
 set_input_delay {*}$ring_edge -min 0.0     $test_controls -add_delay
 
-# The tester times scan_en against each domain's own clock, so each of the
-# three delays above holds only for the registers of its clock, and the
-# cross-clock pairs through the port are not paths of the test.
-set_false_path -from [get_clocks clk_adc]  -through [get_ports scan_en] -to [get_clocks {clk_core clk_ring}]
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks {clk_adc clk_ring}]
-set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks {clk_adc clk_core}]
+# scan_en comes from the same tester clock as the three clock pins, so it
+# has one shift period to reach the registers of every domain. The trees are
+# not balanced against one another, so the bound between clocks ignores their
+# latencies. The three input delays describe one tester edge, and each holds
+# scan_en against its own clock's registers, so the pairs between clocks get
+# no hold check of their own.
+foreach launch {clk_adc clk_core clk_ring} {
+  set capture [lsearch -all -inline -not {clk_adc clk_core clk_ring} $launch]
+  set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+}
 
 # ============================================================================
 # Resets and clock domain crossings
