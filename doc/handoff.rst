@@ -16,7 +16,8 @@ the manifest names each of them with its size and SHA-256.
 1. Views
 ========
 
-The hand-off set is listed below. Sizes are those of the views of run 6.
+The hand-off set is listed below. The views are built from the final layout,
+run 9, and the sizes are those of that build.
 
 ===============================  ===========  =========  =======================================================
 File                             Kept in      Size       Content
@@ -26,13 +27,13 @@ demod_reserved_tracks.txt        handoff/     1.6 kB     clear spans of the rese
 demod_func_CORNER.lib            handoff/     0.8 MB     timing model of the functional mode, one a corner
 demod_shift_CORNER.lib           handoff/     0.8 MB     timing model of the scan shift mode, one a corner
 func.sdc, shift.sdc              handoff/     8 kB       signed-off constraints of each mode
-demod_scan.txt                   handoff/     1.1 MB     scan chains, test-mode settings and order of flops
+demod_scan.txt                   handoff/     1.2 MB     scan chains, test-mode settings and order of flops
 MANIFEST.txt                     handoff/     3 kB       commit, run, sizes and SHA-256 of every file
-demod.gds                        build/       177 MB     merged layout, top cell demod
-demod.def                        build/       150 MB     final DEF
-demod.v                          build/       16.5 MB    final netlist without supply pins
-demod_pg.v                       build/       23.2 MB    final netlist with VPWR and VGND on every cell
-demod_CORNER.spef                build/       151 MB     parasitics of each corner
+demod.gds                        build/       202 MB     merged layout, top cell demod
+demod.def                        build/       172 MB     final DEF
+demod.v                          build/       19.6 MB    final netlist without supply pins
+demod_pg.v                       build/       27.7 MB    final netlist with VPWR and VGND on every cell
+demod_CORNER.spef                build/       200 MB     parasitics of each corner
 ===============================  ===========  =========  =======================================================
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The netlists
@@ -132,18 +133,19 @@ edge at the clock pin with no transition.
 ==========  ==================  ==================  ==================
 Clock       ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 ==========  ==================  ==================  ==================
-clk_core    4.77 to 5.69        2.62 to 3.10        1.75 to 2.06
-clk_adc     1.85 to 1.90        1.01 to 1.03        0.67 to 0.69
-clk_ring    2.16 to 2.20        1.17 to 1.21        0.78 to 0.81
+clk_core    5.01 to 6.11        2.75 to 3.31        1.83 to 2.19
+clk_adc     2.57 to 2.62        1.41 to 1.44        0.94 to 0.97
+clk_ring    2.16 to 2.19        1.18 to 1.21        0.78 to 0.82
 ==========  ==================  ==================  ==================
 
-Input pin capacitance is 0.1 to 61.5 fF at ss_100C_1v60.
+The shift models carry the same insertion delays. Input pin capacitance is
+0.1 to 56.1 fF at ss_100C_1v60.
 
 4. Scan
 =======
 
 The block has 16 scan chains, each within one clock domain and clocked on the
-rising edge, with 17,649 flops in all. No chain inverts. The chains are
+rising edge, with 19,872 flops in all. No chain inverts. The chains are
 listed below.
 
 =======  ==========  ===========================  ==============
@@ -151,7 +153,7 @@ Chains   Clock       Ports                        Length (flops)
 =======  ==========  ===========================  ==============
 0        clk_adc     scan_in[0], scan_out[0]      279
 1        clk_ring    scan_in[1], scan_out[1]      189
-2 to 15  clk_core    scan_in[k], scan_out[k]      1,227 or 1,228
+2 to 15  clk_core    scan_in[k], scan_out[k]      1,386
 =======  ==========  ===========================  ==============
 
 During test scan_mode is held at 1, which hands the raw reset pins to the
@@ -167,7 +169,7 @@ check of the project.
 5.1 Results
 -----------
 
-The checks of ``make handoff-check`` and their results on the views of run 6
+The checks of ``make handoff-check`` and their results on the views of run 9
 are listed below.
 
 ==================================  =================================================  ===============================
@@ -181,8 +183,8 @@ Obstructions                        no block metal of the GDS on li1 to met4 out
                                     the obstructions and pin shapes
 Reserved tracks                     no block metal of the GDS on met4 within a clear   1,052 tracks, 0 shapes
                                     span, and no obstruction over one
-Timing models                       every port slack of the model within 20 ps of      worst 13.0 ps (ss), 9.0 ps
-                                    the block's, per clock, setup and hold, and each   (tt), 6.4 ps (ff), both modes
+Timing models                       every port slack of the model within 20 ps of      worst 11.4 ps (ss), 7.8 ps
+                                    the block's, per clock, setup and hold, and each   (tt), 3.0 ps (ff), both modes
                                     clock's early and late insertion delay within
                                     20 ps of the block's
 ==================================  =================================================  ===============================
@@ -204,7 +206,8 @@ models on 642.
 
 ``make handoff-check-faults`` runs each check on a damaged view and passes
 only if the check fails with the expected message. The damaged views are
-listed below, and every one is caught.
+listed below with the messages that the views of run 6 gave, where every one
+was caught. This target has not been run on the views of run 9.
 
 ================================================  =====================================================
 Damage                                            Message
