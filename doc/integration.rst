@@ -92,9 +92,18 @@ files hold every tree pin to 0.25 ns, which the slow corner binds, and no
 pin of run 9 is over that limit. The ECO stage repairs the clock-tree slew
 together with transition, setup and hold.
 
-The sign-off run on run 9, which gives the mean arrivals over the register
-clock pins alone and the port register skew, had not finished when these notes
-were written.
+The sign-off of run 9 extracts the layout on its own and times it a little
+earlier. Its mean over the rising-edge register clock pins alone, without
+SRAMs and clock gates, is the mean that the port budgets use (section 2.3). It
+is listed below in ns.
+
+==========  ============  ============  ============
+Clock       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+==========  ============  ============  ============
+clk_core    6.094         3.382         2.254
+clk_adc     2.771         1.533         1.027
+clk_ring    2.468         1.364         0.912
+==========  ============  ============  ============
 
 The insertion delay of clk_core at ss is over the aim of 3.5 ns (section 13).
 The tree is the one that the clock tree builder makes from the pin, because a
@@ -186,10 +195,8 @@ and may change at the edge itself (minimum 0 ns). For an output the maximum is
 the time that the chip needs from the block's pin to its capturing register,
 setup included, and the output holds its value at least until the edge. Timing
 assumes a sky130_fd_sc_hd__buf_4 driving each input, clocks included, and 20
-fF on each port. The slacks are the worst of each group in run 6, setup at
-ss_100C_1v60 and hold at ff_n40C_1v95, in functional mode, because the
-sign-off of run 9 had not finished when these notes were written. Because the
-pins have moved, the slacks of run 9 will differ.
+fF on each port. The slacks are the worst of each group in the sign-off of run
+9, setup at ss_100C_1v60 and hold at ff_n40C_1v95, in functional mode.
 
 Pin positions are given here by stretch of edge, and in full in the LEF
 abstract. Each bus keeps its bits together and in order. The west, east and
@@ -204,8 +211,8 @@ um. Their timing is listed below.
 ============  ===  =======  ========  ========  ===========  ==========
 Ports         Dir  Clock    Max (ns)  Min (ns)  Setup slack  Hold slack
 ============  ===  =======  ========  ========  ===========  ==========
-adc_i, adc_q  in   clk_adc  12.0      0.0       +16.158      +0.076
-rst_adc_n     in   none     9.615     none      +8.096       none
+adc_i, adc_q  in   clk_adc  12.0      0.0       +16.171      +0.109
+rst_adc_n     in   none     9.615     none      +7.565       none
 clk_adc       in   clock
 ============  ===  =======  ========  ========  ===========  ==========
 
@@ -222,8 +229,8 @@ um. Their timing is listed below.
 ===========================================  ===  ========  ========  ========  ===========  ==========
 Ports                                        Dir  Clock     Max (ns)  Min (ns)  Setup slack  Hold slack
 ===========================================  ===  ========  ========  ========  ===========  ==========
-out_data, out_channel, out_frame, out_valid  out  clk_core  4.3       0.0       +3.047       +0.408
-out_ready                                    in   clk_core  4.3       0.0       +0.896       +0.240
+out_data, out_channel, out_frame, out_valid  out  clk_core  4.3       0.0       +3.117       +0.401
+out_ready                                    in   clk_core  4.3       0.0       +0.719       +0.233
 ===========================================  ===  ========  ========  ========  ===========  ==========
 
 4.3 North edge
@@ -235,12 +242,12 @@ um. Their timing is listed below.
 ===================================================  ===  ========  ========  ========  ===========  ==========
 Ports                                                Dir  Clock     Max (ns)  Min (ns)  Setup slack  Hold slack
 ===================================================  ===  ========  ========  ========  ===========  ==========
-AW, W and AR channels, axi_bready, axi_rready        out  clk_core  5.3       0.0       +1.868       +0.344
-axi_awready, axi_wready, axi_arready, B, R channels  in   clk_core  5.3       0.0       +0.579       +0.190
-axi_aresetn                                          in   clk_core  5.3       0.0       +0.546       +0.280
+AW, W and AR channels, axi_bready, axi_rready        out  clk_core  5.3       0.0       +1.124       +0.432
+axi_awready, axi_wready, axi_arready, B, R channels  in   clk_core  5.3       0.0       +0.372       +0.209
+axi_aresetn                                          in   clk_core  5.3       0.0       +0.169       +0.292
 ===================================================  ===  ========  ========  ========  ===========  ==========
 
-The worst input is axi_wready and the worst output is axi_rready. For
+The worst input is axi_wready and the worst output is axi_araddr[9]. For
 axi_aresetn the slacks are those of its recovery and removal checks.
 
 4.4 South edge
@@ -254,10 +261,10 @@ functional mode is listed below.
 =============================  ====  =========  ========  ========  ===========  ==========
 Ports                          Dir   Clock      Max (ns)  Min (ns)  Setup slack  Hold slack
 =============================  ====  =========  ========  ========  ===========  ==========
-ring_in_valid, ring_in_data    in    clk_ring   16.0      0.0       +17.132      +0.371
-ring_out_valid, ring_out_data  out   clk_ring   16.0      0.0       +20.610      +0.533
-rst_core_n                     in    none       9.615     none      +2.589       none
-rst_ring_n                     in    none       9.615     none      +7.963       none
+ring_in_valid, ring_in_data    in    clk_ring   16.0      0.0       +16.937      +0.490
+ring_out_valid, ring_out_data  out   clk_ring   16.0      0.0       +20.865      +0.559
+rst_core_n                     in    none       9.615     none      +1.059       none
+rst_ring_n                     in    none       9.615     none      +8.409       none
 scan_in[0], scan_out[0]        both  clk_adc    12.207    0.0
 scan_in[1], scan_out[1]        both  clk_ring   16.0      0.0
 scan_in[15:2], scan_out[15:2]  both  clk_core   3.846     0.0
@@ -266,7 +273,7 @@ clk_core, clk_ring             in    clock
 =============================  ====  =========  ========  ========  ===========  ==========
 
 The test ports have 40% of their clock's period in functional mode, and the
-worst of them in run 6 are +1.970 ns (setup, scan_out) and +0.164 ns (hold,
+worst of them in run 9 are +1.900 ns (setup, scan_out) and +0.177 ns (hold,
 scan_in). scan_en and scan_mode are held at 0 in functional operation. Shift
 timing is given in section 11.
 
@@ -519,11 +526,10 @@ scan_en has 16 ns against each of them. Its paths from one clock's input delay
 to another clock's registers are bounded at the 40 ns shift period without
 clock latency, and carry no hold check of their own, because the three input
 delays describe one tester edge and each holds scan_en against its own clock's
-registers. The timing of the shift mode comes from the sign-off, which has not
-finished on run 9. In run 6, before the single tester clock, the shift mode
-had a setup slack of +6.829 ns at ss and a hold slack of +0.076 ns at ff, and
-scan_en met its budget with +10.394 ns (setup) and +0.219 ns (hold). A shift
-of 1,536 bits through the 16 chains of the run 9 layout passed.
+registers. The shift mode of run 9 has a setup slack of +6.721 ns at ss and a
+hold slack of +0.101 ns at ff, and scan_en meets its budget with +9.016 ns
+(setup) and +0.320 ns (hold). A shift of 1,536 bits through the 16 chains of
+the run 9 layout passed.
 
 In functional mode scan_out carries the last flop of each chain and toggles.
 It reads 0 only in the RTL, before the chains are stitched.
