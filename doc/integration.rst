@@ -582,8 +582,10 @@ clk_core insertion delay  6.34 ns at ss               Over the aim of 3.5 ns. A 
 Counter wrap              design rule                 B must divide 2^24 and FRAME_BYTES 8,192, so a 188-byte packet cannot be marked by out_frame across the wrap of bits 15:0 of the index
 Restart of the store      design rule                 After a restart the deinterleaver erases every word stored before it, so at a span of several seconds nothing is decoded for the first span, and no simulation reaches the end of the longest span
 Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6)
-Mutants caught            19 of 30, control 13 of 20  63% and 65% against limits of 85% and 70%. The 11 and 7 survivors of run 6 need better tests
-Gate-level simulation     final netlist not passed    Run 6 passed every run on the synthesized netlist. On the final netlist every run failed at the bench's scan_out check, since removed, and the rerun had not finished
+Mutants caught            22 of 30, control 15 of 20  73% against the limit of 85% in run 9, and 75% of control against 70%. The survivors of the run 9 draw need better tests
+Gate-level simulation     not finished in run 9       Run 6 passed every run on the synthesized netlist. The gate-level, power and IR checks of run 9 had not finished at landing
+LVS at the tie rows       VPWR in 17 pieces           In run 9 the VPWR rail of each tie row at an SRAM far corner has no via to the grid, because the met4 strap ends on the edge row's inner rail. Tie rows one row in from the core edge are the next step
+DRC at the tie rows       21 nwell.2a markers         In run 9 the short tie rows' nwells stand within 1.27 um of the neighbouring rows' wells. The same change of the tie rows is the next step
 Static IR drop            0.63% in run 7              Run 7 measured 0.63% (11.3 mV) on each rail with the straps fed at their ends (section 7), within the 2% limit, and the row stays open until a whole sign-off run on the final layout measures the drop
 SRAM timing               estimates                   Typical-only views under a 10% derate (section 10)
 PN sequences              project's values            The System E polynomials, seeds and period are not available to the project, and firmware enters them (demod Ports, Ring Packets and Registers, section 3.2)
