@@ -585,6 +585,7 @@ Code loop rule            design rule                 The 3:1 early-late rule ha
 Mutants caught            19 of 30, control 13 of 20  63% and 65% against limits of 85% and 70%. The 11 and 7 survivors of run 6 need better tests
 Gate-level simulation     final netlist not passed    Run 6 passed every run on the synthesized netlist. On the final netlist every run failed at the bench's scan_out check, since removed, and the rerun had not finished
 Static IR drop            0.63% in run 7              Run 7 measured 0.63% (11.3 mV) on each rail with the straps fed at their ends (section 7), within the 2% limit, and the row stays open until a whole sign-off run on the final layout measures the drop
+Run 9 sign-off            unfinished                  The run had not ended when these notes were written. lvs and drc each failed one item and mutants two, and power, IR and gate-level simulation had not reported
 SRAM timing               estimates                   Typical-only views under a 10% derate (section 10)
 PN sequences              project's values            The System E polynomials, seeds and period are not available to the project, and firmware enters them (demod Ports, Ring Packets and Registers, section 3.2)
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
