@@ -587,6 +587,7 @@ Gate-level simulation     not finished in run 9       Run 6 passed every run on 
 LVS at the tie rows       VPWR in 17 pieces           In run 9 the VPWR rail of each tie row at an SRAM far corner has no via to the grid, because the met4 strap ends on the edge row's inner rail. Tie rows one row in from the core edge are the next step
 DRC at the tie rows       21 nwell.2a markers         In run 9 the short tie rows' nwells stand within 1.27 um of the neighbouring rows' wells. The same change of the tie rows is the next step
 Static IR drop            0.63% in run 7              Run 7 measured 0.63% (11.3 mV) on each rail with the straps fed at their ends (section 7), within the 2% limit, and the row stays open until a whole sign-off run on the final layout measures the drop
+Run 9 sign-off            unfinished                  The run had not ended when these notes were written. lvs and drc each failed one item and mutants two, and power, IR and gate-level simulation had not reported
 SRAM timing               estimates                   Typical-only views under a 10% derate (section 10)
 PN sequences              project's values            The System E polynomials, seeds and period are not available to the project, and firmware enters them (demod Ports, Ring Packets and Registers, section 3.2)
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
