@@ -94,9 +94,11 @@ Each model is one Liberty cell named demod, written from the routed database
 with the parasitics of its corner and the signed-off SDC of its mode, in a
 session with that corner alone. With several corners loaded, a fast model
 can take the slow clock-to-output delays and hide hold misses at the top.
-The clock ports have no driving cell in the SDC from which the models are
-written, so no outside driver enters the arcs. The data inputs keep the
-SDC's sky130_fd_sc_hd__buf_4.
+The SDC from which the models are written has no driving cell, because the
+model writer would add the driver's delay (about 25 ps) into every arc and
+the chip's own driver would then be counted twice. The input arcs are
+tables of the transition at the pin, so the chip's timing applies its own
+driver.
 
 A model holds, for each port:
 

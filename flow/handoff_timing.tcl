@@ -23,8 +23,8 @@ read_spef $env(HANDOFF_SPEF)
 # Constraints and model
 # ============================================================================
 
-# The view SDC is the mode's own without a driving cell on the clock ports,
-# which would otherwise enter every arc of the model.
+# The view SDC is the mode's own without its driving cell, which would
+# otherwise enter every arc of the model.
 set ::clock_tree_built 1
 read_sdc $env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

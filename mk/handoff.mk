@@ -22,11 +22,12 @@ generated_line = sed -i -e '1i $(1)' -e '1{/^\/\* generated-by/d}' $(2)
 # Parasitics and timing models
 # ============================================================================
 
-# The clock ports get no driving cell in the views
+# The views are written without a driving cell, because the model writer
+# adds the driver's delay into every arc, clock ports and data ports alike.
 $(HANDOFF_WORK)/%_view.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
-	sed -e 's/^\(set_driving_cell .*\)\[all_inputs\]/\1[all_inputs -no_clocks]/' $< > $@
-	@grep -q 'all_inputs -no_clocks' $@ || { echo "FAIL no driving cell line in $<"; rm -f $@; exit 1; }
+	@grep -q '^set_driving_cell ' $< || { echo "FAIL no driving cell line in $<"; exit 1; }
+	sed -e '/^set_driving_cell /d' $< > $@
 
 $(HANDOFF_DIR)/demod_%.spef: $(FINAL_ODB) flow/handoff_spef.tcl
 	@mkdir -p $(HANDOFF_WORK)
