@@ -87,12 +87,13 @@ foreach entry $row_macros {
   set x0         [expr {[$core xMin] + $first_site * $site_dbu}]
   set sites      [expr {$last_site - $first_site}]
 
+  # The rows stand one row in from the core edge
   if {[$inst getOrient] eq "MX"} {
     set far_y [$box yMin]
-    set ys    [list $far_y [expr {$far_y + $row_dbu}]]
+    set ys    [list [expr {$far_y + $row_dbu}] [expr {$far_y + 2 * $row_dbu}]]
   } else {
     set far_y [$box yMax]
-    set ys    [list [expr {$far_y - $row_dbu}] [expr {$far_y - 2 * $row_dbu}]]
+    set ys    [list [expr {$far_y - 2 * $row_dbu}] [expr {$far_y - 3 * $row_dbu}]]
   }
 
   set occupied {}
@@ -128,9 +129,12 @@ foreach entry $row_macros {
     dict lappend groups $level $iterm
   }
 
-  # One tie cell for each level in the row nearest the far face, with the
-  # padding of both between them
-  set x [expr {$x0 + [$tap_master getWidth] + $site_dbu}]
+  # One tie cell for each level in the row nearest the far face. The tie
+  # cells abut the first tap, because a cell's nwell is tied to VPWR only
+  # through a tap in the same well, and the blocked sites of the row get no
+  # fill to join separate wells. A gap of a few sites would also bring two
+  # wells closer than their 1.27 um spacing.
+  set x [expr {$x0 + [$tap_master getWidth]}]
   foreach level {LO HI} {
     if {![dict exists $groups $level]} {
       continue
@@ -144,7 +148,7 @@ foreach entry $row_macros {
       $iterm connect $net
     }
     dict lappend occupied [lindex $ys 0] [list $x [expr {$x + [$tie_master getWidth]}]]
-    set x [expr {$x + [$tie_master getWidth] + 2 * $site_dbu}]
+    set x [expr {$x + [$tie_master getWidth]}]
   }
 
   # The free sites of the tie rows are blocked, so that no repair buffer
