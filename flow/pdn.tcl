@@ -65,12 +65,12 @@ pdngen
 # ============================================================================
 
 # Each reserved track is obstructed over the whole die except across a macro
-# that stands on it. A macro face keeps a window of the stub length only at
-# a connected met4 pin (port 0 or a port 1 tie-off) whose centre lies within
-# the pin margin of the track, because the via to met3 cannot go inside the
-# pin. A pin further off that still comes within the clearance of the track
-# gets a window of the met4 spacing alone: its own corner stays legal, the
-# router must offset its via, and no other net can jog into the opening.
+# that stands on it. A macro face keeps a window of the stub length at every
+# connected met4 pin (port 0 or a port 1 tie-off) that comes within the
+# clearance of the track, because the via to met3 cannot go inside the pin.
+# A window of the met4 spacing alone, at a pin whose centre lies just
+# outside the pin margin, left the router no legal way out of the pin when
+# its load stood straight below (dout0[29] of the combiner buffer).
 # The obstructions come after the grid, because pdngen drops every strap
 # near a met4 obstruction even where the spacing is met.
 set tech          [[ord::get_db] getTech]
@@ -78,9 +78,7 @@ set die           [$block getDieArea]
 set die_x1        [expr {[$die xMax] / double($dbu)}]
 set layer         [$tech findLayer $reserved_layer]
 set half_width    [expr {round($reserved_width / 2.0 * $dbu)}]
-set margin_dbu    [expr {round($pin_track_margin * $dbu)}]
 set clearance_dbu [expr {round($reserved_clearance * $dbu)}]
-set spacing_dbu   [$layer getSpacing]
 set stub_dbu      [expr {round($stub_length * $dbu)}]
 
 # Connected face pins: x range and face of each
@@ -110,9 +108,8 @@ foreach {label name} $macro_instances {
   lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $face_pins]
 }
 
-set tracks         0
-set windows        0
-set narrow_windows 0
+set tracks  0
+set windows 0
 for {set index 0} {$reserved_offset + $index * $reserved_pitch < $die_x1} {incr index} {
   set track_dbu [expr {round(($reserved_offset + $index * $reserved_pitch) * $dbu)}]
   set open {}
@@ -128,10 +125,7 @@ for {set index 0} {$reserved_offset + $index * $reserved_pitch < $die_x1} {incr 
       if {$px0 >= $track_dbu + $clearance_dbu || $px1 <= $track_dbu - $clearance_dbu} {
         continue
       }
-      set depth $spacing_dbu
-      if {abs($px0 + $px1 - 2 * $track_dbu) < 2 * $margin_dbu} {
-        set depth $stub_dbu
-      }
+      set depth $stub_dbu
       if {$face eq "south"} {
         set south_depth [expr {max($south_depth, $depth)}]
       } else {
@@ -139,10 +133,8 @@ for {set index 0} {$reserved_offset + $index * $reserved_pitch < $die_x1} {incr 
       }
     }
     foreach depth [list $south_depth $north_depth] {
-      if {$depth == $stub_dbu} {
+      if {$depth > 0} {
         incr windows
-      } elseif {$depth > 0} {
-        incr narrow_windows
       }
     }
     set open_y0 [expr {$my0 - $south_depth}]
@@ -164,7 +156,7 @@ for {set index 0} {$reserved_offset + $index * $reserved_pitch < $die_x1} {incr 
   }
   incr tracks
 }
-puts "Reserved $tracks met4 tracks, $windows pin-access windows and $narrow_windows spacing windows at macro faces"
+puts "Reserved $tracks met4 tracks, $windows pin-access windows at macro faces"
 
 write_db  $env(FLOW_DIR)/5_pdn.odb
 write_def $env(FLOW_DIR)/5_pdn.def
