@@ -55,9 +55,12 @@ CASES = {
     },
     "rate98": {
         "seed": 12, "samples": 76800, "paths": WORKLOAD_PATHS[:5],
-        "fingers": [0, 1, 2, 3, 4], "carrier_hz": -180.0, "ppm": 0.0,
+        "fingers": [2, 1, 0, 3, 4], "carrier_hz": -180.0, "ppm": 0.0,
         "snr_db": 10.0, "rms": 28.0, "clk_core_mhz": 98.304,
-        "notes": "Core clock at exactly six cycles per chip, ADC locked.",
+        "timing": 0xF02,
+        "notes": "Core clock at exactly six cycles per chip, ADC locked. "
+                 "Finger 2 holds the strongest path and is the reference "
+                 "finger.",
     },
     "dr1_slow": {
         "seed": 13, "samples": 83968, "paths": [WORKLOAD_PATHS[k] for k in (0, 2, 3, 4)],
@@ -82,18 +85,21 @@ CASES = {
     "dr3_short_span": {
         "seed": 16, "samples": 67584, "paths": WORKLOAD_PATHS[:3],
         "fingers": [0, 1, 2], "carrier_hz": 60.0, "ppm": 0.0,
-        "snr_db": -7.0, "rms": 28.0, "branches": 1, "unit_delay": 0,
-        "axi_latency": "longest", "combine": (10, 6), "exact": True,
+        "snr_db": -8.0, "rms": 28.0, "branches": 1, "unit_delay": 0,
+        "axi_latency": "longest", "combine": (10, 7), "frame_bytes": 4,
+        "exact": True,
         "writes": [
             (8, "delay", 0, 0),
             (10, "delay", 1, 1),
             (12, "delay", 2, 2),
         ],
         "notes": "Shortest deinterleaver span with the longest AXI latency "
-                 "that the specification hides. The input is noisy enough "
-                 "that the decoder makes errors, and the expected bytes are "
-                 "the model's, errors included. Each finger is restarted "
-                 "once its whole window holds samples.",
+                 "that the specification hides. The input is noisy and the "
+                 "soft values small, so the decoder makes errors and many "
+                 "path metrics differ by a unit or two. The expected bytes "
+                 "are the model's, errors included, and 4-byte frames give "
+                 "the bench more of them to align on. Each finger is "
+                 "restarted once its whole window holds samples.",
     },
     "dr4_enable": {
         "seed": 17, "samples": 76800, "paths": WORKLOAD_PATHS,
@@ -250,7 +256,7 @@ def finger_delay(case, start_chip, path_number, pn_wraps):
 def reference_sample(case, start_chip, chip):
     """Sample position of the chip's peak on the reference path."""
     rate = 1.0 + case["ppm"] * 1e-6
-    entry = case["paths"][case["fingers"][0]]
+    entry = case["paths"][case["fingers"][case["timing"] & 0xF]]
     return ((chip - start_chip + entry["delay"] / 2.0)
             / (1.0 / (2.0 * rate) - entry["drift"] / 2.0))
 
