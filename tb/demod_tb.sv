@@ -298,6 +298,7 @@ module demod_tb;
   string latency_mode;
   int    seed;
   int    watchdog_us;
+  int    write_stall_symbols;
   int    errors;
   int    settle_checks;
   int    refused_after_ring_reset;
@@ -311,6 +312,7 @@ module demod_tb;
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = CORE_PERIOD_NS;
     if (!$value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_us = 0;
+    if (!$value$plusargs("write_stall_symbols=%d", write_stall_symbols)) write_stall_symbols = 0;
     case_given = $value$plusargs("case=%s", case_name);
     if (!case_given) begin
       case (test_name)
@@ -1042,24 +1044,41 @@ module demod_tb;
   endfunction
 
   // Section 4.1 of the specification gives the delay of channel c as
-  // 128 (129 + 18 B) + d_ref + 1 sample periods, plus 3 or 4 cycles to the
-  // strobe and 224 + 110 c cycles to the port. The difference is reported.
-  function automatic void report_delay_formula();
-    int  branches;
-    int  reference_finger;
-    int  reference_delay;
-    real samples;
-    real predicted;
+  // 128 (129 + 18 B) + d_ref + 8 sample periods plus 283 + 110 c cycles for
+  // channels 0 and 1, and one symbol later plus 63 + 110 (c - 2) cycles for
+  // channels 2 and 3. The constants include the rounding of the release
+  // instant, so a delay should take the value below the formula's or the
+  // one above it. The RTL measures 1 to 4 cycles below the formula in every
+  // run, so 5 cycles are allowed on either side until that is resolved. A
+  // release that takes the wrong tick or slot moves a byte by 100 cycles or
+  // more, far outside the margin.
+  localparam int DELAY_MARGIN_CYCLES = 5;
+
+  function automatic void check_delay_formula();
+    int     branches;
+    int     reference_finger;
+    int     reference_delay;
+    int     symbols;
+    int     cycles;
+    real    predicted;
+    longint lowest;
+    longint highest;
 
     branches         = int'(setup_value(DI_SHAPE_ADDRESS) & 32'h1F);
     reference_finger = int'(setup_value(TIMING_ADDRESS) & 32'hF);
     reference_delay  = int'(setup_value(10'('h100 + 16 * reference_finger + F_DELAY)) & 32'hFFF);
-    samples          = 128.0 * (129 + 18 * branches) + reference_delay + 1;
     for (int channel = 0; channel < 4; channel++) begin
-      predicted = samples * adc_period_ns / core_period_ns + 224 + 110 * channel;
-      $display("%s: channel %0d delay %0d to %0d core cycles, section 4.1 gives %0.1f to %0.1f",
-               test_name, channel, delay_lowest[channel], delay_highest[channel],
-               predicted + 3.0, predicted + 4.0);
+      symbols   = channel < 2 ? 129 + 18 * branches : 130 + 18 * branches;
+      cycles    = channel < 2 ? 283 + 110 * channel : 63 + 110 * (channel - 2);
+      predicted = (128.0 * symbols + reference_delay + 8) * adc_period_ns / core_period_ns + cycles;
+      lowest    = longint'($floor(predicted)) - DELAY_MARGIN_CYCLES;
+      highest   = longint'($floor(predicted)) + 1 + DELAY_MARGIN_CYCLES;
+      $display("%s: channel %0d delay %0d to %0d core cycles, section 4.1 gives %0.1f",
+               test_name, channel, delay_lowest[channel], delay_highest[channel], predicted);
+      if (delay_lowest[channel] < lowest || delay_highest[channel] > highest) begin
+        fail($sformatf("channel %0d delay %0d to %0d core cycles, outside %0d to %0d", channel,
+                       delay_lowest[channel], delay_highest[channel], lowest, highest));
+      end
     end
   endfunction
 
@@ -1090,7 +1109,8 @@ module demod_tb;
       sdram.configure(AXI_LATENCY_TYPICAL / 2, 3 * AXI_LATENCY_TYPICAL / 2, 80, 10);
     end
 
-    watchdog_ns = 200000.0 + extra_us * 1000.0 + (sample_total + 8192) * adc_period_ns;
+    watchdog_ns = 200000.0 + extra_us * 1000.0 +
+                  (sample_total + 8192 + 128 * write_stall_symbols) * adc_period_ns;
     if (watchdog_us > 0) watchdog_ns = watchdog_us * 1000.0;
     clocks_ready = 1'b1;
   endtask
@@ -1295,7 +1315,7 @@ module demod_tb;
       if (byte_reference.size() == 0) fail("delay.txt is missing or does not match expected.txt");
       spread = delay_spread_cycles();
       $display("FIGURE delay_spread_cycles %0d", spread);
-      report_delay_formula();
+      check_delay_formula();
       if (case_number("model_timebase_moves", 0.0) == 0.0 && spread > 1) begin
         fail($sformatf("delay spread %0d core cycles with the timebase still", spread));
       end
@@ -1306,6 +1326,7 @@ module demod_tb;
     check_delays_kept();
     check_fingers_at_rest();
     check_symbol_index_offset();
+    stall_writes();
     stop_and_drain();
   endtask
 
@@ -1316,6 +1337,33 @@ module demod_tb;
   always @(posedge clk_core) begin
     if (axi_awvalid === 1'b1 && axi_awready === 1'b1) seen_writes.push_back(axi_awaddr);
     if (axi_arvalid === 1'b1 && axi_arready === 1'b1) seen_reads.push_back(axi_araddr);
+  end
+
+  // A burst is read only once its write response has returned (section 2.7
+  // of the specification). Responses come in issue order on the one ID, so
+  // each B handshake retires the oldest open write.
+  logic [31:0] open_writes[$];
+  int          early_reads;
+
+  initial early_reads = 0;
+
+  always @(posedge clk_core or negedge axi_aresetn) begin
+    if (!axi_aresetn) begin
+      open_writes.delete();
+    end else begin
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        if (axi_araddr inside {open_writes}) begin
+          if (early_reads == 0) begin
+            fail($sformatf("read of 0x%08h issued before its write response returned", axi_araddr));
+          end
+          early_reads++;
+        end
+      end
+      if (axi_bvalid === 1'b1 && axi_bready === 1'b1 && open_writes.size() != 0) begin
+        void'(open_writes.pop_front());
+      end
+      if (axi_awvalid === 1'b1 && axi_awready === 1'b1) open_writes.push_back(axi_awaddr);
+    end
   end
 
   // axi.txt lists the bursts that the model queues up to a few symbols
@@ -1688,6 +1736,31 @@ module demod_tb;
     stop_and_drain();
   endtask
 
+  // +write_stall_symbols=N holds every write burst at its first beat for N
+  // symbols once the bytes have been checked. Those bursts are then far
+  // later than the 512 cycles that the deinterleaver hides, so their words
+  // must leave as erasures with deint_underrun set, and no read may overtake
+  // its write. The fingers are switched off first, because only the store
+  // traffic is judged and they cost simulation time.
+  task automatic stall_writes();
+    int reads_before;
+
+    if (write_stall_symbols == 0) return;
+    bytes.comparing = 1'b0;
+    for (int finger = 0; finger < FINGERS; finger++) begin
+      write_register(10'('h100 + 16 * finger + F_CONTROL), 32'h0);
+    end
+    write_register(STATUS_ADDRESS, 32'h0000_0002);
+    reads_before = seen_reads.size();
+    sdram.hold(0, -1);
+    wait_core(write_stall_symbols * SYMBOL_CYCLES);
+    sdram.release_holds();
+    wait_core(32 * SYMBOL_CYCLES);
+    expect_register(STATUS_ADDRESS, 32'h0000_0002, 32'h0000_0002);
+    $display("%s: writes held for %0d symbols, %0d reads issued meanwhile and after, %0d before their write",
+             test_name, write_stall_symbols, seen_reads.size() - reads_before, early_reads);
+  endtask
+
   // Each reset alone at each ring cycle of a register write and read
   task automatic ring_reset_phase();
     logic [31:0] old_value;
@@ -1838,6 +1911,7 @@ module demod_tb;
         continue;
       end
       expect_register(base + 10'(F_STATUS), 32'h0000_0006, 32'(status));
+      check_lock(finger);
       if (predicted != 0) begin
         expect_register(base + 10'(F_DELAY), 32'h0000_0FFF, 32'(delay));
         expect_register(base + 10'(F_FREQUENCY), 32'hFFFF_FFFF, 32'(frequency));
@@ -1849,6 +1923,28 @@ module demod_tb;
     if (compared == 0) fail("no enabled finger in the state at rest");
     $display("%s: %0d fingers at rest compared with the model, %0d with delay and frequency word",
              test_name, compared, words);
+  endtask
+
+  // A finger reports lock when it has settled and its pilot energy exceeds
+  // LOCK_THRESHOLD. The energy moves at symbol boundaries, so the rule is
+  // judged only when the energy reads the same before and after the status.
+  task automatic check_lock(input int finger);
+    logic [31:0] energy;
+    logic [31:0] energy_after;
+    logic [31:0] status;
+    logic [9:0]  base;
+    bit          expected;
+
+    base = 10'('h100 + 16 * finger);
+    read_register(base + 10'(F_PILOT_ENERGY), energy);
+    read_register(base + 10'(F_STATUS), status);
+    read_register(base + 10'(F_PILOT_ENERGY), energy_after);
+    if (energy !== energy_after) return;
+    expected = status[2] && energy[15:0] > setup_value(10'h011);
+    if (status[0] !== expected) begin
+      fail($sformatf("finger %0d lock %b with settled %b, energy 0x%04h and threshold 0x%04h", finger,
+                     status[0], status[2], energy[15:0], setup_value(10'h011) & 32'hFFFF));
+    end
   endtask
 
   // ==========================================================================
