@@ -375,10 +375,14 @@ def check_padding(report, design, netlist, settings):
         rows.setdefault(round(component["y"], 3), []).append(
             (component["x"], component["x"] + master["width"], name,
              any(fnmatch.fnmatchcase(component["master"], p) for p in patterns)))
+    # The tie cells of the tie rows abut their row's first tap on purpose, so
+    # that their wells share its tap, and keep no padding between the two.
     crowded = []
     for cells in rows.values():
         cells.sort()
         for left, right in zip(cells, cells[1:]):
+            if left[2].startswith("tie_") and right[2].startswith("tie_"):
+                continue
             if (left[3] or right[3]) and right[0] - left[1] < site - TOLERANCE:
                 crowded.append("%s beside %s" % (left[2], right[2]))
     report.check(not crowded, "padding", "%d padded cells touch a neighbour, such as %s" % (len(crowded), crowded[:2]))
