@@ -762,9 +762,13 @@ output logic at the middle of the east edge.
 Port 1 of every macro is tied off, with clk1 and the first address bits
 on the far face near its east end and csb1 on the east face near the far
 corner. The channel east of each row macro that a neighbour or the core edge
-follows therefore carries two short cell rows at its far corner, with taps
-every 20 um, one tie cell for the low pins and one for csb1, and placement
-blockages over the remaining sites. No tie net then runs round a macro. The
+follows therefore carries two short cell rows at its far corner, one row in
+from the core edge, with taps every 20 um, one tie cell for the low pins and
+one for csb1, and placement blockages over the remaining sites. The two tie
+cells abut the first tap of the row, because the blocked sites get no fill,
+and a tie cell standing alone would have a well of its own with no tap
+(its VPB apart from VPWR) or a well closer than 1.27 um to the tap's. No
+tie net then runs round a macro. The
 other tie-off pins lie on the port face or low on the east face, and their
 tie cells are placed in the band beside them. The macros that a pin zone
 follows (B1, B3) have cell rows beyond their 60 um halo, where their tie
@@ -780,8 +784,11 @@ at most 1 um at a macro pin on a reserved track, where the macro already
 blocks the track. Such a stub is allowed at a port 0 pin and at a pin that the
 block ties off (addr1[6] of the 1 kB macros, for example), because a tie-off
 pin lies on the macro face like a port 0 pin and needs the same via outside
-the pin. Each macro is placed at the x offset modulo 3.68 um that puts the
-fewest used pins on reserved tracks. The gaps of the two rows are aligned to
+the pin. The reserved track's obstruction opens for the stub length at
+every connected face pin that comes within 0.45 um of the track's centre,
+so the router can leave such a pin on met4 before its via. Each macro is
+placed at the x offset modulo 3.68 um that puts the fewest used pins on
+reserved tracks. The gaps of the two rows are aligned to
 widen the ranges of reserved tracks clear from edge to edge, which the LEF
 abstract lists.
 
@@ -789,7 +796,8 @@ Placement keeps one site (0.46 um) of padding on each side of scan flops,
 clock gates, 4:1 muxes, full adders and the 4-input complex gates of the
 a211o, a22o, a31o, a2bb2o, o211a, o22a, o31a and o2bb2a families, inverting
 or not. The tie cell sky130_fd_sc_hd__conb_1 gets the same padding, because
-it breaks the npc.2 rule beside some gates. Clock buffers keep four sites
+it breaks the npc.2 rule beside some gates, except in the tie rows, where it
+abuts a tap. Clock buffers keep four sites
 clear on each side, because packed side by side they left no free met3 above
 their outputs for the spaced trunks. The padding is set before every
 legalization, repair included.
