@@ -63,25 +63,25 @@ the register clock pins. The clock gates are not counted as registers.
 ----------------------------
 
 The insertion delay from each clock pin to the register and SRAM clock pins
-of run 9 is listed below, in ns, from the clock report of the final layout
+of run 10 is listed below, in ns, from the clock report of the final layout
 with extracted parasitics. They are late arrivals under the functional
 constraints, derates included, while the Liberty views of section 12 give the
-insertion delay without derates. The clk_core figures count its 19,404
-registers and the eleven SRAM clock pins. The shift mode has the same trees
-and the same figures.
+insertion delay without derates. The clk_core figures count its registers
+and the eleven SRAM clock pins (19,415 sinks). The shift mode has the same
+trees and the same figures.
 
 ==========  ============  =====  =====  =====  =====  ==========
 Clock       Corner        Min    Mean   Max    Skew   Tree slew
 ==========  ============  =====  =====  =====  =====  ==========
-clk_core    ss_100C_1v60  5.509  6.338  6.657  1.148  0.219
-clk_core    tt_025C_1v80  3.025  3.471  3.611  0.587  0.127
-clk_core    ff_n40C_1v95  2.012  2.310  2.391  0.379  0.092
-clk_adc     ss_100C_1v60  2.881  2.914  2.932  0.050  0.167
-clk_adc     tt_025C_1v80  1.580  1.595  1.615  0.035  0.102
-clk_adc     ff_n40C_1v95  1.055  1.066  1.083  0.028  0.077
-clk_ring    ss_100C_1v60  2.546  2.556  2.574  0.028  0.220
-clk_ring    tt_025C_1v80  1.382  1.395  1.423  0.041  0.131
-clk_ring    ff_n40C_1v95  0.921  0.931  0.955  0.034  0.096
+clk_core    ss_100C_1v60  5.301  6.200  6.319  1.019  0.222
+clk_core    tt_025C_1v80  2.902  3.391  3.465  0.563  0.132
+clk_core    ff_n40C_1v95  1.926  2.253  2.314  0.388  0.094
+clk_adc     ss_100C_1v60  2.252  2.307  2.334  0.082  0.164
+clk_adc     tt_025C_1v80  1.246  1.263  1.278  0.032  0.100
+clk_adc     ff_n40C_1v95  0.830  0.843  0.853  0.024  0.074
+clk_ring    ss_100C_1v60  2.714  2.718  2.730  0.017  0.194
+clk_ring    tt_025C_1v80  1.479  1.487  1.508  0.029  0.117
+clk_ring    ff_n40C_1v95  0.985  0.991  1.009  0.024  0.084
 ==========  ============  =====  =====  =====  =====  ==========
 
 The minimum of clk_core at every corner is the core reset release register
@@ -89,7 +89,7 @@ The minimum of clk_core at every corner is the core reset release register
 release reaches all units within the period. The skew of clk_core therefore
 includes it. The tree slew is the worst slew at any pin of the tree. Both SDC
 files hold every tree pin to 0.25 ns, which the slow corner binds, and no
-pin of run 9 is over that limit. The ECO stage repairs the clock-tree slew
+pin of run 10 is over that limit. The ECO stage repairs the clock-tree slew
 together with transition, setup and hold.
 
 The sign-off of run 9 extracts the layout on its own and times it a little
@@ -401,7 +401,7 @@ Pin-access stub                 at most 1.0 um, at an SRAM pin only
 
 An SRAM blocks the reserved tracks over its outline. The LEF abstract leaves
 each reserved track open wherever no SRAM stands on it, so a track that meets
-a macro can still be used from the die edge up to the macro. In run 9, 126
+a macro can still be used from the die edge up to the macro. In run 10, 126
 tracks are clear from the south edge to the north edge, in the ranges listed
 below.
 
@@ -418,10 +418,11 @@ Tracks k        x of the centres (um)  Count
 A stub is allowed where an SRAM port 0 pin or a tied-off port 1 pin lies on a
 reserved track, because the macro already blocks that track and the via cannot
 be placed inside the pin. Each macro stands at the x offset that puts the
-fewest of its used pins on reserved tracks. The rule report of run 9 lists 135
-such stubs (130 at port 0 pins and 5 at addr1[6] tie-offs), the longest
-reaching 0.79 um from the pin, and finds no block metal on a reserved track
-elsewhere.
+fewest of its used pins on reserved tracks. The obstruction of a reserved
+track opens for the stub length at every connected pin within the clearance.
+The rule report of run 10 lists 154 such stubs (149 at port 0 pins and 5 at
+addr1[6] tie-offs), the longest reaching 0.79 um from the pin, and finds no
+block metal on a reserved track elsewhere.
 
 
 9. Keep-outs and Placement Blockages
@@ -443,7 +444,7 @@ SRAM halo beside each macro          60 um, free of cells and rails
 SRAM halo along the port faces       8 um
 West channel of each macro row       60 um before the first macro
 East gap of each macro row           60 um after the last macro, for its csb1 tie-off
-Tie rows                             two short cell rows at the far corner east of each row macro, for its port 1 tie cells
+Tie rows                             two short cell rows at the far corner east of each row macro, one row in from the core edge, for its port 1 tie cells, which abut the row's first tap
 Padding                              one site beside scan flops, clock gates and wide gates, four beside clock buffers
 ===================================  =======================================================
 
@@ -561,11 +562,12 @@ procedure of the sign-off environment. A chip-level run that reads them needs
 that procedure. The SDC that the flow writes with the final netlist has all
 reference pins resolved, but it leaves scan_en free, as layout does.
 
-The checks of the hand-off views pass on run 9. The LEF, DEF and GDS hold the
+The checks of the hand-off views pass on run 10. The LEF, DEF and GDS hold the
 same 388 pins, the obstructions cover all block metal on li1 to met4, and the
 1,052 reserved tracks are clear where listed. Every timing model agrees with
-the routed block within 11.4 ps at ss, 7.8 ps at tt and 3.0 ps at ff, against
-a tolerance of 20 ps.
+the routed block within 11.1 ps at ss, 5.6 ps at tt and 2.6 ps at ff, against
+a tolerance of 20 ps. The models are written without a driving cell on any
+port, so the chip's own drivers set the input transitions.
 
 
 13. Known Limits
