@@ -7,8 +7,8 @@ were given only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was fixed before the RTL
 was written. Four further cases were raised against the fixed plan. The demod
 Specification gives a rule for three of them and keeps the fourth as an open
-point. Findings DR-13 to DR-19 came later, against the frozen design and its
-layout, and run 9 is the whole sign-off run of the final layout. Each row names the test or
+point. Findings DR-13 to DR-20 came later, against the frozen design and its
+layout, and run 10 is the whole sign-off run of the final layout. Each row names the test or
 run that covers the finding, where bench runs are named as in the
 specification's test plan.
 
@@ -122,4 +122,9 @@ The findings are listed below.
 |                        | macro face and miss the 0.75 ns transition   |          | tie cell for each pin group, and every other | check at ss (run 7,    |
 |                        | limit at ss (0.82 ns on V0).                 |          | constant load gets its own tie cell before   | run 9)                 |
 |                        |                                              |          | placement.                                   |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| DR-20                  | The tie cells of the tie rows stood in wells | Medium   | The tie cells abut their row's first tap and | Sign-off lvs and drc   |
+|                        | of their own with no tap, so lvs found VPWR  |          | share its well, and they keep no padding     | (run 10)               |
+|                        | in 17 pieces, and one-site gaps broke        |          | there.                                       |                        |
+|                        | nwell.2a (21 markers, run 9).                |          |                                              |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
