@@ -21,6 +21,24 @@ source flow/padding.tcl
 estimate_parasitics -placement
 buffer_ports
 
+# The port buffers are kept from every later repair, because setup repair
+# once took out the buffer of axi_awready and left the port on a gate.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "Port buffers kept: [llength $port_buffers]"
+
 repair_design
 repair_timing -setup
 
