@@ -154,14 +154,17 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__clkb
 }
 puts "Clock nets repaired for slew: $clock_slew_fixes"
 
+# Repair also moves cells along late paths, and a moved cell that stayed
+# locked kept no padding (an o22ai_1 and an o211ai_1 abutted a neighbour).
 set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName] ||
+      [dict get $locations_before $name] ne [$inst getLocation]} {
     lappend changed_insts $inst
   }
 }
-puts "ECO cells added or resized: [llength $changed_insts]"
+puts "ECO cells added, resized or moved: [llength $changed_insts]"
 
 # ============================================================================
 # Legalization of changed cells
