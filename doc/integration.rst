@@ -73,15 +73,15 @@ trees and the same figures.
 ==========  ============  =====  =====  =====  =====  ==========
 Clock       Corner        Min    Mean   Max    Skew   Tree slew
 ==========  ============  =====  =====  =====  =====  ==========
-clk_core    ss_100C_1v60  5.301  6.200  6.319  1.019  0.222
-clk_core    tt_025C_1v80  2.902  3.391  3.465  0.563  0.132
-clk_core    ff_n40C_1v95  1.926  2.253  2.314  0.388  0.094
-clk_adc     ss_100C_1v60  2.252  2.307  2.334  0.082  0.164
-clk_adc     tt_025C_1v80  1.246  1.263  1.278  0.032  0.100
-clk_adc     ff_n40C_1v95  0.830  0.843  0.853  0.024  0.074
-clk_ring    ss_100C_1v60  2.714  2.718  2.730  0.017  0.194
-clk_ring    tt_025C_1v80  1.479  1.487  1.508  0.029  0.117
-clk_ring    ff_n40C_1v95  0.985  0.991  1.009  0.024  0.084
+clk_core    ss_100C_1v60  5.101  5.934  6.109  1.007  0.213
+clk_core    tt_025C_1v80  2.808  3.257  3.359  0.551  0.126
+clk_core    ff_n40C_1v95  1.872  2.170  2.238  0.365  0.093
+clk_adc     ss_100C_1v60  2.248  2.314  2.333  0.086  0.176
+clk_adc     tt_025C_1v80  1.250  1.269  1.285  0.035  0.108
+clk_adc     ff_n40C_1v95  0.836  0.848  0.864  0.027  0.080
+clk_ring    ss_100C_1v60  2.522  2.536  2.550  0.027  0.195
+clk_ring    tt_025C_1v80  1.376  1.394  1.421  0.045  0.119
+clk_ring    ff_n40C_1v95  0.917  0.932  0.954  0.037  0.088
 ==========  ============  =====  =====  =====  =====  ==========
 
 The minimum of clk_core at every corner is the core reset release register
@@ -420,7 +420,7 @@ reserved track, because the macro already blocks that track and the via cannot
 be placed inside the pin. Each macro stands at the x offset that puts the
 fewest of its used pins on reserved tracks. The obstruction of a reserved
 track opens for the stub length at every connected pin within the clearance.
-The rule report of run 10 lists 154 such stubs (149 at port 0 pins and 5 at
+The rule report of run 10 lists 155 such stubs (150 at port 0 pins and 5 at
 addr1[6] tie-offs), the longest reaching 0.79 um from the pin, and finds no
 block metal on a reserved track elsewhere.
 
@@ -458,7 +458,7 @@ The block holds eleven SRAM macros of the kit, each used through port 0 only.
 Port 1 is held deselected (csb1 high, clk1 low, addr1 at 0) and dout1 is left
 open. The tie cells of the far-face pins stand in the tie rows of section 9,
 and those of the other port 1 pins beside them. The macros and their places
-in run 9 are listed below.
+in run 10 are listed below.
 
 ======  ======================================  ==================================  =====================  ======
 Label   Instance                                Macro                               Origin (um)            Orient
@@ -498,7 +498,7 @@ inside them, and the layout density was not checked.
 ========
 
 Scan uses 16 chains, each within one clock domain, so no lockup latch is
-needed. Chain n runs from scan_in[n] to scan_out[n]. The chains of run 9 are
+needed. Chain n runs from scan_in[n] to scan_out[n]. The chains of run 10 are
 listed below.
 
 =========  ========  ====================================
@@ -527,10 +527,11 @@ scan_en has 16 ns against each of them. Its paths from one clock's input delay
 to another clock's registers are bounded at the 40 ns shift period without
 clock latency, and carry no hold check of their own, because the three input
 delays describe one tester edge and each holds scan_en against its own clock's
-registers. The shift mode of run 9 has a setup slack of +6.721 ns at ss and a
-hold slack of +0.101 ns at ff, and scan_en meets its budget with +9.016 ns
-(setup) and +0.320 ns (hold). A shift of 1,536 bits through the 16 chains of
-the run 9 layout passed.
+registers. The shift mode of run 10 has a setup slack of +6.708 ns at ss and
+a hold slack of +0.096 ns at ff. In run 9, scan_en met its budget with
++9.016 ns (setup) and +0.320 ns (hold), and its port figures were not read
+again for run 10. A shift of 1,536 bits through the 16 chains of the run 10
+layout passed.
 
 In functional mode scan_out carries the last flop of each chain and toggles.
 It reads 0 only in the RTL, before the chains are stitched.
@@ -556,7 +557,7 @@ Scan table                     Each chain with its clock, ports, length and flop
 Manifest                       Size, SHA-256, commit and run of every view
 =============================  =================================================================
 
-The routed netlist of run 9 was proved equal to the RTL with scan_en held at
+The routed netlist of run 10 was proved equal to the RTL with scan_en held at
 0. The SDC files find each port's reference pin with the at_mean_arrival
 procedure of the sign-off environment. A chip-level run that reads them needs
 that procedure. The SDC that the flow writes with the final netlist has all
@@ -565,7 +566,7 @@ reference pins resolved, but it leaves scan_en free, as layout does.
 The checks of the hand-off views pass on run 10. The LEF, DEF and GDS hold the
 same 388 pins, the obstructions cover all block metal on li1 to met4, and the
 1,052 reserved tracks are clear where listed. Every timing model agrees with
-the routed block within 11.1 ps at ss, 5.6 ps at tt and 2.6 ps at ff, against
+the routed block within 7.7 ps at ss, 4.3 ps at tt and 2.1 ps at ff, against
 a tolerance of 20 ps. The models are written without a driving cell on any
 port, so the chip's own drivers set the input transitions.
 

@@ -27,16 +27,17 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 7    Layout closure              sign-off   5        +0.43     0         +0.09      0         \-   1.07 mm2
 8    Planned core clock tree     sign-off   5        +0.20     0         +0.06      0         1    \-
 9    Final run                   sign-off   5        +0.17     0         +0.09      0         21   1.25 mm2
+10   Final run                   sign-off   5        +0.06     0         +0.07      0         0    1.24 mm2
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
 which prices wires by fan-out and repairs nothing, so its slack only ranks
 paths. Run 2 gives the placed hold before the clock tree is built, with ideal
-clocks. Runs 4 to 8 give the sign-off command's own figures, with extracted
-parasitics in both modes at every corner, runs 7 and 8 from the layout
-checks alone; the DRC column of run 4 is the
-kit's deck on the GDS, the others the router's check. Cell area counts standard cells without taps and fill; the eleven
-SRAMs add 2.661 mm2.
+clocks. Runs 4 to 10 give the sign-off command's own figures, with
+extracted parasitics in both modes at every corner, runs 7 and 8 from the
+layout checks alone. The DRC column of runs 4 and 9 is the kit's deck on
+the GDS, the others the router's check. Cell area counts standard cells
+without taps and fill, and the eleven SRAMs add 2.661 mm2.
 
 2. Records
 ==========
@@ -66,3 +67,8 @@ A record of its own is kept for each run that decided something:
 * Planned core clock tree (run 8, not adopted): the clk_core trunk and
   fan-out that reach 3.36 ns, the clock report, three attempts at the port
   skew they cost, and why the final layout keeps the builder's own tree.
+* Mutant survivors of run 9: why each survivor lived and the bench checks
+  added for them.
+* Final run (run 10): the tie cells beside their row's tap, the pin windows
+  at reserved tracks, the kept port buffers and ECO padding, the attempt at
+  the delay spread, and the sign-off of the final layout.
