@@ -17,11 +17,12 @@ register ring, the test ports, clk_core, clk_ring and their resets are on the
 south edge. What the block does is given in the demod Specification, and its
 ports and registers in the demod Ports, Ring Packets and Registers document.
 
-The figures that depend on the layout are taken from run 9, the final layout,
-and from the sign-off run made on it. The block is not signed off, and the
-sign-off run on run 9 had not finished when these notes were written. The open
-items are listed in section 13. The physical figures of run 9 are listed
-below.
+The figures that depend on the layout are taken from run 10, the final
+layout, and from the sign-off run made on it, unless a section names
+another run. The port timing tables of section 4 and the power figures of
+section 7 are those of earlier runs, as named there. The block is not
+signed off, and the open items are listed in section 13. The physical
+figures are listed below.
 
 ====================================  ==============================================
 Item                                  Value
@@ -361,8 +362,8 @@ SRAM drop onto its vccd1 and vssd1 rings.
 
 The static IR budget is 2% per rail. The IR analysis feeds every met5 strap
 only at its west and east ends, as the chip does, rather than along its whole
-length. The sign-off of run 9 had not finished when these notes were written,
-so the power and IR figures below are those of run 7, the last run that
+length. The power and IR checks of run 10 had not finished when these notes
+were written, so the power and IR figures below are those of run 7, the last run that
 measured them, on the same strap feed.
 
 ====================  =====================================================
@@ -581,16 +582,13 @@ below. DR numbers refer to the demod Design Review.
 Item                      Figure                      Cause and remedy
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
 Delay at an ADC offset    2 core cycles at 20 ppm     Bytes leave at ticks of the fitted reference path position (DR-13), and one 20 ppm run still spreads by 2 cycles on channels 2 and 3 (84,669 to 84,671 cycles on channel 2) against a limit of one cycle, from the error left in the fitted position. The slow and dithered runs hold 1
-clk_core insertion delay  6.34 ns at ss               Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
+clk_core insertion delay  5.93 ns at ss               Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
 Counter wrap              design rule                 B must divide 2^24 and FRAME_BYTES 8,192, so a 188-byte packet cannot be marked by out_frame across the wrap of bits 15:0 of the index
 Restart of the store      design rule                 After a restart the deinterleaver erases every word stored before it, so at a span of several seconds nothing is decoded for the first span, and no simulation reaches the end of the longest span
 Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6)
-Mutants caught            22 of 30, control 15 of 20  73% against the limit of 85% in run 9, and 75% of control against 70%. The survivors of the run 9 draw need better tests
-Gate-level simulation     not finished in run 9       Run 6 passed every run on the synthesized netlist. The gate-level, power and IR checks of run 9 had not finished at landing
-LVS at the tie rows       VPWR in 17 pieces           In run 9 the VPWR rail of each tie row at an SRAM far corner has no via to the grid, because the met4 strap ends on the edge row's inner rail. Tie rows one row in from the core edge are the next step
-DRC at the tie rows       21 nwell.2a markers         In run 9 the short tie rows' nwells stand within 1.27 um of the neighbouring rows' wells. The same change of the tie rows is the next step
-Static IR drop            0.63% in run 7              Run 7 measured 0.63% (11.3 mV) on each rail with the straps fed at their ends (section 7), within the 2% limit, and the row stays open until a whole sign-off run on the final layout measures the drop
-Run 9 sign-off            unfinished                  The run had not ended when these notes were written. lvs and drc each failed one item and mutants two, and power, IR and gate-level simulation had not reported
+Gate-level simulation     not finished in run 10      Run 6 passed every run on the synthesized netlist, which run 10 shares with runs 7 to 9
+Static IR drop            0.63% in run 7              Run 7 measured 0.63% (11.3 mV) on each rail with the straps fed at their ends (section 7), within the 2% limit, and the power and IR checks of run 10 had not finished at landing
+Absolute delay            1 to 4 cycles early         The bench checks each channel's delay against the formula of the specification's section 4.1 with 5 cycles of tolerance, because the RTL measures 1 to 4 cycles below the formula, which is not explained
 SRAM timing               estimates                   Typical-only views under a 10% derate (section 10)
 PN sequences              project's values            The System E polynomials, seeds and period are not available to the project, and firmware enters them (demod Ports, Ring Packets and Registers, section 3.2)
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
