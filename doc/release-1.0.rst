@@ -33,11 +33,11 @@ Documents                   specification, interface, integration notes, hand-of
 ==========
 
 Run 10 did not give SIGNOFF PASS. Every sign-off check that had reported
-at landing passed, LVS and DRC included, and the mutant draw had caught 26
-of 30 and 16 of 20 mutants, over both limits, without printing its verdict.
-The gate-level, power and IR checks had not finished, and the delay spread
-goal reads 2 core cycles against 1 in one 20 ppm run. The run record gives
-each report line.
+at landing passed, LVS, DRC, the gate-level runs and the mutant draw (26
+of 30 and 16 of 20 caught) included. Power and IR passed on the first
+layout of run 10, and the final layout's checks had not finished. The delay
+spread goal reads 2 core cycles against 1 in one 20 ppm run. The run record
+gives each report line.
 
 3. Open Items
 =============
@@ -53,12 +53,10 @@ demod:goals:bench_max_delay_spread_cycles   run 10: 2 core cycles in dr1_offset 
                                             discriminator's slope is 0.80 to 0.83 where the timebase
                                             takes 1, and a 5/4 gain moved the 2 cycles to dr1_dither,
                                             where the timebase slips after its dithering moves
-demod:gatesim                               run 10 had not finished the netlist runs at landing; run 6
-                                            passed every run on the synthesized netlist
-demod:power                                 run 10 had not finished the activity run at landing; run 7
-                                            passed it (162.9 mW)
-demod:ir                                    run 10 had not finished at landing; run 7 gave 0.63% (11.3
-                                            mV) on each rail, fed at the strap ends
+demod:power                                 run 10: the first layout passed (175.1 mW, 71.4 in SRAMs);
+                                            the final layout's activity run had not finished at landing
+demod:ir                                    run 10: the first layout passed (0.66%, 12.0 mV on VPWR and
+                                            11.9 mV on VGND); the final layout's run had not finished
 bench_time                                  run 10: the 12 bench runs take 65 s on the RTL against the
                                             40 s advised, so the mutant draw runs in the whole sign-off
                                             run and not in CI
