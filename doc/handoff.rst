@@ -17,7 +17,8 @@ the manifest names each of them with its size and SHA-256.
 ========
 
 The hand-off set is listed below. The views are built from the final layout,
-run 9, and the sizes are those of that build.
+run 10. The sizes below are those of the run 9 build, and the manifest gives
+those of run 10.
 
 ===============================  ===========  =========  =======================================================
 File                             Kept in      Size       Content
@@ -171,7 +172,7 @@ check of the project.
 5.1 Results
 -----------
 
-The checks of ``make handoff-check`` and their results on the views of run 9
+The checks of ``make handoff-check`` and their results on the views of run 10
 are listed below.
 
 ==================================  =================================================  ===============================
@@ -185,15 +186,15 @@ Obstructions                        no block metal of the GDS on li1 to met4 out
                                     the obstructions and pin shapes
 Reserved tracks                     no block metal of the GDS on met4 within a clear   1,052 tracks, 0 shapes
                                     span, and no obstruction over one
-Timing models                       every port slack of the model within 20 ps of      worst 11.4 ps (ss), 7.8 ps
-                                    the block's, per clock, setup and hold, and each   (tt), 3.0 ps (ff), both modes
+Timing models                       every port slack of the model within 20 ps of      worst 7.7 ps (ss), 4.3 ps
+                                    the block's, per clock, setup and hold, and each   (tt), 2.1 ps (ff), both modes
                                     clock's early and late insertion delay within
                                     20 ps of the block's
 ==================================  =================================================  ===============================
 
 The timing check times the routed block, with parasitics extracted afresh at
 the model's corner, and a wrapper of the model in OpenSTA, under the same
-port context: the mode's clocks, port case analysis, drivers and loads,
+port context: the mode's clocks, port case analysis, loads without drivers,
 port delays of zero against one clock at a time and the clocks asynchronous
 to each other. Cell and net derates apply on both sides, and the SRAM
 derates and case analysis on inner pins on the block alone. A port whose
@@ -209,7 +210,8 @@ models on 642.
 ``make handoff-check-faults`` runs each check on a damaged view and passes
 only if the check fails with the expected message. The damaged views are
 listed below with the messages that the views of run 6 gave, where every one
-was caught. This target has not been run on the views of run 9.
+was caught. It was run again on the views of a layout built on the way to
+run 10 and caught all eight, and it was not run on the final views.
 
 ================================================  =====================================================
 Damage                                            Message
