@@ -362,21 +362,18 @@ SRAM drop onto its vccd1 and vssd1 rings.
 
 The static IR budget is 2% per rail. The IR analysis feeds every met5 strap
 only at its west and east ends, as the chip does, rather than along its whole
-length. The figures below come from the first layout of run 10, which
-differs from the final one by its kept port buffers and a few legalized
-cells. The power and IR checks of the final layout had not finished when
-these notes were written.
+length. The figures below come from the sign-off of run 10.
 
 =======================  =====================================================
-Figure                   Run 10, first layout
+Figure                   Run 10
 =======================  =====================================================
 Total power              175.1 mW at tt_025C_1v80 with the workload's activity
 Logic and clock tree     103.7 mW
-Clock buffers and gates  43.8 mW
+Clock buffers and gates  43.7 mW
 SRAMs                    71.4 mW, 4 mW of it per macro by assumption
 Leakage                  0.15 mW
-Static IR drop, VPWR     0.66% (12.0 mV)
-Static IR drop, VGND     0.66% (11.9 mV)
+Static IR drop, VPWR     0.67% (12.0 mV)
+Static IR drop, VGND     0.66% (12.0 mV)
 =======================  =====================================================
 
 The activity comes from a simulation of the netlist without cell delays, so
@@ -587,7 +584,6 @@ clk_core insertion delay  5.93 ns at ss               Over the aim of 3.5 ns. A 
 Counter wrap              design rule                 B must divide 2^24 and FRAME_BYTES 8,192, so a 188-byte packet cannot be marked by out_frame across the wrap of bits 15:0 of the index
 Restart of the store      design rule                 After a restart the deinterleaver erases every word stored before it, so at a span of several seconds nothing is decoded for the first span, and no simulation reaches the end of the longest span
 Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6)
-Power and IR drop         first layout of run 10      175.1 mW and 0.66% on each rail passed on the first layout of run 10, and the checks of the final layout, which differs by its kept port buffers, had not finished at landing
 Absolute delay            1 to 4 cycles early         The bench checks each channel's delay against the formula of the specification's section 4.1 with 5 cycles of tolerance, because the RTL measures 1 to 4 cycles below the formula, which is not explained
 SRAM timing               estimates                   Typical-only views under a 10% derate (section 10)
 PN sequences              project's values            The System E polynomials, seeds and period are not available to the project, and firmware enters them (demod Ports, Ring Packets and Registers, section 3.2)

@@ -21,7 +21,7 @@ frozen outline. Sign-off was run twice with the command's own grouping:
   synthesized netlist, which the later changes leave as they are, so they
   stand for run 10;
 * the logic, timing, layout, deck, power and IR checks on the final layout
-  (``--only logic,timing,layout,decks,power,ir``).
+  (``--only logic,timing,layout,decks,power,ir``), which all passed.
 
 The results are listed below.
 
@@ -46,7 +46,7 @@ routing         final        pass     6 of 6, antenna 1 of 1
 lvs             final        pass     11 of 11
 drc             final        pass     3 of 3
 power, ir       first        pass     5 of 5 (175.1 mW), 2 of 2 (0.66% on each rail)
-power, ir       final        open     not finished at landing
+power, ir       final        pass     5 of 5 (175.1 mW), 2 of 2 (0.67% VPWR, 0.66% VGND)
 ==============  ===========  =======  ===============================================================
 
 The worst setup path at ss is the recovery check of the core reset release
@@ -222,10 +222,7 @@ test was added for them.
 7. Failed or not checked
 ========================
 
-The power and IR checks of the final layout had not finished at landing,
-so power and IR stand at the figures of the first layout of run 10, which
-differs from the final one by the port buffers kept and a few legalized
-cells. The mutant check of the first run failed only because the row of
+The mutant check of the first run failed only because the row of
 run 9 was still listed, which has since been taken off. The
 scan_en port figures of the integration notes were not read again for run
 10. The absolute-delay check of the bench allows 5 cycles on either side of
