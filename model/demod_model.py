@@ -15,6 +15,8 @@ RELEASE_LEAD = 8
 RELEASE_FRACTION = 24
 RELEASE_COUNT_MAX = 1023
 DISCRIMINATOR_BITS = 10
+DISCRIMINATOR_GAIN = 5
+DISCRIMINATOR_GAIN_SHIFT = 2
 
 
 def sat(value, low, high):
@@ -369,8 +371,13 @@ class Receiver:
         if total:
             quotient = (abs(early_sum - late_sum) << DISCRIMINATOR_BITS) // total
         discriminator = quotient if early_sum >= late_sum else -quotient
-        measured = (((self.position >> 16) << DISCRIMINATOR_BITS) - discriminator) \
-            << (RELEASE_FRACTION - DISCRIMINATOR_BITS)
+
+        # Neighbouring chips of the PN sequences correlate, which flattens
+        # d to about 0.8 of the offset, so the offset is taken as 5/4 of d.
+        fraction_bits = DISCRIMINATOR_BITS + DISCRIMINATOR_GAIN_SHIFT
+        measured = (((self.position >> 16) << fraction_bits)
+                    - DISCRIMINATOR_GAIN * discriminator) \
+            << (RELEASE_FRACTION - fraction_bits)
         if not self.release_count:
             self.release_position = self.position << (RELEASE_FRACTION - 16)
         error = measured - self.release_position
