@@ -125,11 +125,11 @@ until the first estimate arrives.
 The estimate comes from the reference finger's code loop once per period of
 2^L counted symbols, where L is code_loop_symbols_log2 (section 2.5.6). The
 measured position is the integer part of chip_position at the last chip 0
-less the discriminator d. For the n-th estimate, with e the measured position
-less the position taken at that chip 0 and k = floor(log2 n), the first
-estimate loads the position, and each later one adds e / 2^(k-1) to the
-position and e / 2^(2k-1+L) to both the rate and the position. n stops at
-1,023. This is a growing-memory fit of a straight line to every estimate
+less 5/4 of the discriminator d (section 2.5.6). For the n-th estimate, with
+e the measured position less the position taken at that chip 0 and
+k = floor(log2 n), the first estimate loads the position, and each later one
+adds e / 2^(k-1) to the position and e / 2^(2k-1+L) to both the rate and the
+position. n stops at 1,023. This is a growing-memory fit of a straight line to every estimate
 since reset, which averages their noise and follows a constant rate offset
 without lag.
 
@@ -284,9 +284,38 @@ The loop of the reference finger also sums the early and late dumps of the
 period as complex values, each shifted right by code_loop_symbols_log2. With E
 and L the magnitudes of the two sums, the discriminator d = (E - L) / (E + L)
 is formed to 2^-10 by an 11-step division, and it is 0 when both sums are 0.
-For the triangular chip pulse of the test signal d is the distance in samples
-from the path's peak to the on-time sample, positive when the on-time sample
-is late. The timebase takes it as the estimate of section 2.3.
+The timebase takes 5/4 d as the distance in samples from the path's peak to
+the on-time sample, positive when the on-time sample is late (section 2.3).
+
+The gain follows from the chip pulse and the spacing. Let the on-time sample
+lie x samples after the peak of the triangular pulse of the test signal,
+with x from -1 to 1. The early and late samples, one sample older and newer,
+then carry the chip of the peak with the weights a = (1 + x) / 2 and
+b = (1 - x) / 2, and the neighbouring chip with the other weight. With r the
+correlation of neighbouring PN chips over the period,
+
+    E = a + r b,  L = b + r a,  d = x (1 - r) / (1 + r).
+
+Independent chips (r = 0) give d = x. The reset PN sequences give r = 0.088
+over their 2,048 chips, and -0.01 to 0.24 over one period of 8 symbols,
+depending on where it falls in the 32 symbols of the PN period. The slopes
+of d against x are listed below.
+
+=========================================  ===================================
+Signal                                     Slope of d
+=========================================  ===================================
+Independent chips                          1.00
+Reset PN sequences, pilot alone            0.84 (0.62 to 1.03 in one period)
+Pilot and the test signal's other codes    0.79, without noise
+Model estimates in dr1_slow, fast, dither  0.80, 0.81, 0.83
+=========================================  ===================================
+
+The other codes lower the slope further, because their chips add a random
+part to both sums, which raises the magnitudes E and L alike. A gain of 5/4
+is the nearest shift-and-add value to the inverse of the slope of about 0.8.
+It holds for the reset sequences and must be derived again with the
+standard's PN sequences. The variation from one period to the next remains
+and is averaged by the fit of section 2.3.
 
 For a chip pulse of one chip's width, the early-to-late ratio is 3 when the
 on-time sample lies half a sample from the pulse peak, which is exactly the
@@ -527,16 +556,24 @@ so the bytes keep their delay across the move.
 
 A reference path near the half-sample point makes the 3:1 rule move the
 timebase back and forth (section 2.5.6). Each move shifts the on-time sample
-by one sample and the discriminator by about one sample the other way, so the
-measured position does not step either. The remaining error is the
-discriminator's gain. With the reset PN sequences neighbouring chips
-correlate by 0.09 on average over the period, and by -0.14 to 0.67 within
-single symbols, which shrinks d by about 20% and by a varying amount from one
-period to the next. The estimates on the two sides of a sample boundary
-therefore differ by up to about 0.2 sample, and those of one period scatter
-by about 0.1 sample. The fit averages both over all estimates since reset. In
-the model the release position still wanders by 0.02 to 0.18 sample (0.06 to
-0.56 core cycles) against the reference instants over the bytes of a case.
+by one sample and the estimate by one sample the other way, so the measured
+position does not step either, as long as the estimate has the
+discriminator's true gain. Unscaled, d gave about 0.8 of the offset, and the
+estimates of on-time samples 0.3 to 0.7 sample from the peak were 0.09 to
+0.10 sample short in the three cases of the model that move the timebase.
+With the gain of 5/4 that mean error is below 0.01 sample.
+
+The remaining error has three parts. The slope still varies from one period
+to the next (section 2.5.6), a single estimate scatters by about 0.12
+sample, and d saturates in a period whose on-time sample lies more than one
+sample from the peak. The last happens when the fraction of chip_position
+crosses a whole sample just after a move, as once in dr1_slow, and when the
+step offset left by the moves of a dithering path slips chip_position by
+one sample, as for about 64 symbols in dr1_dither. The fit averages all
+three over the estimates since reset. In the model the release position
+wanders by 0.04 to 0.18 sample (0.12 to 0.58 core cycles) against the
+reference instants over the bytes of a case, and by at most 0.06 sample
+(0.19 cycles) in the two 20 ppm cases.
 
 4.3 Measured figures
 --------------------
