@@ -454,7 +454,7 @@ module timebase #(
   logic [16*4-1:0]  log2_by_finger;
   logic [15:0]      valid_by_finger;
   logic             measure_valid;
-  logic [11:0]      measure_error;
+  logic [14:0]      measure_error;
   logic [3:0]       measure_log2;
 
   assign valid_by_finger = 16'(timing_valid);
@@ -469,8 +469,15 @@ module timebase #(
     end
   end
 
+  // Neighbouring chips of the PN sequences correlate, which flattens the
+  // discriminator to about 0.8 of the offset, so the offset is taken as
+  // 5/4 of it, here in 2^-12 sample.
+  logic [11:0] reference_error;
+
+  assign reference_error = error_by_finger[ref_finger*12 +: 12];
+
   always_ff @(posedge clk) begin
-    measure_error <= error_by_finger[ref_finger*12 +: 12];
+    measure_error <= {reference_error[11], reference_error, 2'd0} + {{3{reference_error[11]}}, reference_error};
     measure_log2  <= log2_by_finger[ref_finger*4 +: 4];
   end
 
@@ -488,7 +495,7 @@ module timebase #(
   logic               filter_valid;
 
   assign count_next = release_count == 10'h3FF ? release_count : release_count + 10'd1;
-  assign measured   = {symbol_whole, 24'd0} - 36'({{24{measure_error[11]}}, measure_error} << 14);
+  assign measured   = {symbol_whole, 24'd0} - 36'({{21{measure_error[14]}}, measure_error} << 12);
 
   always_comb begin
     count_order = 4'd0;
