@@ -17,6 +17,8 @@ RELEASE_COUNT_MAX = 1023
 DISCRIMINATOR_BITS = 10
 DISCRIMINATOR_GAIN = 5
 DISCRIMINATOR_GAIN_SHIFT = 2
+CLAMP_ORDER = 4
+CLAMP_BOUND = 1 << (RELEASE_FRACTION - 2)
 
 
 def sat(value, low, high):
@@ -387,6 +389,8 @@ class Receiver:
         if order == 0:
             self.release_adjust = error
             return
+        if order >= CLAMP_ORDER:
+            error = max(-CLAMP_BOUND, min(CLAMP_BOUND - 1, error))
         self.release_adjust = error >> (order - 1)
         self.release_rate_adjust = error >> (2 * order - 1 + period_log2)
 
