@@ -532,14 +532,31 @@ module timebase #(
 
   assign rate_shift = 6'(2 * filter_order) - 6'd1 + 6'(filter_log2);
 
+  // Once the fit holds 16 estimates, an error is clamped to a quarter
+  // sample. After a slip d saturates for a few periods, and those
+  // estimates would otherwise drag the fit by a tenth of a sample.
+  localparam logic [3:0] CLAMP_ORDER = 4'd4;
+
+  logic signed [35:0] bounded_error;
+  logic               error_over;
+
+  assign error_over = filter_error[35:22] != {14{filter_error[35]}};
+
+  always_comb begin
+    bounded_error = filter_error;
+    if (filter_order >= CLAMP_ORDER && error_over) begin
+      bounded_error = filter_error[35] ? {{14{1'b1}}, 22'd0} : {14'd0, {22{1'b1}}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (filter_valid) begin
       if (filter_order == 4'd0) begin
         release_adjust <= filter_error;
         rate_adjust    <= '0;
       end else begin
-        release_adjust <= (filter_error >>> (filter_order - 4'd1)) + (filter_error >>> rate_shift);
-        rate_adjust    <= 32'(filter_error >>> rate_shift);
+        release_adjust <= (bounded_error >>> (filter_order - 4'd1)) + (bounded_error >>> rate_shift);
+        rate_adjust    <= 32'(bounded_error >>> rate_shift);
       end
     end
   end
