@@ -131,7 +131,9 @@ k = floor(log2 n), the first estimate loads the position, and each later one
 adds e / 2^(k-1) to the position and e / 2^(2k-1+L) to both the rate and the
 position. n stops at 1,023. This is a growing-memory fit of a straight line to every estimate
 since reset, which averages their noise and follows a constant rate offset
-without lag.
+without lag. From the 16th estimate on (k at least 4), e is clamped to
+-1/4 to 1/4 sample less one unit before it is used, so the few estimates
+taken while d saturates (section 4.2) move the fit by little.
 
 The release instant of a symbol is its release position at chip 0 plus 8
 samples, which is later than every sample that the strobe of chip 0 waits
@@ -569,11 +571,23 @@ sample, and d saturates in a period whose on-time sample lies more than one
 sample from the peak. The last happens when the fraction of chip_position
 crosses a whole sample just after a move, as once in dr1_slow, and when the
 step offset left by the moves of a dithering path slips chip_position by
-one sample, as for about 64 symbols in dr1_dither. The fit averages all
-three over the estimates since reset. In the model the release position
-wanders by 0.04 to 0.18 sample (0.12 to 0.58 core cycles) against the
-reference instants over the bytes of a case, and by at most 0.06 sample
-(0.19 cycles) in the two 20 ppm cases.
+one sample, as for about 64 symbols in dr1_dither. The fit averages the
+first two over the estimates since reset. A saturated estimate is short by
+up to half a sample, and the five such estimates of dr1_dither moved the fit
+by 0.1 sample before the clamp of section 2.3, which bounds each of them to
+a quarter sample. In the model the release position wanders by 0.04 to 0.11
+sample (0.12 to 0.35 core cycles) against the reference instants over the
+bytes of a case, and by at most 0.06 sample (0.17 cycles) in the two 20 ppm
+cases.
+
+Both instants of a delay are counted in whole core cycles, so a delay takes
+one of two adjacent values even with an exact release position. A wander of
+w cycles gives a third value when a rounding boundary falls within it, which
+depends on the case's fixed phase of the release against the clock and
+happens for about a fraction w of such phases. The one-cycle limit therefore
+holds for a given case only with that chance, and over ten seeds of each
+offset case the model gave a spread of 2 cycles for 1 of 6 seeds of dr1_slow
+and none of dr1_fast and dr1_dither.
 
 4.3 Measured figures
 --------------------
