@@ -609,24 +609,22 @@ limit by the sign-off goal, which reads the largest N over the runs.
 
 The limit is 1 core cycle in every such run, with the ADC locked or offset
 and with a dithering reference path. The figures below were measured with
-the reference instant of section 4.1 from the fraction in delay.txt, on the RTL before the release tick
-(commit 651bdc8) and with it (commit d6c5999). The model's figure is the
-spread of its release position against the reference instants in core
-cycles, before the rounding.
+the reference instant of section 4.1 from the fraction in delay.txt, on the
+RTL before the release tick (commit 651bdc8), with it (commit d6c5999), with
+the unscaled discriminator (commit 0751dfe) and with the gain of 5/4 and the
+clamp of section 2.3 (commit 7b2d42d). The model's figure is the spread of
+its release position against the reference instants in core cycles, before
+the rounding, with the gain and the clamp.
 
-=============  ====================  ============  ==========  ===========
-Case           ADC                   Before        After       Model
-=============  ====================  ============  ==========  ===========
-workload       locked                1             1           0.21
-rate98         locked, 98.304 MHz    0             1           0.12
-dr1_slow       20 ppm slow           6             1           0.17
-dr1_fast       20 ppm fast           6             2           0.43
-dr1_dither     locked, dithering     4             1           0.56
-=============  ====================  ============  ==========  ===========
-
-The 2 cycles of dr1_fast are on channels 2 and 3 only, and channels 0 and 1
-hold 1 (section 10). The last whole sign-off run gave 7 cycles in dr1_fast,
-with the reference instant rounded down to a whole sample.
+=============  ====================  ======  =======  ========  =======  ======
+Case           ADC                   651bdc8 d6c5999  0751dfe   7b2d42d  Model
+=============  ====================  ======  =======  ========  =======  ======
+workload       locked                1       1        1         1        0.14
+rate98         locked, 98.304 MHz    0       1        0         0        0.16
+dr1_slow       20 ppm slow           6       1        2         1        0.17
+dr1_fast       20 ppm fast           6       2        1         1        0.14
+dr1_dither     locked, dithering     4       1        1         1        0.35
+=============  ====================  ======  =======  ========  =======  ======
 
 
 5. Alignment
@@ -940,12 +938,11 @@ bytes wait for the release ticks, and the release logic is pipelined freely.
 
 The points below are known limits of the design as specified.
 
-* The release position wanders by up to about 0.18 sample from the
-  discriminator's gain and scatter (section 4.2), and the rounding to core
-  cycles adds one cycle, so the one-cycle limit holds only while that
-  wander stays within the rounding. A 20 ppm case spreads by 2 cycles on
-  channels 2 and 3 (section 4.3), the slow case of the shortened runs where
-  the table of section 4.3 gave the fast one.
+* The release position still wanders by up to 0.11 sample (0.35 core
+  cycles) in the model, and both instants of a delay are counted in whole
+  cycles, so a case meets the one-cycle limit only with a chance of about
+  one less that wander (section 4.2). Every bench run meets it at commit
+  7b2d42d, and one of six seeds of dr1_slow exceeds it in the model.
 * clk_core reaches its registers 6.34 ns after the pin at ss, over the aim
   of 3.5 ns (section 7.4).
 * B and FRAME_BYTES must divide 2^24 and 8,192, because the branch counter
