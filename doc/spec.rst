@@ -125,13 +125,15 @@ until the first estimate arrives.
 The estimate comes from the reference finger's code loop once per period of
 2^L counted symbols, where L is code_loop_symbols_log2 (section 2.5.6). The
 measured position is the integer part of chip_position at the last chip 0
-less the discriminator d. For the n-th estimate, with e the measured position
-less the position taken at that chip 0 and k = floor(log2 n), the first
-estimate loads the position, and each later one adds e / 2^(k-1) to the
-position and e / 2^(2k-1+L) to both the rate and the position. n stops at
-1,023. This is a growing-memory fit of a straight line to every estimate
+less 5/4 of the discriminator d (section 2.5.6). For the n-th estimate, with
+e the measured position less the position taken at that chip 0 and
+k = floor(log2 n), the first estimate loads the position, and each later one
+adds e / 2^(k-1) to the position and e / 2^(2k-1+L) to both the rate and the
+position. n stops at 1,023. This is a growing-memory fit of a straight line to every estimate
 since reset, which averages their noise and follows a constant rate offset
-without lag.
+without lag. From the 16th estimate on (k at least 4), e is clamped to
+-1/4 to 1/4 sample less one unit before it is used, so the few estimates
+taken while d saturates (section 4.2) move the fit by little.
 
 The release instant of a symbol is its release position at chip 0 plus 8
 samples, which is later than every sample that the strobe of chip 0 waits
@@ -284,9 +286,38 @@ The loop of the reference finger also sums the early and late dumps of the
 period as complex values, each shifted right by code_loop_symbols_log2. With E
 and L the magnitudes of the two sums, the discriminator d = (E - L) / (E + L)
 is formed to 2^-10 by an 11-step division, and it is 0 when both sums are 0.
-For the triangular chip pulse of the test signal d is the distance in samples
-from the path's peak to the on-time sample, positive when the on-time sample
-is late. The timebase takes it as the estimate of section 2.3.
+The timebase takes 5/4 d as the distance in samples from the path's peak to
+the on-time sample, positive when the on-time sample is late (section 2.3).
+
+The gain follows from the chip pulse and the spacing. Let the on-time sample
+lie x samples after the peak of the triangular pulse of the test signal,
+with x from -1 to 1. The early and late samples, one sample older and newer,
+then carry the chip of the peak with the weights a = (1 + x) / 2 and
+b = (1 - x) / 2, and the neighbouring chip with the other weight. With r the
+correlation of neighbouring PN chips over the period,
+
+    E = a + r b,  L = b + r a,  d = x (1 - r) / (1 + r).
+
+Independent chips (r = 0) give d = x. The reset PN sequences give r = 0.088
+over their 2,048 chips, and -0.01 to 0.24 over one period of 8 symbols,
+depending on where it falls in the 32 symbols of the PN period. The slopes
+of d against x are listed below.
+
+=========================================  ===================================
+Signal                                     Slope of d
+=========================================  ===================================
+Independent chips                          1.00
+Reset PN sequences, pilot alone            0.84 (0.62 to 1.03 in one period)
+Pilot and the test signal's other codes    0.79, without noise
+Model estimates in dr1_slow, fast, dither  0.80, 0.81, 0.83
+=========================================  ===================================
+
+The other codes lower the slope further, because their chips add a random
+part to both sums, which raises the magnitudes E and L alike. A gain of 5/4
+is the nearest shift-and-add value to the inverse of the slope of about 0.8.
+It holds for the reset sequences and must be derived again with the
+standard's PN sequences. The variation from one period to the next remains
+and is averaged by the fit of section 2.3.
 
 For a chip pulse of one chip's width, the early-to-late ratio is 3 when the
 on-time sample lies half a sample from the pulse peak, which is exactly the
@@ -527,16 +558,36 @@ so the bytes keep their delay across the move.
 
 A reference path near the half-sample point makes the 3:1 rule move the
 timebase back and forth (section 2.5.6). Each move shifts the on-time sample
-by one sample and the discriminator by about one sample the other way, so the
-measured position does not step either. The remaining error is the
-discriminator's gain. With the reset PN sequences neighbouring chips
-correlate by 0.09 on average over the period, and by -0.14 to 0.67 within
-single symbols, which shrinks d by about 20% and by a varying amount from one
-period to the next. The estimates on the two sides of a sample boundary
-therefore differ by up to about 0.2 sample, and those of one period scatter
-by about 0.1 sample. The fit averages both over all estimates since reset. In
-the model the release position still wanders by 0.02 to 0.18 sample (0.06 to
-0.56 core cycles) against the reference instants over the bytes of a case.
+by one sample and the estimate by one sample the other way, so the measured
+position does not step either, as long as the estimate has the
+discriminator's true gain. Unscaled, d gave about 0.8 of the offset, and the
+estimates of on-time samples 0.3 to 0.7 sample from the peak were 0.09 to
+0.10 sample short in the three cases of the model that move the timebase.
+With the gain of 5/4 that mean error is below 0.01 sample.
+
+The remaining error has three parts. The slope still varies from one period
+to the next (section 2.5.6), a single estimate scatters by about 0.12
+sample, and d saturates in a period whose on-time sample lies more than one
+sample from the peak. The last happens when the fraction of chip_position
+crosses a whole sample just after a move, as once in dr1_slow, and when the
+step offset left by the moves of a dithering path slips chip_position by
+one sample, as for about 64 symbols in dr1_dither. The fit averages the
+first two over the estimates since reset. A saturated estimate is short by
+up to half a sample, and the five such estimates of dr1_dither moved the fit
+by 0.1 sample before the clamp of section 2.3, which bounds each of them to
+a quarter sample. In the model the release position wanders by 0.04 to 0.11
+sample (0.12 to 0.35 core cycles) against the reference instants over the
+bytes of a case, and by at most 0.06 sample (0.17 cycles) in the two 20 ppm
+cases.
+
+Both instants of a delay are counted in whole core cycles, so a delay takes
+one of two adjacent values even with an exact release position. A wander of
+w cycles gives a third value when a rounding boundary falls within it, which
+depends on the case's fixed phase of the release against the clock and
+happens for about a fraction w of such phases. The one-cycle limit therefore
+holds for a given case only with that chance, and over ten seeds of each
+offset case the model gave a spread of 2 cycles for 1 of 6 seeds of dr1_slow
+and none of dr1_fast and dr1_dither.
 
 4.3 Measured figures
 --------------------
@@ -558,24 +609,22 @@ limit by the sign-off goal, which reads the largest N over the runs.
 
 The limit is 1 core cycle in every such run, with the ADC locked or offset
 and with a dithering reference path. The figures below were measured with
-the reference instant of section 4.1 from the fraction in delay.txt, on the RTL before the release tick
-(commit 651bdc8) and with it (commit d6c5999). The model's figure is the
-spread of its release position against the reference instants in core
-cycles, before the rounding.
+the reference instant of section 4.1 from the fraction in delay.txt, on the
+RTL before the release tick (commit 651bdc8), with it (commit d6c5999), with
+the unscaled discriminator (commit 0751dfe) and with the gain of 5/4 and the
+clamp of section 2.3 (commit 7b2d42d). The model's figure is the spread of
+its release position against the reference instants in core cycles, before
+the rounding, with the gain and the clamp.
 
-=============  ====================  ============  ==========  ===========
-Case           ADC                   Before        After       Model
-=============  ====================  ============  ==========  ===========
-workload       locked                1             1           0.21
-rate98         locked, 98.304 MHz    0             1           0.12
-dr1_slow       20 ppm slow           6             1           0.17
-dr1_fast       20 ppm fast           6             2           0.43
-dr1_dither     locked, dithering     4             1           0.56
-=============  ====================  ============  ==========  ===========
-
-The 2 cycles of dr1_fast are on channels 2 and 3 only, and channels 0 and 1
-hold 1 (section 10). The last whole sign-off run gave 7 cycles in dr1_fast,
-with the reference instant rounded down to a whole sample.
+=============  ====================  ======  =======  ========  =======  ======
+Case           ADC                   651bdc8 d6c5999  0751dfe   7b2d42d  Model
+=============  ====================  ======  =======  ========  =======  ======
+workload       locked                1       1        1         1        0.14
+rate98         locked, 98.304 MHz    0       1        0         0        0.16
+dr1_slow       20 ppm slow           6       1        2         1        0.17
+dr1_fast       20 ppm fast           6       2        1         1        0.14
+dr1_dither     locked, dithering     4       1        1         1        0.35
+=============  ====================  ======  =======  ========  =======  ======
 
 
 5. Alignment
@@ -889,12 +938,11 @@ bytes wait for the release ticks, and the release logic is pipelined freely.
 
 The points below are known limits of the design as specified.
 
-* The release position wanders by up to about 0.18 sample from the
-  discriminator's gain and scatter (section 4.2), and the rounding to core
-  cycles adds one cycle, so the one-cycle limit holds only while that
-  wander stays within the rounding. A 20 ppm case spreads by 2 cycles on
-  channels 2 and 3 (section 4.3), the slow case of the shortened runs where
-  the table of section 4.3 gave the fast one.
+* The release position still wanders by up to 0.11 sample (0.35 core
+  cycles) in the model, and both instants of a delay are counted in whole
+  cycles, so a case meets the one-cycle limit only with a chance of about
+  one less that wander (section 4.2). Every bench run meets it at commit
+  7b2d42d, and one of six seeds of dr1_slow exceeds it in the model.
 * clk_core reaches its registers 6.34 ns after the pin at ss, over the aim
   of 3.5 ns (section 7.4).
 * B and FRAME_BYTES must divide 2^24 and 8,192, because the branch counter

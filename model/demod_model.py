@@ -15,6 +15,10 @@ RELEASE_LEAD = 8
 RELEASE_FRACTION = 24
 RELEASE_COUNT_MAX = 1023
 DISCRIMINATOR_BITS = 10
+DISCRIMINATOR_GAIN = 5
+DISCRIMINATOR_GAIN_SHIFT = 2
+CLAMP_ORDER = 4
+CLAMP_BOUND = 1 << (RELEASE_FRACTION - 2)
 
 
 def sat(value, low, high):
@@ -369,8 +373,13 @@ class Receiver:
         if total:
             quotient = (abs(early_sum - late_sum) << DISCRIMINATOR_BITS) // total
         discriminator = quotient if early_sum >= late_sum else -quotient
-        measured = (((self.position >> 16) << DISCRIMINATOR_BITS) - discriminator) \
-            << (RELEASE_FRACTION - DISCRIMINATOR_BITS)
+
+        # Neighbouring chips of the PN sequences correlate, which flattens
+        # d to about 0.8 of the offset, so the offset is taken as 5/4 of d.
+        fraction_bits = DISCRIMINATOR_BITS + DISCRIMINATOR_GAIN_SHIFT
+        measured = (((self.position >> 16) << fraction_bits)
+                    - DISCRIMINATOR_GAIN * discriminator) \
+            << (RELEASE_FRACTION - fraction_bits)
         if not self.release_count:
             self.release_position = self.position << (RELEASE_FRACTION - 16)
         error = measured - self.release_position
@@ -380,6 +389,8 @@ class Receiver:
         if order == 0:
             self.release_adjust = error
             return
+        if order >= CLAMP_ORDER:
+            error = max(-CLAMP_BOUND, min(CLAMP_BOUND - 1, error))
         self.release_adjust = error >> (order - 1)
         self.release_rate_adjust = error >> (2 * order - 1 + period_log2)
 

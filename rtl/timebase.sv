@@ -454,7 +454,7 @@ module timebase #(
   logic [16*4-1:0]  log2_by_finger;
   logic [15:0]      valid_by_finger;
   logic             measure_valid;
-  logic [11:0]      measure_error;
+  logic [14:0]      measure_error;
   logic [3:0]       measure_log2;
 
   assign valid_by_finger = 16'(timing_valid);
@@ -469,8 +469,15 @@ module timebase #(
     end
   end
 
+  // Neighbouring chips of the PN sequences correlate, which flattens the
+  // discriminator to about 0.8 of the offset, so the offset is taken as
+  // 5/4 of it, here in 2^-12 sample.
+  logic [11:0] reference_error;
+
+  assign reference_error = error_by_finger[ref_finger*12 +: 12];
+
   always_ff @(posedge clk) begin
-    measure_error <= error_by_finger[ref_finger*12 +: 12];
+    measure_error <= {reference_error[11], reference_error, 2'd0} + {{3{reference_error[11]}}, reference_error};
     measure_log2  <= log2_by_finger[ref_finger*4 +: 4];
   end
 
@@ -488,7 +495,7 @@ module timebase #(
   logic               filter_valid;
 
   assign count_next = release_count == 10'h3FF ? release_count : release_count + 10'd1;
-  assign measured   = {symbol_whole, 24'd0} - 36'({{24{measure_error[11]}}, measure_error} << 14);
+  assign measured   = {symbol_whole, 24'd0} - 36'({{21{measure_error[14]}}, measure_error} << 12);
 
   always_comb begin
     count_order = 4'd0;
@@ -525,14 +532,31 @@ module timebase #(
 
   assign rate_shift = 6'(2 * filter_order) - 6'd1 + 6'(filter_log2);
 
+  // Once the fit holds 16 estimates, an error is clamped to a quarter
+  // sample. After a slip d saturates for a few periods, and those
+  // estimates would otherwise drag the fit by a tenth of a sample.
+  localparam logic [3:0] CLAMP_ORDER = 4'd4;
+
+  logic signed [35:0] bounded_error;
+  logic               error_over;
+
+  assign error_over = filter_error[35:22] != {14{filter_error[35]}};
+
+  always_comb begin
+    bounded_error = filter_error;
+    if (filter_order >= CLAMP_ORDER && error_over) begin
+      bounded_error = filter_error[35] ? {{14{1'b1}}, 22'd0} : {14'd0, {22{1'b1}}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (filter_valid) begin
       if (filter_order == 4'd0) begin
         release_adjust <= filter_error;
         rate_adjust    <= '0;
       end else begin
-        release_adjust <= (filter_error >>> (filter_order - 4'd1)) + (filter_error >>> rate_shift);
-        rate_adjust    <= 32'(filter_error >>> rate_shift);
+        release_adjust <= (bounded_error >>> (filter_order - 4'd1)) + (bounded_error >>> rate_shift);
+        rate_adjust    <= 32'(bounded_error >>> rate_shift);
       end
     end
   end
