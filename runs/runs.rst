@@ -28,6 +28,7 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 8    Planned core clock tree     sign-off   5        +0.20     0         +0.06      0         1    \-
 9    Final run                   sign-off   5        +0.17     0         +0.09      0         21   1.25 mm2
 10   Final run                   sign-off   5        +0.06     0         +0.07      0         0    1.24 mm2
+11   Release run                 route      5        +0.04     0         +0.10      0         0    \-
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
