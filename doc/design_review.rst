@@ -8,7 +8,7 @@ failing case worked through the plan, and the plan was fixed before the RTL
 was written. Four further cases were raised against the fixed plan. The demod
 Specification gives a rule for three of them and keeps the fourth as an open
 point. Findings DR-13 to DR-20 came later, against the frozen design and its
-layout, and run 10 is the whole sign-off run of the final layout. Each row names the test or
+layout, and run 11 is the whole sign-off run of the final layout. Each row names the test or
 run that covers the finding, where bench runs are named as in the
 specification's test plan.
 
@@ -91,8 +91,12 @@ The findings are listed below.
 | DR-13                  | Under a 20 ppm ADC offset each timebase move | High     | Bytes leave at ticks of a release position   | dr1_offset (slow and   |
 |                        | steps the west-to-east delay by one ADC      |          | fitted to the reference path to a fraction   | fast) and dr1_dither,  |
 |                        | sample, so dr1_fast spreads by 7 core cycles |          | of a sample, which takes no timebase move.   | each printing          |
-|                        | against 1.                                   |          | One 20 ppm run still spreads by 2 cycles     | delay_spread_cycles    |
-|                        |                                              |          | (open point).                                | (run 9)                |
+|                        | against 1.                                   |          | The fit takes 5/4 of the discriminator,      | delay_spread_cycles    |
+|                        |                                              |          | whose slope is about 0.8, and clamps its     | (run 11)               |
+|                        |                                              |          | error to a quarter sample, so the estimates  |                        |
+|                        |                                              |          | of a slip no longer drag it. Counting in     |                        |
+|                        |                                              |          | whole cycles leaves a small chance of 2      |                        |
+|                        |                                              |          | cycles in a given case (open point).         |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
 | DR-14                  | The deinterleaver span reaches only 0.24 s   | High     | The unit delay widens to 13 bits, the rings  | dr3_short_span and     |
 |                        | (8-bit unit delay, 4,096-row rings, 16-bit   |          | to 131,072 rows and the symbol index to 24   | long_span (run 9)      |
