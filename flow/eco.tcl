@@ -101,6 +101,25 @@ set hold_margin  0.03
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Repair also sizes drivers down to its estimate of their routed load. A
+# buf_6 made buf_2 left 0.78 ns at a combiner SRAM data pin on the routed
+# wire, over the 0.75 ns limit, so no driver leaves this stage weaker.
+set restored_drivers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    continue
+  }
+  set master_before [dict get $masters_before $name]
+  set master_after  [[$inst getMaster] getName]
+  if {[regexp {_(\d+)$} $master_before -> size_before] && [regexp {_(\d+)$} $master_after -> size_after] &&
+      $size_after < $size_before} {
+    replace_cell [get_cells $name] $master_before
+    incr restored_drivers
+  }
+}
+puts "Drivers restored after repair: $restored_drivers"
+
 # Layout repair leaves clock nets alone, and a long routed tree wire can
 # pass the SDC's clock-path limit of 0.25 ns at ss. The driver of each such
 # wire is upsized by one clock buffer size, and where it is already the
