@@ -532,18 +532,47 @@ on a whole sample.
 
 Every stage contributes a fixed number of samples or cycles, and the release
 tick of section 2.3 follows the reference instant of its symbol by a fixed
-time. At 104 MHz the delay of channel c is
+time. The delay of channel c is
 
-    128 (129 + 18 B) + d_ref + 8 sample periods + 283 + 110 c cycles
+    128 (129 + 18 B) + d_ref + 8 sample periods + 280.5 + 110 c cycles
 
 for channels 0 and 1, and
 
-    128 (130 + 18 B) + d_ref + 8 sample periods + 63 + 110 (c - 2) cycles
+    128 (130 + 18 B) + d_ref + 8 sample periods + 60.5 + 110 (c - 2) cycles
 
 for channels 2 and 3, which take the slots of the next tick. Here d_ref is
-the reference finger's delay in samples. The cycle constants include the
-rounding of the release instant, so a delay takes one of two adjacent values
-while the release position holds the reference path exactly.
+the reference finger's delay in samples. The 128 (129 + 18 B) or
+128 (130 + 18 B) samples span whole transmitted symbols, so they are
+nominal periods of 1/32.768 MHz, and only d_ref + 8 are periods of the ADC
+clock. With a 20 ppm offset the two readings differ by 0.5 sample (1.6
+cycles at 104 MHz). A delay takes the whole value below or above the
+formula's while the release position holds the reference path exactly.
+
+The cycle constants follow from the path below. It starts at the release
+instant of section 2.3, the capture edge of sample W plus f ADC periods, and
+counts rising clk_core edges from the first one at or after that instant.
+The timebase takes sample W at the third rising edge after its capture edge
+and sets the wait count two edges later, and the wait then ends so that the
+release tick is registered at edge 6 whatever the phase of the capture edge.
+S is the slot of section 2.9, 272 + 110 c for channels 0 and 1 and
+52 + 110 (c - 2) for channels 2 and 3.
+
+==========================================  =========
+Step                                        Edge
+==========================================  =========
+First edge at or after the release instant  0
+Release tick registered                     6
+Slot of the byte decoded                    6 + S
+out_valid set                               7 + S
+Byte transferred                            8 + S
+==========================================  =========
+
+The transfer therefore follows the release instant by S + 8 to S + 9
+cycles. The release instant is rounded up to a rising edge and the
+reference instant down to the falling edge at or before it, so the delay is
+the whole value below or above S + 8.5 cycles plus the time from the
+reference instant to the release instant. The sample phase of section 2.3
+settles within 0.05 cycle of the capture edges and adds nothing.
 
 4.2 Timebase moves and dithering
 --------------------------------
@@ -625,6 +654,30 @@ dr1_slow       20 ppm slow           6       1        2         1        0.17
 dr1_fast       20 ppm fast           6       2        1         1        0.14
 dr1_dither     locked, dithering     4       1        1         1        0.35
 =============  ====================  ======  =======  ========  =======  ======
+
+The delays measured at commit 7b2d42d lie on the two values of section 4.1
+in every such run, or on the pair one higher where the formula's value lies
+less than a tenth of a cycle below a whole number and the wander of the
+release position (section 4.2) crosses it. The table below gives them for
+channels 0 and 2 with the formula's value, and channels 1 and 3 are 110
+cycles later in every run.
+
+=============  =================  ================  =================  ================
+Case           Channel 0 formula  Measured          Channel 2 formula  Measured
+=============  =================  ================  =================  ================
+workload       84,483.93          84,483 to 84,484  84,670.19          84,670 to 84,671
+rate98         79,870.50          79,871            80,034.50          80,035
+dr1_slow       84,483.98          84,484 to 84,485  84,670.24          84,670 to 84,671
+dr1_fast       84,483.88          84,483 to 84,484  84,670.14          84,670 to 84,671
+dr1_dither     84,483.93          84,484 to 84,485  84,670.19          84,670 to 84,671
+=============  =================  ================  =================  ================
+
+With the model's release positions and the phase of clk_adc against clk_core
+as the only free value, the path of section 4.1 gives exactly the measured
+delays of every channel in workload, rate98 and dr1_dither. In dr1_slow and
+dr1_fast it does so only with a slightly later release position (section
+10). In rate98 the sample period is exactly 3 cycles, so the phase does not
+change between bytes and each channel has one value.
 
 
 5. Alignment
@@ -943,6 +996,13 @@ The points below are known limits of the design as specified.
   cycles, so a case meets the one-cycle limit only with a chance of about
   one less that wander (section 4.2). Every bench run meets it at commit
   7b2d42d, and one of six seeds of dr1_slow exceeds it in the model.
+* The delays of dr1_slow and dr1_fast follow from the path of section 4.1
+  only if the RTL's release position lies later than the model's, by at
+  least 0.02 sample in dr1_slow and 0.003 sample in dr1_fast when the
+  difference is the same for every byte. The testbench does not observe the
+  RTL's release position. The model takes a timebase move at chip 2 and
+  the RTL at chip 2 or 3 (section 2.3), which changes the discriminator of
+  that period and is one possible cause (section 4.3).
 * clk_core reaches its registers 6.34 ns after the pin at ss, over the aim
   of 3.5 ns (section 7.4).
 * B and FRAME_BYTES must divide 2^24 and 8,192, because the branch counter
