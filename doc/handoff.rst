@@ -17,8 +17,8 @@ the manifest names each of them with its size and SHA-256.
 ========
 
 The hand-off set is listed below. The views are built from the final layout,
-run 10. The sizes below are those of the run 9 build, and the manifest gives
-those of run 10.
+run 11. The sizes below are those of the run 9 build, and the manifest gives
+those of run 11.
 
 ===============================  ===========  =========  =======================================================
 File                             Kept in      Size       Content
@@ -172,7 +172,7 @@ check of the project.
 5.1 Results
 -----------
 
-The checks of ``make handoff-check`` and their results on the views of run 10
+The checks of ``make handoff-check`` and their results on the views of run 11
 are listed below.
 
 ==================================  =================================================  ===============================
@@ -186,7 +186,7 @@ Obstructions                        no block metal of the GDS on li1 to met4 out
                                     the obstructions and pin shapes
 Reserved tracks                     no block metal of the GDS on met4 within a clear   1,052 tracks, 0 shapes
                                     span, and no obstruction over one
-Timing models                       every port slack of the model within 20 ps of      worst 7.7 ps (ss), 4.3 ps
+Timing models                       every port slack of the model within 20 ps of      worst 8.0 ps (ss), 4.3 ps
                                     the block's, per clock, setup and hold, and each   (tt), 2.1 ps (ff), both modes
                                     clock's early and late insertion delay within
                                     20 ps of the block's
@@ -210,8 +210,8 @@ models on 642.
 ``make handoff-check-faults`` runs each check on a damaged view and passes
 only if the check fails with the expected message. The damaged views are
 listed below with the messages that the views of run 6 gave, where every one
-was caught. It was run again on the views of a layout built on the way to
-run 10 and caught all eight, and it was not run on the final views.
+was caught. It was run again on the final views of run 11 and caught all
+eight.
 
 ================================================  =====================================================
 Damage                                            Message
