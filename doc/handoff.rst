@@ -186,7 +186,7 @@ Obstructions                        no block metal of the GDS on li1 to met4 out
                                     the obstructions and pin shapes
 Reserved tracks                     no block metal of the GDS on met4 within a clear   1,052 tracks, 0 shapes
                                     span, and no obstruction over one
-Timing models                       every port slack of the model within 20 ps of      worst 8.0 ps (ss), 4.3 ps
+Timing models                       every port slack of the model within 20 ps of      worst 8.1 ps (ss), 4.3 ps
                                     the block's, per clock, setup and hold, and each   (tt), 2.1 ps (ff), both modes
                                     clock's early and late insertion delay within
                                     20 ps of the block's

@@ -17,7 +17,7 @@ register ring, the test ports, clk_core, clk_ring and their resets are on the
 south edge. What the block does is given in the demod Specification, and its
 ports and registers in the demod Ports, Ring Packets and Registers document.
 
-The figures that depend on the layout are taken from run 10, the final
+The figures that depend on the layout are taken from run 11, the final
 layout, and from the sign-off run made on it, unless a section names
 another run. The port timing tables of section 4 and the power figures of
 section 7 are those of earlier runs, as named there. The block is not
@@ -64,25 +64,25 @@ the register clock pins. The clock gates are not counted as registers.
 ----------------------------
 
 The insertion delay from each clock pin to the register and SRAM clock pins
-of run 10 is listed below, in ns, from the clock report of the final layout
+of run 11 is listed below, in ns, from the clock report of the final layout
 with extracted parasitics. They are late arrivals under the functional
 constraints, derates included, while the Liberty views of section 12 give the
 insertion delay without derates. The clk_core figures count its registers
-and the eleven SRAM clock pins (19,415 sinks). The shift mode has the same
+and the eleven SRAM clock pins (19,418 sinks). The shift mode has the same
 trees and the same figures.
 
 ==========  ============  =====  =====  =====  =====  ==========
 Clock       Corner        Min    Mean   Max    Skew   Tree slew
 ==========  ============  =====  =====  =====  =====  ==========
-clk_core    ss_100C_1v60  5.101  5.934  6.109  1.007  0.213
-clk_core    tt_025C_1v80  2.808  3.257  3.359  0.551  0.126
-clk_core    ff_n40C_1v95  1.872  2.170  2.238  0.365  0.093
-clk_adc     ss_100C_1v60  2.248  2.314  2.333  0.086  0.176
-clk_adc     tt_025C_1v80  1.250  1.269  1.285  0.035  0.108
-clk_adc     ff_n40C_1v95  0.836  0.848  0.864  0.027  0.080
-clk_ring    ss_100C_1v60  2.522  2.536  2.550  0.027  0.195
-clk_ring    tt_025C_1v80  1.376  1.394  1.421  0.045  0.119
-clk_ring    ff_n40C_1v95  0.917  0.932  0.954  0.037  0.088
+clk_core    ss_100C_1v60  5.496  6.342  6.505  1.009  0.217
+clk_core    tt_025C_1v80  3.002  3.466  3.557  0.555  0.130
+clk_core    ff_n40C_1v95  1.996  2.306  2.367  0.371  0.095
+clk_adc     ss_100C_1v60  2.328  2.411  2.430  0.102  0.191
+clk_adc     tt_025C_1v80  1.281  1.313  1.330  0.050  0.117
+clk_adc     ff_n40C_1v95  0.853  0.874  0.886  0.033  0.086
+clk_ring    ss_100C_1v60  2.871  2.883  2.893  0.022  0.243
+clk_ring    tt_025C_1v80  1.567  1.574  1.586  0.019  0.145
+clk_ring    ff_n40C_1v95  1.040  1.048  1.061  0.021  0.106
 ==========  ============  =====  =====  =====  =====  ==========
 
 The minimum of clk_core at every corner is the core reset release register
@@ -90,7 +90,7 @@ The minimum of clk_core at every corner is the core reset release register
 release reaches all units within the period. The skew of clk_core therefore
 includes it. The tree slew is the worst slew at any pin of the tree. Both SDC
 files hold every tree pin to 0.25 ns, which the slow corner binds, and no
-pin of run 10 is over that limit. The ECO stage repairs the clock-tree slew
+pin of run 11 is over that limit. The ECO stage repairs the clock-tree slew
 together with transition, setup and hold.
 
 The sign-off of run 9 extracts the layout on its own and times it a little
@@ -400,7 +400,7 @@ Pin-access stub                 at most 1.0 um, at an SRAM pin only
 
 An SRAM blocks the reserved tracks over its outline. The LEF abstract leaves
 each reserved track open wherever no SRAM stands on it, so a track that meets
-a macro can still be used from the die edge up to the macro. In run 10, 126
+a macro can still be used from the die edge up to the macro. In run 11, 126
 tracks are clear from the south edge to the north edge, in the ranges listed
 below.
 
@@ -419,7 +419,7 @@ reserved track, because the macro already blocks that track and the via cannot
 be placed inside the pin. Each macro stands at the x offset that puts the
 fewest of its used pins on reserved tracks. The obstruction of a reserved
 track opens for the stub length at every connected pin within the clearance.
-The rule report of run 10 lists 155 such stubs (150 at port 0 pins and 5 at
+The rule report of run 11 lists 135 such stubs (130 at port 0 pins and 5 at
 addr1[6] tie-offs), the longest reaching 0.79 um from the pin, and finds no
 block metal on a reserved track elsewhere.
 
@@ -457,7 +457,7 @@ The block holds eleven SRAM macros of the kit, each used through port 0 only.
 Port 1 is held deselected (csb1 high, clk1 low, addr1 at 0) and dout1 is left
 open. The tie cells of the far-face pins stand in the tie rows of section 9,
 and those of the other port 1 pins beside them. The macros and their places
-in run 10 are listed below.
+in run 11 are listed below.
 
 ======  ======================================  ==================================  =====================  ======
 Label   Instance                                Macro                               Origin (um)            Orient
@@ -497,7 +497,7 @@ inside them, and the layout density was not checked.
 ========
 
 Scan uses 16 chains, each within one clock domain, so no lockup latch is
-needed. Chain n runs from scan_in[n] to scan_out[n]. The chains of run 10 are
+needed. Chain n runs from scan_in[n] to scan_out[n]. The chains of run 11 are
 listed below.
 
 =========  ========  ====================================
@@ -505,10 +505,10 @@ Chains     Clock     Flops in each chain
 =========  ========  ====================================
 0          clk_adc   279
 1          clk_ring  189
-2 to 15    clk_core  1,386
+2 to 15    clk_core  1,386, and 1,387 in chains 6, 11 and 15
 =========  ========  ====================================
 
-The chains hold all 19,872 flops. The test settings are listed below.
+The chains hold all 19,875 flops. The test settings are listed below.
 
 ====================  ========================================================
 Setting               Value
@@ -556,16 +556,16 @@ Scan table                     Each chain with its clock, ports, length and flop
 Manifest                       Size, SHA-256, commit and run of every view
 =============================  =================================================================
 
-The routed netlist of run 10 was proved equal to the RTL with scan_en held at
+The routed netlist of run 11 was proved equal to the RTL with scan_en held at
 0. The SDC files find each port's reference pin with the at_mean_arrival
 procedure of the sign-off environment. A chip-level run that reads them needs
 that procedure. The SDC that the flow writes with the final netlist has all
 reference pins resolved, but it leaves scan_en free, as layout does.
 
-The checks of the hand-off views pass on run 10. The LEF, DEF and GDS hold the
+The checks of the hand-off views pass on run 11. The LEF, DEF and GDS hold the
 same 388 pins, the obstructions cover all block metal on li1 to met4, and the
 1,052 reserved tracks are clear where listed. Every timing model agrees with
-the routed block within 7.7 ps at ss, 4.3 ps at tt and 2.1 ps at ff, against
+the routed block within 8.1 ps at ss, 4.3 ps at tt and 2.1 ps at ff, against
 a tolerance of 20 ps. The models are written without a driving cell on any
 port, so the chip's own drivers set the input transitions.
 
@@ -579,12 +579,12 @@ below. DR numbers refer to the demod Design Review.
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
 Item                      Figure                      Cause and remedy
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
-Delay at an ADC offset    2 core cycles at 20 ppm     Bytes leave at ticks of the fitted reference path position (DR-13), and one 20 ppm run still spreads by 2 cycles on channels 2 and 3 (84,669 to 84,671 cycles on channel 2) against a limit of one cycle, from the error left in the fitted position. The slow and dithered runs hold 1
-clk_core insertion delay  5.93 ns at ss               Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
+Delay at an ADC offset    1 cycle, 2 with a chance    Every bench run holds 1 cycle at an ADC offset and with a dithered reference path (DR-13). Both instants of a delay are counted in whole cycles, so the release position's remaining wander of up to 0.35 cycle in the model gives a spread of 2 cycles for a fraction of cases of about that size (demod Specification, section 4.2)
+clk_core insertion delay  6.34 ns at ss               Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
 Counter wrap              design rule                 B must divide 2^24 and FRAME_BYTES 8,192, so a 188-byte packet cannot be marked by out_frame across the wrap of bits 15:0 of the index
 Restart of the store      design rule                 After a restart the deinterleaver erases every word stored before it, so at a span of several seconds nothing is decoded for the first span, and no simulation reaches the end of the longest span
 Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6)
-Absolute delay            1 to 4 cycles early         The bench checks each channel's delay against the formula of the specification's section 4.1 with 5 cycles of tolerance, because the RTL measures 1 to 4 cycles below the formula, which is not explained
+Absolute delay            5 cycles of tolerance       The bench checks each channel's delay against the former constants 283 and 63 of the formula with 5 cycles of tolerance. The specification now derives 280.5 and 60.5, with which every measured delay lies on the formula's two values, but the bench was not changed for this release. The 20 ppm runs need a release position about 0.02 sample later than the model's, which is not explained
 SRAM timing               estimates                   Typical-only views under a 10% derate (section 10)
 PN sequences              project's values            The System E polynomials, seeds and period are not available to the project, and firmware enters them (demod Ports, Ring Packets and Registers, section 3.2)
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
