@@ -1,7 +1,17 @@
 name,figure,value
-demod,cell_area_um2,1.07702e+06
+demod,bench_carrier_loop_cycles,4
+demod,bench_chip_cycles,6
+demod,bench_delay_spread_cycles,1
+demod,cell_area_um2,1.26159e+06
 demod,core_area_um2,6.49568e+06
 demod,die_area_um2,6.64291e+06
-demod,hold_slack_ns,0.067833
+demod,excepted_endpoints,80778
+demod,exceptions,26
+demod,hold_slack_ns,0.091914
+demod,max_delays_ns,49.615
 demod,period_ns,9.615
-demod,setup_slack_ns,0.545703
+demod,power_mw,174.975
+demod,setup_slack_ns,0.203416
+demod,synth_cells,95903
+demod,timed_endpoints,105663
+demod,wire_length_um,5.5455e+06
