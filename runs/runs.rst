@@ -28,13 +28,13 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 8    Planned core clock tree     sign-off   5        +0.20     0         +0.06      0         1    \-
 9    Final run                   sign-off   5        +0.17     0         +0.09      0         21   1.25 mm2
 10   Final run                   sign-off   5        +0.06     0         +0.07      0         0    1.24 mm2
-11   Release run                 route      5        +0.04     0         +0.10      0         0    \-
+11   Release run                 sign-off   5        +0.20     0         +0.09      0         0    1.26 mm2
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
 which prices wires by fan-out and repairs nothing, so its slack only ranks
 paths. Run 2 gives the placed hold before the clock tree is built, with ideal
-clocks. Runs 4 to 10 give the sign-off command's own figures, with
+clocks. Runs 4 to 11 give the sign-off command's own figures, with
 extracted parasitics in both modes at every corner, runs 7 and 8 from the
 layout checks alone. The DRC column of runs 4 and 9 is the kit's deck on
 the GDS, the others the router's check. Cell area counts standard cells
@@ -73,3 +73,7 @@ A record of its own is kept for each run that decided something:
 * Final run (run 10): the tie cells beside their row's tap, the pin windows
   at reserved tracks, the kept port buffers and ECO padding, the attempt at
   the delay spread, and the sign-off of the final layout.
+* Release run (run 11): the 5/4 discriminator gain and the clamped release
+  fit that hold the delay spread to one cycle, the ECO stage's restored
+  drivers, the mutant survivors read again, the derived delay formula, and
+  the clean-checkout sign-off of the release commit.
