@@ -362,18 +362,17 @@ SRAM drop onto its vccd1 and vssd1 rings.
 
 The static IR budget is 2% per rail. The IR analysis feeds every met5 strap
 only at its west and east ends, as the chip does, rather than along its whole
-length. The figures below come from the sign-off of run 10.
+length. The figures below come from the sign-off of run 11.
 
 =======================  =====================================================
-Figure                   Run 10
+Figure                   Run 11
 =======================  =====================================================
-Total power              175.1 mW at tt_025C_1v80 with the workload's activity
-Logic and clock tree     103.7 mW
-Clock buffers and gates  43.7 mW
+Total power              175.0 mW at tt_025C_1v80 with the workload's activity
+Logic and clock tree     103.6 mW
+Clock buffers and gates  43.2 mW
 SRAMs                    71.4 mW, 4 mW of it per macro by assumption
 Leakage                  0.15 mW
-Static IR drop, VPWR     0.67% (12.0 mV)
-Static IR drop, VGND     0.66% (12.0 mV)
+Static IR drop, worst    0.68% (12.2 mV), the larger of VPWR and VGND
 =======================  =====================================================
 
 The activity comes from a simulation of the netlist without cell delays, so
@@ -526,10 +525,10 @@ scan_en has 16 ns against each of them. Its paths from one clock's input delay
 to another clock's registers are bounded at the 40 ns shift period without
 clock latency, and carry no hold check of their own, because the three input
 delays describe one tester edge and each holds scan_en against its own clock's
-registers. The shift mode of run 10 has a setup slack of +6.708 ns at ss and
-a hold slack of +0.096 ns at ff. In run 9, scan_en met its budget with
+registers. The shift mode of run 11 has a setup slack of +6.524 ns at ss and
+a hold slack of +0.092 ns at ff. In run 9, scan_en met its budget with
 +9.016 ns (setup) and +0.320 ns (hold), and its port figures were not read
-again for run 10. A shift of 1,536 bits through the 16 chains of the run 10
+again for run 11. A shift of 1,536 bits through the 16 chains of the run 11
 layout passed.
 
 In functional mode scan_out carries the last flop of each chain and toggles.
