@@ -2001,15 +2001,15 @@ module demod_tb;
     settle_checks            = 0;
     adc_period_ns = ADC_PERIOD_NS;
     #0;
+    // One call of run_stream serves every streaming run. The simulator
+    // expands a task at each call, and eight calls made the bench's C++ take
+    // 47 minutes to compile in place of 3.
     case (test_name)
-      "workload":       run_stream(1'b1, 1'b0);
-      "rate98":         run_stream(1'b0, 1'b0);
-      "dr1_offset":     run_stream(1'b0, 1'b0);
-      "dr1_dither":     run_stream(1'b0, 1'b0);
-      "dr2_fullscale":  run_stream(1'b0, 1'b1);
-      "dr3_short_span": run_stream(1'b0, 1'b1);
-      "dr4_enable":     run_stream(1'b0, 1'b1);
-      "dr7_moves":      run_stream(1'b0, 1'b1);
+      "workload", "rate98", "dr1_offset", "dr1_dither",
+      "dr2_fullscale", "dr3_short_span", "dr4_enable", "dr7_moves": begin
+        run_stream(test_name == "workload",
+                   test_name inside {"dr2_fullscale", "dr3_short_span", "dr4_enable", "dr7_moves"});
+      end
       "align":          run_align();
       "long_span":      run_long_span();
       "resets":         run_resets();
