@@ -548,6 +548,14 @@ clock. With a 20 ppm offset the two readings differ by 0.5 sample (1.6
 cycles at 104 MHz). A delay takes the whole value below or above the
 formula's while the release position holds the reference path exactly.
 
+The release position must stay within 1/8 sample of the reference path's
+on-time point. The model keeps it within 0.08 sample in the five cases whose
+delays the testbench measures, and in the 20 ppm cases the RTL's lies up to
+0.02 sample later than the model's (section 10). With P the formula's value
+and e the 1/8 sample in core cycles (0.40 cycles at 104 MHz), every delay
+therefore lies from the whole value at or below P - e to the whole value
+above P + e. The testbench holds every byte of those cases to this range.
+
 The cycle constants follow from the path below. It starts at the release
 instant of section 2.3, the capture edge of sample W plus f ADC periods, and
 counts rising clk_core edges from the first one at or after that instant.

@@ -1044,37 +1044,39 @@ module demod_tb;
   endfunction
 
   // Section 4.1 of the specification gives the delay of channel c as
-  // 128 (129 + 18 B) + d_ref + 8 sample periods plus 283 + 110 c cycles for
-  // channels 0 and 1, and one symbol later plus 63 + 110 (c - 2) cycles for
-  // channels 2 and 3. The constants include the rounding of the release
-  // instant, so a delay should take the value below the formula's or the
-  // one above it. The RTL measures 1 to 4 cycles below the formula in every
-  // run, so 5 cycles are allowed on either side until that is resolved. A
-  // release that takes the wrong tick or slot moves a byte by 100 cycles or
-  // more, far outside the margin.
-  localparam int DELAY_MARGIN_CYCLES = 5;
+  // 128 (129 + 18 B) nominal sample periods plus d_ref + 8 ADC periods plus
+  // 280.5 + 110 c cycles for channels 0 and 1, and one symbol later plus
+  // 60.5 + 110 (c - 2) cycles for channels 2 and 3. The transmitter keeps
+  // the nominal rate, so only d_ref + 8 scale with a clk_adc offset. Both
+  // instants are counted in whole cycles, which gives the whole value below
+  // or above the formula's, and the release position may sit up to 1/8
+  // sample either side of the reference path.
+  localparam real RELEASE_TOLERANCE_SAMPLES = 0.125;
 
   function automatic void check_delay_formula();
     int     branches;
     int     reference_finger;
     int     reference_delay;
     int     symbols;
-    int     cycles;
+    real    cycles;
     real    predicted;
+    real    tolerance;
     longint lowest;
     longint highest;
 
     branches         = int'(setup_value(DI_SHAPE_ADDRESS) & 32'h1F);
     reference_finger = int'(setup_value(TIMING_ADDRESS) & 32'hF);
     reference_delay  = int'(setup_value(10'('h100 + 16 * reference_finger + F_DELAY)) & 32'hFFF);
+    tolerance        = RELEASE_TOLERANCE_SAMPLES * adc_period_ns / core_period_ns;
     for (int channel = 0; channel < 4; channel++) begin
       symbols   = channel < 2 ? 129 + 18 * branches : 130 + 18 * branches;
-      cycles    = channel < 2 ? 283 + 110 * channel : 63 + 110 * (channel - 2);
-      predicted = (128.0 * symbols + reference_delay + 8) * adc_period_ns / core_period_ns + cycles;
-      lowest    = longint'($floor(predicted)) - DELAY_MARGIN_CYCLES;
-      highest   = longint'($floor(predicted)) + 1 + DELAY_MARGIN_CYCLES;
-      $display("%s: channel %0d delay %0d to %0d core cycles, section 4.1 gives %0.1f",
-               test_name, channel, delay_lowest[channel], delay_highest[channel], predicted);
+      cycles    = channel < 2 ? 280.5 + 110.0 * channel : 60.5 + 110.0 * (channel - 2);
+      predicted = (128.0 * symbols * ADC_PERIOD_NS + (reference_delay + 8) * adc_period_ns) / core_period_ns
+                + cycles;
+      lowest    = longint'($floor(predicted - tolerance));
+      highest   = longint'($floor(predicted + tolerance)) + 1;
+      $display("%s: channel %0d delay %0d to %0d core cycles, section 4.1 gives %0.3f, %0d to %0d allowed",
+               test_name, channel, delay_lowest[channel], delay_highest[channel], predicted, lowest, highest);
       if (delay_lowest[channel] < lowest || delay_highest[channel] > highest) begin
         fail($sformatf("channel %0d delay %0d to %0d core cycles, outside %0d to %0d", channel,
                        delay_lowest[channel], delay_highest[channel], lowest, highest));
