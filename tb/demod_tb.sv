@@ -1648,7 +1648,10 @@ module demod_tb;
     rst_core_n = 1'b1;
     wait_core_ready();
     check_rw_reset_values();
-    wait_core(2 * AXI_LATENCY_LONGEST);
+    fork
+      wait_core(2 * AXI_LATENCY_LONGEST);
+      check_frequency_after_reset();
+    join
     if (axi_rules.check_idle() != 0) fail("AXI bursts left open by the core reset");
   endtask
 
@@ -1925,6 +1928,28 @@ module demod_tb;
     if (compared == 0) fail("no enabled finger in the state at rest");
     $display("%s: %0d fingers at rest compared with the model, %0d with delay and frequency word",
              test_name, compared, words);
+  endtask
+
+  // Frequency word after a core reset in traffic. Only a restart and the
+  // loop of a counted symbol write it, and both wait for chip strobes. With
+  // the ADC held in reset no strobe comes, so each finger switched on must
+  // still read the reset value 0, although the loop's registers without a
+  // reset hold the traffic's values.
+  task automatic check_frequency_after_reset();
+    logic [31:0] data;
+    logic [9:0]  base;
+
+    @(negedge clk_adc);
+    rst_adc_n = 1'b0;
+    wait_core(32);
+    for (int finger = 0; finger < FINGERS; finger++) begin
+      base = 10'('h100 + 16 * finger);
+      write_register(base + 10'(F_CONTROL), 32'h1);
+      read_register(base + 10'(F_FREQUENCY), data);
+      if (data != 32'h0) begin
+        fail($sformatf("finger %0d frequency word reads 0x%08h after a core reset with no strobe", finger, data));
+      end
+    end
   endtask
 
   // A finger reports lock when it has settled and its pilot energy exceeds
