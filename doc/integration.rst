@@ -583,7 +583,7 @@ clk_core insertion delay  6.34 ns at ss               Over the aim of 3.5 ns. A 
 Counter wrap              design rule                 B must divide 2^24 and FRAME_BYTES 8,192, so a 188-byte packet cannot be marked by out_frame across the wrap of bits 15:0 of the index
 Restart of the store      design rule                 After a restart the deinterleaver erases every word stored before it, so at a span of several seconds nothing is decoded for the first span, and no simulation reaches the end of the longest span
 Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6)
-Absolute delay            5 cycles of tolerance       The bench checks each channel's delay against the former constants 283 and 63 of the formula with 5 cycles of tolerance. The specification now derives 280.5 and 60.5, with which every measured delay lies on the formula's two values, but the bench was not changed for this release. The 20 ppm runs need a release position about 0.02 sample later than the model's, which is not explained
+Absolute delay            1/8 sample of tolerance     The bench holds each channel's delay to the formula of the demod Specification, section 4.1, with the release position within 1/8 sample (0.40 cycle). The 20 ppm runs need a release position about 0.02 sample later than the model's, which is unexplained
 SRAM timing               estimates                   Typical-only views under a 10% derate (section 10)
 PN sequences              project's values            The System E polynomials, seeds and period are not available to the project, and firmware enters them (demod Ports, Ring Packets and Registers, section 3.2)
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
