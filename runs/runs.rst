@@ -77,3 +77,6 @@ A record of its own is kept for each run that decided something:
   fit that hold the delay spread to one cycle, the ECO stage's restored
   drivers, the mutant survivors read again, the derived delay formula, and
   the clean-checkout sign-off of the release commit.
+* Mutant survivors of run 11: the delay check held to the formula of the
+  specification within 1/8 sample, the frequency word read after a core
+  reset, and why seven survivors still live.
