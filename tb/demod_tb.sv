@@ -354,13 +354,17 @@ module demod_tb;
     end
   end
 
+  // Held low, the ADC clock lets samples in one at a time
+  bit adc_held;
+
   initial begin
-    clk_adc = 1'b0;
+    clk_adc  = 1'b0;
+    adc_held = 1'b0;
     wait (clocks_ready);
     for (longint edge_count = 1; ; edge_count++) begin
       if (edge_count % 2 == 1) #(edge_count * adc_period_ns / 2.0 - $realtime);
       else #(core_edge_near(edge_count * adc_period_ns / 2.0) - $realtime);
-      clk_adc = ~clk_adc;
+      if (clk_adc || !adc_held) clk_adc = ~clk_adc;
     end
   end
 
@@ -1653,6 +1657,7 @@ module demod_tb;
       check_frequency_after_reset();
     join
     if (axi_rules.check_idle() != 0) fail("AXI bursts left open by the core reset");
+    check_first_chip_due();
   endtask
 
   // Setup value that the case writes to an address, or its reset value
@@ -1950,6 +1955,33 @@ module demod_tb;
         fail($sformatf("finger %0d frequency word reads 0x%08h after a core reset with no strobe", finger, data));
       end
     end
+  endtask
+
+  // Chip 0 after a core reset falls due once sample 1 has arrived, so
+  // sample 0 alone must leave SYMBOL_INDEX at its reset value and sample 1
+  // must bring it to 0
+  task automatic check_first_chip_due();
+    logic [31:0] data;
+
+    @(negedge clk_adc);
+    rst_adc_n = 1'b0;
+    pulse_core_reset(CORE_RESET_MIN_CYCLES);
+    wait_core_ready();
+    @(negedge clk_adc);
+    rst_adc_n = 1'b1;
+    repeat (3) @(posedge clk_adc);
+    adc_held = 1'b1;
+    wait_core(32);
+    read_register(SYMBOL_ADDRESS, data);
+    if (data !== 32'h00FF_FFFF) fail($sformatf("SYMBOL_INDEX reads 0x%08h after sample 0 alone", data));
+
+    adc_held = 1'b0;
+    @(posedge clk_adc);
+    adc_held = 1'b1;
+    wait_core(32);
+    read_register(SYMBOL_ADDRESS, data);
+    if (data !== 32'h0) fail($sformatf("SYMBOL_INDEX reads 0x%08h after samples 0 and 1", data));
+    adc_held = 1'b0;
   endtask
 
   // A finger reports lock when it has settled and its pilot energy exceeds
