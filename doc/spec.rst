@@ -1044,7 +1044,7 @@ Run             Case                Checks
 ==============  ==================  ========================================================================
 workload        workload            Bytes bit-exact, FIGURE chip_cycles from CHIP_CYCLES_MAX, FIGURE delay_spread_cycles, activity for power
 rate98          rate98              clk_core at 98.304 MHz (6 cycles per chip), symbol index started near 0xDE80, bytes bit-exact, no FIFO or strobe overrun
-resets          workload            Each reset alone in mid-traffic and all together at minimum length, random start, access in the first cycle after each release, then the phases of dr6_ring_reset and dr5_axi_reset on one stream, then frequency word 0 in each finger switched on after a core reset with the ADC held in reset
+resets          workload            Each reset alone in mid-traffic and all together at minimum length, random start, access in the first cycle after each release, then the phases of dr6_ring_reset and dr5_axi_reset on one stream, then frequency word 0 in each finger switched on after a core reset with the ADC held in reset, and SYMBOL_INDEX after sample 0 alone and after sample 1
 dr1_offset      dr1_slow, dr1_fast  ADC 20 ppm slow and fast, bytes bit-exact, no strobe overrun, FIGURE delay_spread_cycles (section 4.1)
 dr1_dither      dr1_dither          Reference path at a sample boundary with the ADC locked, bytes bit-exact, FIGURE delay_spread_cycles (section 4.1)
 dr2_fullscale   dr2_fullscale       Every finger on one path at full-scale input, bytes bit-exact

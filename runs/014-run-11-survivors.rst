@@ -9,11 +9,13 @@ Mutant survivors, run 11
 1. Result
 =========
 
-Two checks were added to the bench for the eight survivors of the run 11
+Three checks were added to the bench for the eight survivors of the run 11
 draw. The delay check now follows the formula of section 4.1 of the
-specification, and the resets run reads every finger's frequency word after
-its last core reset. The second check catches mutant 107. The other seven
-still live, and the reasons are given in section 4. No whole draw was run,
+specification, and the resets run ends with two new steps. It reads every
+finger's frequency word after a core reset with no strobe, which catches
+mutant 107, and it lets samples 0 and 1 in one at a time after a core reset
+and reads SYMBOL_INDEX after each, which catches mutant 95. The other six
+still live, and the reasons are given in section 5. No whole draw was run,
 so the draw's figures after the change are not measured.
 
 Each survivor was run on the mutated netlist of run 11 (the draw's
@@ -21,18 +23,22 @@ mutated.v, boxes.v and models.v), with the bench built by the Verilator
 command of the draw's bench0 build and its C++ options. Every survivor ran
 all 12 runs with the draw's own arguments (+verilator+rand+reset+1). With
 no mutant on, all 12 runs passed from the bench's start values and from all
-ones. Mutant 12 of the draw, which moves the release sample by 64, fails the
-new delay check in workload.
+ones. Mutant 12 of the draw, which corrupts the arrival test of the release
+sample, fails the new delay check in workload with every byte 16 cycles
+early.
 
 .. code-block:: text
 
    workload: channel 0 delay 84467 to 84468 core cycles, outside 84483 to 84485
    resets: finger 3 frequency word reads 0x0002c280 after a core reset with no strobe
+   resets: SYMBOL_INDEX reads 0x00000000 after sample 0 alone
 
 The bench on the RTL passed every run (``signoff run signoff/demod.toml
---only lock,design,bench``, 17 of 17 items). Its 12 runs took 79 s on a
-shared machine, and each run simulates the same time as in run 11 to within
-0.5%, because the frequency check runs beside an existing wait.
+--only lock,design,bench``, 17 of 17 items). Its 12 runs took 86 s at a
+load of 16 on the 15 cores of a shared machine, against 89 s inside the
+whole run 11. The delay check adds no simulated time and the frequency
+check runs beside an existing wait, so only the resets run is longer, by
+one core reset and two register reads (about 5 us of its 4.3 ms).
 
 2. Delay check
 ==============
@@ -87,7 +93,20 @@ check runs beside the wait for the AXI port to settle, so the run takes no
 longer. With mutant 107 the register takes the loop sum in every cycle, and
 finger 3 reads its integral.
 
-4. Survivors
+4. First chip after a core reset
+================================
+
+Chip 0 after a core reset falls due once sample 1 has arrived (section 2.3
+of the specification), and SYMBOL_INDEX reads 0x00FFFFFF until the first
+symbol starts. At the end of the resets run the ADC is held in reset
+through a core reset, then released, and the bench holds clk_adc low after
+the third rising edge, so that sample 0 alone has entered. SYMBOL_INDEX
+must then read 0x00FFFFFF, and after one more rising edge it must read 0.
+With mutant 95 chip 0 is declared with sample 0 alone, and the first read
+gives 0. Holding the clock avoids a second ADC reset, which would clear the
+FIFO's core side while sample 0 crosses.
+
+5. Survivors
 ============
 
 The eight survivors and their state are listed below.
@@ -106,9 +125,9 @@ No.  Mutant                                           State
                                                       only the block's own words, so no -8 reaches the decoder
 28   pn_generator, finger 2 state_q not reset         Lives. The first strobe after a reset has chip_index 0 and loads the
                                                       seed before any PN bit is used
-95   timebase, 'lead != 0' stuck at 1                 Lives. Chips are strobed one sample early. Bytes leave at release
-                                                      ticks timed from sample arrivals, so no delay changes, and the strobe
-                                                      time reaches no port
+95   timebase, 'lead != 0' stuck at 1                 Caught by resets, SYMBOL_INDEX after sample 0 alone (section 4). No
+                                                      delay changes, because bytes leave at release ticks timed from sample
+                                                      arrivals
 101  axi_master, axi_wlast stuck 0 in the write load  Lives. axi_wdata changes after the last beat while axi_wvalid is low,
                                                       where the interface gives it no value
 103  timebase, filter_valid inverted in the adjust    Lives. dr1_fast channel 2 reads 84,669 to 84,670 against 84,670 to
@@ -120,9 +139,13 @@ No.  Mutant                                           State
 
 Mutants 9 and 103 change only the release position, and by less than the
 model's own error against the reference path. A bound tight enough to catch
-them would fail the model's release positions, so they stay.
+them would fail the model's release positions, so they stay. In rate98
+every clk_adc capture edge falls on a clk_core rising edge, so an exact
+release position lies on a rounding boundary there. A check of one value
+per channel in rate98 would catch mutant 9, but it would rest on the sign
+of the model's error alone, and it was not added.
 
-5. Failed or not checked
+6. Failed or not checked
 ========================
 
 The whole draw was not run on the new bench. The 0.02 sample by which the
@@ -130,3 +153,5 @@ RTL's release position lies later than the model's at 20 ppm is still not
 explained. The model's release range was computed for the five measured
 cases only, from their fixed seeds. Mutant 9 was modelled in the reference
 model only for the two 20 ppm cases, with finger 0 as the reference.
+Whether mutant 0 makes finger 4 refetch lines was not observed, because
+only the ports were compared.

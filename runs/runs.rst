@@ -79,4 +79,5 @@ A record of its own is kept for each run that decided something:
   the clean-checkout sign-off of the release commit.
 * Mutant survivors of run 11: the delay check held to the formula of the
   specification within 1/8 sample, the frequency word read after a core
-  reset, and why seven survivors still live.
+  reset, the symbol index after samples 0 and 1 alone, and why six
+  survivors still live.
