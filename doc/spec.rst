@@ -548,6 +548,14 @@ clock. With a 20 ppm offset the two readings differ by 0.5 sample (1.6
 cycles at 104 MHz). A delay takes the whole value below or above the
 formula's while the release position holds the reference path exactly.
 
+The release position must stay within 1/8 sample of the reference path's
+on-time point. The model keeps it within 0.08 sample in the five cases whose
+delays the testbench measures, and in the 20 ppm cases the RTL's lies up to
+0.02 sample later than the model's (section 10). With P the formula's value
+and e the 1/8 sample in core cycles (0.40 cycles at 104 MHz), every delay
+therefore lies from the whole value at or below P - e to the whole value
+above P + e. The testbench holds every byte of those cases to this range.
+
 The cycle constants follow from the path below. It starts at the release
 instant of section 2.3, the capture edge of sample W plus f ADC periods, and
 counts rising clk_core edges from the first one at or after that instant.
@@ -1036,7 +1044,7 @@ Run             Case                Checks
 ==============  ==================  ========================================================================
 workload        workload            Bytes bit-exact, FIGURE chip_cycles from CHIP_CYCLES_MAX, FIGURE delay_spread_cycles, activity for power
 rate98          rate98              clk_core at 98.304 MHz (6 cycles per chip), symbol index started near 0xDE80, bytes bit-exact, no FIFO or strobe overrun
-resets          workload            Each reset alone in mid-traffic and all together at minimum length, random start, access in the first cycle after each release, then the phases of dr6_ring_reset and dr5_axi_reset on one stream
+resets          workload            Each reset alone in mid-traffic and all together at minimum length, random start, access in the first cycle after each release, then the phases of dr6_ring_reset and dr5_axi_reset on one stream, then frequency word 0 in each finger switched on after a core reset with the ADC held in reset, and SYMBOL_INDEX after sample 0 alone and after sample 1
 dr1_offset      dr1_slow, dr1_fast  ADC 20 ppm slow and fast, bytes bit-exact, no strobe overrun, FIGURE delay_spread_cycles (section 4.1)
 dr1_dither      dr1_dither          Reference path at a sample boundary with the ADC locked, bytes bit-exact, FIGURE delay_spread_cycles (section 4.1)
 dr2_fullscale   dr2_fullscale       Every finger on one path at full-scale input, bytes bit-exact

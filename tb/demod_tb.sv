@@ -354,13 +354,17 @@ module demod_tb;
     end
   end
 
+  // Held low, the ADC clock lets samples in one at a time
+  bit adc_held;
+
   initial begin
-    clk_adc = 1'b0;
+    clk_adc  = 1'b0;
+    adc_held = 1'b0;
     wait (clocks_ready);
     for (longint edge_count = 1; ; edge_count++) begin
       if (edge_count % 2 == 1) #(edge_count * adc_period_ns / 2.0 - $realtime);
       else #(core_edge_near(edge_count * adc_period_ns / 2.0) - $realtime);
-      clk_adc = ~clk_adc;
+      if (clk_adc || !adc_held) clk_adc = ~clk_adc;
     end
   end
 
@@ -1044,37 +1048,39 @@ module demod_tb;
   endfunction
 
   // Section 4.1 of the specification gives the delay of channel c as
-  // 128 (129 + 18 B) + d_ref + 8 sample periods plus 283 + 110 c cycles for
-  // channels 0 and 1, and one symbol later plus 63 + 110 (c - 2) cycles for
-  // channels 2 and 3. The constants include the rounding of the release
-  // instant, so a delay should take the value below the formula's or the
-  // one above it. The RTL measures 1 to 4 cycles below the formula in every
-  // run, so 5 cycles are allowed on either side until that is resolved. A
-  // release that takes the wrong tick or slot moves a byte by 100 cycles or
-  // more, far outside the margin.
-  localparam int DELAY_MARGIN_CYCLES = 5;
+  // 128 (129 + 18 B) nominal sample periods plus d_ref + 8 ADC periods plus
+  // 280.5 + 110 c cycles for channels 0 and 1, and one symbol later plus
+  // 60.5 + 110 (c - 2) cycles for channels 2 and 3. The transmitter keeps
+  // the nominal rate, so only d_ref + 8 scale with a clk_adc offset. Both
+  // instants are counted in whole cycles, which gives the whole value below
+  // or above the formula's, and the release position may sit up to 1/8
+  // sample either side of the reference path.
+  localparam real RELEASE_TOLERANCE_SAMPLES = 0.125;
 
   function automatic void check_delay_formula();
     int     branches;
     int     reference_finger;
     int     reference_delay;
     int     symbols;
-    int     cycles;
+    real    cycles;
     real    predicted;
+    real    tolerance;
     longint lowest;
     longint highest;
 
     branches         = int'(setup_value(DI_SHAPE_ADDRESS) & 32'h1F);
     reference_finger = int'(setup_value(TIMING_ADDRESS) & 32'hF);
     reference_delay  = int'(setup_value(10'('h100 + 16 * reference_finger + F_DELAY)) & 32'hFFF);
+    tolerance        = RELEASE_TOLERANCE_SAMPLES * adc_period_ns / core_period_ns;
     for (int channel = 0; channel < 4; channel++) begin
       symbols   = channel < 2 ? 129 + 18 * branches : 130 + 18 * branches;
-      cycles    = channel < 2 ? 283 + 110 * channel : 63 + 110 * (channel - 2);
-      predicted = (128.0 * symbols + reference_delay + 8) * adc_period_ns / core_period_ns + cycles;
-      lowest    = longint'($floor(predicted)) - DELAY_MARGIN_CYCLES;
-      highest   = longint'($floor(predicted)) + 1 + DELAY_MARGIN_CYCLES;
-      $display("%s: channel %0d delay %0d to %0d core cycles, section 4.1 gives %0.1f",
-               test_name, channel, delay_lowest[channel], delay_highest[channel], predicted);
+      cycles    = channel < 2 ? 280.5 + 110.0 * channel : 60.5 + 110.0 * (channel - 2);
+      predicted = (128.0 * symbols * ADC_PERIOD_NS + (reference_delay + 8) * adc_period_ns) / core_period_ns
+                + cycles;
+      lowest    = longint'($floor(predicted - tolerance));
+      highest   = longint'($floor(predicted + tolerance)) + 1;
+      $display("%s: channel %0d delay %0d to %0d core cycles, section 4.1 gives %0.3f, %0d to %0d allowed",
+               test_name, channel, delay_lowest[channel], delay_highest[channel], predicted, lowest, highest);
       if (delay_lowest[channel] < lowest || delay_highest[channel] > highest) begin
         fail($sformatf("channel %0d delay %0d to %0d core cycles, outside %0d to %0d", channel,
                        delay_lowest[channel], delay_highest[channel], lowest, highest));
@@ -1646,8 +1652,12 @@ module demod_tb;
     rst_core_n = 1'b1;
     wait_core_ready();
     check_rw_reset_values();
-    wait_core(2 * AXI_LATENCY_LONGEST);
+    fork
+      wait_core(2 * AXI_LATENCY_LONGEST);
+      check_frequency_after_reset();
+    join
     if (axi_rules.check_idle() != 0) fail("AXI bursts left open by the core reset");
+    check_first_chip_due();
   endtask
 
   // Setup value that the case writes to an address, or its reset value
@@ -1923,6 +1933,55 @@ module demod_tb;
     if (compared == 0) fail("no enabled finger in the state at rest");
     $display("%s: %0d fingers at rest compared with the model, %0d with delay and frequency word",
              test_name, compared, words);
+  endtask
+
+  // Frequency word after a core reset in traffic. Only a restart and the
+  // loop of a counted symbol write it, and both wait for chip strobes. With
+  // the ADC held in reset no strobe comes, so each finger switched on must
+  // still read the reset value 0, although the loop's registers without a
+  // reset hold the traffic's values.
+  task automatic check_frequency_after_reset();
+    logic [31:0] data;
+    logic [9:0]  base;
+
+    @(negedge clk_adc);
+    rst_adc_n = 1'b0;
+    wait_core(32);
+    for (int finger = 0; finger < FINGERS; finger++) begin
+      base = 10'('h100 + 16 * finger);
+      write_register(base + 10'(F_CONTROL), 32'h1);
+      read_register(base + 10'(F_FREQUENCY), data);
+      if (data != 32'h0) begin
+        fail($sformatf("finger %0d frequency word reads 0x%08h after a core reset with no strobe", finger, data));
+      end
+    end
+  endtask
+
+  // Chip 0 after a core reset falls due once sample 1 has arrived, so
+  // sample 0 alone must leave SYMBOL_INDEX at its reset value and sample 1
+  // must bring it to 0
+  task automatic check_first_chip_due();
+    logic [31:0] data;
+
+    @(negedge clk_adc);
+    rst_adc_n = 1'b0;
+    pulse_core_reset(CORE_RESET_MIN_CYCLES);
+    wait_core_ready();
+    @(negedge clk_adc);
+    rst_adc_n = 1'b1;
+    repeat (3) @(posedge clk_adc);
+    adc_held = 1'b1;
+    wait_core(32);
+    read_register(SYMBOL_ADDRESS, data);
+    if (data !== 32'h00FF_FFFF) fail($sformatf("SYMBOL_INDEX reads 0x%08h after sample 0 alone", data));
+
+    adc_held = 1'b0;
+    @(posedge clk_adc);
+    adc_held = 1'b1;
+    wait_core(32);
+    read_register(SYMBOL_ADDRESS, data);
+    if (data !== 32'h0) fail($sformatf("SYMBOL_INDEX reads 0x%08h after samples 0 and 1", data));
+    adc_held = 1'b0;
   endtask
 
   // A finger reports lock when it has settled and its pilot energy exceeds
