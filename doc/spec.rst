@@ -653,15 +653,15 @@ clamp of section 2.3 (commit 7b2d42d). The model's figure is the spread of
 its release position against the reference instants in core cycles, before
 the rounding, with the gain and the clamp.
 
-=============  ====================  ======  =======  ========  =======  ======
-Case           ADC                   651bdc8 d6c5999  0751dfe   7b2d42d  Model
-=============  ====================  ======  =======  ========  =======  ======
-workload       locked                1       1        1         1        0.14
-rate98         locked, 98.304 MHz    0       1        0         0        0.16
-dr1_slow       20 ppm slow           6       1        2         1        0.17
-dr1_fast       20 ppm fast           6       2        1         1        0.14
-dr1_dither     locked, dithering     4       1        1         1        0.35
-=============  ====================  ======  =======  ========  =======  ======
+=============  ====================  =======  =======  =======  =======  =====
+Case           ADC                   651bdc8  d6c5999  0751dfe  7b2d42d  Model
+=============  ====================  =======  =======  =======  =======  =====
+workload       locked                1        1        1        1        0.14
+rate98         locked, 98.304 MHz    0        1        0        0        0.16
+dr1_slow       20 ppm slow           6        1        2        1        0.17
+dr1_fast       20 ppm fast           6        2        1        1        0.14
+dr1_dither     locked, dithering     4        1        1        1        0.35
+=============  ====================  =======  =======  =======  =======  =====
 
 The delays measured at commit 7b2d42d lie on the two values of section 4.1
 in every such run, or on the pair one higher where the formula's value lies
