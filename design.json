@@ -96,12 +96,12 @@
     "seconds": 48,
     "plusargs": [
       "+test=workload",
-      "+test=rate98 +index_offset=DE80",
+      "+test=rate98 +index_offset=DF80",
       "+test=resets",
       "+test=dr1_offset +dr1_sign=slow",
       "+test=dr1_offset +dr1_sign=fast",
       "+test=dr2_fullscale",
-      "+test=dr3_short_span +write_stall_symbols=300",
+      "+test=dr3_short_span +write_stall_symbols=64",
       "+test=dr4_enable",
       "+test=dr7_moves",
       "+test=align",

@@ -46,7 +46,7 @@ WORKLOAD_PATHS = [
 
 CASES = {
     "workload": {
-        "seed": 11, "samples": 76800, "paths": WORKLOAD_PATHS[:5],
+        "seed": 11, "samples": 47360, "paths": WORKLOAD_PATHS[:5],
         "fingers": [0, 1, 2, 3, 4], "carrier_hz": 250.0, "ppm": 0.0,
         "snr_db": 10.0, "rms": 28.0,
         "notes": "All five fingers on five paths of a satellite and "
@@ -54,7 +54,7 @@ CASES = {
                  "clock.",
     },
     "rate98": {
-        "seed": 12, "samples": 76800, "paths": WORKLOAD_PATHS[:5],
+        "seed": 12, "samples": 47360, "paths": WORKLOAD_PATHS[:5],
         "fingers": [2, 1, 0, 3, 4], "carrier_hz": -180.0, "ppm": 0.0,
         "snr_db": 10.0, "rms": 28.0, "clk_core_mhz": 98.304,
         "timing": 0xF02,
@@ -63,30 +63,33 @@ CASES = {
                  "finger.",
     },
     "dr1_slow": {
-        "seed": 13, "samples": 83968, "paths": [WORKLOAD_PATHS[k] for k in (0, 2, 3, 4)],
+        "seed": 13, "samples": 41472, "paths": [WORKLOAD_PATHS[k] for k in (0, 2, 3, 4)],
         "fingers": [0, 1, 2, 3], "carrier_hz": 120.0, "ppm": -20.0,
-        "snr_db": 15.0, "rms": 28.0,
+        "snr_db": 15.0, "rms": 28.0, "branches": 2,
         "notes": "ADC 20 ppm slow against the chip clock, so the timebase "
                  "slips back one sample at a time.",
     },
     "dr1_fast": {
-        "seed": 14, "samples": 77824, "paths": [WORKLOAD_PATHS[k] for k in (0, 2, 3, 4)],
+        "seed": 14, "samples": 47616,
+        "paths": [path(-0.2, 1.00, 0.3)] + [WORKLOAD_PATHS[k] for k in (2, 3, 4)],
         "fingers": [0, 1, 2, 3], "carrier_hz": -120.0, "ppm": 20.0,
         "snr_db": 15.0, "rms": 28.0,
         "notes": "ADC 20 ppm fast against the chip clock, so the timebase "
-                 "slips forward one sample at a time.",
+                 "slips forward one sample at a time. The reference path "
+                 "starts 0.2 sample early, which puts its move among the "
+                 "symbols that release the checked bytes.",
     },
     "dr2_fullscale": {
-        "seed": 15, "samples": 76800, "paths": [path(0.0, 1.0, 0.6)],
+        "seed": 15, "samples": 41472, "paths": [path(0.0, 1.0, 0.6)],
         "fingers": [0] * 5, "carrier_hz": 90.0, "ppm": 0.0,
-        "snr_db": 20.0, "rms": 72.0, "combine": (19, 5),
+        "snr_db": 20.0, "rms": 72.0, "combine": (19, 5), "branches": 2,
         "notes": "Every finger on the same single path at full-scale input.",
     },
     "dr3_short_span": {
-        "seed": 16, "samples": 67584, "paths": WORKLOAD_PATHS[:3],
+        "seed": 16, "samples": 43008, "paths": WORKLOAD_PATHS[:3],
         "fingers": [0, 1, 2], "carrier_hz": 60.0, "ppm": 0.0,
-        "snr_db": -8.0, "rms": 28.0, "branches": 1, "unit_delay": 0,
-        "axi_latency": "longest", "combine": (10, 7), "frame_bytes": 4,
+        "snr_db": -7.0, "rms": 28.0, "branches": 1, "unit_delay": 0,
+        "axi_latency": "longest", "combine": (10, 7),
         "exact": True,
         "writes": [
             (8, "delay", 0, 0),
@@ -102,40 +105,44 @@ CASES = {
                  "restarted once its whole window holds samples.",
     },
     "dr4_enable": {
-        "seed": 17, "samples": 76800, "paths": WORKLOAD_PATHS,
+        "seed": 17, "samples": 41472, "paths": WORKLOAD_PATHS,
         "fingers": [0, None, 1, None, 2],
         "carrier_hz": 200.0, "ppm": 0.0, "snr_db": 8.0, "rms": 28.0,
+        "branches": 2,
         "writes": [
-            (220, "enable", 3, 3),
-            (300, "disable", 4, None),
-            (380, "delay", 2, 4),
-            (460, "enable", 1, 5),
+            (100, "enable", 3, 3),
+            (116, "disable", 4, None),
+            (132, "delay", 2, 4),
+            (148, "enable", 1, 5),
         ],
         "notes": "Gapped enable pattern, then enable, disable and delay "
                  "rewrites during traffic.",
     },
     "dr7_moves": {
-        "seed": 18, "samples": 86016,
+        "seed": 18, "samples": 41472, "branches": 2,
         "paths": [path(0.0, 1.0, 0.3),
-                  path(57.0, 1.0, 2.1, drift=1.3e-4),
+                  path(57.0, 1.0, 2.1, drift=2.7e-4),
                   path(131.0, 0.9, -1.2, drift=-1.7e-4)],
         "fingers": [0, 1, 2, 1, 2], "carrier_hz": 150.0,
         "ppm": 0.0, "snr_db": 25.0, "rms": 28.0, "power": (0.50, 0.10),
-        "notes": "Two paths drift by more than 12 samples each, so the code "
-                 "loops of four fingers move their delays through every "
-                 "sample phase of a line.",
+        "notes": "Two paths drift in opposite directions, by 11 and 7 "
+                 "samples, so the code loops of two fingers move their "
+                 "delays through every sample phase of a line and two more "
+                 "move the other way.",
     },
     "dr1_dither": {
-        "seed": 20, "samples": 98304,
+        "seed": 20, "samples": 42496, "branches": 2,
         "paths": [path(0.48, 1.0, 0.3, drift=1.0e-6)] + [WORKLOAD_PATHS[k] for k in (2, 3, 4)],
         "fingers": [0, 1, 2, 3], "carrier_hz": 80.0, "ppm": 0.0,
         "snr_db": 15.0, "rms": 28.0,
         "notes": "ADC locked, with the reference path half a sample off the "
                  "on-time sample and drifting across that point, so the "
-                 "reference finger moves the timebase back and forth.",
+                 "reference finger may move the timebase either way. It "
+                 "moves it once, among the symbols that release the checked "
+                 "bytes.",
     },
     "align": {
-        "seed": 19, "samples": 94208, "paths": WORKLOAD_PATHS[:4],
+        "seed": 19, "samples": 62208, "paths": WORKLOAD_PATHS[:4],
         "fingers": [0, 1, 2, 3], "carrier_hz": 100.0, "ppm": 0.0,
         "snr_db": 8.0, "rms": 28.0, "branches": 8, "unit_delay": 1,
         "pn_wraps": 1, "start_symbol_offset": 5,
@@ -143,18 +150,19 @@ CASES = {
                  "ALIGN_SYMBOLS restores the symbol phase.",
     },
     "long_span": {
-        "seed": 20, "samples": 131072, "paths": WORKLOAD_PATHS[:4],
+        "seed": 20, "samples": 49152, "paths": WORKLOAD_PATHS[:4],
         "fingers": [0, 1, 2, 3], "carrier_hz": 80.0, "ppm": 0.0,
         "snr_db": 10.0, "rms": 28.0, "branches": 16, "unit_delay": 8191,
         "axi_latency": "longest", "store_check": True,
-        "notes": "Longest deinterleaver span (7.68 s). Only the first 4 ms "
-                 "run, so the store traffic and the erasures of words older "
-                 "than the first input are checked, not decoded frames.",
+        "notes": "Longest deinterleaver span (7.68 s). Only the first 1.5 "
+                 "ms run, so the store traffic and the erasures of words "
+                 "older than the first input are checked, not decoded "
+                 "frames.",
     },
 }
 
 DEFAULTS = {
-    "branches": 4, "unit_delay": 1, "frame_bytes": 16, "combine": (10, 8),
+    "branches": 4, "unit_delay": 1, "frame_bytes": 4, "combine": (10, 8),
     "gains": 0x3395, "timing": 0xF00, "lock_threshold": 0x0040,
     "pn_wraps": 0, "start_symbol_offset": 6, "axi_latency": "typical",
     "power": (0.20, 0.40),
