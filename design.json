@@ -96,7 +96,7 @@
     "seconds": 48,
     "plusargs": [
       "+test=workload",
-      "+test=rate98 +index_offset=DF80",
+      "+test=rate98 +index_offset=DFA0",
       "+test=resets",
       "+test=dr1_offset +dr1_sign=slow",
       "+test=dr1_offset +dr1_sign=fast",

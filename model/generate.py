@@ -46,7 +46,7 @@ WORKLOAD_PATHS = [
 
 CASES = {
     "workload": {
-        "seed": 11, "samples": 47360, "paths": WORKLOAD_PATHS[:5],
+        "seed": 11, "samples": 43264, "paths": WORKLOAD_PATHS[:5],
         "fingers": [0, 1, 2, 3, 4], "carrier_hz": 250.0, "ppm": 0.0,
         "snr_db": 10.0, "rms": 28.0,
         "notes": "All five fingers on five paths of a satellite and "
@@ -54,9 +54,9 @@ CASES = {
                  "clock.",
     },
     "rate98": {
-        "seed": 12, "samples": 47360, "paths": WORKLOAD_PATHS[:5],
+        "seed": 12, "samples": 37376, "paths": WORKLOAD_PATHS[:5],
         "fingers": [2, 1, 0, 3, 4], "carrier_hz": -180.0, "ppm": 0.0,
-        "snr_db": 10.0, "rms": 28.0, "clk_core_mhz": 98.304,
+        "snr_db": 10.0, "rms": 28.0, "clk_core_mhz": 98.304, "branches": 2,
         "timing": 0xF02,
         "notes": "Core clock at exactly six cycles per chip, ADC locked. "
                  "Finger 2 holds the strongest path and is the reference "
@@ -80,7 +80,7 @@ CASES = {
                  "symbols that release the checked bytes.",
     },
     "dr2_fullscale": {
-        "seed": 15, "samples": 41472, "paths": [path(0.0, 1.0, 0.6)],
+        "seed": 15, "samples": 37376, "paths": [path(0.0, 1.0, 0.6)],
         "fingers": [0] * 5, "carrier_hz": 90.0, "ppm": 0.0,
         "snr_db": 20.0, "rms": 72.0, "combine": (19, 5), "branches": 2,
         "notes": "Every finger on the same single path at full-scale input.",
@@ -105,27 +105,27 @@ CASES = {
                  "restarted once its whole window holds samples.",
     },
     "dr4_enable": {
-        "seed": 17, "samples": 41472, "paths": WORKLOAD_PATHS,
+        "seed": 17, "samples": 37376, "paths": WORKLOAD_PATHS,
         "fingers": [0, None, 1, None, 2],
         "carrier_hz": 200.0, "ppm": 0.0, "snr_db": 8.0, "rms": 28.0,
         "branches": 2,
         "writes": [
-            (100, "enable", 3, 3),
-            (116, "disable", 4, None),
-            (132, "delay", 2, 4),
-            (148, "enable", 1, 5),
+            (68, "enable", 3, 3),
+            (84, "disable", 4, None),
+            (100, "delay", 2, 4),
+            (116, "enable", 1, 5),
         ],
         "notes": "Gapped enable pattern, then enable, disable and delay "
                  "rewrites during traffic.",
     },
     "dr7_moves": {
-        "seed": 18, "samples": 41472, "branches": 2,
+        "seed": 18, "samples": 37376, "branches": 2,
         "paths": [path(0.0, 1.0, 0.3),
                   path(57.0, 1.0, 2.1, drift=2.7e-4),
                   path(131.0, 0.9, -1.2, drift=-1.7e-4)],
         "fingers": [0, 1, 2, 1, 2], "carrier_hz": 150.0,
         "ppm": 0.0, "snr_db": 25.0, "rms": 28.0, "power": (0.50, 0.10),
-        "notes": "Two paths drift in opposite directions, by 11 and 7 "
+        "notes": "Two paths drift in opposite directions, by 10 and 6 "
                  "samples, so the code loops of two fingers move their "
                  "delays through every sample phase of a line and two more "
                  "move the other way.",
@@ -142,7 +142,7 @@ CASES = {
                  "bytes.",
     },
     "align": {
-        "seed": 19, "samples": 62208, "paths": WORKLOAD_PATHS[:4],
+        "seed": 19, "samples": 58112, "paths": WORKLOAD_PATHS[:4],
         "fingers": [0, 1, 2, 3], "carrier_hz": 100.0, "ppm": 0.0,
         "snr_db": 8.0, "rms": 28.0, "branches": 8, "unit_delay": 1,
         "pn_wraps": 1, "start_symbol_offset": 5,
@@ -327,7 +327,11 @@ def first_clean_bit(case, start_chip):
     filter_symbols = 1 << ((case["gains"] >> 12) & 0xF)
     window_symbols = -(-(max(delays) + 2) // 128)
     settled = start_chip // CHIPS_PER_SYMBOL + window_symbols + 2 + filter_symbols
-    return settled + 64
+
+    # Five constraint lengths (K = 7) let the decoder's survivors forget the
+    # symbols of unsettled fingers. An exact case keeps the decoder's errors,
+    # whose path metrics reach further back, so it waits 64 symbols.
+    return settled + (64 if case["exact"] else 35)
 
 
 def expected_bytes(case, decoded, channel_data, receiver, start_chip):
