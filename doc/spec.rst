@@ -1035,7 +1035,7 @@ they use are listed below.
 Run             Case                Checks
 ==============  ==================  ========================================================================
 workload        workload            Bytes bit-exact, FIGURE chip_cycles from CHIP_CYCLES_MAX, FIGURE delay_spread_cycles, activity for power
-rate98          rate98              clk_core at 98.304 MHz (6 cycles per chip), symbol index started near 0xDE80, bytes bit-exact, no FIFO or strobe overrun
+rate98          rate98              clk_core at 98.304 MHz (6 cycles per chip), symbol index started at 0xDFA0, bytes bit-exact, no FIFO or strobe overrun
 resets          workload            Each reset alone in mid-traffic and all together at minimum length, random start, access in the first cycle after each release, then the phases of dr6_ring_reset and dr5_axi_reset on one stream
 dr1_offset      dr1_slow, dr1_fast  ADC 20 ppm slow and fast, bytes bit-exact, no strobe overrun, FIGURE delay_spread_cycles (section 4.1)
 dr1_dither      dr1_dither          Reference path at a sample boundary with the ADC locked, bytes bit-exact, FIGURE delay_spread_cycles (section 4.1)
@@ -1049,7 +1049,7 @@ align           align               Stimulus starts mid-frame at branch 5, ALIGN
 long_span       long_span           B = 16 and U = 8,191 (1,966,128 symbols) with 512-cycle AXI latency, burst addresses and erasures
 ==============  ==================  ========================================================================
 
-The long_span run covers 4 ms of a 7.68 s span, because a run that reaches
+The long_span run covers 1.5 ms of a 7.68 s span, because a run that reaches
 the end of the span would simulate for hours, and a store filled before the
 run cannot shorten it, since the block erases every word stored before its
 first input (section 2.7). The run checks that the write and read burst
@@ -1116,11 +1116,21 @@ and 60, and six further codes of random traffic, all scrambled by the two PN
 sequences. The paths have the gap-filler delays of each case, a triangular
 chip pulse, a carrier offset of up to 250 Hz and white noise, and the ADC rate
 offset is applied to the signal so that clk_adc stays at its nominal period.
-The reference path of every case but one sits on a whole sample, so the
-reference finger does not move unless the ADC rate is offset. In dr1_dither it
-starts 0.48 sample off and drifts by 10^-6 sample per sample, so the 3:1 rule
-moves the timebase four times, back and forth. Cases use fingers 0 to 4
-and hold 67,584 to 131,072 samples (2.1 to 4.0 ms). The first expected frame
-of a channel starts at least 64 symbols after the last finger has settled, so
+The reference path of every case but two sits on a whole sample, so the
+reference finger does not move unless the ADC rate is offset. In dr1_fast it
+starts 0.2 sample early, which puts its one move among the symbols that
+release the checked bytes. In dr1_dither it starts 0.48 sample off and drifts
+by 10^-6 sample per sample, so the 3:1 rule may move the timebase either way,
+and it moves it once among those symbols. Cases use fingers 0 to 4 and 4-byte
+frames. The first expected frame of a channel starts at least 35 symbols
+(five constraint lengths of the code) after the last finger has settled, so
 the comparison does not depend on what a finger reads before its window has
-filled.
+filled. The exact case dr3_short_span keeps the decoder's errors, whose path
+metrics reach further back, and waits 64 symbols. A case ends once two whole
+frames of every channel have left, or once its timebase move has passed
+among the symbols that release the checked bytes. The cases therefore hold
+37,376 to 58,112 samples (1.1 to 1.8 ms), and the run time goes mostly to
+the pipeline delay of section 4.1. The runs whose check does not depend on
+the branch count (rate98, dr1_slow, dr1_dither, dr2_fullscale, dr4_enable
+and dr7_moves) use B = 2 and U = 1, whose delay is 46 symbols shorter than
+that of B = 4.
