@@ -1116,21 +1116,20 @@ and 60, and six further codes of random traffic, all scrambled by the two PN
 sequences. The paths have the gap-filler delays of each case, a triangular
 chip pulse, a carrier offset of up to 250 Hz and white noise, and the ADC rate
 offset is applied to the signal so that clk_adc stays at its nominal period.
-The reference path of every case but two sits on a whole sample, so the
-reference finger does not move unless the ADC rate is offset. In dr1_fast it
-starts 0.2 sample early, which puts its one move among the symbols that
-release the checked bytes. In dr1_dither it starts 0.48 sample off and drifts
-by 10^-6 sample per sample, so the 3:1 rule may move the timebase either way,
-and it moves it once among those symbols. Cases use fingers 0 to 4 and 4-byte
-frames. The first expected frame of a channel starts at least 35 symbols
-(five constraint lengths of the code) after the last finger has settled, so
-the comparison does not depend on what a finger reads before its window has
-filled. The exact case dr3_short_span keeps the decoder's errors, whose path
-metrics reach further back, and waits 64 symbols. A case ends once two whole
-frames of every channel have left, or once its timebase move has passed
-among the symbols that release the checked bytes. The cases therefore hold
-37,376 to 58,112 samples (1.1 to 1.8 ms), and the run time goes mostly to
-the pipeline delay of section 4.1. The runs whose check does not depend on
-the branch count (rate98, dr1_slow, dr1_dither, dr2_fullscale, dr4_enable
-and dr7_moves) use B = 2 and U = 1, whose delay is 46 symbols shorter than
-that of B = 4.
+The reference path of every case but one sits on a whole sample, so the
+reference finger does not move unless the ADC rate is offset. In dr1_dither it
+starts 0.48 sample off and drifts by 10^-6 sample per sample, so the 3:1 rule
+may move the timebase either way. The length of each case that moves the
+timebase is chosen so that a move falls among the symbols that release its
+checked bytes, once in dr1_fast and dr1_dither and twice in dr1_slow. Cases
+use fingers 0 to 4 and 4-byte frames. The first expected frame of a channel
+starts at least 35 symbols (five constraint lengths of the code) after the
+last finger has settled, so the comparison does not depend on what a finger
+reads before its window has filled. The exact case dr3_short_span keeps the
+decoder's errors, whose path metrics reach further back, and waits 64 symbols.
+A case ends soon after two whole frames of every channel have left. The cases
+therefore hold 37,376 to 58,112 samples (1.1 to 1.8 ms), and the run time goes
+mostly to the pipeline delay of section 4.1. The runs whose check does not
+depend on the branch count (rate98, the two dr1_offset cases, dr1_dither,
+dr2_fullscale, dr4_enable and dr7_moves) use B = 2 and U = 1, whose delay is
+46 symbols shorter than that of B = 4.
