@@ -101,7 +101,7 @@
       "+test=dr1_offset +dr1_sign=slow",
       "+test=dr1_offset +dr1_sign=fast",
       "+test=dr2_fullscale",
-      "+test=dr3_short_span +write_stall_symbols=64",
+      "+test=dr3_short_span +write_stall_symbols=272",
       "+test=dr4_enable",
       "+test=dr7_moves",
       "+test=align",
