@@ -1049,6 +1049,13 @@ align           align               Stimulus starts mid-frame at branch 5, ALIGN
 long_span       long_span           B = 16 and U = 8,191 (1,966,128 symbols) with 512-cycle AXI latency, burst addresses and erasures
 ==============  ==================  ========================================================================
 
+After its bytes the dr3_short_span run holds every write burst at its first
+beat for 272 symbols (+write_stall_symbols=272). The held bursts are far later
+than the deinterleaver hides, so their words must leave as erasures with
+deint_underrun set, and no read may overtake its write. The hold exceeds 256
+symbols, so that the distance from the last written symbol to the newest one
+also takes values with bit 8 set.
+
 The long_span run covers 1.5 ms of a 7.68 s span, because a run that reaches
 the end of the span would simulate for hours, and a store filled before the
 run cannot shorten it, since the block erases every word stored before its
