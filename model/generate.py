@@ -83,9 +83,9 @@ CASES = {
         "notes": "Every finger on the same single path at full-scale input.",
     },
     "dr3_short_span": {
-        "seed": 16, "samples": 43008, "paths": WORKLOAD_PATHS[:3],
+        "seed": 16, "samples": 45056, "paths": WORKLOAD_PATHS[:3],
         "fingers": [0, 1, 2], "carrier_hz": 60.0, "ppm": 0.0,
-        "snr_db": -7.0, "rms": 28.0, "branches": 1, "unit_delay": 0,
+        "snr_db": -7.5, "rms": 28.0, "branches": 1, "unit_delay": 0,
         "axi_latency": "longest", "combine": (10, 7),
         "exact": True,
         "writes": [
