@@ -93,7 +93,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 48,
+    "seconds": 59,
     "plusargs": [
       "+test=workload",
       "+test=rate98 +index_offset=DFA0",
