@@ -1043,7 +1043,7 @@ they use are listed below.
 Run             Case                Checks
 ==============  ==================  ========================================================================
 workload        workload            Bytes bit-exact, FIGURE chip_cycles from CHIP_CYCLES_MAX, FIGURE delay_spread_cycles, activity for power
-rate98          rate98              clk_core at 98.304 MHz (6 cycles per chip), symbol index started near 0xDE80, bytes bit-exact, no FIFO or strobe overrun
+rate98          rate98              clk_core at 98.304 MHz (6 cycles per chip), symbol index started at 0xDFA0, bytes bit-exact, no FIFO or strobe overrun
 resets          workload            Each reset alone in mid-traffic and all together at minimum length, random start, access in the first cycle after each release, then the phases of dr6_ring_reset and dr5_axi_reset on one stream, then frequency word 0 in each finger switched on after a core reset with the ADC held in reset, and SYMBOL_INDEX after sample 0 alone and after sample 1
 dr1_offset      dr1_slow, dr1_fast  ADC 20 ppm slow and fast, bytes bit-exact, no strobe overrun, FIGURE delay_spread_cycles (section 4.1)
 dr1_dither      dr1_dither          Reference path at a sample boundary with the ADC locked, bytes bit-exact, FIGURE delay_spread_cycles (section 4.1)
@@ -1057,7 +1057,14 @@ align           align               Stimulus starts mid-frame at branch 5, ALIGN
 long_span       long_span           B = 16 and U = 8,191 (1,966,128 symbols) with 512-cycle AXI latency, burst addresses and erasures
 ==============  ==================  ========================================================================
 
-The long_span run covers 4 ms of a 7.68 s span, because a run that reaches
+After its bytes the dr3_short_span run holds every write burst at its first
+beat for 272 symbols (+write_stall_symbols=272). The held bursts are far later
+than the deinterleaver hides, so their words must leave as erasures with
+deint_underrun set, and no read may overtake its write. The hold exceeds 256
+symbols, so that the distance from the last written symbol to the newest one
+also takes values with bit 8 set.
+
+The long_span run covers 1.5 ms of a 7.68 s span, because a run that reaches
 the end of the span would simulate for hours, and a store filled before the
 run cannot shorten it, since the block erases every word stored before its
 first input (section 2.7). The run checks that the write and read burst
@@ -1127,8 +1134,17 @@ offset is applied to the signal so that clk_adc stays at its nominal period.
 The reference path of every case but one sits on a whole sample, so the
 reference finger does not move unless the ADC rate is offset. In dr1_dither it
 starts 0.48 sample off and drifts by 10^-6 sample per sample, so the 3:1 rule
-moves the timebase four times, back and forth. Cases use fingers 0 to 4
-and hold 67,584 to 131,072 samples (2.1 to 4.0 ms). The first expected frame
-of a channel starts at least 64 symbols after the last finger has settled, so
-the comparison does not depend on what a finger reads before its window has
-filled.
+may move the timebase either way. The length of each case that moves the
+timebase is chosen so that a move falls among the symbols that release its
+checked bytes, once in dr1_fast and dr1_dither and twice in dr1_slow. Cases
+use fingers 0 to 4 and 4-byte frames. The first expected frame of a channel
+starts at least 35 symbols (five constraint lengths of the code) after the
+last finger has settled, so the comparison does not depend on what a finger
+reads before its window has filled. The exact case dr3_short_span keeps the
+decoder's errors, whose path metrics reach further back, and waits 64 symbols.
+A case ends soon after two whole frames of every channel have left. The cases
+therefore hold 37,376 to 58,112 samples (1.1 to 1.8 ms), and the run time goes
+mostly to the pipeline delay of section 4.1. The runs whose check does not
+depend on the branch count (rate98, the two dr1_offset cases, dr1_dither,
+dr2_fullscale, dr4_enable and dr7_moves) use B = 2 and U = 1, whose delay is
+46 symbols shorter than that of B = 4.
