@@ -608,9 +608,9 @@ sample, and d saturates in a period whose on-time sample lies more than one
 sample from the peak. The last happens when the fraction of chip_position
 crosses a whole sample just after a move, as once in dr1_slow, and when the
 step offset left by the moves of a dithering path slips chip_position by
-one sample, as for about 64 symbols in dr1_dither. The fit averages the
+one sample, as for about 64 symbols in the earlier, longer dr1_dither. The fit averages the
 first two over the estimates since reset. A saturated estimate is short by
-up to half a sample, and the five such estimates of dr1_dither moved the fit
+up to half a sample, and the five such estimates of that case moved the fit
 by 0.1 sample before the clamp of section 2.3, which bounds each of them to
 a quarter sample. In the model the release position wanders by 0.04 to 0.11
 sample (0.12 to 0.35 core cycles) against the reference instants over the
@@ -686,6 +686,26 @@ delays of every channel in workload, rate98 and dr1_dither. In dr1_slow and
 dr1_fast it does so only with a slightly later release position (section
 10). In rate98 the sample period is exactly 3 cycles, so the phase does not
 change between bytes and each channel has one value.
+
+The figures above were measured on the longer cases. The cases were then
+shortened (commit c37a977), and rate98 and the three offset cases now run at
+B = 2, so their delays are 46 symbols shorter. On the shortened cases the
+testbench holds every byte to the range of section 4.1 and measured the
+figures below (commit c37a977). In the shortened dr1_dither the reference
+path moves the timebase once among the symbols that release the checked
+bytes, and no case moves it back and forth within them. The longer case
+moved it back and forth only before its first checked byte, so that
+behaviour was not measured there either.
+
+=============  ======  =================  ================  =================  ================
+Case           Spread  Channel 0 formula  Measured          Channel 2 formula  Measured
+=============  ======  =================  ================  =================  ================
+workload       1       84,483.93          84,484 to 84,485  84,670.19          84,670 to 84,671
+rate98         0       66,046.50          66,047            66,210.50          66,211
+dr1_slow       1       69,858.68          69,858 to 69,859  70,044.94          70,044 to 70,045
+dr1_fast       1       69,858.57          69,858 to 69,859  70,044.83          70,044 to 70,045
+dr1_dither     0       69,858.63          69,859            70,044.88          70,045
+=============  ======  =================  ================  =================  ================
 
 
 5. Alignment
@@ -1002,8 +1022,9 @@ The points below are known limits of the design as specified.
 * The release position still wanders by up to 0.11 sample (0.35 core
   cycles) in the model, and both instants of a delay are counted in whole
   cycles, so a case meets the one-cycle limit only with a chance of about
-  one less that wander (section 4.2). Every bench run meets it at commit
-  7b2d42d, and one of six seeds of dr1_slow exceeds it in the model.
+  one less that wander (section 4.2). Every bench run meets it at commits
+  7b2d42d and c37a977, and one of six seeds of dr1_slow exceeds it in the
+  model.
 * The delays of dr1_slow and dr1_fast follow from the path of section 4.1
   only if the RTL's release position lies later than the model's, by at
   least 0.02 sample in dr1_slow and 0.003 sample in dr1_fast when the
@@ -1023,7 +1044,8 @@ The points below are known limits of the design as specified.
 * The code loop's 3:1 rule has no hysteresis and follows only paths whose
   pilot stands about 10 dB over noise and interference in one symbol
   (section 2.5.6). A reference finger that moves back and forth no longer
-  steps the delay (section 4.2).
+  steps the delay in the model (section 4.2), but no bench run moves the
+  timebase back and forth among the bytes that it measures (section 4.3).
 
 
 11. Test Plan
