@@ -71,7 +71,11 @@ def main():
         top.shapes(drawing_layer).insert(shapes)
         copied += shapes.size()
 
-    layout.write(arguments.out)
+    # Zero timestamps, so that a rebuild of the same layout gives the same
+    # file and the hand-off manifest's checksum holds
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"{arguments.out}: top cell {top.name}, {top.child_instances()} instances, "
           f"{copied} pin shapes copied to datatype {DRAWING_DATATYPE}")
 
