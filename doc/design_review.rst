@@ -8,7 +8,7 @@ failing case worked through the plan, and the plan was fixed before the RTL
 was written. Four further cases were raised against the fixed plan. The demod
 Specification gives a rule for three of them and keeps the fourth as an open
 point. Findings DR-13 to DR-20 came later, against the frozen design and its
-layout, and run 11 is the whole sign-off run of the final layout. Each row names the test or
+layout, and run 13 is the whole sign-off run of the final layout. Each row names the test or
 run that covers the finding, where bench runs are named as in the
 specification's test plan.
 

@@ -17,8 +17,10 @@ the manifest names each of them with its size and SHA-256.
 ========
 
 The hand-off set is listed below. The views are built from the final layout,
-run 11. The sizes below are those of the run 9 build, and the manifest gives
-those of run 11.
+run 11, which runs 12 and 13 rebuilt with an identical DEF. The sizes below
+are those of the run 9 build, and the manifest gives those of run 13. The
+merged GDS carries no timestamps, so a rebuild of the layout gives the same
+file and the manifest's checksum.
 
 ===============================  ===========  =========  =======================================================
 File                             Kept in      Size       Content
@@ -210,8 +212,8 @@ models on 642.
 ``make handoff-check-faults`` runs each check on a damaged view and passes
 only if the check fails with the expected message. The damaged views are
 listed below with the messages that the views of run 6 gave, where every one
-was caught. It was run again on the final views of run 11 and caught all
-eight.
+was caught. It was run again on the final views of run 11 and of run 13
+and caught all eight both times.
 
 ================================================  =====================================================
 Damage                                            Message

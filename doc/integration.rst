@@ -19,10 +19,11 @@ ports and registers in the demod Ports, Ring Packets and Registers document.
 
 The figures that depend on the layout are taken from run 11, the final
 layout, and from the sign-off run made on it, unless a section names
-another run. The port timing tables of section 4 and the power figures of
-section 7 are those of earlier runs, as named there. The block is not
-signed off, and the open items are listed in section 13. The physical
-figures are listed below.
+another run. Runs 12 and 13 rebuilt the same layout, with an identical
+final DEF, and their figures of timing, clocks and rules equal those of run
+11. The port timing tables of section 4 are those of earlier runs, as named
+there. The block is signed off by run 13, and the open items are listed in
+section 13. The physical figures are listed below.
 
 ====================================  ==============================================
 Item                                  Value
@@ -362,17 +363,19 @@ SRAM drop onto its vccd1 and vssd1 rings.
 
 The static IR budget is 2% per rail. The IR analysis feeds every met5 strap
 only at its west and east ends, as the chip does, rather than along its whole
-length. The figures below come from the sign-off of run 11.
+length. The figures below come from the sign-off of run 13, whose workload
+run is the shortened one of the test plan. Clock buffers and gates count
+the clkbuf, clkinv and clock gate cells of the power report.
 
 =======================  =====================================================
-Figure                   Run 11
+Figure                   Run 13
 =======================  =====================================================
-Total power              175.0 mW at tt_025C_1v80 with the workload's activity
-Logic and clock tree     103.6 mW
-Clock buffers and gates  43.2 mW
+Total power              172.8 mW at tt_025C_1v80 with the workload's activity
+Logic and clock tree     101.4 mW
+Clock buffers and gates  43.4 mW
 SRAMs                    71.4 mW, 4 mW of it per macro by assumption
 Leakage                  0.15 mW
-Static IR drop, worst    0.68% (12.2 mV), the larger of VPWR and VGND
+Static IR drop, worst    0.66% (12.0 mV), the larger of VPWR and VGND
 =======================  =====================================================
 
 The activity comes from a simulation of the netlist without cell delays, so
@@ -582,7 +585,7 @@ Delay at an ADC offset    1 cycle, 2 with a chance    Every bench run holds 1 cy
 clk_core insertion delay  6.34 ns at ss               Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
 Counter wrap              design rule                 B must divide 2^24 and FRAME_BYTES 8,192, so a 188-byte packet cannot be marked by out_frame across the wrap of bits 15:0 of the index
 Restart of the store      design rule                 After a restart the deinterleaver erases every word stored before it, so at a span of several seconds nothing is decoded for the first span, and no simulation reaches the end of the longest span
-Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6)
+Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6). No bench run moves the timebase back and forth among the bytes whose delay it measures (section 4.3 there)
 Absolute delay            1/8 sample of tolerance     The bench holds each channel's delay to the formula of the demod Specification, section 4.1, with the release position within 1/8 sample (0.40 cycle). The 20 ppm runs need a release position about 0.02 sample later than the model's, which is unexplained
 SRAM timing               estimates                   Typical-only views under a 10% derate (section 10)
 PN sequences              project's values            The System E polynomials, seeds and period are not available to the project, and firmware enters them (demod Ports, Ring Packets and Registers, section 3.2)

@@ -29,12 +29,14 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 9    Final run                   sign-off   5        +0.17     0         +0.09      0         21   1.25 mm2
 10   Final run                   sign-off   5        +0.06     0         +0.07      0         0    1.24 mm2
 11   Release run                 sign-off   5        +0.20     0         +0.09      0         0    1.26 mm2
+12   Sign-off of the release     sign-off   5        +0.20     0         +0.09      0         0    1.26 mm2
+13   Sign-off of the release     sign-off   5        +0.20     0         +0.09      0         0    1.26 mm2
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
 which prices wires by fan-out and repairs nothing, so its slack only ranks
 paths. Run 2 gives the placed hold before the clock tree is built, with ideal
-clocks. Runs 4 to 11 give the sign-off command's own figures, with
+clocks. Runs 4 to 13 give the sign-off command's own figures, with
 extracted parasitics in both modes at every corner, runs 7 and 8 from the
 layout checks alone. The DRC column of runs 4 and 9 is the kit's deck on
 the GDS, the others the router's check. Cell area counts standard cells
@@ -81,3 +83,7 @@ A record of its own is kept for each run that decided something:
   specification within 1/8 sample, the frequency word read after a core
   reset, the symbol index after samples 0 and 1 alone, and why six
   survivors still live.
+* Sign-off of the release (runs 12 and 13): the bench's C++ built in 3
+  minutes in place of 47, the shortened cases, the mutant draw on the new
+  checks, the GDS without timestamps, and the two clean-checkout runs that
+  say SIGNOFF PASS.

@@ -10,7 +10,7 @@ demod,exceptions,26
 demod,hold_slack_ns,0.091914
 demod,max_delays_ns,49.615
 demod,period_ns,9.615
-demod,power_mw,174.975
+demod,power_mw,172.771
 demod,setup_slack_ns,0.203416
 demod,synth_cells,95903
 demod,timed_endpoints,105663
