@@ -151,8 +151,13 @@ The GDS of run 12 had the same size as that of run 11 but another
 checksum, because the merge wrote the time of writing into every cell. The
 merge now writes no timestamps (commit e92a859). Two builds of the same
 layout then gave the same file, and the layout diff found no difference in
-geometry from the earlier GDS, and the clone of run 13 built the same GDS,
-byte for byte, as the working tree. The hand-off views were built again from
+geometry from the earlier GDS. The clone of run 13 built the same GDS, byte
+for byte, as the working tree. That clone rebuilt every committed
+view of ``handoff/`` identically, and only the manifest, which names the
+commit, differed. The manifest was then built again in the working tree
+and names run 13. ``make handoff-check`` passed on the views (models within
+8.1, 4.3 and 2.1 ps), and ``make handoff-check-faults`` caught 8 of 8
+damaged views. The hand-off views were built again from
 the run 13 layout and the manifest now names that run.
 
 6. Failed or not checked
