@@ -157,8 +157,7 @@ view of ``handoff/`` identically, and only the manifest, which names the
 commit, differed. The manifest was then built again in the working tree
 and names run 13. ``make handoff-check`` passed on the views (models within
 8.1, 4.3 and 2.1 ps), and ``make handoff-check-faults`` caught 8 of 8
-damaged views. The hand-off views were built again from
-the run 13 layout and the manifest now names that run.
+damaged views.
 
 6. Failed or not checked
 ========================
