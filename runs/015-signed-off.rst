@@ -143,6 +143,9 @@ run 11 survivors). On the merged bench the draw caught 26 of 30 in all and
 0, 9, 25 and 28 in all and 101 and 103 in control, each with its reason in
 that record. The draw took 10 minutes at 12 threads with the bench, so CI
 now runs it beside the bench and its coverage.
+A run of ``.ci/run`` from a clean clone with an empty HOME (commit 2b3b3cd)
+then passed all 15 steps in 35 minutes at 8 threads, 13.5 of them for the
+bench, coverage and the draw.
 
 5. Hand-off
 ===========
