@@ -92,6 +92,7 @@ include mk/checks.mk
 include mk/handoff.mk
 include tools/equiv.mk
 include mk/clock.mk
+include mk/eco.mk
 include mk/signoff.mk
 
 floorplan: $(FLOW_DIR)/6_scan_swap.odb
