@@ -25,3 +25,15 @@ $(ECO_DIR)/design.json: $(call hash,$(ECO_PATCHES) $(BASE_SOURCES) scripts/eco_d
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) --out $@
 
 eco-sources: $(ECO_DIR)/design.json
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+
+ECO_NETLIST = $(ECO_DIR)/synth/demod.v
+
+$(ECO_NETLIST): $(ECO_DIR)/design.json $(call hash,tools/synth.tcl constraints/func.sdc) $(VIEWS)
+	@mkdir -p $(dir $@) $(ECO_DIR)/logs
+	$(SYNTH) demod $(ECO_SRC)/rtl/files.f $(dir $@) > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -30 $(ECO_DIR)/logs/synth.log; exit 1)
+
+eco-synth: $(ECO_NETLIST)
