@@ -4,7 +4,7 @@
 
 .PHONY: eco-sources eco-synth
 
-ECO_DIR      = build/eco
+ECO_DIR      = build/eco12
 ECO_SRC      = $(ECO_DIR)/src
 ECO_PATCHES  = eco/rtl.patch eco/bench.patch
 BASE_SOURCES = design.json rtl/files.f tb/files.f $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v)
