@@ -13,7 +13,16 @@
      .rst_n          (unit_rst_n[RESET_VITERBI]),
 --- a/rtl/output_stage.sv
 +++ b/rtl/output_stage.sv
-@@ -42,10 +42,10 @@
+@@ -31,6 +31,8 @@
+   localparam int DEPTH          = 8;
+   localparam int ENTRY_WIDTH    = 11;
+   localparam int DIVIDE_STEPS   = 13;
++  localparam int DISTANCE_STEPS = 11;
++  localparam int SCALE_STEP     = 12;
+   localparam int FIRST_STEP     = DIVIDE_STEPS + 1;
+   localparam int LAST_STEP      = DIVIDE_STEPS + 4;
+   localparam int RELEASE_DELAY  = 152;
+@@ -42,10 +44,10 @@
    // ==========================================================================
    // Block sequence
    // ==========================================================================
@@ -28,7 +37,7 @@
    logic       busy;
    logic [4:0] step;
    logic       dividing;
-@@ -70,8 +70,18 @@
+@@ -70,29 +72,89 @@
    assign holding     = busy && step > 5'(FIRST_STEP);
  
    // ==========================================================================
@@ -42,19 +51,27 @@
 +  // often its low bits wrap. The first block of a channel after a reset or
 +  // after a new FRAME_BYTES value anchors as if both were 0.
 +  //
-+  // Steps 1 to 13 reduce the byte distance |d / 8| modulo FRAME_BYTES one
-+  // bit at a time, and the last of them adds the result to the channel's
-+  // position or subtracts it.
++  // Steps 1 to 11 reduce the block distance |d / 32| modulo FRAME_BYTES one
++  // bit at a time, step 12 multiplies the remainder by the four bytes of a
++  // block, and step 13 adds it to the channel's position or subtracts it.
++  // Each step holds one reduction, or two in step 12, so that no path of
++  // the sequence is longer than a division step of release 1.1.
    logic        block_clock;
    logic [31:0] bits;
    logic [1:0]  channel;
-@@ -79,18 +89,51 @@
+-  logic [12:0] byte_index;
++  logic [10:0] block_count;
    logic [15:0] frame_length;
    logic [15:0] remainder;
    logic [16:0] partial;
 +  logic [15:0] division_remainder;
++  logic [16:0] double_once;
++  logic [15:0] remainder_once;
++  logic [16:0] double_twice;
++  logic [15:0] remainder_twice;
    logic [15:0] remainder_next;
    logic [15:0] position_next;
++  logic [15:0] position_wrapped;
    logic        frame_start;
  
 -  assign partial = {remainder, byte_index[12]};
@@ -80,37 +97,51 @@
 +  assign block_distance  = block_symbol[15:5] - (anchor ? 11'd0 : next_block[block_channel]);
 +  assign block_magnitude = block_distance[10] ? 11'(-block_distance) : block_distance;
 +
-+  assign partial            = {remainder, byte_index[12]};
++  assign partial            = {remainder, block_count[10]};
 +  assign division_remainder = partial >= {1'b0, frame_length} ? 16'(partial - {1'b0, frame_length})
 +                                                              : partial[15:0];
 +
++  assign double_once     = {remainder, 1'b0};
++  assign remainder_once  = double_once >= {1'b0, frame_length} ? 16'(double_once - {1'b0, frame_length})
++                                                               : double_once[15:0];
++  assign double_twice    = {remainder_once, 1'b0};
++  assign remainder_twice = double_twice >= {1'b0, frame_length} ? 16'(double_twice - {1'b0, frame_length})
++                                                                : double_twice[15:0];
++
 +  assign follow_base  = follow ? next_position[channel] : 16'd0;
-+  assign forward_sum  = {1'b0, follow_base} + {1'b0, division_remainder};
-+  assign backward_sum = {1'b0, follow_base} - {1'b0, division_remainder};
++  assign forward_sum  = {1'b0, follow_base} + {1'b0, remainder};
++  assign backward_sum = {1'b0, follow_base} - {1'b0, remainder};
  
-   assign position_next = remainder + 16'd1;
+-  assign position_next = remainder + 16'd1;
++  assign position_next    = remainder + 16'd1;
++  assign position_wrapped = position_next == frame_length ? 16'd0 : position_next;
  
    always_comb begin
 -    if (dividing) begin
 -      remainder_next = partial >= {1'b0, frame_length} ? 16'(partial - {1'b0, frame_length})
 -                                                       : partial[15:0];
-+    if (dividing && step != 5'(DIVIDE_STEPS)) begin
++    if (dividing && step <= 5'(DISTANCE_STEPS)) begin
 +      remainder_next = division_remainder;
++    end else if (dividing && step == 5'(SCALE_STEP)) begin
++      remainder_next = remainder_twice;
 +    end else if (dividing && backward) begin
 +      remainder_next = backward_sum[16] ? 16'(backward_sum + {1'b0, frame_length}) : backward_sum[15:0];
 +    end else if (dividing) begin
 +      remainder_next = forward_sum >= {1'b0, frame_length} ? 16'(forward_sum - {1'b0, frame_length})
 +                                                           : forward_sum[15:0];
      end else begin
-       remainder_next = position_next == frame_length ? 16'd0 : position_next;
+-      remainder_next = position_next == frame_length ? 16'd0 : position_next;
++      remainder_next = position_wrapped;
      end
-@@ -109,9 +152,13 @@
+   end
+ 
+@@ -109,18 +171,44 @@
      if (block_valid) begin
        bits         <= block_bits;
        channel      <= block_channel;
 -      byte_index   <= block_symbol[15:3];
 -      frame_length <= frame_bytes;
-+      byte_index   <= {block_magnitude, 2'b00};
++      block_count  <= block_magnitude;
 +      follow       <= !anchor;
 +      backward     <= block_distance[10];
        remainder    <= '0;
@@ -120,7 +151,10 @@
      end else begin
        remainder <= remainder_next;
        if (dividing) begin
-@@ -121,6 +168,28 @@
+-        byte_index <= {byte_index[11:0], 1'b0};
++        block_count <= {block_count[9:0], 1'b0};
+       end else begin
+         bits <= {bits[23:0], 8'd0};
        end
      end
    end
@@ -132,7 +166,7 @@
 +        next_block[c] <= block_symbol[15:5] + 11'd1;
 +      end
 +      if (busy && step == 5'(LAST_STEP) && channel == 2'(c)) begin
-+        next_position[c] <= remainder_next;
++        next_position[c] <= position_wrapped;
 +      end
 +    end
 +  end

@@ -37,3 +37,70 @@ $(ECO_NETLIST): $(ECO_DIR)/design.json $(call hash,tools/synth.tcl constraints/f
 	$(SYNTH) demod $(ECO_SRC)/rtl/files.f $(dir $@) > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -30 $(ECO_DIR)/logs/synth.log; exit 1)
 
 eco-synth: $(ECO_NETLIST)
+
+# ============================================================================
+# Patch cones
+# ============================================================================
+
+# Registers whose RTL the patch changes. Registers that only the patched
+# netlist has are added without being named here.
+ECO_CHANGED = u_viterbi.u_output.remainder* u_viterbi.u_output.frame_length*
+ECO_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+              $(foreach sram,$(SRAMS),$(MACRO_VIEWS)/$(sram).lib)
+ECO_PATCH   = $(ECO_DIR)/patch.txt
+
+$(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) $(call hash,scripts/eco_cones.py)
+	python3 scripts/eco_cones.py --base $(NETLIST) --new $(ECO_NETLIST) \
+	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) \
+	  $(foreach pattern,$(ECO_CHANGED),--changed '$(pattern)') --out $@
+
+# ============================================================================
+# ECO stages on the release 1.1 database
+# ============================================================================
+
+ECO_FLOW  = $(ECO_DIR)/flow
+ECO_START = $(FLOW_DIR)/final.odb
+ECO_ENV   = FLOW_DIR=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH)
+
+.PHONY: eco-frame eco-repair eco-layout eco-gds
+
+# The functional change, legalized and routed
+$(ECO_FLOW)/12_route.odb: $(call hash,flow/eco_frame.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_PATCH)) $(ECO_START)
+	@mkdir -p $(ECO_FLOW)/logs
+	$(ECO_ENV) $(PNR) flow/eco_frame.tcl > $(ECO_FLOW)/logs/12_eco_frame.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/12_eco_frame.log; exit 1)
+
+# Electrical and timing repair, by the release flow's own repair stage
+$(ECO_FLOW)/13_eco.odb: $(call hash,flow/eco.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_FLOW)/12_route.odb)
+	$(ECO_ENV) $(PNR) flow/eco.tcl > $(ECO_FLOW)/logs/13_eco.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/13_eco.log; exit 1)
+
+$(ECO_FLOW)/final.def: $(call hash,flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) $(ECO_FLOW)/13_eco.odb)
+	$(ECO_ENV) $(PNR) flow/finish.tcl > $(ECO_FLOW)/logs/finish.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/finish.log; exit 1)
+
+$(ECO_FLOW)/final.gds: $(call hash,scripts/gds_merge.py $(ECO_FLOW)/final.def)
+	$(PYTHON_EXE) scripts/gds_merge.py \
+	  --def  $(ECO_FLOW)/final.def \
+	  --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) \
+	  --out  $@ > $(ECO_FLOW)/logs/gds.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/gds.log; exit 1)
+
+eco-frame:  $(ECO_FLOW)/12_route.odb
+eco-repair: $(ECO_FLOW)/13_eco.odb
+eco-layout: $(ECO_FLOW)/final.def
+eco-gds:    $(ECO_FLOW)/final.gds
+
+# ============================================================================
+# Project checks on the ECO layout
+# ============================================================================
+
+# The same targets as for release 1.1, pointed at the ECO's layout, patched
+# RTL and own folders. eco-rule-report, for example, runs rule-report so.
+ECO_RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(ECO_SRC)/rtl/files.f 2>/dev/null)
+ECO_OVERRIDES = CHECK_DIR=$(ECO_DIR)/checks CHECK_DEF=$(ECO_FLOW)/final.def \
+                RULE_DATABASE=$(ECO_FLOW)/13_eco.odb SCAN_DATABASE=$(ECO_FLOW)/13_eco.odb \
+                CLOCK_DATABASE=$(ECO_FLOW)/13_eco.odb XCHECK_FILES=$(ECO_SRC)/rtl/files.f \
+                EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_FLOW)/final.v EQUIV_LIST=$(ECO_SRC)/rtl/files.f \
+                EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_SYNTH=$(ECO_NETLIST)
+
+eco-check eco-rule-report eco-clock-report eco-scan-shift eco-xcheck eco-equiv eco-equiv-damaged: eco-%: $(ECO_DIR)/design.json
+	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)
