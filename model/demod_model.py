@@ -445,9 +445,10 @@ class Receiver:
 def deinterleave(soft_words, first, last, branches, unit_delay):
     """Words in decoder order, keyed by the decoder's symbol index."""
     output = {}
-    for index in range(first, last + 1):
+    for offset in range(((last - first) & SYMBOL_MASK) + 1):
+        index = (first + offset) & SYMBOL_MASK
         branch = index % branches
-        source = index + branch * unit_delay * branches
+        source = (index + branch * unit_delay * branches) & SYMBOL_MASK
         if source in soft_words:
             output[index] = soft_words[source]
     return output
@@ -540,8 +541,9 @@ def smaller(a, b):
     return ((a - b) & 0xFF) >= 128
 
 
-def viterbi(words, channel):
-    """Decoded blocks of one channel: list of (T, 32 bits)."""
+def viterbi(words, channel, origin=0):
+    """Decoded blocks of one channel: list of (T, 32 bits), taking the words
+    in index order counted from origin."""
     states = np.arange(64)
     low = states % 32
     bit = states // 32
@@ -556,7 +558,7 @@ def viterbi(words, channel):
     blocks = []
     run_length = 0
     previous = None
-    for index in sorted(words):
+    for index in sorted(words, key=lambda index: (index - origin) & SYMBOL_MASK):
         soft = words[index][channel]
         s0 = int(soft[0])
         s1 = int(soft[1])
@@ -590,27 +592,115 @@ def viterbi(words, channel):
     return blocks
 
 
-def pack_bytes(blocks, channel, frame_bytes):
+# ----------------------------------------------------------------------------
+# Frame position of the output
+# ----------------------------------------------------------------------------
+
+INDEX_MASK = 0xFFFF
+
+
+def block_start(index):
+    """Index of the first bit of the block decoded at word index."""
+    return (index - VITERBI_LAG) & SYMBOL_MASK
+
+
+def first_block_start(settings):
+    """First bit of the first block after a core reset. The combiner releases
+    index ALIGN_SYMBOLS - 34 at its first strobe, the deinterleaver tags it D
+    symbols earlier, and the decoder needs 95 more words before the first
+    word with T mod 32 = 31."""
+    span = deinterleaver_span(settings.branches, settings.unit_delay)
+    first_word = settings.align - RELEASE_SYMBOLS - span
+    last = first_word + VITERBI_LAG
+    last += (31 - last) % 32
+    return block_start(last)
+
+
+class FramePositions:
+    """Per-channel frame position P and expected block start E. A channel
+    anchors from bits 15:0 of the index at its first block after a core
+    reset and after a change of FRAME_BYTES, and otherwise follows the
+    index difference d, a signed 16-bit number."""
+
+    def __init__(self, channels=4):
+        self.anchored = [False] * channels
+        self.position = [0] * channels
+        self.expected = [0] * channels
+        self.frame_bytes = None
+
+    def block(self, channel, start, frame_bytes):
+        """out_frame of the four bytes of a block whose first bit is start."""
+        if frame_bytes != self.frame_bytes:
+            self.anchored = [False] * len(self.anchored)
+            self.frame_bytes = frame_bytes
+        if frame_bytes == 0:
+            return [0, 0, 0, 0]
+
+        start &= INDEX_MASK
+        if self.anchored[channel]:
+            d = (start - self.expected[channel]) & INDEX_MASK
+            if d & 0x8000:
+                d -= 0x10000
+            first = (self.position[channel] + d // 8) % frame_bytes
+        else:
+            first = (start >> 3) % frame_bytes
+        self.anchored[channel] = True
+        self.position[channel] = (first + 4) % frame_bytes
+        self.expected[channel] = (start + 32) & INDEX_MASK & ~31
+        return [int((first + number) % frame_bytes == 0) for number in range(4)]
+
+
+def frame_value(frame_bytes, index):
+    return frame_bytes(index) if callable(frame_bytes) else frame_bytes
+
+
+def block_bytes(index, block, channel, frame_bytes, positions):
+    first = block_start(index)
+    frames = positions.block(channel, first, frame_bytes)
     output = []
-    for index, block in blocks:
-        first = (index - 95) & SYMBOL_MASK
-        for number in range(4):
-            value = 0
-            for bit in block[8 * number: 8 * number + 8]:
-                value = (value << 1) | bit
-            start = (first + 8 * number) & SYMBOL_MASK
-            # The decoder counts bytes from bits 15:0 of the index
-            frame = int(frame_bytes != 0 and ((start & 0xFFFF) // 8) % frame_bytes == 0)
-            output.append((index, number, channel, value, frame, start))
+    for number in range(4):
+        value = 0
+        for bit in block[8 * number: 8 * number + 8]:
+            value = (value << 1) | bit
+        start = (first + 8 * number) & SYMBOL_MASK
+        output.append((index, number, channel, value, frames[number], start))
     return output
 
 
-def decode(soft_words, first, last, settings):
+def pack_bytes(blocks, channel, frame_bytes, positions=None):
+    """Bytes of one channel's blocks. frame_bytes is a number, or a function
+    of the block's word index where FRAME_BYTES changes during the run."""
+    if positions is None:
+        positions = FramePositions()
+    output = []
+    for index, block in blocks:
+        output.extend(block_bytes(index, block, channel,
+                                  frame_value(frame_bytes, index), positions))
+    return output
+
+
+def decode(soft_words, first, last, settings, frame_bytes=None):
+    """Decoded bytes of every channel from the words at indices first to
+    last, which may cross the wrap of the 24-bit index. The frame positions
+    are anchored at the first block after a core reset, as the decoder does
+    on the erasures ahead of the first real words."""
+    if frame_bytes is None:
+        frame_bytes = settings.frame_bytes
     words = deinterleave(soft_words, first, last, settings.branches,
                          settings.unit_delay)
-    output = []
+    blocks = []
     for channel in range(4):
-        blocks = viterbi(words, channel)
-        output.extend(pack_bytes(blocks, channel, settings.frame_bytes))
-    output.sort(key=lambda item: (item[0], item[2], item[1]))
+        for index, block in viterbi(words, channel, first):
+            blocks.append((index, channel, block))
+
+    # Blocks in decoder order, channel 0 to 3 of each word
+    blocks.sort(key=lambda item: ((item[0] - first) & SYMBOL_MASK, item[1]))
+    positions = FramePositions()
+    start = first_block_start(settings)
+    for channel in range(4):
+        positions.block(channel, start, frame_value(frame_bytes, start + VITERBI_LAG))
+    output = []
+    for index, channel, block in blocks:
+        output.extend(block_bytes(index, block, channel,
+                                  frame_value(frame_bytes, index), positions))
     return output

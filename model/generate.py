@@ -616,9 +616,11 @@ def build(name):
         traffic = demod_model.store_traffic(inputs, settings.branches,
                                             settings.unit_delay, DI_BASE)
         return case, samples, start_chip, writes, lines, references, receiver, None, traffic
-    decoded = demod_model.decode(receiver.soft_words,
-                                 min(receiver.soft_words),
-                                 max(receiver.soft_words), settings)
+    # Words in the order the receiver made them, which may cross the wrap of
+    # the 24-bit index
+    indices = list(receiver.soft_words)
+    decoded = demod_model.decode(receiver.soft_words, indices[0], indices[-1],
+                                 settings)
     lines, references = expected_bytes(case, decoded, channel_data, receiver,
                                        start_chip)
     figures = delay_figures(case, start_chip, receiver, lines, references)
