@@ -156,6 +156,27 @@ CASES = {
                  "older than the first input are checked, not decoded "
                  "frames.",
     },
+    "frame_wrap_188": {
+        "seed": 21, "samples": 42496, "paths": WORKLOAD_PATHS[:3],
+        "fingers": [0, 1, 2], "carrier_hz": 140.0, "ppm": 0.0,
+        "snr_db": 15.0, "rms": 28.0, "branches": 2, "frame_bytes": 188,
+        "wrap_symbol": 96, "window": (4, 8),
+        "notes": "Transport packets of 188 bytes with the index started 96 "
+                 "symbols before the wrap of bits 15:0 and of the 24-bit "
+                 "index. No frame starts near the wrap, so every checked "
+                 "byte has out_frame 0, where release 1.1 marks the first "
+                 "byte after the wrap.",
+    },
+    "frame_wrap_200": {
+        "seed": 22, "samples": 46080, "paths": WORKLOAD_PATHS[:3],
+        "fingers": [0, 1, 2], "carrier_hz": -140.0, "ppm": 0.0,
+        "snr_db": 15.0, "rms": 28.0, "branches": 2, "frame_bytes": 200,
+        "wrap_symbol": 96, "window": (4, 12),
+        "notes": "200-byte frames with the index started 96 symbols before "
+                 "the wrap. 8,192 mod 200 is 192, so the next frame starts "
+                 "8 bytes after the wrap, where release 1.1 marks the first "
+                 "byte after it.",
+    },
 }
 
 DEFAULTS = {
@@ -171,8 +192,8 @@ DEFAULTS = {
 # Transmitter
 # ----------------------------------------------------------------------------
 
-def payload(channel, frames, frame_bytes, rng):
-    data = []
+def payload(channel, frames, frame_bytes, rng, lead=0):
+    data = [int(value) for value in rng.integers(0, 256, lead)] if lead else []
     for frame in range(frames):
         data.append(SYNC_BYTE)
         data.append(frame & 0xFF)
@@ -253,6 +274,12 @@ def quantize(signal, case, rng):
 # Register settings of a case
 # ----------------------------------------------------------------------------
 
+def index_shift(case):
+    """Aligned index less transmitted symbol. A case that crosses the wrap
+    of the index starts it that many symbols before the wrap."""
+    return -case.get("wrap_symbol", 0)
+
+
 def finger_delay(case, start_chip, path_number, pn_wraps):
     delay = 2 * start_chip - 4096 * pn_wraps - case["paths"][path_number]["delay"]
     return int(round(delay))
@@ -279,7 +306,7 @@ def register_writes(case, start_chip):
         (0x018, DI_BASE),
         (0x019, shape),
         (0x020, case["frame_bytes"]),
-        (0x005, (32 * case["pn_wraps"]) & 0xFFFF),
+        (0x005, (32 * case["pn_wraps"] + index_shift(case)) & 0xFFFF),
     ]
     codes = sum(code << (8 * c) for c, code in enumerate(CHANNEL_CODES))
     for finger, path_number in enumerate(case["fingers"]):
@@ -389,6 +416,64 @@ def expected_bytes(case, decoded, channel_data, receiver, start_chip):
     return lines, references
 
 
+def frame_lead(case, start_chip):
+    """Bytes ahead of the first frame of the payload, so that frames start
+    where the block marks them, given the frame position that the decoder
+    reaches at transmitted symbol 0."""
+    settings = receiver_settings(case, start_chip)
+    positions = demod_model.FramePositions()
+    zero = index_shift(case) & demod_model.SYMBOL_MASK
+    for start in (demod_model.first_block_start(settings), zero):
+        positions.block(0, start, case["frame_bytes"])
+    return (4 - positions.position[0]) % case["frame_bytes"]
+
+
+def wrap_bytes(case, decoded, channel_data, receiver, start_chip):
+    """Expected bytes of every channel from window[0] bytes before the wrap
+    of the index to window[1] bytes after it, all decoded correctly. The
+    bench aligns these cases on their first four bytes, out_frame aside,
+    because a whole frame of 188 bytes would not fit the run."""
+    settings = receiver.settings
+    shift = index_shift(case)
+    wrap_byte = -shift // 8
+    before, after = case["window"]
+    numbers = range(wrap_byte - before, wrap_byte + after)
+    span = (settings.branches - 1) * settings.unit_delay * settings.branches
+    extra = demod_model.deinterleaver_extra(settings.branches)
+    lag = demod_model.VITERBI_LAG + span + extra + demod_model.RELEASE_SYMBOLS
+    last_symbol = receiver.symbols - 3 + settings.align - shift
+    if 8 * numbers[0] < first_clean_bit(case, start_chip):
+        raise RuntimeError("the window starts before the fingers settle")
+    if 8 * numbers[-1] + lag + 2 > last_symbol:
+        raise RuntimeError("the window ends after the stimulus")
+
+    chosen = []
+    for channel in range(4):
+        data = channel_data[channel]
+        stream = {(item[5] - shift) & demod_model.SYMBOL_MASK: item
+                  for item in decoded if item[2] == channel}
+        for number in numbers:
+            item = stream.get(8 * number)
+            if item is None or item[3] != data[number]:
+                raise RuntimeError(f"channel {channel}: byte {number} not decoded cleanly")
+            chosen.append((number, item))
+        sync = [data[number] for number in numbers[:4]]
+        found = sum(1 for k in range(len(data) - 3) if data[k:k + 4] == sync)
+        if found != 1 or not any(sync):
+            raise RuntimeError(f"channel {channel}: the first four bytes are not unique")
+
+    lines = []
+    references = []
+    chosen.sort(key=lambda entry: (entry[0], entry[1][2]))
+    for number, item in chosen:
+        sample = reference_sample(case, start_chip,
+                                  (8 * number + span) * CHIPS_PER_SYMBOL)
+        whole = int(np.floor(sample))
+        lines.append((item[2], item[3], item[4], number))
+        references.append((whole, int((sample - whole) * 65536)))
+    return lines, references
+
+
 # Inputs that reach the deinterleaver: the combiner releases index n - 34 at
 # strobe n, from the first strobe, whose index is the ALIGN_SYMBOLS offset.
 # The last few strobes are left out, so that every listed burst has been
@@ -480,7 +565,7 @@ def delay_figures(case, start_chip, receiver, lines, references):
     symbols = range(len(receiver.release_positions))
     chosen = []
     for symbol in symbols:
-        transmit = symbol + settings.align
+        transmit = symbol + settings.align - index_shift(case)
         sample = reference_sample(case, start_chip, transmit * CHIPS_PER_SYMBOL)
         released = sample - 128 * anchor
         if first <= released <= last:
@@ -595,10 +680,11 @@ def build(name):
     symbols = start_symbol + int(case["samples"] * rate / 128) + 16
     frame_bits = 8 * case["frame_bytes"]
     frames = symbols // frame_bits + 2
+    lead = frame_lead(case, start_chip) if "wrap_symbol" in case else 0
     channel_data = []
     channel_words = []
     for channel in range(4):
-        data = payload(channel, frames, case["frame_bytes"], rng)
+        data = payload(channel, frames, case["frame_bytes"], rng, lead)
         pairs = encode(to_bits(data))
         channel_data.append(data)
         channel_words.append(interleave(pairs, symbols, case["branches"],
@@ -621,8 +707,12 @@ def build(name):
     indices = list(receiver.soft_words)
     decoded = demod_model.decode(receiver.soft_words, indices[0], indices[-1],
                                  settings)
-    lines, references = expected_bytes(case, decoded, channel_data, receiver,
+    if "wrap_symbol" in case:
+        lines, references = wrap_bytes(case, decoded, channel_data, receiver,
                                        start_chip)
+    else:
+        lines, references = expected_bytes(case, decoded, channel_data,
+                                           receiver, start_chip)
     figures = delay_figures(case, start_chip, receiver, lines, references)
     return case, samples, start_chip, writes, lines, references, receiver, figures, None
 
@@ -701,6 +791,10 @@ def write_case(name, folder):
         "trailing_samples": trailing_samples(case, start_chip),
         "notes": case["notes"],
     }
+    if "wrap_symbol" in case:
+        description["sync"] = "data"
+        description["wrap_symbol"] = case["wrap_symbol"]
+        description["window_bytes"] = list(case["window"])
     if traffic is not None:
         description["span_symbols"] = demod_model.deinterleaver_span(
             case["branches"], case["unit_delay"])
