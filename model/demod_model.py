@@ -189,8 +189,14 @@ class Receiver:
     # ------------------------------------------------------------------------
 
     def apply_writes(self, boundary_sample):
+        # ALIGN_SYMBOLS adds its offset at the boundary, the last written one
+        # once
+        align_offset = 0
         while self.writes and self.writes[0][0] + 32 < boundary_sample:
             _, address, data = self.writes.pop(0)
+            if address == 0x005:
+                align_offset = (data & 0xFFFF) - (0x10000 if data & 0x8000 else 0)
+                continue
             self.settings.write(address, data)
             if 0x100 <= address < 0x100 + 16 * self.settings.fingers:
                 finger = self.fingers[(address - 0x100) >> 4]
@@ -203,6 +209,7 @@ class Receiver:
                                      self.settings.delay[f],
                                      self.settings.codes[f],
                                      self.settings.gains[f])
+        self.settings.align += align_offset
 
     # ------------------------------------------------------------------------
     # Timebase positions of one symbol
@@ -604,13 +611,13 @@ def block_start(index):
     return (index - VITERBI_LAG) & SYMBOL_MASK
 
 
-def first_block_start(settings):
-    """First bit of the first block after a core reset. The combiner releases
-    index ALIGN_SYMBOLS - 34 at its first strobe, the deinterleaver tags it D
-    symbols earlier, and the decoder needs 95 more words before the first
-    word with T mod 32 = 31."""
-    span = deinterleaver_span(settings.branches, settings.unit_delay)
-    first_word = settings.align - RELEASE_SYMBOLS - span
+def first_block_start(first, branches, unit_delay):
+    """First bit of the first block after a core reset, for a stream whose
+    first symbol has index first. The combiner releases index first - 34 at
+    its first strobe, the deinterleaver tags it D symbols earlier, and the
+    decoder needs 95 more words before the first word with T mod 32 = 31."""
+    span = deinterleaver_span(branches, unit_delay)
+    first_word = first - RELEASE_SYMBOLS - span
     last = first_word + VITERBI_LAG
     last += (31 - last) % 32
     return block_start(last)
@@ -618,9 +625,10 @@ def first_block_start(settings):
 
 class FramePositions:
     """Per-channel frame position P and expected block start E. A channel
-    anchors from bits 15:0 of the index at its first block after a core
-    reset and after a change of FRAME_BYTES, and otherwise follows the
-    index difference d, a signed 16-bit number."""
+    anchors at its first block after a core reset and after a change of
+    FRAME_BYTES, as if P and E were 0, and otherwise follows the index
+    difference d from E, read as a signed 16-bit number. FRAME_BYTES is
+    taken once for the four blocks of a soft word."""
 
     def __init__(self, channels=4):
         self.anchored = [False] * channels
@@ -638,12 +646,15 @@ class FramePositions:
 
         start &= INDEX_MASK
         if self.anchored[channel]:
-            d = (start - self.expected[channel]) & INDEX_MASK
-            if d & 0x8000:
-                d -= 0x10000
-            first = (self.position[channel] + d // 8) % frame_bytes
+            position = self.position[channel]
+            expected = self.expected[channel]
         else:
-            first = (start >> 3) % frame_bytes
+            position = 0
+            expected = 0
+        d = (start - expected) & INDEX_MASK
+        if d & 0x8000:
+            d -= 0x10000
+        first = (position + d // 8) % frame_bytes
         self.anchored[channel] = True
         self.position[channel] = (first + 4) % frame_bytes
         self.expected[channel] = (start + 32) & INDEX_MASK & ~31
@@ -696,7 +707,7 @@ def decode(soft_words, first, last, settings, frame_bytes=None):
     # Blocks in decoder order, channel 0 to 3 of each word
     blocks.sort(key=lambda item: ((item[0] - first) & SYMBOL_MASK, item[1]))
     positions = FramePositions()
-    start = first_block_start(settings)
+    start = first_block_start(first, settings.branches, settings.unit_delay)
     for channel in range(4):
         positions.block(channel, start, frame_value(frame_bytes, start + VITERBI_LAG))
     output = []

@@ -157,25 +157,28 @@ CASES = {
                  "frames.",
     },
     "frame_wrap_188": {
-        "seed": 21, "samples": 42496, "paths": WORKLOAD_PATHS[:3],
+        "seed": 21, "samples": 58368, "paths": WORKLOAD_PATHS[:3],
         "fingers": [0, 1, 2], "carrier_hz": 140.0, "ppm": 0.0,
         "snr_db": 15.0, "rms": 28.0, "branches": 2, "frame_bytes": 188,
-        "wrap_symbol": 96, "window": (4, 8),
-        "notes": "Transport packets of 188 bytes with the index started 96 "
-                 "symbols before the wrap of bits 15:0 and of the 24-bit "
-                 "index. No frame starts near the wrap, so every checked "
-                 "byte has out_frame 0, where release 1.1 marks the first "
-                 "byte after the wrap.",
+        "align_symbols": 32736, "writes": [(136, "align", 32576, None)],
+        "window": (4, 8),
+        "notes": "Transport packets of 188 bytes. ALIGN_SYMBOLS starts the "
+                 "index at 0x7FE0, so the first block anchors below 0x8000, "
+                 "and a write of +32,576 in traffic moves it to 224 symbols "
+                 "before the wrap of bits 15:0. The position follows the "
+                 "jump and the wrap, so no checked byte has out_frame set, "
+                 "where release 1.1 marks the first byte after the wrap.",
     },
-    "frame_wrap_200": {
-        "seed": 22, "samples": 46080, "paths": WORKLOAD_PATHS[:3],
+    "frame_wrap_204": {
+        "seed": 22, "samples": 66048, "paths": WORKLOAD_PATHS[:3],
         "fingers": [0, 1, 2], "carrier_hz": -140.0, "ppm": 0.0,
-        "snr_db": 15.0, "rms": 28.0, "branches": 2, "frame_bytes": 200,
-        "wrap_symbol": 96, "window": (4, 12),
-        "notes": "200-byte frames with the index started 96 symbols before "
-                 "the wrap. 8,192 mod 200 is 192, so the next frame starts "
-                 "8 bytes after the wrap, where release 1.1 marks the first "
-                 "byte after it.",
+        "snr_db": 15.0, "rms": 28.0, "branches": 2, "frame_bytes": 204,
+        "align_symbols": -336, "window": (34, 2),
+        "notes": "204-byte frames with the index started 336 symbols before "
+                 "the wrap of bits 15:0 and of the 24-bit index. The first "
+                 "block anchors at a negative index, so frames start at "
+                 "index 0 and not 32 bytes before it, where release 1.1 "
+                 "marks a byte since 8,192 mod 204 is 32.",
     },
 }
 
@@ -275,9 +278,11 @@ def quantize(signal, case, rng):
 # ----------------------------------------------------------------------------
 
 def index_shift(case):
-    """Aligned index less transmitted symbol. A case that crosses the wrap
-    of the index starts it that many symbols before the wrap."""
-    return -case.get("wrap_symbol", 0)
+    """Aligned index less transmitted symbol once every ALIGN_SYMBOLS write
+    of the case has been added."""
+    offsets = [offset for _, action, offset, _ in case.get("writes", [])
+               if action == "align"]
+    return case.get("align_symbols", 0) + sum(offsets)
 
 
 def finger_delay(case, start_chip, path_number, pn_wraps):
@@ -306,7 +311,7 @@ def register_writes(case, start_chip):
         (0x018, DI_BASE),
         (0x019, shape),
         (0x020, case["frame_bytes"]),
-        (0x005, (32 * case["pn_wraps"] + index_shift(case)) & 0xFFFF),
+        (0x005, (32 * case["pn_wraps"] + case.get("align_symbols", 0)) & 0xFFFF),
     ]
     codes = sum(code << (8 * c) for c, code in enumerate(CHANNEL_CODES))
     for finger, path_number in enumerate(case["fingers"]):
@@ -337,6 +342,9 @@ def traffic_writes(case, start_chip):
         elif action == "delay":
             delay = finger_delay(case, start_chip, path_number, case["pn_wraps"])
             writes.append((sample, base + 1, delay))
+        elif action == "align":
+            # The third field of an align write is its offset
+            writes.append((sample, 0x005, finger & 0xFFFF))
     return writes
 
 
@@ -423,26 +431,32 @@ def frame_lead(case, start_chip):
     settings = receiver_settings(case, start_chip)
     positions = demod_model.FramePositions()
     zero = index_shift(case) & demod_model.SYMBOL_MASK
-    for start in (demod_model.first_block_start(settings), zero):
+    first = demod_model.first_block_start(settings.align, settings.branches,
+                                          settings.unit_delay)
+    for start in (first, zero):
         positions.block(0, start, case["frame_bytes"])
     return (4 - positions.position[0]) % case["frame_bytes"]
 
 
 def wrap_bytes(case, decoded, channel_data, receiver, start_chip):
     """Expected bytes of every channel from window[0] bytes before the wrap
-    of the index to window[1] bytes after it, all decoded correctly. The
-    bench aligns these cases on their first four bytes, out_frame aside,
+    of index bits 15:0 to window[1] bytes after it, all decoded correctly.
+    The bench aligns these cases on their first four bytes, out_frame aside,
     because a whole frame of 188 bytes would not fit the run."""
     settings = receiver.settings
     shift = index_shift(case)
-    wrap_byte = -shift // 8
+    wrap_byte = (-shift % 0x10000) // 8
     before, after = case["window"]
     numbers = range(wrap_byte - before, wrap_byte + after)
     span = (settings.branches - 1) * settings.unit_delay * settings.branches
     extra = demod_model.deinterleaver_extra(settings.branches)
     lag = demod_model.VITERBI_LAG + span + extra + demod_model.RELEASE_SYMBOLS
     last_symbol = receiver.symbols - 3 + settings.align - shift
-    if 8 * numbers[0] < first_clean_bit(case, start_chip):
+    # The decoder restarts at an ALIGN_SYMBOLS write and needs five
+    # constraint lengths of words after it, as after the reset
+    restarts = [symbol + 35 for symbol, action, _, _ in case.get("writes", [])
+                if action == "align"]
+    if 8 * numbers[0] < max([first_clean_bit(case, start_chip)] + restarts):
         raise RuntimeError("the window starts before the fingers settle")
     if 8 * numbers[-1] + lag + 2 > last_symbol:
         raise RuntimeError("the window ends after the stimulus")
@@ -680,7 +694,7 @@ def build(name):
     symbols = start_symbol + int(case["samples"] * rate / 128) + 16
     frame_bits = 8 * case["frame_bytes"]
     frames = symbols // frame_bits + 2
-    lead = frame_lead(case, start_chip) if "wrap_symbol" in case else 0
+    lead = frame_lead(case, start_chip) if "window" in case else 0
     channel_data = []
     channel_words = []
     for channel in range(4):
@@ -707,7 +721,7 @@ def build(name):
     indices = list(receiver.soft_words)
     decoded = demod_model.decode(receiver.soft_words, indices[0], indices[-1],
                                  settings)
-    if "wrap_symbol" in case:
+    if "window" in case:
         lines, references = wrap_bytes(case, decoded, channel_data, receiver,
                                        start_chip)
     else:
@@ -791,9 +805,9 @@ def write_case(name, folder):
         "trailing_samples": trailing_samples(case, start_chip),
         "notes": case["notes"],
     }
-    if "wrap_symbol" in case:
+    if "window" in case:
         description["sync"] = "data"
-        description["wrap_symbol"] = case["wrap_symbol"]
+        description["index_shift"] = index_shift(case)
         description["window_bytes"] = list(case["window"])
     if traffic is not None:
         description["span_symbols"] = demod_model.deinterleaver_span(
