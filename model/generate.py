@@ -69,6 +69,17 @@ CASES = {
         "notes": "ADC 20 ppm slow against the chip clock, so the timebase "
                  "slips back one sample at a time.",
     },
+    "dr1_slow_s2": {
+        "seed": 30, "samples": 83968, "paths": [WORKLOAD_PATHS[k] for k in (0, 2, 3, 4)],
+        "fingers": [0, 1, 2, 3], "carrier_hz": 120.0, "ppm": -20.0,
+        "snr_db": 15.0, "rms": 28.0, "branches": 4, "frame_bytes": 16,
+        "notes": "dr1_slow at seed 30, with the length, B = 4 and 16-byte "
+                 "frames that the offset cases had before they were "
+                 "shortened. Over the checked bytes the model's release "
+                 "position crosses a rounding boundary of clk_core, so its "
+                 "delay spread is 2 cycles at about a third of the phases "
+                 "of clk_adc against clk_core.",
+    },
     "dr1_fast": {
         "seed": 14, "samples": 38912, "paths": [WORKLOAD_PATHS[k] for k in (0, 2, 3, 4)],
         "fingers": [0, 1, 2, 3], "carrier_hz": -120.0, "ppm": 20.0,
@@ -137,6 +148,19 @@ CASES = {
                  "reference finger may move the timebase either way. It "
                  "moves it once, among the symbols that release the checked "
                  "bytes.",
+    },
+    "dr1_back_forth": {
+        "seed": 21, "samples": 38400, "branches": 2,
+        "paths": [path(-0.45, 1.0, 0.3, drift=3.3e-5)] + [WORKLOAD_PATHS[k] for k in (2, 3, 4)],
+        "fingers": [0, 1, 2, 3], "carrier_hz": 80.0, "ppm": 0.0,
+        "snr_db": 25.0, "rms": 28.0, "power": (0.50, 0.10), "timing": 0xA00,
+        "notes": "ADC locked. The reference path drifts through the "
+                 "half-sample point, and a timing gain shift of 10 makes "
+                 "each move change the chip step by 64 units. After the "
+                 "move at symbol 256 the step offset slips chip_position by "
+                 "one more sample within two decisions, and the reference "
+                 "finger moves the timebase back at symbol 280. Both moves "
+                 "fall among the symbols that release the checked bytes.",
     },
     "align": {
         "seed": 19, "samples": 58112, "paths": WORKLOAD_PATHS[:4],
