@@ -1,26 +1,28 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-25 06:13:57.236668945 +0000
-+++ b/design.json	2026-12-25 06:19:49.364807895 +0000
+--- a/design.json
++++ b/design.json
 @@ -100,13 +100,13 @@
        "+test=resets",
        "+test=dr1_offset +dr1_sign=slow",
        "+test=dr1_offset +dr1_sign=fast",
 -      "+test=dr2_fullscale",
-+      "+test=dr2_fullscale +then=dr7_moves",
-       "+test=dr3_short_span +write_stall_symbols=272",
-       "+test=dr4_enable",
+-      "+test=dr3_short_span +write_stall_symbols=272",
+-      "+test=dr4_enable",
 -      "+test=dr7_moves",
++      "+test=dr2_fullscale +then=dr4_enable,dr7_moves,dr3_short_span +write_stall_symbols=272",
        "+test=align",
        "+test=dr1_dither",
 -      "+test=long_span"
 +      "+test=long_span",
-+      "+test=frame_wrap +case=frame_wrap_188 +then=frame_wrap_204"
++      "+test=frame_wrap +case=frame_wrap_188 +then=frame_wrap_204",
++      "+test=dr1_dither +case=dr1_back_forth",
++      "+test=dr1_offset +case=dr1_slow_s2"
      ]
    },
    "spec": "doc/spec.rst",
 diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
---- a/tb/demod_tb.sv	2026-12-25 06:13:57.236286389 +0000
-+++ b/tb/demod_tb.sv	2026-12-25 06:14:35.614500286 +0000
+--- a/tb/demod_tb.sv
++++ b/tb/demod_tb.sv
 @@ -303,6 +303,22 @@
    int    settle_checks;
    int    refused_after_ring_reset;
@@ -240,8 +242,8 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
        "align":          run_align();
        "long_span":      run_long_span();
 diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
---- a/tb/output_checker.sv	2026-12-25 06:13:57.236579418 +0000
-+++ b/tb/output_checker.sv	2026-12-25 06:14:05.277821383 +0000
+--- a/tb/output_checker.sv
++++ b/tb/output_checker.sv
 @@ -17,6 +17,7 @@
    timeprecision 1ps;
  
