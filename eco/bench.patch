@@ -78,7 +78,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
 +    real adc_period;
 +    real core_period;
 +
-+    // A later case of the run must not start on the samples of the last
++    // A later case of the run must not start on the samples of the one before
 +    adc.streaming = 1'b0;
      load_case();
 -    adc_period_ns = ADC_PERIOD_NS / (1.0 + ppm_offset * 1.0e-6);
@@ -115,7 +115,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
    // ==========================================================================
  
 +  // Each case of a run starts from power-up and keeps every check of its
-+  // own run; the write hold of +write_stall_symbols follows the last case.
++  // own run. The write hold of +write_stall_symbols follows the last case.
    task automatic run_stream(input bit measure, input bit stalls);
      logic [31:0] data;
      int          spread;
