@@ -69,6 +69,17 @@ CASES = {
         "notes": "ADC 20 ppm slow against the chip clock, so the timebase "
                  "slips back one sample at a time.",
     },
+    "dr1_slow_s2": {
+        "seed": 30, "samples": 83968, "paths": [WORKLOAD_PATHS[k] for k in (0, 2, 3, 4)],
+        "fingers": [0, 1, 2, 3], "carrier_hz": 120.0, "ppm": -20.0,
+        "snr_db": 15.0, "rms": 28.0, "branches": 4, "frame_bytes": 16,
+        "notes": "dr1_slow at seed 30, with the length, B = 4 and 16-byte "
+                 "frames that the offset cases had before they were "
+                 "shortened. Over the checked bytes the model's release "
+                 "position crosses a rounding boundary of clk_core, so its "
+                 "delay spread is 2 cycles at about a third of the phases "
+                 "of clk_adc against clk_core.",
+    },
     "dr1_fast": {
         "seed": 14, "samples": 38912, "paths": [WORKLOAD_PATHS[k] for k in (0, 2, 3, 4)],
         "fingers": [0, 1, 2, 3], "carrier_hz": -120.0, "ppm": 20.0,
@@ -138,6 +149,19 @@ CASES = {
                  "moves it once, among the symbols that release the checked "
                  "bytes.",
     },
+    "dr1_back_forth": {
+        "seed": 21, "samples": 38400, "branches": 2,
+        "paths": [path(-0.45, 1.0, 0.3, drift=3.3e-5)] + [WORKLOAD_PATHS[k] for k in (2, 3, 4)],
+        "fingers": [0, 1, 2, 3], "carrier_hz": 80.0, "ppm": 0.0,
+        "snr_db": 25.0, "rms": 28.0, "power": (0.50, 0.10), "timing": 0xA00,
+        "notes": "ADC locked. The reference path drifts through the "
+                 "half-sample point, and a timing gain shift of 10 makes "
+                 "each move change the chip step by 64 units. After the "
+                 "move at symbol 256 the step offset slips chip_position by "
+                 "one more sample within two decisions, and the reference "
+                 "finger moves the timebase back at symbol 280. Both moves "
+                 "fall among the symbols that release the checked bytes.",
+    },
     "align": {
         "seed": 19, "samples": 58112, "paths": WORKLOAD_PATHS[:4],
         "fingers": [0, 1, 2, 3], "carrier_hz": 100.0, "ppm": 0.0,
@@ -156,6 +180,30 @@ CASES = {
                  "older than the first input are checked, not decoded "
                  "frames.",
     },
+    "frame_wrap_188": {
+        "seed": 21, "samples": 58368, "paths": WORKLOAD_PATHS[:3],
+        "fingers": [0, 1, 2], "carrier_hz": 140.0, "ppm": 0.0,
+        "snr_db": 15.0, "rms": 28.0, "branches": 2, "frame_bytes": 188,
+        "align_symbols": 32736, "writes": [(136, "align", 32576, None)],
+        "window": (4, 8),
+        "notes": "Transport packets of 188 bytes. ALIGN_SYMBOLS starts the "
+                 "index at 0x7FE0, so the first block anchors below 0x8000, "
+                 "and a write of +32,576 in traffic moves it to 224 symbols "
+                 "before the wrap of bits 15:0. The position follows the "
+                 "jump and the wrap, so no checked byte has out_frame set, "
+                 "where release 1.1 marks the first byte after the wrap.",
+    },
+    "frame_wrap_204": {
+        "seed": 22, "samples": 66048, "paths": WORKLOAD_PATHS[:3],
+        "fingers": [0, 1, 2], "carrier_hz": -140.0, "ppm": 0.0,
+        "snr_db": 15.0, "rms": 28.0, "branches": 2, "frame_bytes": 204,
+        "align_symbols": -336, "window": (34, 2),
+        "notes": "204-byte frames with the index started 336 symbols before "
+                 "the wrap of bits 15:0 and of the 24-bit index. The first "
+                 "block anchors at a negative index, so frames start at "
+                 "index 0 and not 32 bytes before it, where release 1.1 "
+                 "marks a byte since 8,192 mod 204 is 32.",
+    },
 }
 
 DEFAULTS = {
@@ -171,8 +219,8 @@ DEFAULTS = {
 # Transmitter
 # ----------------------------------------------------------------------------
 
-def payload(channel, frames, frame_bytes, rng):
-    data = []
+def payload(channel, frames, frame_bytes, rng, lead=0):
+    data = [int(value) for value in rng.integers(0, 256, lead)] if lead else []
     for frame in range(frames):
         data.append(SYNC_BYTE)
         data.append(frame & 0xFF)
@@ -253,6 +301,14 @@ def quantize(signal, case, rng):
 # Register settings of a case
 # ----------------------------------------------------------------------------
 
+def index_shift(case):
+    """Aligned index less transmitted symbol once every ALIGN_SYMBOLS write
+    of the case has been added."""
+    offsets = [offset for _, action, offset, _ in case.get("writes", [])
+               if action == "align"]
+    return case.get("align_symbols", 0) + sum(offsets)
+
+
 def finger_delay(case, start_chip, path_number, pn_wraps):
     delay = 2 * start_chip - 4096 * pn_wraps - case["paths"][path_number]["delay"]
     return int(round(delay))
@@ -279,7 +335,7 @@ def register_writes(case, start_chip):
         (0x018, DI_BASE),
         (0x019, shape),
         (0x020, case["frame_bytes"]),
-        (0x005, (32 * case["pn_wraps"]) & 0xFFFF),
+        (0x005, (32 * case["pn_wraps"] + case.get("align_symbols", 0)) & 0xFFFF),
     ]
     codes = sum(code << (8 * c) for c, code in enumerate(CHANNEL_CODES))
     for finger, path_number in enumerate(case["fingers"]):
@@ -310,6 +366,9 @@ def traffic_writes(case, start_chip):
         elif action == "delay":
             delay = finger_delay(case, start_chip, path_number, case["pn_wraps"])
             writes.append((sample, base + 1, delay))
+        elif action == "align":
+            # The third field of an align write is its offset
+            writes.append((sample, 0x005, finger & 0xFFFF))
     return writes
 
 
@@ -383,6 +442,70 @@ def expected_bytes(case, decoded, channel_data, receiver, start_chip):
         transmit_symbol = item[5] + span
         sample = reference_sample(case, start_chip,
                                   transmit_symbol * CHIPS_PER_SYMBOL)
+        whole = int(np.floor(sample))
+        lines.append((item[2], item[3], item[4], number))
+        references.append((whole, int((sample - whole) * 65536)))
+    return lines, references
+
+
+def frame_lead(case, start_chip):
+    """Bytes ahead of the first frame of the payload, so that frames start
+    where the block marks them, given the frame position that the decoder
+    reaches at transmitted symbol 0."""
+    settings = receiver_settings(case, start_chip)
+    positions = demod_model.FramePositions()
+    zero = index_shift(case) & demod_model.SYMBOL_MASK
+    first = demod_model.first_block_start(settings.align, settings.branches,
+                                          settings.unit_delay)
+    for start in (first, zero):
+        positions.block(0, start, case["frame_bytes"])
+    return (4 - positions.position[0]) % case["frame_bytes"]
+
+
+def wrap_bytes(case, decoded, channel_data, receiver, start_chip):
+    """Expected bytes of every channel from window[0] bytes before the wrap
+    of index bits 15:0 to window[1] bytes after it, all decoded correctly.
+    The bench aligns these cases on their first four bytes, out_frame aside,
+    because a whole frame of 188 bytes would not fit the run."""
+    settings = receiver.settings
+    shift = index_shift(case)
+    wrap_byte = (-shift % 0x10000) // 8
+    before, after = case["window"]
+    numbers = range(wrap_byte - before, wrap_byte + after)
+    span = (settings.branches - 1) * settings.unit_delay * settings.branches
+    extra = demod_model.deinterleaver_extra(settings.branches)
+    lag = demod_model.VITERBI_LAG + span + extra + demod_model.RELEASE_SYMBOLS
+    last_symbol = receiver.symbols - 3 + settings.align - shift
+    # The decoder restarts at an ALIGN_SYMBOLS write and needs five
+    # constraint lengths of words after it, as after the reset
+    restarts = [symbol + 35 for symbol, action, _, _ in case.get("writes", [])
+                if action == "align"]
+    if 8 * numbers[0] < max([first_clean_bit(case, start_chip)] + restarts):
+        raise RuntimeError("the window starts before the fingers settle")
+    if 8 * numbers[-1] + lag + 2 > last_symbol:
+        raise RuntimeError("the window ends after the stimulus")
+
+    chosen = []
+    for channel in range(4):
+        data = channel_data[channel]
+        stream = {(item[5] - shift) & demod_model.SYMBOL_MASK: item
+                  for item in decoded if item[2] == channel}
+        for number in numbers:
+            item = stream.get(8 * number)
+            if item is None or item[3] != data[number]:
+                raise RuntimeError(f"channel {channel}: byte {number} not decoded cleanly")
+            chosen.append((number, item))
+        sync = [data[number] for number in numbers[:4]]
+        found = sum(1 for k in range(len(data) - 3) if data[k:k + 4] == sync)
+        if found != 1 or not any(sync):
+            raise RuntimeError(f"channel {channel}: the first four bytes are not unique")
+
+    lines = []
+    references = []
+    chosen.sort(key=lambda entry: (entry[0], entry[1][2]))
+    for number, item in chosen:
+        sample = reference_sample(case, start_chip,
+                                  (8 * number + span) * CHIPS_PER_SYMBOL)
         whole = int(np.floor(sample))
         lines.append((item[2], item[3], item[4], number))
         references.append((whole, int((sample - whole) * 65536)))
@@ -480,7 +603,7 @@ def delay_figures(case, start_chip, receiver, lines, references):
     symbols = range(len(receiver.release_positions))
     chosen = []
     for symbol in symbols:
-        transmit = symbol + settings.align
+        transmit = symbol + settings.align - index_shift(case)
         sample = reference_sample(case, start_chip, transmit * CHIPS_PER_SYMBOL)
         released = sample - 128 * anchor
         if first <= released <= last:
@@ -595,10 +718,11 @@ def build(name):
     symbols = start_symbol + int(case["samples"] * rate / 128) + 16
     frame_bits = 8 * case["frame_bytes"]
     frames = symbols // frame_bits + 2
+    lead = frame_lead(case, start_chip) if "window" in case else 0
     channel_data = []
     channel_words = []
     for channel in range(4):
-        data = payload(channel, frames, case["frame_bytes"], rng)
+        data = payload(channel, frames, case["frame_bytes"], rng, lead)
         pairs = encode(to_bits(data))
         channel_data.append(data)
         channel_words.append(interleave(pairs, symbols, case["branches"],
@@ -616,11 +740,17 @@ def build(name):
         traffic = demod_model.store_traffic(inputs, settings.branches,
                                             settings.unit_delay, DI_BASE)
         return case, samples, start_chip, writes, lines, references, receiver, None, traffic
-    decoded = demod_model.decode(receiver.soft_words,
-                                 min(receiver.soft_words),
-                                 max(receiver.soft_words), settings)
-    lines, references = expected_bytes(case, decoded, channel_data, receiver,
+    # Words in the order the receiver made them, which may cross the wrap of
+    # the 24-bit index
+    indices = list(receiver.soft_words)
+    decoded = demod_model.decode(receiver.soft_words, indices[0], indices[-1],
+                                 settings)
+    if "window" in case:
+        lines, references = wrap_bytes(case, decoded, channel_data, receiver,
                                        start_chip)
+    else:
+        lines, references = expected_bytes(case, decoded, channel_data,
+                                           receiver, start_chip)
     figures = delay_figures(case, start_chip, receiver, lines, references)
     return case, samples, start_chip, writes, lines, references, receiver, figures, None
 
@@ -699,6 +829,10 @@ def write_case(name, folder):
         "trailing_samples": trailing_samples(case, start_chip),
         "notes": case["notes"],
     }
+    if "window" in case:
+        description["sync"] = "data"
+        description["index_shift"] = index_shift(case)
+        description["window_bytes"] = list(case["window"])
     if traffic is not None:
         description["span_symbols"] = demod_model.deinterleaver_span(
             case["branches"], case["unit_delay"])
