@@ -174,6 +174,39 @@ def case_byte_groups(case, start_chip, receiver, lines, references):
     return groups
 
 
+def formula_check(case, receiver, groups, phases=PHASES):
+    """Delays of each channel's bytes with the bench's clock periods, in core
+    cycles, and the number of phases at which one lies outside the range
+    that the bench allows around the formula of specification section 4.1."""
+    settings = receiver.settings
+    branches = settings.branches
+    reference_delay = settings.delay[settings.reference_finger]
+    adc_period = BENCH_ADC_PERIOD_NS / (1.0 + case["ppm"] * 1e-6)
+    core_period = BENCH_CORE_PERIOD_NS
+    if case["clk_core_mhz"] != 104.0:
+        core_period = adc_period * 32.768 / case["clk_core_mhz"]
+    cycles = adc_period / core_period
+    tolerance = 0.125 * adc_period / core_period
+    channels = []
+    for channel, (release, reference) in enumerate(groups):
+        slot = 272 + 110 * channel if channel < 2 else 52 + 110 * (channel - 2)
+        constant = 280.5 + 110 * channel if channel < 2 else 60.5 + 110 * (channel - 2)
+        formula = ((128.0 * anchor_symbols(branches, channel) * BENCH_ADC_PERIOD_NS
+                    + (reference_delay + 8) * adc_period) / core_period + constant)
+        lowest = int(np.floor(formula - tolerance))
+        highest = int(np.floor(formula + tolerance)) + 1
+        values = set()
+        outside = 0
+        for phase in np.arange(phases) / phases:
+            delays = byte_delays(release, reference, cycles, phase) + 8 + slot
+            values.update(int(value) for value in delays)
+            outside += int(delays.min() < lowest or delays.max() > highest)
+        channels.append({"formula": round(formula, 2), "allowed": (lowest, highest),
+                         "predicted": (min(values), max(values)),
+                         "phases_outside": outside})
+    return channels
+
+
 def describe_case(name, **changes):
     case, start_chip, receiver, lines, references, figures = build_case(name, **changes)
     first, last = checked_symbols(case, start_chip, receiver, references)
@@ -195,6 +228,7 @@ def describe_case(name, **changes):
         "byte_spread_phases": {
             clocks: spread_histogram(groups, cycles_per_sample(case, clocks))
             for clocks in ("nominal", "ideal", "bench")},
+        "formula_check": formula_check(case, receiver, groups),
     }
 
 

@@ -151,14 +151,15 @@ CASES = {
     },
     "dr1_back_forth": {
         "seed": 21, "samples": 38400, "branches": 2,
-        "paths": [path(-0.45, 1.0, 0.3, drift=3.3e-5)] + [WORKLOAD_PATHS[k] for k in (2, 3, 4)],
-        "fingers": [0, 1, 2, 3], "carrier_hz": 80.0, "ppm": 0.0,
+        "paths": [path(-0.08, 1.0, 0.3)] + [WORKLOAD_PATHS[k] for k in (2, 3, 4)],
+        "fingers": [0, 1, 2, 3], "carrier_hz": 80.0, "ppm": 20.0,
         "snr_db": 25.0, "rms": 28.0, "power": (0.50, 0.10), "timing": 0xA00,
-        "notes": "ADC locked. The reference path drifts through the "
-                 "half-sample point, and a timing gain shift of 10 makes "
-                 "each move change the chip step by 64 units. After the "
-                 "move at symbol 256 the step offset slips chip_position by "
-                 "one more sample within two decisions, and the reference "
+        "notes": "ADC 20 ppm fast, so the reference path drifts through "
+                 "the half-sample point of its first move late in the "
+                 "case, and a timing gain shift of 10 makes each move "
+                 "change the chip step by 64 units. After the move at "
+                 "symbol 256 the step offset slips chip_position by one "
+                 "more sample within two decisions, and the reference "
                  "finger moves the timebase back at symbol 280. Both moves "
                  "fall among the symbols that release the checked bytes.",
     },
