@@ -109,8 +109,10 @@ place: $(FLOW_DIR)/9_place.odb picture
 early: $(FLOW_DIR)/9_place.odb
 	signoff run signoff/demod.toml --early $(FLOW_DIR)/9_place.def
 
-check: $(FLOW_DIR)/9_place.odb
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/9_place.def
+CHECK_DEF ?= $(FLOW_DIR)/9_place.def
+
+check: $(CHECK_DEF)
+	python3 scripts/check_floorplan.py $(CHECK_DEF)
 
 utilization: $(FLOW_DIR)/9_place.odb
 	python3 scripts/utilization.py $(FLOW_DIR)/9_place.def

@@ -2,7 +2,7 @@
 # checks.mk    Rule report, scan shift and reset X checks
 # ----------------------------------------------------------------------------
 
-CHECK_DIR      = build/checks
+CHECK_DIR     ?= build/checks
 
 # Both layout checks read the last stage database, which is the routed one
 # once routing is in the flow.
@@ -10,8 +10,9 @@ LAST_DATABASE  = $(shell ls -v $(FLOW_DIR)/[0-9]*_*.odb 2>/dev/null | tail -1)
 RULE_DATABASE ?= $(LAST_DATABASE)
 SCAN_DATABASE ?= $(LAST_DATABASE)
 
-# An empty XCHECK_NETLIST simulates the RTL.
+# An empty XCHECK_NETLIST simulates the RTL of XCHECK_FILES.
 XCHECK_NETLIST ?=
+XCHECK_FILES   ?= rtl/files.f
 
 .PHONY: rule-report scan-shift xcheck
 
@@ -43,4 +44,4 @@ scan-shift: $(SCAN_DATABASE)
 
 xcheck:
 	@test -n "$(SIM_RUN)" || { echo "FAIL xcheck: SIM_RUN is not set by tools/tools.mk"; exit 1; }
-	SIM_RUN="$(SIM_RUN)" XCHECK_NETLIST=$(XCHECK_NETLIST) XCHECK_WORK=$(CHECK_DIR)/xcheck tests/xcheck/xcheck.sh
+	SIM_RUN="$(SIM_RUN)" XCHECK_NETLIST=$(XCHECK_NETLIST) XCHECK_FILES=$(XCHECK_FILES) XCHECK_WORK=$(CHECK_DIR)/xcheck tests/xcheck/xcheck.sh

@@ -55,17 +55,40 @@ $(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) $(call hash,scripts/eco_cones.py)
 	  $(foreach pattern,$(ECO_CHANGED),--changed '$(pattern)') --out $@
 
 # ============================================================================
+# Run-time SRAM views of the ECO
+# ============================================================================
+
+# Release 1.1 held only the address and mask inputs to the 0.2 ns aim, and
+# its data, select and write-enable inputs reached 0.66 ns at ss. The ECO's
+# copies put the aim on those inputs too, so that its repair stage fixes
+# their drivers. The LEF copies are those of the release.
+ECO_VIEWS = $(ECO_DIR)/views
+
+$(ECO_VIEWS)/%.lib: $(MACRO_VIEWS)/%.lib
+	@mkdir -p $(dir $@)
+	awk '/^ *(bus\(din0\)|pin\(csb0\)|pin\(web0\))/ { aim = 1 } \
+	     { print } \
+	     aim && /direction *: *input/ { print "        max_transition : 0.20 ;"; aim = 0 }' $< > $@
+	@test $$(grep -c 'max_transition : 0.20' $@) -eq 6 || { echo "FAIL $@ does not hold six 0.2 ns limits"; exit 1; }
+
+$(ECO_VIEWS)/%.lef: $(MACRO_VIEWS)/%.lef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+ECO_VIEW_FILES = $(foreach sram,$(SRAMS),$(ECO_VIEWS)/$(sram).lef $(ECO_VIEWS)/$(sram).lib)
+
+# ============================================================================
 # ECO stages on the release 1.1 database
 # ============================================================================
 
 ECO_FLOW  = $(ECO_DIR)/flow
 ECO_START = $(FLOW_DIR)/final.odb
-ECO_ENV   = FLOW_DIR=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH)
+ECO_ENV   = FLOW_DIR=$(ECO_FLOW) MACRO_VIEWS=$(ECO_VIEWS) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH)
 
 .PHONY: eco-frame eco-repair eco-layout eco-gds
 
 # The functional change, legalized and routed
-$(ECO_FLOW)/12_route.odb: $(call hash,flow/eco_frame.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_PATCH)) $(ECO_START)
+$(ECO_FLOW)/12_route.odb: $(call hash,flow/eco_frame.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_PATCH) $(ECO_VIEW_FILES)) $(ECO_START)
 	@mkdir -p $(ECO_FLOW)/logs
 	$(ECO_ENV) $(PNR) flow/eco_frame.tcl > $(ECO_FLOW)/logs/12_eco_frame.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/12_eco_frame.log; exit 1)
 

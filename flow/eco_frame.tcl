@@ -1,0 +1,776 @@
+# ----------------------------------------------------------------------------
+# eco_frame.tcl    Functional ECO of the frame position on the routed layout
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+# ============================================================================
+# Corners and database
+# ============================================================================
+
+set platform_dir $env(PLATFORM_DIR)
+set cell_lib_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_cells   {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set corners      {ss_100C_1v60 ff_n40C_1v95}
+
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+  foreach cell $sram_cells {
+    read_liberty -corner $corner $env(MACRO_VIEWS)/$cell.lib
+  }
+}
+
+read_db $env(ECO_START)
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+set_dont_use $flow_dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+set report_dir $env(FLOW_DIR)/reports
+file mkdir $report_dir
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Patch
+# ============================================================================
+
+# Each line of the patch names a register or cell, its master and its pin
+# connections, as scripts/eco_cones.py wrote them from the patched netlist.
+set removed_registers {}
+set patch_registers   {}
+set patch_cells       {}
+set handle [open $env(ECO_PATCH)]
+while {[gets $handle line] >= 0} {
+  if {[string match "#*" $line] || $line eq ""} {
+    continue
+  }
+  set fields [split $line "\t"]
+  set kind   [lindex $fields 0]
+  set name   [lindex $fields 1]
+  set master [lindex $fields 2]
+  set pins   {}
+  foreach field [lrange $fields 3 end] {
+    regexp {^([^=]+)=(.*)$} $field -> pin reference
+    lappend pins $pin $reference
+  }
+  switch $kind {
+    removed { lappend removed_registers $name }
+    changed { lappend patch_registers changed $name $master $pins }
+    added   { lappend patch_registers added $name $master $pins }
+    cell    { lappend patch_cells $name $master $pins }
+    default { error "unknown patch line: $line" }
+  }
+}
+close $handle
+puts "Patch: [expr {[llength $patch_registers] / 4}] registers, [expr {[llength $patch_cells] / 3}] cells,\
+      [llength $removed_registers] registers removed"
+
+set masters_before   {}
+set locations_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before   [$inst getName] [[$inst getMaster] getName]
+  dict set locations_before [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set dead_nets     {}
+set touched_names {}
+
+# ============================================================================
+# New cells
+# ============================================================================
+
+# New flops take the scan twin of their master, as every flop of the
+# layout does.
+proc scan_master {master} {
+  if {[regsub {__df} $master {__sdf} twin]} {
+    return $twin
+  }
+  return $master
+}
+
+set new_insts      {}
+set new_inst_names {}
+foreach {kind name master pins} $patch_registers {
+  if {$kind eq "added"} {
+    set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] $name]
+    if {$inst eq "NULL"} {
+      error "cannot create register $name"
+    }
+    lappend new_insts $inst
+    lappend new_inst_names $name
+  }
+}
+foreach {name master pins} $patch_cells {
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "cannot create cell $name ($master)"
+  }
+  lappend new_insts $inst
+  lappend new_inst_names $name
+}
+
+# Nets of the patch
+proc patch_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+# Layout instances that a reference names, for the placement
+proc reference_insts {block reference} {
+  set insts {}
+  if {[lindex $reference 0] eq "pins"} {
+    foreach {name pin} [lrange $reference 1 end] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        lappend insts $inst
+      }
+    }
+  }
+  return $insts
+}
+
+# ============================================================================
+# Placement beside the logic they join
+# ============================================================================
+
+# Every new cell starts at the centre of the layout cells that its pins
+# reach, and cells that reach only other new cells take the centre of those,
+# repeated until the positions settle. The legalizer then moves only them.
+set anchors {}
+set net_members {}
+foreach {kind name master pins} $patch_registers {
+  foreach {pin reference} $pins {
+    if {$pin eq "CLK"} {
+      continue
+    }
+    foreach inst [reference_insts $block $reference] {
+      dict lappend anchors $name [$inst getLocation]
+    }
+    if {[lindex $reference 0] eq "net"} {
+      dict lappend net_members [lindex $reference 1] $name
+    }
+  }
+}
+foreach {name master pins} $patch_cells {
+  foreach {pin reference} $pins {
+    foreach inst [reference_insts $block $reference] {
+      dict lappend anchors $name [$inst getLocation]
+    }
+    if {[lindex $reference 0] eq "net"} {
+      dict lappend net_members [lindex $reference 1] $name
+    }
+  }
+}
+set neighbours {}
+dict for {net members} $net_members {
+  foreach member $members {
+    foreach other $members {
+      if {$other ne $member} {
+        dict lappend neighbours $member $other
+      }
+    }
+  }
+}
+
+set positions {}
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+dict for {name points} $anchors {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set x [expr {$x / [llength $points]}]
+  set y [expr {$y / [llength $points]}]
+  dict set positions $name [list $x $y]
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  incr count
+}
+set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+
+set placement_rounds 20
+for {set round 0} {$round < $placement_rounds} {incr round} {
+  set next_positions $positions
+  dict for {name others} $neighbours {
+    if {[dict exists $anchors $name]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach other $others {
+      if {[dict exists $positions $other]} {
+        lassign [dict get $positions $other] other_x other_y
+        set x [expr {$x + $other_x}]
+        set y [expr {$y + $other_y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set next_positions $name [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+  set positions $next_positions
+}
+
+foreach inst $new_insts {
+  set name [$inst getName]
+  if {[dict exists $positions $name]} {
+    lassign [dict get $positions $name] x y
+  } else {
+    lassign $centre x y
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Every other placed cell is locked, so that the legalizer moves only the
+# new ones.
+set locked_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_insts $inst
+  }
+}
+
+# Centres alone heap the new cells over logic that is already dense, and
+# the router then found no free tracks there (10,262 violations). The
+# placer spreads them with every other cell fixed, and one site on each
+# side of every new cell keeps their pins apart; at a density of 0.75
+# without that padding 35 violations stayed in the densest spot.
+source flow/padding.tcl
+set eco_padding_sites 1
+set eco_density       0.70
+set_placement_padding -instances [get_cells $new_inst_names] -left $eco_padding_sites -right $eco_padding_sites
+global_placement -incremental -density $eco_density -skip_routability
+
+# ============================================================================
+# Clock leaves of the new flops
+# ============================================================================
+
+# The new flops would overload the leaves of their gated tree (2.31 ns of
+# clock transition with all of them on the nearest leaf). They are split
+# into groups of at most one leaf's load by halving the longer side of
+# their box, and each group gets a leaf buffer of the tree's own kind. Its
+# input joins the branch net that feeds the nearest existing leaf, so the
+# new leaves stand at the same depth of the tree.
+set leaf_sinks  16
+set leaf_master sky130_fd_sc_hd__clkbuf_8
+
+proc split_groups {insts size} {
+  if {[llength $insts] <= $size} {
+    return [list $insts]
+  }
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -command [list compare_axis $axis] $insts]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_groups [lrange $sorted $half end] $size]]
+}
+
+proc compare_axis {axis a b} {
+  return [expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}]
+}
+
+set added_flops {}
+set clock_peers {}
+foreach {kind name master pins} $patch_registers {
+  if {$kind ne "added"} {
+    continue
+  }
+  lappend added_flops [$block findInst $name]
+  foreach {pin reference} $pins {
+    if {$pin eq "CLK"} {
+      dict set clock_peers $name [lrange $reference 1 end]
+    }
+  }
+}
+
+set leaf_buffers {}
+set leaf_index 0
+foreach group [split_groups $added_flops $leaf_sinks] {
+  set x 0
+  set y 0
+  foreach inst $group {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+  set buffer_name eco_clock_leaf_$leaf_index
+  set buffer [odb::dbInst_create $block [$db findMaster $leaf_master] $buffer_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  lappend new_inst_names $buffer_name
+  lappend leaf_buffers $buffer $group
+  incr leaf_index
+}
+
+detailed_placement
+
+foreach inst $locked_insts {
+  $inst setPlacementStatus PLACED
+}
+
+# ============================================================================
+# Connections
+# ============================================================================
+
+# A pin that the layout already drives joins the copy of the net nearest to
+# the new cell: the driver's output, or the net at one of the unchanged
+# pins that carry it. A clock pin so joins the nearest leaf of its tree.
+proc distance {inst_a inst_b} {
+  set box_a [$inst_a getBBox]
+  set box_b [$inst_b getBBox]
+  return [expr {abs([$box_a xCenter] - [$box_b xCenter]) + abs([$box_a yCenter] - [$box_b yCenter])}]
+}
+
+proc reference_net {block inst reference} {
+  switch [lindex $reference 0] {
+    net {
+      return [patch_net $block [lindex $reference 1]]
+    }
+    port {
+      set bterm [$block findBTerm [lindex $reference 1]]
+      if {$bterm eq "NULL"} {
+        error "no port [lindex $reference 1]"
+      }
+      return [$bterm getNet]
+    }
+    pins {
+      set best_net  NULL
+      set best_span 0
+      foreach {name pin} [lrange $reference 1 end] {
+        set candidate [$block findInst $name]
+        if {$candidate eq "NULL"} {
+          continue
+        }
+        set term [$candidate findITerm $pin]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+          continue
+        }
+        set span [distance $inst $candidate]
+        if {$best_net eq "NULL" || $span < $best_span} {
+          set best_net  [$term getNet]
+          set best_span $span
+        }
+      }
+      if {$best_net eq "NULL"} {
+        error "no layout net for [$inst getName]: $reference"
+      }
+      return $best_net
+    }
+  }
+  error "unknown reference $reference"
+}
+
+set touched_nets {}
+proc connect_pin {block inst pin reference} {
+  global touched_nets
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  set net [reference_net $block $inst $reference]
+  $term connect $net
+  dict set touched_nets [$net getName] $net
+}
+
+foreach {name master pins} $patch_cells {
+  set inst [$block findInst $name]
+  foreach {pin reference} $pins {
+    connect_pin $block $inst $pin $reference
+  }
+}
+
+set changed_registers {}
+foreach {kind name master pins} $patch_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "register $name is not in the layout"
+  }
+  foreach {pin reference} $pins {
+    if {$kind eq "added" && $pin eq "CLK"} {
+      continue
+    }
+    if {$kind eq "changed"} {
+      set old_net [[$inst findITerm $pin] getNet]
+      [$inst findITerm $pin] disconnect
+      lappend dead_nets [$old_net getName]
+    }
+    connect_pin $block $inst $pin $reference
+  }
+  if {$kind eq "changed"} {
+    lappend changed_registers $inst
+  }
+}
+
+# Each new leaf buffer is fed from the branch net above the existing leaf
+# nearest to it, among the leaves of the flops' own gated tree.
+foreach {buffer group} $leaf_buffers {
+  set best_net  NULL
+  set best_span 0
+  foreach {peer_name peer_pin} [dict get $clock_peers [[lindex $group 0] getName]] {
+    set peer [$block findInst $peer_name]
+    if {$peer eq "NULL" || [$peer findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set leaf_driver NULL
+    foreach term [[[$peer findITerm CLK] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set leaf_driver [$term getInst]
+      }
+    }
+    if {$leaf_driver eq "NULL" || ![string match "*clkbuf*" [[$leaf_driver getMaster] getName]]} {
+      continue
+    }
+    set span [distance $buffer $leaf_driver]
+    if {$best_net eq "NULL" || $span < $best_span} {
+      set best_net  [[$leaf_driver findITerm A] getNet]
+      set best_span $span
+    }
+  }
+  if {$best_net eq "NULL"} {
+    error "no clock leaf near [$buffer getName]"
+  }
+  [$buffer findITerm A] connect $best_net
+  set leaf_net [odb::dbNet_create $block [$buffer getName]_net]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm X] connect $leaf_net
+  foreach inst $group {
+    [$inst findITerm CLK] connect $leaf_net
+  }
+  dict set touched_nets [$best_net getName] $best_net
+  dict set touched_nets [$leaf_net getName] $leaf_net
+}
+puts "ECO clock leaves added: [expr {[llength $leaf_buffers] / 2}]"
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Each new flop joins the chain of the nearest flop on its own clock tree,
+# just ahead of it, with that flop's scan enable.
+set chained 0
+foreach {kind name master pins} $patch_registers {
+  if {$kind ne "added"} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock_peers {}
+  foreach {pin reference} $pins {
+    if {$pin eq "CLK"} {
+      set clock_peers [lrange $reference 1 end]
+    }
+  }
+  set best NULL
+  set best_span 0
+  foreach {peer_name peer_pin} $clock_peers {
+    set peer [$block findInst $peer_name]
+    if {$peer eq "NULL" || [$peer findITerm SCD] eq "NULL" || [lsearch -exact $new_insts $peer] >= 0} {
+      continue
+    }
+    set span [distance $inst $peer]
+    if {$best eq "NULL" || $span < $best_span} {
+      set best $peer
+      set best_span $span
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no scan flop on the clock of $name"
+  }
+  set scan_in_net [[$best findITerm SCD] getNet]
+  set enable_net  [[$best findITerm SCE] getNet]
+  [$best findITerm SCD] disconnect
+  [$inst findITerm SCD] connect $scan_in_net
+  [$inst findITerm SCE] connect $enable_net
+  [$best findITerm SCD] connect [[$inst findITerm Q] getNet]
+  foreach net [list $scan_in_net $enable_net [[$inst findITerm Q] getNet]] {
+    dict set touched_nets [$net getName] $net
+  }
+  incr chained
+}
+puts "ECO flops added to scan chains: $chained"
+
+# ============================================================================
+# Dead logic
+# ============================================================================
+
+# Cells of the old cones that nothing reads any more are removed, back to
+# the registers, ports and macros that remain.
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  return [expr {![string match "*__sdf*" [$master getName]] && ![string match "*__df*" [$master getName]] &&
+                ![string match "*clkp*" [$master getName]] && ![string match "*tap*" [$master getName]]}]
+}
+
+proc sweep {block dead_nets} {
+  global touched_names
+  set removed_names {}
+  while {[llength $dead_nets]} {
+    set net_name  [lindex $dead_nets end]
+    set dead_nets [lrange $dead_nets 0 end-1]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver NULL
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+      # A net that lost a load keeps its driver but needs a new route
+      lappend touched_names $net_name
+      continue
+    }
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    if {![is_logic $driver]} {
+      continue
+    }
+    set other_output_used 0
+    foreach term [$driver getITerms] {
+      set output_net [$term getNet]
+      if {[$term isOutputSignal] && $output_net ne "NULL" && [$output_net getName] ne $net_name} {
+        foreach other [$output_net getITerms] {
+          if {![$other isOutputSignal]} {
+            set other_output_used 1
+          }
+        }
+      }
+    }
+    if {$other_output_used} {
+      continue
+    }
+    set input_names {}
+    foreach term [$driver getITerms] {
+      set input_net [$term getNet]
+      if {$input_net ne "NULL" && ![$term isOutputSignal] && [$input_net getSigType] ni {POWER GROUND}} {
+        lappend input_names [$input_net getName]
+      }
+    }
+    lappend removed_names [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend dead_nets {*}$input_names
+  }
+  return $removed_names
+}
+
+set removed_names [sweep $block $dead_nets]
+
+# A register that nothing reads any more leaves its chain once its old
+# loads have gone, and the next flop takes its scan input. The data inputs
+# of all of them go first, since they can feed one another.
+set dead_nets {}
+foreach name $removed_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "removed register $name is not in the layout"
+  }
+  foreach pin {D RESET_B SET_B} {
+    set term [$inst findITerm $pin]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      lappend dead_nets [[$term getNet] getName]
+      $term disconnect
+    }
+  }
+}
+lappend removed_names {*}[sweep $block $dead_nets]
+
+# The chain can pass hold buffers between a flop and the next scan input
+proc scan_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set load [$term getInst]
+    if {[[$term getMTerm] getName] eq "SCD"} {
+      lappend loads $term
+    } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$load getMaster] getName]]} {
+      global scan_buffer_nets
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend scan_buffer_nets [[$output getNet] getName]
+          lappend loads {*}[scan_loads [$output getNet]]
+        }
+      }
+    } else {
+      error "[[$term getInst] getName] reads [$net getName] outside the scan chain"
+    }
+  }
+  return $loads
+}
+
+# The hold buffers between a removed flop and the next scan input then
+# drive nothing and go too.
+set dead_nets        {}
+set scan_buffer_nets {}
+foreach name $removed_registers {
+  set inst [$block findInst $name]
+  set scan_in_net [[$inst findITerm SCD] getNet]
+  set output_net  [[$inst findITerm Q] getNet]
+  foreach term [scan_loads $output_net] {
+    $term disconnect
+    $term connect $scan_in_net
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend dead_nets [$net getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+  lappend touched_names [$scan_in_net getName]
+}
+lappend dead_nets {*}$scan_buffer_nets
+
+lappend removed_names {*}[sweep $block $dead_nets]
+set removed_cells [llength $removed_names]
+
+foreach name $touched_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched_nets $name $net
+  }
+}
+puts "ECO cells removed as dead logic: $removed_cells"
+
+global_connect
+
+# ============================================================================
+# Records
+# ============================================================================
+
+# New cells whose outputs only fed nets that the layout already carries
+# were swept as dead, and are neither added nor removed.
+set new_names {}
+foreach name $new_inst_names {
+  if {[$block findInst $name] ne "NULL"} {
+    lappend new_names $name
+  }
+}
+set swept_new   [expr {[llength $new_inst_names] - [llength $new_names]}]
+set old_removed {}
+foreach name $removed_names {
+  if {[lsearch -exact $new_inst_names $name] < 0} {
+    lappend old_removed $name
+  }
+}
+set eco_list [open $env(FLOW_DIR)/eco_changes.txt w]
+foreach name $new_names {
+  puts $eco_list "added   $name [[[$block findInst $name] getMaster] getName]"
+}
+foreach inst $changed_registers {
+  puts $eco_list "changed [$inst getName]"
+}
+foreach name $removed_registers {
+  puts $eco_list "removed $name"
+}
+foreach name $old_removed {
+  puts $eco_list "removed $name"
+}
+set moved_insts 0
+dict for {name location} $locations_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && $location ne [$inst getLocation]} {
+    incr moved_insts
+  }
+}
+puts "ECO cells added [llength $new_names] ($swept_new copied cells were not needed),\
+      removed [expr {[llength $old_removed] + [llength $removed_registers]}], moved $moved_insts"
+
+# ============================================================================
+# Routing of the touched nets
+# ============================================================================
+
+dict for {name net} $touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+foreach name [lsort [dict keys $touched_nets]] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $eco_list "net     $name"
+  }
+}
+close $eco_list
+puts "ECO nets rerouted: [dict size $touched_nets]"
+
+global_route -end_incremental
+
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets [$net getName]
+  }
+}
+if {[info exists env(CLOCK_TRUNK_HOOK)] && $env(CLOCK_TRUNK_HOOK) ne ""} {
+  source $env(CLOCK_TRUNK_HOOK)
+}
+
+# Fixed for the same reason as in the routing stage: the result depends on
+# how the die is cut between threads.
+set route_threads 8
+set_thread_count $route_threads
+
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer    $top_layer \
+  -output_drc           $report_dir/eco_frame_drc.rpt \
+  -verbose              1
+
+filler_placement sky130_fd_sc_hd__fill_*
+global_connect
+
+drt::check_drc -output_file $report_dir/eco_frame_check_drc.rpt
+
+write_db  $env(FLOW_DIR)/12_route.odb
+write_def $env(FLOW_DIR)/12_route.def
