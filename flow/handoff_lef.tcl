@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 
-read_db $env(FLOW_DIR)/final.odb
+read_db $env(HANDOFF_LAYOUT)/final.odb
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 
-read_db $env(FLOW_DIR)/final.odb
+read_db $env(HANDOFF_LAYOUT)/final.odb
 
 # Fill and tap cells carry no logic, so the netlists leave them out
 set physical_cells {}

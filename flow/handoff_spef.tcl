@@ -4,7 +4,7 @@
 
 set corner $env(HANDOFF_CORNER)
 
-read_db $env(FLOW_DIR)/final.odb
+read_db $env(HANDOFF_LAYOUT)/final.odb
 
 # The technology LEF gives the cuts no resistance, so the kit's values per
 # cut are set before extraction, as in the ECO stage.

@@ -16,7 +16,7 @@ read_liberty $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 foreach cell $sram_cells {
   read_liberty $env(MACRO_VIEWS)/$cell.lib
 }
-read_db   $env(FLOW_DIR)/final.odb
+read_db   $env(HANDOFF_LAYOUT)/final.odb
 read_spef $env(HANDOFF_SPEF)
 
 # ============================================================================

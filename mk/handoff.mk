@@ -4,16 +4,23 @@
 
 .PHONY: handoff handoff-check handoff-check-lef handoff-check-liberty handoff-check-faults
 
-HANDOFF_DIR     = build/handoff
-HANDOFF_WORK    = $(HANDOFF_DIR)/work
-HANDOFF_VIEWS   = handoff
-HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES   = func shift
-FINAL_ODB       = $(FLOW_DIR)/final.odb
-STA            ?= sta -no_splash -exit
+# The views of another layout folder, such as that of an ECO, are built and
+# checked by setting the first three folders, for example
+# HANDOFF_LAYOUT=build/eco/flow HANDOFF_DIR=build/eco/handoff
+# HANDOFF_VIEWS=build/eco/handoff/views.
+HANDOFF_LAYOUT     ?= $(FLOW_DIR)
+HANDOFF_DIR        ?= build/handoff
+HANDOFF_VIEWS      ?= handoff
+HANDOFF_WORK        = $(HANDOFF_DIR)/work
+HANDOFF_CORNERS     = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES       = func shift
+FINAL_ODB           = $(HANDOFF_LAYOUT)/final.odb
+STA                ?= sta -no_splash -exit
+
+export HANDOFF_LAYOUT
 
 # The finishing stage writes the database after the DEF
-$(FINAL_ODB): $(FLOW_DIR)/final.def ;
+$(FINAL_ODB): $(HANDOFF_LAYOUT)/final.def ;
 
 # A generated view starts with a line that names its generator
 generated_line = sed -i -e '1i $(1)' -e '1{/^\/\* generated-by/d}' $(2)
@@ -61,10 +68,10 @@ $(HANDOFF_DIR)/demod.v $(HANDOFF_DIR)/demod_pg.v &: $(FINAL_ODB) flow/handoff_ne
 	HANDOFF_NETLIST=$(HANDOFF_DIR)/demod.v HANDOFF_PG_NETLIST=$(HANDOFF_DIR)/demod_pg.v \
 	  $(PNR) flow/handoff_netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 || (tail -20 $(HANDOFF_WORK)/netlist.log; exit 1)
 
-$(HANDOFF_DIR)/demod.def: $(FLOW_DIR)/final.def
+$(HANDOFF_DIR)/demod.def: $(HANDOFF_LAYOUT)/final.def
 	cp $< $@
 
-$(HANDOFF_DIR)/demod.gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/demod.gds: $(HANDOFF_LAYOUT)/final.gds
 	cp $< $@
 
 $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
@@ -92,7 +99,7 @@ handoff: $(HANDOFF_SMALL) $(HANDOFF_LARGE) scripts/handoff_manifest.py
 	@mkdir -p $(HANDOFF_VIEWS)
 	cp $(HANDOFF_SMALL) $(HANDOFF_VIEWS)/
 	python3 scripts/handoff_manifest.py --out $(HANDOFF_VIEWS)/MANIFEST.txt --runs runs/runs.rst \
-	  --layout $(FLOW_DIR)/final.odb --layout $(FLOW_DIR)/final.def \
+	  --layout $(HANDOFF_LAYOUT)/final.odb --layout $(HANDOFF_LAYOUT)/final.def \
 	  $(addprefix $(HANDOFF_VIEWS)/,$(notdir $(HANDOFF_SMALL))) $(HANDOFF_LARGE)
 	@ls -l $(HANDOFF_DIR) | grep -v '^total\|work$$'
 

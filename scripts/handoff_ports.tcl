@@ -26,7 +26,7 @@ if {$side eq "block"} {
   foreach cell $sram_cells {
     read_liberty $env(MACRO_VIEWS)/$cell.lib
   }
-  read_db $env(FLOW_DIR)/final.odb
+  read_db $env(HANDOFF_LAYOUT)/final.odb
 
   # Fresh parasitics with the corner's own rules, so that a model written
   # from another corner's wires does not match
