@@ -29,7 +29,8 @@ demod.lef                        handoff/     246 kB     abstract: size, pins, s
 demod_reserved_tracks.txt        handoff/     1.6 kB     clear spans of the reserved met4 tracks
 demod_func_CORNER.lib            handoff/     0.8 MB     timing model of the functional mode, one a corner
 demod_shift_CORNER.lib           handoff/     0.8 MB     timing model of the scan shift mode, one a corner
-func.sdc, shift.sdc              handoff/     8 kB       signed-off constraints of each mode
+demod_func_CORNER.sdc            handoff/     8 kB       constraints of the functional mode, one a corner
+demod_shift_CORNER.sdc           handoff/     9 kB       constraints of the scan shift mode, one a corner
 demod_scan.txt                   handoff/     1.2 MB     scan chains, test-mode settings and order of flops
 MANIFEST.txt                     handoff/     3 kB       commit, run, sizes and SHA-256 of every file
 demod.gds                        build/       202 MB     merged layout, top cell demod
@@ -146,7 +147,46 @@ clk_ring    2.16 to 2.19        1.18 to 1.21        0.78 to 0.82
 The shift models carry the same insertion delays. Input pin capacitance is
 0.1 to 56.1 fF at ss_100C_1v60.
 
-4. Scan
+4. Constraints
+==============
+
+Each SDC view holds the signed-off constraints of one mode at one corner. It
+is the mode's own SDC with every port budget counted from a fixed reference
+register. The mode's SDC takes, for each clock, the rising-edge register
+whose clock arrival is nearest the mean over the clock's registers, without
+SRAMs and clock gates, and finds it through a helper of the sign-off
+environment. The views name those registers instead, so that any SDC reader
+takes them without that helper, and they propagate every clock, as the
+helper does.
+
+The sign-off times one corner in a session, with its own extraction, and
+the nearest register is another one at each corner. The views are therefore
+written one a corner, from the final DEF and the sign-off parasitics of the
+corner, and a view must be read at its own corner only. The reference
+registers of the release 1.1 views, from the layout and sign-off of run 13,
+are listed below. Both modes use the same registers.
+
+========  ============  ======================================================
+Clock     Corner        Reference register clock pin
+========  ============  ======================================================
+clk_core  ss_100C_1v60  ``u_viterbi.u_metrics.stage[3][222]$_DFF_PP0_/CLK``
+clk_core  tt_025C_1v80  ``u_deinterleaver.u_issued.g_entry[2].entry_data[22]$_DFF_P_/CLK``
+clk_core  ff_n40C_1v95  ``g_finger[2].u_finger.codes_active[8]$_DFFE_PP_/CLK``
+clk_adc   ss_100C_1v60  ``u_adc_fifo.g_entry[7].entry_word[7]$_DFF_P_/CLK``
+clk_adc   tt_025C_1v80  ``u_adc_fifo.g_entry[13].entry_word[1]$_DFF_P_/CLK``
+clk_adc   ff_n40C_1v95  ``u_adc_fifo.g_entry[7].entry_word[6]$_DFF_P_/CLK``
+clk_ring  ss_100C_1v60  ``u_ring_node.write_data[5]$_DFFE_PP_/CLK``
+clk_ring  tt_025C_1v80  ``u_ring_node.buffer_data[0][8]$_DFFE_PP_/CLK``
+clk_ring  ff_n40C_1v95  ``u_ring_node.buffer_data[1][8]$_DFFE_PP_/CLK``
+========  ============  ======================================================
+
+The registers depend on the parasitics. The hand-off SPEF, which the flow
+extracts on its own, and the router's timer each pick other
+registers at some corners, so the views are written with the sign-off's
+parasitics in a session that times the design as the sign-off does.
+
+
+5. Scan
 =======
 
 The block has 16 scan chains, each within one clock domain and clocked on the
@@ -168,10 +208,10 @@ The order of the flops, from scan_in to scan_out, is in ``demod_scan.txt``,
 which is traced from the final netlist in the same way as the scan shift
 check of the project.
 
-5. Checks
+6. Checks
 =========
 
-5.1 Results
+6.1 Results
 -----------
 
 The checks of ``make handoff-check`` and their results on the views of run 11
@@ -192,6 +232,11 @@ Timing models                       every port slack of the model within 20 ps o
                                     the block's, per clock, setup and hold, and each   (tt), 2.1 ps (ff), both modes
                                     clock's early and late insertion delay within
                                     20 ps of the block's
+SDC views                           read without the sign-off helper, every port       768 budgets equal in each of
+                                    budget (value, clock, minimum or maximum and       the six views (run 13 layout
+                                    reference pin) and every other constraint equal    and sign-off)
+                                    to those of the mode's SDC read with the sign-off
+                                    parasitics of the corner
 ==================================  =================================================  ===============================
 
 The timing check times the routed block, with parasitics extracted afresh at
@@ -206,14 +251,23 @@ first entry, at zero clock transition, of the model's clock tree path
 tables. The functional models are compared on 636 checks and the shift
 models on 642.
 
-5.2 Checks on damaged views
+The SDC check reads each committed view in a timer session that loads the
+final netlist and nothing of the sign-off environment, and in which any
+file that the view sources ends the session with a failure. The constraints
+as the timer holds them are written out and compared, line by line, with
+those of the mode's SDC, which the session that wrote the view read with
+the sign-off helper. A budget that differs in value, clock, edge or
+reference pin fails, as does a constraint found on one side only.
+
+6.2 Checks on damaged views
 ---------------------------
 
 ``make handoff-check-faults`` runs each check on a damaged view and passes
 only if the check fails with the expected message. The damaged views are
 listed below with the messages that the views of run 6 gave, where every one
 was caught. It was run again on the final views of run 11 and of run 13
-and caught all eight both times.
+and caught all eight both times. The two SDC cases were added with the SDC
+views, and the run on the views of the run 13 layout caught all ten.
 
 ================================================  =====================================================
 Damage                                            Message
@@ -226,9 +280,11 @@ GDS label of adc_i[0] 10 um off its pin           label lies on no LEF shape of 
 Slow model checked as the fast one                636 checks out of tolerance, worst 5.9 ns
 out_valid clock-to-output 50 ps late              out_valid clock-to-output off by 56 ps
 clk_adc late insertion 30 ps short                clk_adc insertion off by 30 ps
+Functional SDC, which sources the helper          the view sources the helper
+Typical SDC view checked at the slow corner       768 port budgets differ in reference pin
 ================================================  =====================================================
 
-5.3 Not checked
+6.3 Not checked
 ---------------
 
 The reset ports of the functional mode are not compared (section 3.2). Pin
@@ -236,14 +292,34 @@ capacitance, minimum period and pulse width are not compared on their own.
 Pin capacitance enters every input slack that is compared, through the
 input driver. The abstract is not checked against the chip's design rules, and
 no via layer is obstructed. The SPEF and netlists are checked only through
-the models that are built from them.
+the models that are built from them. The SDC views are compared with the
+signed-off constraints as the OpenSTA timer reads both, and not in any
+other reader.
 
-6. Build
+7. Build
 ========
 
 ``make handoff`` rebuilds every view from ``build/flow/final.odb``,
 ``final.def`` and ``final.gds`` in about 90 s at four threads, and copies
-the small views into ``handoff/``. The views of a rebuild from the same
-layout are equal to the committed ones byte for byte, except for the
-manifest's commit line. ``make handoff-check`` takes about 60 s and ``make
-handoff-check-faults`` about 110 s.
+the small views into ``handoff/``. The SDC views also need the parasitics
+of a sign-off run of the same layout, in ``build/signoff/demod`` unless
+``HANDOFF_SIGNOFF`` names another run, and the build fails when that run's
+DEF differs from the layout's. ``make signoff`` therefore builds the views
+after the sign-off run. Each SDC view takes about 70 s in a session of one
+thread. The views of a rebuild from the same layout are equal to the
+committed ones byte for byte, except for the manifest's commit line. ``make
+handoff-check`` takes about 60 s and ``make handoff-check-faults`` about
+110 s at four threads, and about 185 s and 150 s at one thread.
+
+The same rules build and check the views of another layout folder. The
+variables below select the layout, the build folder, the folder of the
+small views and the sign-off run.
+
+===================  =======================  ===========================================
+Variable             Default                  Content
+===================  =======================  ===========================================
+HANDOFF_LAYOUT       build/flow               final.def, final.odb, final.gds
+HANDOFF_DIR          build/handoff            built views and their work files
+HANDOFF_VIEWS        handoff                  small views and manifest
+HANDOFF_SIGNOFF      build/signoff/demod      sign-off run of the layout, for its parasitics
+===================  =======================  ===========================================

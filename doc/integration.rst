@@ -553,16 +553,18 @@ Reserved track notes           Clear y spans of each group of reserved met4 trac
 Liberty                        Timing model of the functional and of the shift mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with port setup, hold, clock-to-output and insertion delay
 Netlists                       Final Verilog with and without supply pins, final DEF
 SPEF                           Extracted parasitics at each corner
-SDC                            Functional and shift constraints as signed off
+SDC                            Functional and shift constraints of each corner, with the reference registers of the sign-off
 Scan table                     Each chain with its clock, ports, length and flop order, and the test settings
 Manifest                       Size, SHA-256, commit and run of every view
 =============================  =================================================================
 
 The routed netlist of run 11 was proved equal to the RTL with scan_en held at
-0. The SDC files find each port's reference pin with the at_mean_arrival
-procedure of the sign-off environment. A chip-level run that reads them needs
-that procedure. The SDC that the flow writes with the final netlist has all
-reference pins resolved, but it leaves scan_en free, as layout does.
+0. The SDC views name the reference register of each clock as the sign-off of
+run 13 found it at each corner, so a chip-level run reads them without the
+sign-off environment, each view at its own corner. The SDC that the flow
+writes with the final netlist is no hand-off view, because it leaves scan_en
+free, as layout does, and its reference registers come from a session with
+two corners.
 
 The checks of the hand-off views pass on run 11. The LEF, DEF and GDS hold the
 same 388 pins, the obstructions cover all block metal on li1 to met4, and the

@@ -132,5 +132,25 @@ EOF
 liberty_check --liberty "$work/demod_func_ff_short_tree.lib" --corner ff_n40C_1v95 > "$work/liberty_tree.log" 2>&1
 expect_failure "clk_adc insertion 30 ps short" "FAIL clk_adc rise insertion late" "$work/liberty_tree.log" $?
 
+# ============================================================================
+# SDC views
+# ============================================================================
+
+sdc_check() {
+  STA="${STA:-sta -no_splash -exit}" python3 scripts/handoff_sdc_check.py --netlist "$handoff/demod.v" --work "$work" "$@"
+}
+
+# The mode SDC itself, which still sources the sign-off helper
+views=${HANDOFF_VIEWS:-handoff}
+cp constraints/func.sdc "$work/func_sourced.sdc"
+sdc_check --view "$work/func_sourced.sdc" --signed "$handoff/work/func_ss_100C_1v60.signed.sdc" --corner ss_100C_1v60 > "$work/sdc_sourced.log" 2>&1
+expect_failure "SDC view that sources the helper" "FAIL .*func_sourced.sdc sources " "$work/sdc_sourced.log" $?
+
+# The typical view, whose reference pins are those of its own corner, taken
+# for the slow one
+cp "$views/demod_func_tt_025C_1v80.sdc" "$work/func_typical_as_slow.sdc"
+sdc_check --view "$work/func_typical_as_slow.sdc" --signed "$handoff/work/func_ss_100C_1v60.signed.sdc" --corner ss_100C_1v60 > "$work/sdc_corner.log" 2>&1
+expect_failure "typical SDC view taken for the slow corner" "FAIL func_typical_as_slow.sdc: [0-9]+ port budgets .* [0-9]+ differences" "$work/sdc_corner.log" $?
+
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ] && [ "$caught" -gt 0 ]
