@@ -44,3 +44,35 @@ scan-shift: $(SCAN_DATABASE)
 xcheck:
 	@test -n "$(SIM_RUN)" || { echo "FAIL xcheck: SIM_RUN is not set by tools/tools.mk"; exit 1; }
 	SIM_RUN="$(SIM_RUN)" XCHECK_NETLIST=$(XCHECK_NETLIST) XCHECK_WORK=$(CHECK_DIR)/xcheck tests/xcheck/xcheck.sh
+
+# ============================================================================
+# SRAM input slew
+# ============================================================================
+
+# The SRAM port 0 inputs of the routed layout against the flow's 0.20 ns
+# repair aim, with the sign-off parasitics of each corner, one corner a
+# session. Every corner and mode runs even after a failure.
+SRAM_SLEW_LAYOUT     ?= $(FLOW_DIR)
+SRAM_SLEW_PARASITICS ?= build/signoff/demod/parasitics
+SRAM_SLEW_AIM         = 0.20
+SRAM_SLEW_CORNERS     = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_SLEW_MODES       = func shift
+SRAM_SLEW_DIR         = $(CHECK_DIR)/sram_slew
+
+.PHONY: sram-slew
+
+sram-slew: $(SRAM_SLEW_LAYOUT)/final.odb $(VIEWS)
+	@mkdir -p $(SRAM_SLEW_DIR)
+	@status=0; \
+	for corner in $(SRAM_SLEW_CORNERS); do \
+	  test -f $(SRAM_SLEW_PARASITICS)/$$corner.spef || { echo "FAIL no parasitics $(SRAM_SLEW_PARASITICS)/$$corner.spef"; status=1; continue; }; \
+	  for mode in $(SRAM_SLEW_MODES); do \
+	    log=$(SRAM_SLEW_DIR)/$${mode}_$$corner.log; \
+	    SRAM_CORNER=$$corner SRAM_MODE=$$mode SRAM_LAYOUT=$(SRAM_SLEW_LAYOUT) SRAM_SPEF=$(SRAM_SLEW_PARASITICS)/$$corner.spef \
+	    SRAM_AIM=$(SRAM_SLEW_AIM) SRAM_REPORT=$(SRAM_SLEW_DIR)/$${mode}_$$corner.txt \
+	      $(PNR) scripts/sram_slew.tcl > $$log 2>&1 || status=1; \
+	    sed -n '/^pin  *slew/,$$p' $$log; \
+	    grep -q '^\(PASS\|FAIL\) SRAM' $$log || { tail -5 $$log; echo "FAIL sram slew at $$corner in $$mode mode did not finish"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
