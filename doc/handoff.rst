@@ -166,9 +166,9 @@ corner, and a view must be read at its own corner only. The reference
 registers of the release 1.1 views, from the layout and sign-off of run 13,
 are listed below. Both modes use the same registers.
 
-========  ============  ======================================================
+========  ============  ====================================================================
 Clock     Corner        Reference register clock pin
-========  ============  ======================================================
+========  ============  ====================================================================
 clk_core  ss_100C_1v60  ``u_viterbi.u_metrics.stage[3][222]$_DFF_PP0_/CLK``
 clk_core  tt_025C_1v80  ``u_deinterleaver.u_issued.g_entry[2].entry_data[22]$_DFF_P_/CLK``
 clk_core  ff_n40C_1v95  ``g_finger[2].u_finger.codes_active[8]$_DFFE_PP_/CLK``
@@ -178,10 +178,10 @@ clk_adc   ff_n40C_1v95  ``u_adc_fifo.g_entry[7].entry_word[6]$_DFF_P_/CLK``
 clk_ring  ss_100C_1v60  ``u_ring_node.write_data[5]$_DFFE_PP_/CLK``
 clk_ring  tt_025C_1v80  ``u_ring_node.buffer_data[0][8]$_DFFE_PP_/CLK``
 clk_ring  ff_n40C_1v95  ``u_ring_node.buffer_data[1][8]$_DFFE_PP_/CLK``
-========  ============  ======================================================
+========  ============  ====================================================================
 
-The registers depend on the parasitics. The hand-off SPEF, which the flow
-extracts on its own, and the router's timer each pick other
+The registers depend on the parasitics and on the timer. The hand-off SPEF,
+which the flow extracts on its own, and the router's timer each pick other
 registers at some corners, so the views are written with the sign-off's
 parasitics in a session that times the design as the sign-off does.
 
