@@ -123,7 +123,11 @@ ECO_OVERRIDES = CHECK_DIR=$(ECO_DIR)/checks CHECK_DEF=$(ECO_FLOW)/final.def \
                 RULE_DATABASE=$(ECO_FLOW)/13_eco.odb SCAN_DATABASE=$(ECO_FLOW)/13_eco.odb \
                 CLOCK_DATABASE=$(ECO_FLOW)/13_eco.odb XCHECK_FILES=$(ECO_SRC)/rtl/files.f \
                 EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_FLOW)/final.v EQUIV_LIST=$(ECO_SRC)/rtl/files.f \
-                EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_SYNTH=$(ECO_NETLIST)
+                EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_SYNTH=$(ECO_NETLIST) \
+                HANDOFF_LAYOUT=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SIGNOFF=build/signoff/demod_eco
 
-eco-check eco-rule-report eco-clock-report eco-scan-shift eco-xcheck eco-equiv eco-equiv-damaged: eco-%: $(ECO_DIR)/design.json
+ECO_TARGETS = check rule-report clock-report scan-shift xcheck equiv equiv-damaged sram-slew \
+              handoff handoff-views handoff-check handoff-check-faults
+
+$(addprefix eco-,$(ECO_TARGETS)): eco-%: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)

@@ -4,18 +4,31 @@
 
 .PHONY: signoff signoff-base signoff-eco
 
-SIGNOFF_SCRIPTS     = check rule-report clock-report scan-shift xcheck equiv handoff handoff-check
+# The abstract and timing models are built before the sign-off run, which
+# compares them with the committed views. The SDC views come after it,
+# because they take the reference pins from the sign-off's parasitics.
+SIGNOFF_SCRIPTS     = check rule-report clock-report scan-shift xcheck equiv handoff-views
+SIGNOFF_AFTER       = handoff handoff-check
 SIGNOFF_ECO_SCRIPTS = $(addprefix eco-,$(SIGNOFF_SCRIPTS))
+SIGNOFF_ECO_AFTER   = $(addprefix eco-,$(SIGNOFF_AFTER))
 
-# signoff-run CONFIG OUT LOG: every step runs even after a failure, and the
-# level passes only with SIGNOFF PASS and every project script passing.
+# The committed views are those of the ECO, so release 1.1 writes its own
+# into its build folder.
+BASE_HANDOFF = HANDOFF_VIEWS=build/handoff/views
+
+# signoff-run CONFIG OUT LOG BEFORE AFTER: every step runs even after a
+# failure, and the level passes only with SIGNOFF PASS and every project
+# script passing.
 define signoff-run
 	@status=0; \
 	for target in $(4); do \
-	  $(MAKE) --no-print-directory $$target || { echo "FAIL make $$target"; status=1; }; \
+	  $(MAKE) --no-print-directory $$target $(6) || { echo "FAIL make $$target"; status=1; }; \
 	done; \
 	signoff run $(1) --out $(2) 2>&1 | tee $(3); \
 	grep -q '^SIGNOFF PASS' $(3) || { echo "FAIL sign-off verdict of $(1): $$(tail -1 $(3))"; status=1; }; \
+	for target in $(5); do \
+	  $(MAKE) --no-print-directory $$target $(6) || { echo "FAIL make $$target"; status=1; }; \
+	done; \
 	exit $$status
 endef
 
@@ -27,7 +40,7 @@ signoff:
 	exit $$status
 
 signoff-base: gds
-	$(call signoff-run,signoff/demod.toml,build/signoff/demod,build/signoff.log,$(SIGNOFF_SCRIPTS))
+	$(call signoff-run,signoff/demod.toml,build/signoff/demod,build/signoff.log,$(SIGNOFF_SCRIPTS),$(SIGNOFF_AFTER),$(BASE_HANDOFF))
 
 signoff-eco: eco-gds
-	$(call signoff-run,signoff/demod_eco.toml,build/signoff/demod_eco,build/signoff_eco.log,$(SIGNOFF_ECO_SCRIPTS))
+	$(call signoff-run,signoff/demod_eco.toml,build/signoff/demod_eco,build/signoff_eco.log,$(SIGNOFF_ECO_SCRIPTS),$(SIGNOFF_ECO_AFTER))
