@@ -680,18 +680,107 @@ puts "ECO cells removed as dead logic: $removed_cells"
 global_connect
 
 # ============================================================================
+# Repair of the new logic
+# ============================================================================
+
+# The patch comes with the drive strengths that synthesis gave it for short
+# wires, and placed beside its scattered anchors it missed setup by 12 ns.
+# Its cells and nets are repaired before routing, with placement
+# parasitics, while every other cell and net of the layout is left as
+# routed. The release's repair stage then works on the routed result.
+set new_names_before_repair {}
+foreach name $new_inst_names {
+  if {[$block findInst $name] ne "NULL"} {
+    dict set new_names_before_repair $name 1
+  }
+}
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names_before_repair [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched_nets $name] || [$net isDoNotTouch]} {
+    continue
+  }
+  set new_pin 0
+  foreach term [$net getITerms] {
+    if {[dict exists $new_names_before_repair [[$term getInst] getName]]} {
+      set new_pin 1
+      break
+    }
+  }
+  if {!$new_pin} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
+estimate_parasitics -placement
+report_worst_slack -max > $report_dir/eco_frame_placed.rpt
+set repair_setup_margin 0.1
+repair_design
+repair_timing -setup -setup_margin $repair_setup_margin
+report_worst_slack -max >> $report_dir/eco_frame_placed.rpt
+
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# Repair buffers and resized cells are legalized with the same padding,
+# every other cell locked.
+set locked_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $locations_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_insts [$inst getName]
+  }
+}
+source flow/padding.tcl
+detailed_placement
+foreach name $locked_insts {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
+# Every net of a cell that is new, new since repair or resized by it is
+# routed again.
+foreach inst [$block getInsts] {
+  if {[dict exists $locations_before [$inst getName]]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+
+# ============================================================================
 # Records
 # ============================================================================
 
 # New cells whose outputs only fed nets that the layout already carries
 # were swept as dead, and are neither added nor removed.
 set new_names {}
-foreach name $new_inst_names {
-  if {[$block findInst $name] ne "NULL"} {
-    lappend new_names $name
+foreach inst [$block getInsts] {
+  if {![dict exists $locations_before [$inst getName]]} {
+    lappend new_names [$inst getName]
   }
 }
-set swept_new   [expr {[llength $new_inst_names] - [llength $new_names]}]
+set swept_new 0
+foreach name $new_inst_names {
+  if {[$block findInst $name] eq "NULL"} {
+    incr swept_new
+  }
+}
 set old_removed {}
 foreach name $removed_names {
   if {[lsearch -exact $new_inst_names $name] < 0} {
