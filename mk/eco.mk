@@ -118,16 +118,45 @@ eco-gds:    $(ECO_FLOW)/final.gds
 
 # The same targets as for release 1.1, pointed at the ECO's layout, patched
 # RTL and own folders. eco-rule-report, for example, runs rule-report so.
+ECO_HANDOFF_SIGNOFF ?= build/signoff/demod_eco
 ECO_RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(ECO_SRC)/rtl/files.f 2>/dev/null)
 ECO_OVERRIDES = CHECK_DIR=$(ECO_DIR)/checks CHECK_DEF=$(ECO_FLOW)/final.def \
                 RULE_DATABASE=$(ECO_FLOW)/13_eco.odb SCAN_DATABASE=$(ECO_FLOW)/13_eco.odb \
                 CLOCK_DATABASE=$(ECO_FLOW)/13_eco.odb XCHECK_FILES=$(ECO_SRC)/rtl/files.f \
                 EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_FLOW)/final.v EQUIV_LIST=$(ECO_SRC)/rtl/files.f \
                 EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_SYNTH=$(ECO_NETLIST) \
-                HANDOFF_LAYOUT=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SIGNOFF=build/signoff/demod_eco
+                HANDOFF_LAYOUT=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF)
 
 ECO_TARGETS = check rule-report clock-report scan-shift xcheck equiv equiv-damaged sram-slew \
               handoff handoff-views handoff-check handoff-check-faults
 
 $(addprefix eco-,$(ECO_TARGETS)): eco-%: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory $* $(ECO_OVERRIDES)
+
+# ============================================================================
+# Frame position of the output stage
+# ============================================================================
+
+# The patched output stage alone against the frame position rule. The
+# faults target shows the test failing on release 1.1's output stage and on
+# a reference rule that reads the index distance without its sign.
+FRAME_UNIT_DIR   = $(ECO_DIR)/checks/frame_unit
+FRAME_UNIT_FILES = tb/models/sky130_fd_sc_hd__sdlclkp_2.v rtl/clock_gate.sv tests/unit/frame_position_tb.sv
+
+.PHONY: eco-frame-unit eco-frame-unit-faults
+
+# frame-unit OUTPUT_STAGE LOG PLUSARGS
+frame_unit = mkdir -p $(FRAME_UNIT_DIR) && \
+	$(SIM_RUN) $(FRAME_UNIT_FILES) $(1) --top frame_position_tb --seed 1 $(3) > $(FRAME_UNIT_DIR)/$(2).log 2>&1
+
+eco-frame-unit: $(ECO_DIR)/design.json
+	@$(call frame_unit,$(ECO_SRC)/rtl/output_stage.sv,patched,) || { tail -5 $(FRAME_UNIT_DIR)/patched.log; exit 1; }
+	@tail -2 $(FRAME_UNIT_DIR)/patched.log
+
+eco-frame-unit-faults: $(ECO_DIR)/design.json
+	@status=0; \
+	if $(call frame_unit,rtl/output_stage.sv,release11,); then echo "FAIL release 1.1's output stage passed"; status=1; \
+	else echo "PASS release 1.1's output stage fails: $$(grep -m1 -o 'channel .*' $(FRAME_UNIT_DIR)/release11.log)"; fi; \
+	if $(call frame_unit,$(ECO_SRC)/rtl/output_stage.sv,damaged,+damaged_rule); then echo "FAIL the damaged rule passed"; status=1; \
+	else echo "PASS the damaged rule fails: $$(tail -2 $(FRAME_UNIT_DIR)/damaged.log | head -1)"; fi; \
+	exit $$status

@@ -9,7 +9,7 @@
 # because they take the reference pins from the sign-off's parasitics.
 SIGNOFF_SCRIPTS     = check rule-report clock-report scan-shift xcheck equiv handoff-views
 SIGNOFF_AFTER       = handoff handoff-check
-SIGNOFF_ECO_SCRIPTS = $(addprefix eco-,$(SIGNOFF_SCRIPTS))
+SIGNOFF_ECO_SCRIPTS = $(addprefix eco-,$(SIGNOFF_SCRIPTS)) eco-frame-unit
 SIGNOFF_ECO_AFTER   = $(addprefix eco-,$(SIGNOFF_AFTER))
 
 # The committed views are those of the ECO, so release 1.1 writes its own
