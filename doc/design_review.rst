@@ -8,9 +8,15 @@ failing case worked through the plan, and the plan was fixed before the RTL
 was written. Four further cases were raised against the fixed plan. The demod
 Specification gives a rule for three of them and keeps the fourth as an open
 point. Findings DR-13 to DR-20 came later, against the frozen design and its
-layout, and run 13 is the whole sign-off run of the final layout. Each row names the test or
+layout, and run 13 is the whole sign-off run of the final layout. Release
+1.2 adds two groups, listed in section 2: FP-1 to FP-8 against the frame
+position change before its RTL was written, and HR-1 to HR-5 from a read of
+the release 1.1 hand-off as a chip team would read it. Each row names the test or
 run that covers the finding, where bench runs are named as in the
 specification's test plan.
+
+1. Plan and release 1.1
+=======================
 
 The findings are listed below.
 
@@ -131,4 +137,80 @@ The findings are listed below.
 |                        | of their own with no tap, so lvs found VPWR  |          | share its well, and they keep no padding     | (run 10)               |
 |                        | in 17 pieces, and one-site gaps broke        |          | there.                                       |                        |
 |                        | nwell.2a (21 markers, run 9).                |          |                                              |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+
+2. Release 1.2
+==============
+
+The frame position change (specification section 2.10) was given, before
+its RTL was written, to a reader who had only the specification and the
+change, and who worked the cases of FRAME_BYTES writes, ALIGN_SYMBOLS moves,
+resets, restarts, run stops, dropped and held bytes through it. The hand-off
+of release 1.1 was read as a chip team would read it. The findings of both
+are listed below.
+
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| Finding                | Failing case                                 | Severity | Fix or reason for none                       | Covered by             |
++========================+==============================================+==========+==============================================+========================+
+| FP-1                   | FRAME_BYTES changes from 188 to 204 after    | High     | FRAME_BYTES is taken once per soft word at   | frame-position unit    |
+|                        | channel 0's block and before channel 1's at  |          | channel 0's block and serves all four        | test; frame_change run |
+|                        | index 0xFFE0. Channels 1 to 3 anchor there   |          | blocks, so every channel anchors at the same | (see section 11.1 of   |
+|                        | and channel 0 after the wrap, 32 bytes apart |          | index.                                       | the specification)     |
+|                        | for good.                                    |          |                                              |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| FP-2                   | After a core reset at the reset              | Medium   | An anchor reads bits 15:0 as a signed index, | frame_wrap             |
+|                        | deinterleaver shape the first block starts   |          | as a follow from P = 0 and E = 0, and the    | (frame_wrap_204        |
+|                        | at index 0xFFFFC0, and an anchor from S div  |          | specification and interface give the anchor- | anchors at a negative  |
+|                        | 8 puts out_frame 108 bytes off after the     |          | and-count rule in place of (index div 8) mod | index); unit test      |
+|                        | next wrap.                                   |          | FRAME_BYTES.                                 |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| FP-3                   | FRAME_BYTES 188 to 204 and back re-anchors   | Low      | Firmware repeats the last alignment step     | None; a rule for       |
+|                        | and moves the frame phase by 108 bytes for   |          | after any FRAME_BYTES change (specification  | firmware               |
+|                        | each wrap since the last anchor.             |          | section 2.10, interface 3.2).                |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| FP-4                   | A CONTROL.run stop of 32,673 symbols or      | Low      | The specification states the exact range of  | Unit test (jumps of    |
+|                        | more, or an ALIGN_SYMBOLS offset of +32,767, |          | the follow (S - E from -32,768 to +32,736)   | +32,736 and -32,704);  |
+|                        | wraps the 16-bit difference and moves        |          | and the stop limit of 32,640 symbols.        | no bench run stops     |
+|                        | out_frame by 80 bytes at 188.                |          |                                              | CONTROL.run            |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| FP-5                   | A DI_SHAPE change with run at 0 moves the    | Low      | Listed with the breaks that keep the frame   | None; model only       |
+|                        | decoder's index by the change of D, and a    |          | phase only below 32,640 symbols.             |                        |
+|                        | change of 98,280 symbols moves the frame     |          |                                              |                        |
+|                        | phase.                                       |          |                                              |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| FP-6                   | At FRAME_BYTES 65,535, P = 65,000 plus r =   | Low      | P plus or minus r is a 17-bit signed sum     | Unit test at 65,535    |
+|                        | 4,000 wraps a 16-bit sum and gives 3,464 for |          | before the correction.                       |                        |
+|                        | 3,465.                                       |          |                                              |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| FP-7                   | Every case used 4-byte frames, which divide  | Medium   | Cases at 188 and 204 bytes cross the wrap of | frame_wrap, which      |
+|                        | 8,192, so an output stage left at release    |          | bits 15:0 and of the 24-bit index.           | fails on release 1.1   |
+|                        | 1.1 passed the whole test plan.              |          |                                              |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| FP-8                   | No outcome was given for a FRAME_BYTES write | Low      | The value seen at channel 0's block serves   | frame_change run; unit |
+|                        | that meets the four blocks of a soft word.   |          | the whole soft word (interface section 4.1). | test                   |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| HR-1                   | The hand-off SDCs sourced the sign-off       | High     | Six self-contained views, one for each mode  | make handoff-check in  |
+|                        | environment's helper by an absolute path of  |          | and corner, with every port budget resolved  | a plain timer session; |
+|                        | the build machine, so a chip team could not  |          | against its reference register as signed     | handoff-check-faults   |
+|                        | read them.                                   |          | off.                                         | catches a view that    |
+|                        |                                              |          |                                              | still sources the      |
+|                        |                                              |          |                                              | helper                 |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| HR-2                   | The SRAM data, select and write-enable       | Medium   | The ECO's SRAM views put the aim on those    | make sram-slew on the  |
+|                        | inputs reached 0.659 ns at ss (367 of 512    |          | inputs, and its repair gives each pin a      | ECO layout             |
+|                        | pins over the flow's 0.20 ns aim), beyond    |          | driver; the specification marks SRAM pin     |                        |
+|                        | the Liberty tables.                          |          | timing as an extrapolated estimate.          |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| HR-3                   | The README quoted 58.3% starting utilization | Low      | The README gives 55.9% at the freeze (run    | README                 |
+|                        | against the 56% target without saying where  |          | 6), 58.3% of the frozen core after the post- |                        |
+|                        | the cells came from.                         |          | freeze changes (run 11), and the growth by   |                        |
+|                        |                                              |          | unit.                                        |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| HR-4                   | runs/signoff.csv gives 80,778 excepted of    | Low      | The specification's constraints section      | Specification section  |
+|                        | 105,663 timed endpoints, which reads like    |          | names the exceptions that reach them and     | 9                      |
+|                        | untimed logic.                               |          | what still times them.                       |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| HR-5                   | The committed LEF and Liberty views were not | Medium   | The ECO configuration lists them, since the  | Sign-off rebuilt check |
+|                        | listed under rebuilt, so nothing compared    |          | committed views now come from the ECO        | of demod_eco           |
+|                        | them with the views just built.              |          | layout.                                      |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+

@@ -258,7 +258,7 @@ foreach inst [$block getInsts] {
 # without that padding 35 violations stayed in the densest spot.
 source flow/padding.tcl
 set eco_padding_sites 1
-set eco_density       0.70
+set eco_density       0.65
 set_placement_padding -instances [get_cells $new_inst_names] -left $eco_padding_sites -right $eco_padding_sites
 global_placement -incremental -density $eco_density -skip_routability
 
@@ -720,12 +720,40 @@ foreach net [$block getNets] {
   }
 }
 
+# The SRAM data, select and write-enable inputs are repaired here too, to
+# the 0.2 ns aim of the ECO's SRAM views, with the nets that drive them and
+# their drivers free. With that and hold left to the release's repair
+# stage, it added 933 buffers, and its route kept one short.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || ![$term isInputSignal] ||
+        ![regexp {^(din0|csb0|web0|addr0)} [[$term getMTerm] getName]]} {
+      continue
+    }
+    $net setDoNotTouch 0
+    dict set touched_nets [$net getName] $net
+    foreach driver_term [$net getITerms] {
+      if {[$driver_term isOutputSignal]} {
+        [$driver_term getInst] setDoNotTouch 0
+      }
+    }
+  }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/eco_frame_placed.rpt
+report_worst_slack -min >> $report_dir/eco_frame_placed.rpt
 set repair_setup_margin 0.1
+set repair_hold_margin  0.05
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
 report_worst_slack -max >> $report_dir/eco_frame_placed.rpt
+report_worst_slack -min >> $report_dir/eco_frame_placed.rpt
 
 foreach inst $held_insts {
   $inst setDoNotTouch 0

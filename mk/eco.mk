@@ -76,6 +76,7 @@ $(ECO_VIEWS)/%.lef: $(MACRO_VIEWS)/%.lef
 	cp $< $@
 
 ECO_VIEW_FILES = $(foreach sram,$(SRAMS),$(ECO_VIEWS)/$(sram).lef $(ECO_VIEWS)/$(sram).lib)
+.SECONDARY: $(ECO_VIEW_FILES)
 
 # ============================================================================
 # ECO stages on the release 1.1 database
