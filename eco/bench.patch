@@ -14,7 +14,7 @@ diff -ruN a/design.json b/design.json
        "+test=dr1_dither",
 -      "+test=long_span"
 +      "+test=long_span",
-+      "+test=frame_wrap +case=frame_wrap_188 +then=frame_wrap_204",
++      "+test=frame_wrap +case=frame_wrap_188 +then=frame_wrap_204,frame_change",
 +      "+test=dr1_dither +case=dr1_back_forth",
 +      "+test=dr1_offset +case=dr1_slow_s2"
      ]

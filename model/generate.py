@@ -205,6 +205,26 @@ CASES = {
                  "index 0 and not 32 bytes before it, where release 1.1 "
                  "marks a byte since 8,192 mod 204 is 32.",
     },
+    "frame_change": {
+        "seed": 23, "samples": 64000, "paths": WORKLOAD_PATHS[:3],
+        "fingers": [0, 1, 2], "carrier_hz": 120.0, "ppm": 0.0,
+        "snr_db": 15.0, "rms": 28.0, "branches": 2, "frame_bytes": 188,
+        "align_symbols": 0x7F40,
+        "frame_changes": [(0x7F80, "between", 204), (0x7FA0, "between", 188),
+                          (0x8000, "inside", 204)],
+        "window": (16, 18), "window_origin": 0x8000,
+        "notes": "FRAME_BYTES written in traffic. 188 to 204 between two "
+                 "soft words anchors every channel at index 0x7F80, a "
+                 "frame start. 204 to 188 follows, and 188 to 204 is "
+                 "written 165 cycles after channel 0's block at 0x7FE0, "
+                 "between the blocks of channels 1 and 2. The value is "
+                 "taken at channel 0's block, so all four channels anchor "
+                 "at 0x8000 and mark index 0x8080. If each channel took "
+                 "the value at its own block, channels 1 to 3 would anchor "
+                 "at 0x7FE0, on the other side of the sign change of bits "
+                 "15:0, and place that frame start 32 bytes (8,192 mod "
+                 "204) away.",
+    },
 }
 
 DEFAULTS = {
@@ -370,7 +390,74 @@ def traffic_writes(case, start_chip):
         elif action == "align":
             # The third field of an align write is its offset
             writes.append((sample, 0x005, finger & 0xFFFF))
-    return writes
+    for start, place, value in case.get("frame_changes", []):
+        writes.append((frame_write_sample(case, start_chip, start, place), 0x020, value))
+    return sorted(writes)
+
+
+# A FRAME_BYTES write issued this many samples before byte 0 of channel 0's
+# block reaches the port meets that block. Measured on the release 1.2 RTL
+# by moving the last write of frame_change one sample at a time: issued at
+# sample 41,916 it still serves the word of the block at 0x7FE0, at 41,917
+# the next word.
+FRAME_WRITE_LEAD = 35.9
+
+# Channel c's block follows channel 0's by 110 c cycles. A write inside a
+# word lands 165 cycles after channel 0's block, midway to channel 3's.
+BLOCK_SPACING_CYCLES = 110
+
+
+def transfer_sample(case, start_chip, start):
+    """Sample instant at which byte 0 of channel 0's block that starts at
+    aligned index start leaves at the port's own pace, from the constant
+    delay of section 4.1."""
+    settings = receiver_settings(case, start_chip)
+    branches = settings.branches
+    span = (branches - 1) * settings.unit_delay * branches
+    bit = (start - index_shift(case)) & demod_model.SYMBOL_MASK
+    reference = reference_sample(case, start_chip, (bit + span) * CHIPS_PER_SYMBOL)
+    cycles_per_sample = case["clk_core_mhz"] * ADC_PERIOD_NS / 1e3
+    return (reference + 128 * (129 + 18 * branches)
+            + settings.delay[settings.reference_finger] + 8 + 280.5 / cycles_per_sample)
+
+
+def frame_write_sample(case, start_chip, start, place):
+    """Sample after which a FRAME_BYTES write is issued so that block start
+    is the first to take it: half a block period before channel 0's block
+    of that word ("between"), or inside the word before, after channel 0's
+    block and ahead of channel 3's ("inside")."""
+    cycles_per_sample = case["clk_core_mhz"] * ADC_PERIOD_NS / 1e3
+    if place == "between":
+        moment = transfer_sample(case, start_chip, start) - 16 * 128
+    elif place == "inside":
+        moment = (transfer_sample(case, start_chip, start - 32)
+                  + 1.5 * BLOCK_SPACING_CYCLES / cycles_per_sample)
+    else:
+        raise ValueError(f"unknown place {place}")
+    return int(round(moment - FRAME_WRITE_LEAD))
+
+
+def frame_schedule(case):
+    """FRAME_BYTES of each soft word as a function of its word index, or the
+    constant value of a case that does not write it in traffic."""
+    changes = case.get("frame_changes", [])
+    if not changes:
+        return case["frame_bytes"]
+    origin = case.get("align_symbols", 0) - 0x8000
+
+    def value(index):
+        start = demod_model.block_start(index)
+        taken = case["frame_bytes"]
+        for first, _, written in changes:
+            if (start - origin) & demod_model.SYMBOL_MASK >= (first - origin) & demod_model.SYMBOL_MASK:
+                taken = written
+        return taken
+    return value
+
+
+def last_frame_bytes(case):
+    changes = case.get("frame_changes", [])
+    return changes[-1][2] if changes else case["frame_bytes"]
 
 
 # ----------------------------------------------------------------------------
@@ -458,19 +545,27 @@ def frame_lead(case, start_chip):
     zero = index_shift(case) & demod_model.SYMBOL_MASK
     first = demod_model.first_block_start(settings.align, settings.branches,
                                           settings.unit_delay)
+
+    # Where FRAME_BYTES changes in traffic, the last anchor sets the frames
+    changes = case.get("frame_changes", [])
+    if changes:
+        first = changes[-1][0]
+    frame_bytes = last_frame_bytes(case)
     for start in (first, zero):
-        positions.block(0, start, case["frame_bytes"])
-    return (4 - positions.position[0]) % case["frame_bytes"]
+        positions.block(0, start, frame_bytes)
+    return (4 - positions.position[0]) % frame_bytes
 
 
 def wrap_bytes(case, decoded, channel_data, receiver, start_chip):
     """Expected bytes of every channel from window[0] bytes before the wrap
-    of index bits 15:0 to window[1] bytes after it, all decoded correctly.
-    The bench aligns these cases on their first four bytes, out_frame aside,
-    because a whole frame of 188 bytes would not fit the run."""
+    of index bits 15:0 (or before window_origin) to window[1] bytes after
+    it, all decoded correctly. The bench aligns these cases on their first
+    four bytes, out_frame aside, because a whole frame of 188 bytes would
+    not fit the run."""
     settings = receiver.settings
     shift = index_shift(case)
-    wrap_byte = (-shift % 0x10000) // 8
+    origin = case.get("window_origin", 0)
+    wrap_byte = ((origin - shift) % 0x10000) // 8
     before, after = case["window"]
     numbers = range(wrap_byte - before, wrap_byte + after)
     span = (settings.branches - 1) * settings.unit_delay * settings.branches
@@ -500,6 +595,14 @@ def wrap_bytes(case, decoded, channel_data, receiver, start_chip):
         found = sum(1 for k in range(len(data) - 3) if data[k:k + 4] == sync)
         if found != 1 or not any(sync):
             raise RuntimeError(f"channel {channel}: the first four bytes are not unique")
+
+    # The four channels share one frame phase
+    marks = {}
+    for number, item in chosen:
+        marks.setdefault(number, set()).add(item[4])
+    split = [number for number, values in marks.items() if len(values) > 1]
+    if split:
+        raise RuntimeError(f"channels differ in out_frame at byte {split[0]}")
 
     lines = []
     references = []
@@ -717,13 +820,13 @@ def build(name):
     start_symbol = start_chip // CHIPS_PER_SYMBOL
     rate = 1.0 + case["ppm"] * 1e-6
     symbols = start_symbol + int(case["samples"] * rate / 128) + 16
-    frame_bits = 8 * case["frame_bytes"]
-    frames = symbols // frame_bits + 2
+    frame_bytes = last_frame_bytes(case)
+    frames = symbols // (8 * frame_bytes) + 2
     lead = frame_lead(case, start_chip) if "window" in case else 0
     channel_data = []
     channel_words = []
     for channel in range(4):
-        data = payload(channel, frames, case["frame_bytes"], rng, lead)
+        data = payload(channel, frames, frame_bytes, rng, lead)
         pairs = encode(to_bits(data))
         channel_data.append(data)
         channel_words.append(interleave(pairs, symbols, case["branches"],
@@ -745,7 +848,7 @@ def build(name):
     # the 24-bit index
     indices = list(receiver.soft_words)
     decoded = demod_model.decode(receiver.soft_words, indices[0], indices[-1],
-                                 settings)
+                                 settings, frame_schedule(case))
     if "window" in case:
         lines, references = wrap_bytes(case, decoded, channel_data, receiver,
                                        start_chip)
@@ -834,6 +937,14 @@ def write_case(name, folder):
         description["sync"] = "data"
         description["index_shift"] = index_shift(case)
         description["window_bytes"] = list(case["window"])
+    if "window_origin" in case:
+        description["window_origin"] = case["window_origin"]
+    if "frame_changes" in case:
+        description["frame_bytes_written"] = [
+            {"sample": sample, "value": data, "first_block": start, "place": place}
+            for (start, place, _), (sample, _, data) in zip(
+                case["frame_changes"],
+                [write for write in writes if write[1] == 0x020])]
     if traffic is not None:
         description["span_symbols"] = demod_model.deinterleaver_span(
             case["branches"], case["unit_delay"])
