@@ -14,7 +14,7 @@ diff -ruN a/design.json b/design.json
        "+test=dr1_dither",
 -      "+test=long_span"
 +      "+test=long_span",
-+      "+test=frame_wrap +case=frame_wrap_188 +then=frame_wrap_204,frame_change",
++      "+test=frame_wrap +case=frame_wrap_188 +then=frame_wrap_204,frame_change,run_stop",
 +      "+test=dr1_dither +case=dr1_back_forth",
 +      "+test=dr1_offset +case=dr1_slow_s2"
      ]
@@ -110,7 +110,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
                    (sample_total + 8192 + 128 * write_stall_symbols) * adc_period_ns;
      if (watchdog_us > 0) watchdog_ns = watchdog_us * 1000.0;
      clocks_ready = 1'b1;
-@@ -1285,57 +1316,75 @@
+@@ -1285,57 +1316,84 @@
    // Stream runs
    // ==========================================================================
  
@@ -119,6 +119,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
    task automatic run_stream(input bit measure, input bit stalls);
      logic [31:0] data;
      int          spread;
++    int          skipped_wanted;
  
 -    prepare(0.0);
 -    power_up();
@@ -175,6 +176,14 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
 +      stalls_enabled    = 1'b0;
 +      bytes.single_byte = 1'b0;
 +
++      // A case that stops the run in traffic names the bytes ahead of its
++      // window, which shows that the stop took effect.
++      skipped_wanted = int'(case_number("skipped_bytes", -1.0));
++      if (skipped_wanted >= 0 && bytes.skipped != skipped_wanted) begin
++        fail($sformatf("case %s: %0d bytes ahead of the checked ones, expected %0d",
++                       case_name, bytes.skipped, skipped_wanted));
++      end
++
 +      if (measure) begin
 +        read_register(CHIP_CYCLES_ADDRESS, data);
 +        $display("FIGURE chip_cycles %0d", data[3:0]);
@@ -228,7 +237,7 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
    // Store bursts seen on the AXI port, in issue order
    logic [31:0] seen_writes[$];
    logic [31:0] seen_reads[$];
-@@ -2065,9 +2114,10 @@
+@@ -2065,9 +2123,10 @@
      // 47 minutes to compile in place of 3.
      case (test_name)
        "workload", "rate98", "dr1_offset", "dr1_dither",

@@ -225,6 +225,21 @@ CASES = {
                  "15:0, and place that frame start 32 bytes (8,192 mod "
                  "204) away.",
     },
+    "run_stop": {
+        "seed": 24, "samples": 80896, "paths": WORKLOAD_PATHS[:3],
+        "fingers": [0, 1, 2], "carrier_hz": -100.0, "ppm": 0.0,
+        "snr_db": 15.0, "rms": 28.0, "branches": 2, "frame_bytes": 188,
+        "align_symbols": 0x7F80, "run_stop": (184, 216),
+        "window": (16, 2), "window_origin": 0x8140,
+        "notes": "CONTROL.run is cleared at symbol 184 (index 0x8038) and "
+                 "set again 32 symbols later. The blocks before the stop "
+                 "lie below 0x8000, where the first block anchored, and "
+                 "those after it above, so the first block after the "
+                 "restart follows by d across the sign change of bits "
+                 "15:0. The frame start at 0x8140 is checked, which an "
+                 "anchor at the restart would place 108 bytes (8,192 mod "
+                 "188) away.",
+    },
 }
 
 DEFAULTS = {
@@ -392,7 +407,44 @@ def traffic_writes(case, start_chip):
             writes.append((sample, 0x005, finger & 0xFFFF))
     for start, place, value in case.get("frame_changes", []):
         writes.append((frame_write_sample(case, start_chip, start, place), 0x020, value))
+    if "run_stop" in case:
+        stop, restart = case["run_stop"]
+        writes.append((stop * 128 + 64, 0x001, 0))
+        writes.append((restart * 128 + 64, 0x001, 1))
     return sorted(writes)
+
+
+def stop_blocks(case):
+    """Blocks that each channel sends ahead of the window of a case with a
+    CONTROL.run stop. The decoder takes words up to the last input before
+    the stop less D, and after the restart erasures from the first input
+    less D on. A block needs the word with T mod 32 = 31 that follows 95
+    consecutive words."""
+    stop, restart = case["run_stop"]
+    align = case.get("align_symbols", 0)
+    branches, unit_delay = case["branches"], case["unit_delay"]
+    span = demod_model.deinterleaver_span(branches, unit_delay)
+    first = demod_model.first_block_start(align, branches, unit_delay) + demod_model.VITERBI_LAG
+    last = align + stop - demod_model.RELEASE_SYMBOLS - span
+    before = (last - first) // 32 + 1
+    resumed = align + restart + 1 - demod_model.RELEASE_SYMBOLS - span + demod_model.VITERBI_LAG
+    resumed += (31 - resumed) % 32
+    origin = case["window_origin"] - 8 * case["window"][0]
+    after = (origin + demod_model.VITERBI_LAG - resumed - 1) // 32 + 1
+    return before + after
+
+
+def stop_words(case, receiver):
+    """Drop the soft words of a CONTROL.run stop, with margins for the
+    symbols that the combiner holds and for the deinterleaver span, whose
+    words leave as erasures after the restart."""
+    settings = receiver.settings
+    stop, restart = case["run_stop"]
+    span = demod_model.deinterleaver_span(settings.branches, settings.unit_delay)
+    first = stop - demod_model.RELEASE_SYMBOLS - 8
+    last = restart + span + 8
+    for symbol in range(first, last):
+        receiver.soft_words.pop((settings.align + symbol) & demod_model.SYMBOL_MASK, None)
 
 
 # A FRAME_BYTES write issued this many samples before byte 0 of channel 0's
@@ -576,6 +628,9 @@ def wrap_bytes(case, decoded, channel_data, receiver, start_chip):
     # constraint lengths of words after it, as after the reset
     restarts = [symbol + 35 for symbol, action, _, _ in case.get("writes", [])
                 if action == "align"]
+    if "run_stop" in case:
+        span = demod_model.deinterleaver_span(settings.branches, settings.unit_delay)
+        restarts.append(case["run_stop"][1] + span + 8 + 35 - shift + settings.align)
     if 8 * numbers[0] < max([first_clean_bit(case, start_chip)] + restarts):
         raise RuntimeError("the window starts before the fingers settle")
     if 8 * numbers[-1] + lag + 2 > last_symbol:
@@ -844,6 +899,9 @@ def build(name):
         traffic = demod_model.store_traffic(inputs, settings.branches,
                                             settings.unit_delay, DI_BASE)
         return case, samples, start_chip, writes, lines, references, receiver, None, traffic
+    if "run_stop" in case:
+        stop_words(case, receiver)
+
     # Words in the order the receiver made them, which may cross the wrap of
     # the 24-bit index
     indices = list(receiver.soft_words)
@@ -939,6 +997,8 @@ def write_case(name, folder):
         description["window_bytes"] = list(case["window"])
     if "window_origin" in case:
         description["window_origin"] = case["window_origin"]
+    if "run_stop" in case:
+        description["skipped_bytes"] = 16 * stop_blocks(case)
     if "frame_changes" in case:
         description["frame_bytes_written"] = [
             {"sample": sample, "value": data, "first_block": start, "place": place}
