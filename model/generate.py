@@ -226,17 +226,17 @@ CASES = {
                  "204) away.",
     },
     "run_stop": {
-        "seed": 24, "samples": 80896, "paths": WORKLOAD_PATHS[:3],
+        "seed": 24, "samples": 60416, "paths": WORKLOAD_PATHS[:3],
         "fingers": [0, 1, 2], "carrier_hz": -100.0, "ppm": 0.0,
         "snr_db": 15.0, "rms": 28.0, "branches": 2, "frame_bytes": 188,
-        "align_symbols": 0x7F80, "run_stop": (184, 216),
-        "window": (16, 2), "window_origin": 0x8140,
-        "notes": "CONTROL.run is cleared at symbol 184 (index 0x8038) and "
-                 "set again 32 symbols later. The blocks before the stop "
-                 "lie below 0x8000, where the first block anchored, and "
-                 "those after it above, so the first block after the "
-                 "restart follows by d across the sign change of bits "
-                 "15:0. The frame start at 0x8140 is checked, which an "
+        "align_symbols": -0x7FE0, "run_stop": (119, 151),
+        "window": (4, 2), "window_origin": 0x8140,
+        "notes": "CONTROL.run is cleared at symbol 119 (index bits 15:0 "
+                 "at 0x8097) and set again 32 symbols later. The first "
+                 "block anchors at 0x7FE0, below the sign change of bits "
+                 "15:0, and is the only one before the stop. The first "
+                 "block after the restart, at 0x8080, follows by d = 128 "
+                 "symbols. The frame start at 0x8140 is checked, which an "
                  "anchor at the restart would place 108 bytes (8,192 mod "
                  "188) away.",
     },
@@ -421,7 +421,7 @@ def stop_blocks(case):
     less D on. A block needs the word with T mod 32 = 31 that follows 95
     consecutive words."""
     stop, restart = case["run_stop"]
-    align = case.get("align_symbols", 0)
+    align = case.get("align_symbols", 0) & demod_model.SYMBOL_MASK
     branches, unit_delay = case["branches"], case["unit_delay"]
     span = demod_model.deinterleaver_span(branches, unit_delay)
     first = demod_model.first_block_start(align, branches, unit_delay) + demod_model.VITERBI_LAG
@@ -429,7 +429,7 @@ def stop_blocks(case):
     before = (last - first) // 32 + 1
     resumed = align + restart + 1 - demod_model.RELEASE_SYMBOLS - span + demod_model.VITERBI_LAG
     resumed += (31 - resumed) % 32
-    origin = case["window_origin"] - 8 * case["window"][0]
+    origin = align + ((case["window_origin"] - align) & 0xFFFF) - 8 * case["window"][0]
     after = (origin + demod_model.VITERBI_LAG - resumed - 1) // 32 + 1
     return before + after
 
