@@ -345,9 +345,9 @@ for a value of 0 and 16 branches for any value above 16. The span that
 DI_SHAPE sets is B ((B - 1) U + 18) symbols, from 18 symbols to 1,966,128
 symbols (7.68 s). The branch phase survives the wrap of the 24-bit index only
 when B is 1, 2, 4, 8 or 16. FRAME_BYTES may take any value from 1 to 65535,
-but the frame phase survives the wrap of bits 15:0 of the index only when
-FRAME_BYTES divides 8,192, as the demod Specification states in sections 2.7
-and 2.9.
+and 0 marks no byte. The frame phase survives every wrap of the index, and
+moves only after a FRAME_BYTES change or a break of more than 32,640 symbols
+in the decoded blocks, as the demod Specification states in section 2.10.
 
 3.3 Finger registers
 --------------------
@@ -392,7 +392,7 @@ TIMING                                 Next code-loop decision of any finger
 PN_POLY, PN_SEED, PN_PERIOD            Next chip 0 of a PN period, written only while no finger is enabled
 COMBINE                                Next symbol boundary
 DI_BASE, DI_SHAPE                      At once, written only while run is 0, output not valid for D symbols
-FRAME_BYTES                            Next decoded block, bytes already held keep their out_frame
+FRAME_BYTES                            Next soft word, at channel 0's block, bytes already held keep their out_frame
 F_CONTROL enable falling               At once, a waiting result is dropped
 F_CONTROL, F_DELAY, F_CODES, F_GAINS   The finger's next symbol boundary
 =====================================  =========================================
@@ -428,7 +428,8 @@ Two ALIGN_SYMBOLS writes before one boundary                The last written off
 AXI read of a burst whose write is not yet acknowledged     The read waits until the write response has returned
 Finger reconfigured while running                           Applied at its next symbol boundary, results dropped until settled
 out_ready low while bytes keep coming                       The FIFO holds up to 8 bytes, and the backlog then drains one byte per cycle
-Output FIFO full when a byte is due                         The new byte is dropped and STATUS.output_overflow is set
+Output FIFO full when a byte is due                         The new byte is dropped and STATUS.output_overflow is set, and later bytes keep their frame positions
+FRAME_BYTES write while the blocks of one soft word arrive  The value seen at channel 0's block serves all four channels of that word
 ADC sample while the FIFO is full                           The sample is dropped and STATUS.fifo_overflow is set
 Strobe due while two strobes are already queued             The strobe is dropped and STATUS.strobe_overrun is set
 Read data of a burst later than its release time            Its words leave as erasures and STATUS.deint_underrun is set
@@ -448,7 +449,13 @@ completes, and the phase of clk_adc against clk_core.
 
 Bytes of the four channels leave in channel order 0 to 3 for each group of
 eight decoded bits. Decoded bit n of a channel, counted on the aligned symbol
-index, goes to byte n div 8 at bit 7 - (n mod 8). Byte b of a channel has
-out_frame set when b mod FRAME_BYTES is 0. With out_ready held at 1 every byte
+index, goes to byte n div 8 at bit 7 - (n mod 8). Each channel counts the
+frame position of its bytes modulo FRAME_BYTES, and a byte has out_frame set
+when its position is 0. The first block after a core reset or a FRAME_BYTES
+change starts at position (s div 8) mod FRAME_BYTES, with s the index bits
+15:0 of its first bit read as a signed number. Every later block continues
+the count, moved by d / 8 bytes where its index differs from the one
+expected by d (a signed 16-bit difference), as the demod Specification
+defines in section 2.10. With out_ready held at 1 every byte
 leaves a fixed number of ADC samples after the samples that carried it (see
 the demod Specification for the definition and its limits).

@@ -461,8 +461,8 @@ macro stay spare.
 ----------
 
 Decoded bit u(n) goes to byte n div 8 of its channel, in bit 7 - (n mod 8),
-and a byte has out_frame set when (n div 8) mod FRAME_BYTES is 0 for its
-first bit. Byte b (0 to 3) of a block leaves with the word of index T + 8b,
+and a byte has out_frame set when its frame position (section 2.10) is 0.
+Byte b (0 to 3) of a block leaves with the word of index T + 8b,
 so every byte leaves with the word 95 indices after its first bit. Bytes of
 one word enter the 8-byte output FIFO 152 + 110c cycles after that word for
 channel c. Pacing the bytes this way keeps the delay of every bit the same,
@@ -486,10 +486,56 @@ block stay held until words resume, and a core reset clears them.
 With out_ready held at 1 the FIFO never holds more than one byte. A stall
 lets the backlog build up to 8 bytes, and it then drains at one byte per
 cycle, after which the fixed timing applies again. A byte that meets a full
-FIFO is dropped and sets STATUS.output_overflow. The decoder and the output
-count bytes and frames from bits 15:0 of the index, so FRAME_BYTES must divide
-8,192 for the frame phase to survive the wrap of those bits, and a 188-byte
-transport packet cannot be marked by out_frame across it.
+FIFO is dropped and sets STATUS.output_overflow.
+
+2.10 Frame position
+-------------------
+
+Each channel c keeps its frame position P(c), the place in its frame of the
+byte after its last decoded block (0 to FRAME_BYTES - 1), and E(c), the index
+at which its next block should start, which is S + 32 for a block whose first
+bit has index S. The decoder keeps bits 15:0 of the index, and S mod 32 is
+always 0. A block gives byte b (0 to 3) the position (p0 + b) mod
+FRAME_BYTES, so the position counts decoded bytes and never refers to the
+width of the index. The start position p0 is found in one of two ways.
+
+* Follow. p0 = (P(c) + d / 8) mod FRAME_BYTES, with d = S - E(c) read as a
+  signed 16-bit number. Consecutive blocks have d = 0.
+* Anchor. The first block of a channel after a core reset, and its first
+  block after a FRAME_BYTES change, take p0 = (s / 8) mod FRAME_BYTES, with s
+  the bits 15:0 of S read as a signed number, which is a follow from P = 0
+  and E = 0.
+
+P + d / 8 is a 17-bit signed sum, and the modulo gives 0 to FRAME_BYTES - 1
+for a negative sum too. After a break in the block sequence (an
+ALIGN_SYMBOLS write, a restart of the deinterleaver or decoder, a stop of
+CONTROL.run) the position moves by as many bytes as the index, so the frame
+phase stays that of the aligned index. The follow is exact while S - E(c)
+lies from -32,768 to +32,736. A restart adds 96 to 127 symbols, so a
+CONTROL.run stop of up to 32,640 symbols (0.127 s), an ALIGN_SYMBOLS offset
+from -32,768 to +32,640 and a change of the deinterleaver delay D by less
+than 32,640 symbols keep the frame phase. A longer break moves the frame
+phase by a multiple of 8,192 mod FRAME_BYTES bytes.
+
+FRAME_BYTES is taken once per soft word, in the cycle that channel 0's block
+enters the output, and serves all four blocks of that word. A value other
+than that of the previous word makes every channel anchor at its block of
+this word, so the four channels anchor at the same S and keep one frame
+phase. An anchor takes the frame phase afresh from the index, so firmware
+repeats the last step of the alignment (section 5) after any FRAME_BYTES
+change. A byte dropped at a full FIFO has taken its
+position, so the bytes after it keep theirs. Bytes 1 to 3 held while words
+stop keep the positions given when their block was decoded. FRAME_BYTES = 0
+marks no byte.
+
+The 13-step division of the block sequence reduces |d / 8| (up to 4,096
+bytes) modulo FRAME_BYTES, and its last step adds the remainder to P(c), or
+subtracts it for a negative d, with one correction by FRAME_BYTES. Steps 14
+to 17 then give bytes 0 to 3 their positions, and step 17 stores P(c), so
+the byte timing is that of release 1.1. Before the first wrap of bits 15:0
+after an anchor every byte has the out_frame of release 1.1, whose output
+took the position from (S div 8) mod FRAME_BYTES and lost the frame phase at
+every wrap unless FRAME_BYTES divided 8,192.
 
 
 3. Register Ring and Register File
@@ -589,42 +635,104 @@ With a frequency offset between the ADC clock and the transmitter's chip
 clock, the reference finger moves the timebase by one sample whenever the
 drift reaches about half a chip of early-late imbalance, which at 20 ppm is
 about every 1.4 ms. A move changes chip_position and steps the strobes by one
-sample (3.17 core cycles), but the release position does not take it.
-A byte waits in the output FIFO for its slot, and the wait absorbs the step,
-so the bytes keep their delay across the move.
+sample (3.17 core cycles), but the release position does not take it. A byte
+waits in the output FIFO for its slot, and the wait absorbs the step, so the
+bytes keep their delay across the move.
+
+A move also nudges the chip step (section 2.3). After a core reset the
+fraction of chip_position is 0, so a first move toward older samples makes
+the next step 2 - 2^-15 sample, and chip_position crosses a whole sample at
+once. The on-time sample then lies a further sample from the path's peak
+until the code loop moves back. With a slow ADC this happens at the first
+move of every run. In the model of dr1_slow the path lies 1.25 to 1.38
+samples from the on-time sample for 64 symbols after the move at symbol 240,
+and in dr1_slow_s2 0.8 to 1.1 sample for 112 symbols, because the 3:1 rule
+on the magnitude sums of a path that far off stays within the noise floor at
+15 dB. A fast ADC makes the first move toward newer samples, whose nudge does
+not cross a whole sample for 512 symbols.
 
 A reference path near the half-sample point makes the 3:1 rule move the
 timebase back and forth (section 2.5.6). Each move shifts the on-time sample
 by one sample and the estimate by one sample the other way, so the measured
-position does not step either, as long as the estimate has the
-discriminator's true gain. Unscaled, d gave about 0.8 of the offset, and the
-estimates of on-time samples 0.3 to 0.7 sample from the peak were 0.09 to
-0.10 sample short in the three cases of the model that move the timebase.
-With the gain of 5/4 that mean error is below 0.01 sample.
+position does not step, as long as the estimate has the discriminator's true
+gain. With the gain of 5/4 the mean error of the estimates of on-time
+samples 0.3 to 0.7 sample from the peak is below 0.01 sample. The step offset
+left by the moves also slips chip_position, by one sample every
+65,536 / (64 n) symbols for an offset of n units, and the reference finger
+then moves the timebase back.
 
-The remaining error has three parts. The slope still varies from one period
-to the next (section 2.5.6), a single estimate scatters by about 0.12
-sample, and d saturates in a period whose on-time sample lies more than one
-sample from the peak. The last happens when the fraction of chip_position
-crosses a whole sample just after a move, as once in dr1_slow, and when the
-step offset left by the moves of a dithering path slips chip_position by
-one sample, as for about 64 symbols in the earlier, longer dr1_dither. The fit averages the
-first two over the estimates since reset. A saturated estimate is short by
-up to half a sample, and the five such estimates of that case moved the fit
-by 0.1 sample before the clamp of section 2.3, which bounds each of them to
-a quarter sample. In the model the release position wanders by 0.04 to 0.11
-sample (0.12 to 0.35 core cycles) against the reference instants over the
-bytes of a case, and by at most 0.06 sample (0.17 cycles) in the two 20 ppm
-cases.
+The remaining error of the release position has three parts. The slope of d
+varies from one period to the next (section 2.5.6), a single estimate
+scatters by about 0.12 sample, and d saturates in a period whose on-time
+sample lies more than one sample from the peak. The fit averages the first
+two over the estimates since reset. A saturated estimate is short by up to
+0.7 sample, and the clamp of section 2.3 bounds each to a quarter sample from
+the 16th estimate on. Over the bytes of a case the model's release position
+wanders against the reference instants by the amounts in the table below
+(model/delay_study.py case and trace, commit 8d09bd1). The last column
+counts the code-loop periods of the whole case whose mean on-time sample lies
+more than one sample from the peak.
+
+==============  ======================  ==============  =================
+Case            Release error (sample)  Wander (cycle)  Periods beyond 1
+==============  ======================  ==============  =================
+workload        +0.020 to +0.047        0.09            0
+rate98          +0.014 to +0.046        0.09            0
+dr1_slow        -0.180 to -0.041        0.44            8
+dr1_fast        -0.055 to -0.013        0.13            0
+dr1_dither      +0.041 to +0.080        0.12            0
+dr1_back_forth  -0.026 to +0.021        0.15            1
+dr1_slow_s2     -0.138 to -0.062        0.24            6
+==============  ======================  ==============  =================
+
+The delay of section 4.1 holds for a reference path whose delay is constant.
+A path whose delay changes by r samples per sample lengthens every delay by
+r times the 128 (129 + 18 B) or 128 (130 + 18 B) samples between a byte's
+reference instant and its release, because the release follows the path at
+the later time. At r = 3.3 x 10^-5 and B = 2 this is 0.7 sample (2.2 cycles),
+which is outside the range of section 4.1. The cases therefore move the
+reference path against the sample grid only by the ADC offset, apart from
+the 10^-6 of dr1_dither (0.02 sample).
 
 Both instants of a delay are counted in whole core cycles, so a delay takes
-one of two adjacent values even with an exact release position. A wander of
-w cycles gives a third value when a rounding boundary falls within it, which
-depends on the case's fixed phase of the release against the clock and
-happens for about a fraction w of such phases. The one-cycle limit therefore
-holds for a given case only with that chance, and over ten seeds of each
-offset case the model gave a spread of 2 cycles for 1 of 6 seeds of dr1_slow
-and none of dr1_fast and dr1_dither.
+one of two adjacent values even with an exact release position. A third
+value needs the release position to wander across a rounding boundary while
+the bytes of a channel sample enough phases of clk_core. Successive bytes of
+a channel are 1,024 nominal sample periods (3,250 nominal core cycles) apart,
+so their phase moves by 3,250 cycles times the offset of clk_core from the
+transmitter's timing per byte. With clk_core exactly at 104 MHz every byte
+of a channel falls at the same phase, and a third value needs a wander of a
+whole cycle. The testbench's clock periods (30.517 ns and 9.615 ns) move the
+phase by 0.068 cycle per byte, as an offset of 21 ppm does.
+
+The rates below were taken with the testbench's clock periods over 16 phases
+of clk_adc against clk_core. The short-case rate is the full model's, over the
+8 checked bytes per channel of 40 seeds of each offset case. The long-run
+rates come from a 10 s run of the model's timebase and release fit at each
+offset, with the reference finger's code-loop sums drawn from 11,400 periods
+of full-model runs, from 32 ms on (1,023 estimates), averaged over 16
+positions of the rounding boundary (model/delay_study.py rate --seconds 10
+--validate-seeds 40, commit 8d09bd1). The reduced run gives 0.0196 and
+0.0013 where the full model gives the short-case rates of the table.
+
+=========================================  ===========  ===========
+Share with a spread of 2 cycles            ADC -20 ppm  ADC +20 ppm
+=========================================  ===========  ===========
+8 bytes per channel from reset, per draw   0.015        0.0016
+8 bytes per channel after 32 ms            0            0
+128 bytes per channel after 32 ms          0.0042       0.0034
+4,096 bytes per channel after 32 ms        0.18         0.15
+Bytes on a third value over 10 s           0.00024      0.00024
+=========================================  ===========  ===========
+
+Once the fit holds 1,023 estimates the release error stays within
+0.03 sample of its mean (-0.062 sample at -20 ppm, -0.049 sample at
++20 ppm, 0.1 to 99.9 % of symbols), so a spread of 2 comes from the first
+milliseconds after a reset, mostly after the first move of a slow ADC, or
+over long stretches at a rounding boundary that falls inside that range. At
+the worst boundary position 2.7 % of 128-byte windows and 0.24 % of all bytes
+take the third value. With clk_core exactly at 104 MHz every figure of the
+table is 0.
 
 4.3 Measured figures
 --------------------
@@ -693,9 +801,7 @@ B = 2, so their delays are 46 symbols shorter. On the shortened cases the
 testbench holds every byte to the range of section 4.1 and measured the
 figures below (commit c37a977). In the shortened dr1_dither the reference
 path moves the timebase once among the symbols that release the checked
-bytes, and no case moves it back and forth within them. The longer case
-moved it back and forth only before its first checked byte, so that
-behaviour was not measured there either.
+bytes.
 
 =============  ======  =================  ================  =================  ================
 Case           Spread  Channel 0 formula  Measured          Channel 2 formula  Measured
@@ -707,18 +813,55 @@ dr1_fast       1       69,858.57          69,858 to 69,859  70,044.83          7
 dr1_dither     0       69,858.63          69,859            70,044.88          70,045
 =============  ======  =================  ================  =================  ================
 
+Two runs move the timebase back and forth among the bytes that they measure.
+dr1_back_forth has the ADC 20 ppm fast, a reference path that starts
+0.08 sample from the on-time sample and a timing gain shift of 10, so each
+move nudges the chip step by 64 units. Its reference finger moves the
+timebase one sample newer at symbol 256, the step offset slips chip_position
+by a further sample within two decisions, and the finger moves it one sample
+older at symbol 280. Symbols 231 to 286 release its checked bytes.
+dr1_slow_s2 is dr1_slow at seed 30 with the length (83,968 samples), B = 4
+and 16-byte frames that the offset cases had before they were shortened. At
+the default gain its timebase moves one sample older at symbol 352 and one
+sample newer at symbol 472, both within symbols 341 to 589 that release its
+checked bytes, and the move at 352 leaves the on-time sample more than one
+sample from the peak for 112 symbols (section 4.2).
+
+The figures of the two runs are listed below. The model's predicted spread
+counts the delays of the expected bytes as the testbench does, with its
+clock periods, over 256 phases of clk_adc against clk_core. The measured
+spreads come from the bench of release 1.2 (run 15). The delays of
+dr1_slow_s2 (84,483 to 84,484 on channel 0, 84,669 to 84,670 on channel 2)
+are those that the count gives at 806 of 1,024 phases, and those of
+dr1_back_forth lie at 69,858 to 69,859 on channel 0, inside the range of
+section 4.1.
+
+==============  ==============  ==================================  ======
+Case            Moves           Model                               Run
+==============  ==============  ==================================  ======
+dr1_back_forth  256 +1, 280 -1  1 at 243 of 256 phases, 0 at 13     1
+dr1_slow_s2     352 -1, 472 +1  2 at 40 of 256 phases, 1 at 216     1
+==============  ==============  ==================================  ======
+
+The model's case.json figure is 1 for dr1_back_forth and 2 for dr1_slow_s2.
+It rounds every symbol with the nominal clock ratio and both instants on the
+same edge, so it gives 2 more often than the bytes do, and the committed
+dr1_slow, whose case.json figure is 2, has a spread of 0 or 1 at every phase
+by the count above, as measured.
+
 
 5. Alignment
 ============
 
 Nothing in the received signal tells the block where the interleaver
 branches, bytes and frames begin, so the aligned symbol index starts at an
-arbitrary phase. The deinterleaver takes its branch as (index mod B), and the
-output takes its byte and frame from (index div 8) mod FRAME_BYTES, so all
-three phases move together when ALIGN_SYMBOLS moves the index. Decoding is
-correct when the aligned index and the transmitted symbol number agree
-modulo B, and bytes and frames fall right when they also agree modulo 8 x
-FRAME_BYTES.
+arbitrary phase. The deinterleaver takes its branch as (index mod B), the
+output cuts bytes at multiples of 8 of the index, and the frame position
+moves by d / 8 bytes when the index moves by d (section 2.10), so all three
+phases move together when ALIGN_SYMBOLS moves the index. Decoding is correct
+when the aligned index and the transmitted symbol number agree modulo B, and
+bytes fall right when they also agree modulo 8. Frames then fall right once
+the last step below has moved the frame position onto the sync byte.
 
 Firmware finds the phase by trial. With a wrong branch phase the decoder
 output is noise, and with a wrong bit phase the bytes are shifted, so in
@@ -1019,12 +1162,14 @@ bytes wait for the release ticks, and the release logic is pipelined freely.
 
 The points below are known limits of the design as specified.
 
-* The release position still wanders by up to 0.11 sample (0.35 core
-  cycles) in the model, and both instants of a delay are counted in whole
-  cycles, so a case meets the one-cycle limit only with a chance of about
-  one less that wander (section 4.2). Every bench run meets it at commits
-  7b2d42d and c37a977, and one of six seeds of dr1_slow exceeds it in the
-  model.
+* The release position wanders against the reference instants, by up to
+  0.18 sample in the model of dr1_slow, and both instants of a delay are
+  counted in whole cycles, so the one-cycle limit holds for a given case
+  only with a chance (section 4.2). Every bench run meets it (run 15),
+  dr1_slow_s2 included, whose model gives 2 cycles at 40 of 256 clock
+  phases. Over 10 s of reception at 20 ppm each way, 0.024% of bytes take a
+  third delay value at the testbench's clock periods, and none at exactly
+  104 MHz (section 4.2).
 * The delays of dr1_slow and dr1_fast follow from the path of section 4.1
   only if the RTL's release position lies later than the model's, by at
   least 0.02 sample in dr1_slow and 0.003 sample in dr1_fast when the
@@ -1034,18 +1179,22 @@ The points below are known limits of the design as specified.
   that period and is one possible cause (section 4.3).
 * clk_core reaches its registers 6.34 ns after the pin at ss, over the aim
   of 3.5 ns (section 7.4).
-* B and FRAME_BYTES must divide 2^24 and 8,192, because the branch counter
-  derives from the 24-bit symbol index and the byte and frame counters from
-  its bits 15:0 (sections 2.7 and 2.9).
+* B must divide 2^24, because the branch counter derives from the 24-bit
+  symbol index (section 2.7). The frame position follows the index at any
+  FRAME_BYTES, but a break of more than 32,640 symbols, or a FRAME_BYTES
+  change, moves the frame phase, and firmware repeats the last alignment
+  step (section 2.10).
 * After a restart the deinterleaver erases every word stored before it, so a
   run at a span of several seconds decodes nothing for the first D symbols,
   and no simulation of the project reaches the end of the longest span
   (section 11.1).
 * The code loop's 3:1 rule has no hysteresis and follows only paths whose
   pilot stands about 10 dB over noise and interference in one symbol
-  (section 2.5.6). A reference finger that moves back and forth no longer
-  steps the delay in the model (section 4.2), but no bench run moves the
-  timebase back and forth among the bytes that it measures (section 4.3).
+  (section 2.5.6). A reference finger that moves back and forth does not
+  step the delay (dr1_back_forth, section 4.3).
+* A reference path whose delay drifts lengthens every delay by its drift
+  over the 128 (129 + 18 B) samples to the release, 0.7 sample at 3.3 x
+  10^-5 (section 4.2), which section 4.1's formula leaves out.
 
 
 11. Test Plan
@@ -1058,26 +1207,47 @@ The self-checking testbench drives the ports only. It holds rst_adc_n low
 while it writes registers.txt over the ring, releases it, and presents line n
 of adc.hex at the (n + 3)th rising edge of clk_adc after the release. Its AXI
 slave is a memory with the latency that the case names, and a protocol
-checker on it fails the run on any AXI4 violation. The runs and the cases
-they use are listed below.
+checker on it fails the run on any AXI4 violation. A run streams one case,
+or several in turn when +then names the cases that follow the first. Each
+case of such a run starts from power-up, programs its own registers.txt and
+keeps every check that it has in a run of its own. The clocks run on from
+the first case, so the cases of one run have the same clock settings, and a
+run that gives FIGURE delay_spread_cycles streams one case only. The runs of
+release 1.2 and the cases they use are listed below.
 
-==============  ==================  ========================================================================
-Run             Case                Checks
-==============  ==================  ========================================================================
-workload        workload            Bytes bit-exact, FIGURE chip_cycles from CHIP_CYCLES_MAX, FIGURE delay_spread_cycles, activity for power
-rate98          rate98              clk_core at 98.304 MHz (6 cycles per chip), symbol index started at 0xDFA0, bytes bit-exact, no FIFO or strobe overrun
-resets          workload            Each reset alone in mid-traffic and all together at minimum length, random start, access in the first cycle after each release, then the phases of dr6_ring_reset and dr5_axi_reset on one stream, then frequency word 0 in each finger switched on after a core reset with the ADC held in reset, and SYMBOL_INDEX after sample 0 alone and after sample 1
-dr1_offset      dr1_slow, dr1_fast  ADC 20 ppm slow and fast, bytes bit-exact, no strobe overrun, FIGURE delay_spread_cycles (section 4.1)
-dr1_dither      dr1_dither          Reference path at a sample boundary with the ADC locked, bytes bit-exact, FIGURE delay_spread_cycles (section 4.1)
-dr2_fullscale   dr2_fullscale       Every finger on one path at full-scale input, bytes bit-exact
-dr3_short_span  dr3_short_span      B = 1 and U = 0 (18 symbols) with 512-cycle AXI latency, no underrun, bytes bit-exact
-dr4_enable      dr4_enable          Gapped enables, then enable, disable and delay rewrites during traffic from writes.txt
-dr5_axi_reset   workload            rst_core_n at each beat of a read and a write burst at 512-cycle latency, AXI checker clean (run within resets)
-dr6_ring_reset  workload            rst_ring_n and rst_core_n at each cycle of a ring write and read (run within resets)
-dr7_moves       dr7_moves           Code-loop moves through every sample phase of a line, bytes bit-exact
-align           align               Stimulus starts mid-frame at branch 5, ALIGN_SYMBOLS from registers.txt restores the phase
-long_span       long_span           B = 16 and U = 8,191 (1,966,128 symbols) with 512-cycle AXI latency, burst addresses and erasures
-==============  ==================  ========================================================================
+==============  ======================================  ========================================================================
+Run             Cases                                   Checks
+==============  ======================================  ========================================================================
+workload        workload                                Bytes bit-exact, FIGURE chip_cycles from CHIP_CYCLES_MAX, FIGURE delay_spread_cycles, activity for power
+rate98          rate98                                  clk_core at 98.304 MHz (6 cycles per chip), symbol index started at 0xDFA0, bytes bit-exact, no FIFO or strobe overrun
+resets          workload                                Each reset alone in mid-traffic and all together at minimum length, random start, access in the first cycle after each release, then the phases of dr6_ring_reset and dr5_axi_reset on one stream, then frequency word 0 in each finger switched on after a core reset with the ADC held in reset, and SYMBOL_INDEX after sample 0 alone and after sample 1
+dr1_offset      dr1_slow, dr1_fast                      ADC 20 ppm slow and fast, one run each, bytes bit-exact, no strobe overrun, FIGURE delay_spread_cycles (section 4.1)
+dr1_offset      dr1_slow_s2                             ADC 20 ppm slow at the seed whose model spread is 2 cycles, bytes bit-exact, FIGURE delay_spread_cycles
+dr1_dither      dr1_dither                              Reference path at a sample boundary with the ADC locked, bytes bit-exact, FIGURE delay_spread_cycles (section 4.1)
+dr1_dither      dr1_back_forth                          Reference finger moves the timebase forward and back among the measured bytes, bytes bit-exact, FIGURE delay_spread_cycles
+dr2_fullscale   dr2_fullscale, dr4_enable, dr7_moves,   The checks of the four cases in turn (below)
+                dr3_short_span
+dr5_axi_reset   workload                                rst_core_n at each beat of a read and a write burst at 512-cycle latency, AXI checker clean (run within resets)
+dr6_ring_reset  workload                                rst_ring_n and rst_core_n at each cycle of a ring write and read (run within resets)
+align           align                                   Stimulus starts mid-frame at branch 5, ALIGN_SYMBOLS from registers.txt restores the phase
+long_span       long_span                               B = 16 and U = 8,191 (1,966,128 symbols) with 512-cycle AXI latency, burst addresses and erasures
+frame_wrap      frame_wrap_188, frame_wrap_204,         out_frame of every checked byte across the wrap of index bits 15:0 at
+                frame_change, run_stop                  FRAME_BYTES 188 and 204, after FRAME_BYTES writes in traffic and after
+                                                        a CONTROL.run stop (below)
+==============  ======================================  ========================================================================
+
+The cases of the dr2_fullscale run are checked as listed below. Until
+release 1.1 each had a run of its own. One run now streams all four, so
+that frame_wrap and the two constant-delay runs fit the testbench's twelve.
+
+==============  ========================================================================
+Case            Checks
+==============  ========================================================================
+dr2_fullscale   Every finger on one path at full-scale input, bytes bit-exact
+dr4_enable      Gapped enables, then enable, disable and delay rewrites during traffic from writes.txt
+dr7_moves       Code-loop moves through every sample phase of a line, bytes bit-exact
+dr3_short_span  B = 1 and U = 0 (18 symbols) with 512-cycle AXI latency, no underrun, bytes bit-exact, then the write hold
+==============  ========================================================================
 
 After its bytes the dr3_short_span run holds every write burst at its first
 beat for 272 symbols (+write_stall_symbols=272). The held bursts are far later
@@ -1085,6 +1255,74 @@ than the deinterleaver hides, so their words must leave as erasures with
 deint_underrun set, and no read may overtake its write. The hold exceeds 256
 symbols, so that the distance from the last written symbol to the newest one
 also takes values with bit 8 set.
+
+The frame_wrap run checks the frame position of section 2.10 where it
+departs from that of release 1.1. The two give the same out_frame until the
+count of wraps of index bits 15:0 since the anchor differs from bit 15 of the
+anchor's index, and then differ by 8,192 mod FRAME_BYTES bytes. A case that
+anchors below 0x8000 therefore shows the difference after a wrap, and one
+that anchors at a negative index shows it before the wrap. The two cases are
+listed below.
+
+==============  ===========  ===================================================  ==================  ======================================
+Case            FRAME_BYTES  Index                                                Checked bytes       out_frame in the checked bytes
+==============  ===========  ===================================================  ==================  ======================================
+frame_wrap_188  188          0x7FE0 before traffic, +32,576 written at symbol 136  4 before the wrap   None. Release 1.1 marks the first byte
+                                                                                  at 0x010000, 8      after the wrap
+                                                                                  after it
+frame_wrap_204  204          -336 before traffic                                  34 before the wrap  The byte at index 0, a sync byte.
+                                                                                  at 0, 2 after it    Release 1.1 also marks the byte 32
+                                                                                                      bytes earlier (8,192 mod 204)
+==============  ===========  ===================================================  ==================  ======================================
+
+In frame_wrap_188 the first block after the ALIGN_SYMBOLS write follows the
+last one before it by d = 32,640 or 32,672, inside the range of section 2.10
+in which the follow is exact. frame_wrap_204 crosses the wrap of the 24-bit
+index as well, with B = 2. Both cases run at B = 2 and U = 1. On release 1.1 the run fails at the first byte after the wrap in
+frame_wrap_188, and frame_wrap_204 alone fails at the byte 32 bytes before
+the wrap.
+
+Two further cases of the frame_wrap run change the block sequence in
+traffic and check out_frame after the change. An anchor and a follow give
+the same frame phase unless the sign of index bits 15:0 changes between
+them, so in both cases the blocks before and after the change lie on either
+side of 0x8000, and an anchor on the wrong side moves the frame phase by
+8,192 mod FRAME_BYTES bytes. The two cases are listed below, with indices
+given as bits 15:0 (run_stop starts its index at -32,736).
+
+==============  ==========================================  ====================================  ===============================
+Case            Change in traffic                           Checked bytes                         out_frame in the checked bytes
+==============  ==========================================  ====================================  ===============================
+frame_change    FRAME_BYTES 188 to 204 between soft         Index 0x7F80 to 0x8088, 34 a channel  Index 0x7F80 and 0x8080 on all
+                words, 204 to 188 between soft words,                                             four channels
+                188 to 204 inside the word of the block
+                at 0x7FE0
+run_stop        CONTROL.run cleared at index 0x8097 and     Index 0x8120 to 0x8148, 6 a channel   Index 0x8140 on all four
+                set 32 symbols later                                                              channels
+==============  ==========================================  ====================================  ===============================
+
+In frame_change the first write reaches the register 16 symbols before
+channel 0's block at 0x7F80, so every channel anchors at that block and
+marks its first byte. The last write reaches the register 165 cycles after
+channel 0's block at 0x7FE0, between the blocks of channels 1 and 2. Since
+FRAME_BYTES is taken at channel 0's block, the word at 0x7FE0 keeps 188 and
+all four channels anchor at 0x8000 with 204, which marks index 0x8080. If
+each channel took the value at its own block, channels 1 to 3 would anchor
+at 0x7FE0 and place that frame start 32 bytes away. The write is issued 52
+samples (165 cycles) after the last sample at which it still serves the
+word at 0x7FE0, so the outcome does not depend on the phase of clk_ring.
+
+In run_stop the first block anchors at 0x7FE0, below the sign change, and
+is the only block before the stop. The first block after the restart lies
+at 0x8080 and follows by d = 128 symbols. An anchor at that block would
+place the frame start at 0x8140 108 bytes away, and a position that counted
+blocks without d would place it 16 bytes away. Each channel sends 24 bytes
+ahead of the checked ones, 4 before the stop and 20 after it, against 40
+with no stop, and the run fails on any other count, so a stop that did not
+take effect is seen.
+
+The frame_wrap run streams the four cases in 7.6 ms of stimulus. It took
+13.4 s of simulation in run 15, against 6.5 s with the two wrap cases alone.
 
 The long_span run covers 1.5 ms of a 7.68 s span, because a run that reaches
 the end of the span would simulate for hours, and a store filled before the
@@ -1099,6 +1337,21 @@ should be erased makes them differ. The run leaves unchecked whether the
 branch 15 words that are read back reach the decoder (the bytes are zero
 either way), the reads of branches 0 to 14, the ring wrap after 131,072
 rows, the index wrap and every decoded frame at this setting.
+
+No run checks a CONTROL.run stop or an ALIGN_SYMBOLS offset near the limits
+of the follow, a FRAME_BYTES write that reaches the register in the cycle of
+channel 0's block, or a DI_SHAPE change with run at 0, all of which section
+2.10 gives a frame position for.
+
+The frame position is also checked on the output stage alone by
+tests/unit/frame_position_tb.sv (``make eco-frame-unit``). It feeds 1,200
+blocks of four channels whose index starts at 0xFFC0, jumps by +1,024,
+-32,000, +32,736 and -32,704 symbols and by +48,000, which the follow reads
+as -17,536, wraps, and meets FRAME_BYTES
+changes to 204, 3, 65,535, 1 and 188, and compares the start position of
+every block with the rule of section 2.10. ``make eco-frame-unit-faults``
+shows it failing on the output stage of release 1.1 and on a rule that
+reads d without its sign.
 
 
 11.2 Cases raised against the plan
@@ -1148,6 +1401,21 @@ and a run fails if any is missing 20,000 core cycles after it. The AXI
 latency "typical" is 40 cycles and "longest" is 512 cycles for writes and for
 reads, as defined in section 2.7.
 
+A 188-byte frame lasts 1,504 symbols, longer than a case, so a frame_wrap
+case has no frame start near its first checked byte. Its case.json gives
+"sync": "data", and the testbench then aligns each channel on its first four
+expected bytes by channel and data alone. From there every byte and its
+out_frame must equal expected.txt in order, the four aligning bytes
+included. The checked bytes are a window from a fixed number of bytes before
+the wrap to a fixed number after it (window_bytes in case.json). The
+generator checks that the model decodes every one of them correctly and
+that the first four occur once in the channel's payload. Each payload begins
+with as many random bytes as put its sync bytes (0x47) where the frame
+position marks frame starts. The model anchors every channel at the first
+block that the decoder forms after the core reset, on the erasures that the
+deinterleaver sends ahead of the first words. That block holds index
+ALIGN_SYMBOLS - 34 - D at the earliest, with D the deinterleaver delay.
+
 The signal has a pilot on Walsh 0, the four data channels on Walsh 3, 21, 42
 and 60, and six further codes of random traffic, all scrambled by the two PN
 sequences. The paths have the gap-filler delays of each case, a triangular
@@ -1159,7 +1427,9 @@ starts 0.48 sample off and drifts by 10^-6 sample per sample, so the 3:1 rule
 may move the timebase either way. The length of each case that moves the
 timebase is chosen so that a move falls among the symbols that release its
 checked bytes, once in dr1_fast and dr1_dither and twice in dr1_slow. Cases
-use fingers 0 to 4 and 4-byte frames. The first expected frame of a channel
+use fingers 0 to 4. The frame_wrap cases use 188 and 204-byte frames,
+frame_change changes between the two in traffic, dr1_slow_s2 uses 16-byte
+frames and every other case 4-byte frames. The first expected frame of a channel
 starts at least 35 symbols (five constraint lengths of the code) after the
 last finger has settled, so the comparison does not depend on what a finger
 reads before its window has filled. The exact case dr3_short_span keeps the
