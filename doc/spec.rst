@@ -1156,6 +1156,61 @@ as shifts, single additions per cycle and a fixed schedule. The constant
 delay (section 4) does not depend on the depth of the data path, because the
 bytes wait for the release ticks, and the release logic is pipelined freely.
 
+9.1 Timing exceptions
+---------------------
+
+The functional and shift constraints hold 24 exceptions, each a
+set_max_delay with a set_false_path -hold on the same paths. They bound
+paths that the clock relation cannot time and leave no endpoint untimed. A
+reset or crossing endpoint is timed by its bound and has no hold check,
+because a synchronizer or a register held stable stands behind it. A scan
+enable pin in shift is also timed for setup and hold against its own clock.
+The exceptions and the endpoints that each reaches on the release 1.1 layout
+(run 13) are listed below.
+
+=========================  =====  =========  ====================================  ===========================  ==================================
+Exception                  Mode   Endpoints  Pins                                  Reason                       Still timed by
+=========================  =====  =========  ====================================  ===========================  ==================================
+rst_core_n, rst_adc_n,     func   21         RESET_B of both stages of the core,   asserted asynchronously,     9.615 ns from the pin, recovery
+rst_ring_n                                   ring and FIFO write pin               released by a synchronizer   and removal of every reset pin
+                                             synchronizers (6), A1 of the 15                                    behind the synchronizers
+                                             scan-mode reset bypass muxes,
+                                             which scan_mode deselects
+clk_adc to clk_core        func   24         D of 16 FIFO word flops and of the    Gray pointer and flag        9.615 ns without clock latency
+                                             write pointer and overflow            synchronized, words read
+                                             synchronizers (6), RESET_B of the     behind the pointer
+                                             FIFO read reset synchronizer (2)
+clk_core to clk_adc        func   7          D of the read pointer synchronizer    into synchronizers           as above
+                                             (5), RESET_B of the FIFO write reset
+                                             synchronizer (2)
+clk_ring to clk_core       func   45         D of the held access address (10),    held stable until the        as above
+                                             data (32) and direction (1), the      request is synchronized
+                                             request and ring reset synchronizers
+                                             (2)
+clk_core to clk_ring       func   34         D of the held response data (32),     held stable until the        as above
+                                             the acknowledge and core reset        acknowledge is synchronized
+                                             synchronizers (2)
+The four crossings         shift  22, 5,     as in func, without the reset         as in func                   as in func
+                                  44, 33     synchronizer pins
+scan_en, clk_adc to        shift  19,782     SCE of the scan flops and clock       one tester edge for every    setup and hold against the
+clk_core and clk_ring                        gates of clk_core (19,590) and        domain, trees not balanced   launch clock of the endpoint's own
+                                             clk_ring (192)                        between clocks               domain, 16 ns input budget
+scan_en, clk_core to       shift  487        SCE of clk_adc (295) and clk_ring     as above                     as above
+clk_adc and clk_ring                         (192)
+scan_en, clk_ring to       shift  19,885     SCE of clk_core (19,590) and clk_adc  as above                     as above
+clk_adc and clk_core                         (295)
+=========================  =====  =========  ====================================  ===========================  ==================================
+
+The sign-off's figure of 80,778 excepted endpoints counts an endpoint once
+for each exception that reaches it in each mode. The hold cut of every row
+reaches the same endpoints as its bound, so each endpoint is counted at least
+twice, and a scan enable pin four times, because the bounds from two other
+clocks reach it. The sum of the rows taken twice is 80,778. The distinct
+endpoints number 129 in functional mode and 20,181 in shift mode, where
+scan_en reaches the SCE pin of each of the 19,875 scan flops and 202 clock
+gates. On the same count per mode as the 105,663 timed endpoints, 20,310 are
+reached by an exception.
+
 
 10. Open Points
 ===============

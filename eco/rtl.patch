@@ -37,7 +37,7 @@
    logic       busy;
    logic [4:0] step;
    logic       dividing;
-@@ -70,29 +72,89 @@
+@@ -70,29 +72,103 @@
    assign holding     = busy && step > 5'(FIRST_STEP);
  
    // ==========================================================================
@@ -54,8 +54,10 @@
 +  // Steps 1 to 11 reduce the block distance |d / 32| modulo FRAME_BYTES one
 +  // bit at a time, step 12 multiplies the remainder by the four bytes of a
 +  // block, and step 13 adds it to the channel's position or subtracts it.
-+  // Each step holds one reduction, or two in step 12, so that no path of
-+  // the sequence is longer than a division step of release 1.1.
++  // Step 12 compares four times the remainder with one, two and three
++  // frame lengths side by side, the last taken from a register loaded in
++  // step 1, because two reductions in a row missed the cycle at ss by
++  // 0.6 ns in the routed ECO.
    logic        block_clock;
    logic [31:0] bits;
    logic [1:0]  channel;
@@ -65,10 +67,12 @@
    logic [15:0] remainder;
    logic [16:0] partial;
 +  logic [15:0] division_remainder;
-+  logic [16:0] double_once;
-+  logic [15:0] remainder_once;
-+  logic [16:0] double_twice;
-+  logic [15:0] remainder_twice;
++  logic [17:0] three_frames;
++  logic [17:0] four_remainder;
++  logic [18:0] less_one;
++  logic [18:0] less_two;
++  logic [18:0] less_three;
++  logic [15:0] remainder_scaled;
    logic [15:0] remainder_next;
    logic [15:0] position_next;
 +  logic [15:0] position_wrapped;
@@ -101,18 +105,28 @@
 +  assign division_remainder = partial >= {1'b0, frame_length} ? 16'(partial - {1'b0, frame_length})
 +                                                              : partial[15:0];
 +
-+  assign double_once     = {remainder, 1'b0};
-+  assign remainder_once  = double_once >= {1'b0, frame_length} ? 16'(double_once - {1'b0, frame_length})
-+                                                               : double_once[15:0];
-+  assign double_twice    = {remainder_once, 1'b0};
-+  assign remainder_twice = double_twice >= {1'b0, frame_length} ? 16'(double_twice - {1'b0, frame_length})
-+                                                                : double_twice[15:0];
++  assign four_remainder = {remainder, 2'b00};
++  assign less_one       = {1'b0, four_remainder} - {3'b000, frame_length};
++  assign less_two       = {1'b0, four_remainder} - {2'b00, frame_length, 1'b0};
++  assign less_three     = {1'b0, four_remainder} - {1'b0, three_frames};
+ 
+-  assign position_next = remainder + 16'd1;
++  always_comb begin
++    if (!less_three[18]) begin
++      remainder_scaled = less_three[15:0];
++    end else if (!less_two[18]) begin
++      remainder_scaled = less_two[15:0];
++    end else if (!less_one[18]) begin
++      remainder_scaled = less_one[15:0];
++    end else begin
++      remainder_scaled = four_remainder[15:0];
++    end
++  end
 +
 +  assign follow_base  = follow ? next_position[channel] : 16'd0;
 +  assign forward_sum  = {1'b0, follow_base} + {1'b0, remainder};
 +  assign backward_sum = {1'b0, follow_base} - {1'b0, remainder};
- 
--  assign position_next = remainder + 16'd1;
++
 +  assign position_next    = remainder + 16'd1;
 +  assign position_wrapped = position_next == frame_length ? 16'd0 : position_next;
  
@@ -123,7 +137,7 @@
 +    if (dividing && step <= 5'(DISTANCE_STEPS)) begin
 +      remainder_next = division_remainder;
 +    end else if (dividing && step == 5'(SCALE_STEP)) begin
-+      remainder_next = remainder_twice;
++      remainder_next = remainder_scaled;
 +    end else if (dividing && backward) begin
 +      remainder_next = backward_sum[16] ? 16'(backward_sum + {1'b0, frame_length}) : backward_sum[15:0];
 +    end else if (dividing) begin
@@ -135,7 +149,7 @@
      end
    end
  
-@@ -109,18 +171,44 @@
+@@ -109,18 +185,50 @@
      if (block_valid) begin
        bits         <= block_bits;
        channel      <= block_channel;
@@ -158,6 +172,12 @@
        end
      end
    end
++
++  always_ff @(posedge block_clock) begin
++    if (busy && step == 5'd1) begin
++      three_frames <= {2'b00, frame_length} + {1'b0, frame_length, 1'b0};
++    end
++  end
 +
 +  // Position and expected index of each channel
 +  for (genvar c = 0; c < 4; c++) begin : g_position

@@ -434,14 +434,18 @@ foreach {kind name master pins} $patch_registers {
   }
 }
 
-# Each new leaf buffer is fed from the branch net above the existing leaf
-# nearest to it, among the leaves of the flops' own gated tree.
+# Each new leaf buffer is fed from a branch net of the flops' own gated
+# tree, the one with the strongest driver and, among those, the one above
+# the leaf nearest to it. Leaves of the clock gate's own clock pin stood
+# 1.8 ns earlier than the gated leaves, and a branch driven by a 4x buffer
+# would slow every leaf under it.
 foreach {buffer group} $leaf_buffers {
-  set best_net  NULL
-  set best_span 0
+  set best_net   NULL
+  set best_span  0
+  set best_drive 0
   foreach {peer_name peer_pin} [dict get $clock_peers [[lindex $group 0] getName]] {
     set peer [$block findInst $peer_name]
-    if {$peer eq "NULL" || [$peer findITerm CLK] eq "NULL"} {
+    if {$peer eq "NULL" || [$peer findITerm SCD] eq "NULL"} {
       continue
     }
     set leaf_driver NULL
@@ -453,10 +457,18 @@ foreach {buffer group} $leaf_buffers {
     if {$leaf_driver eq "NULL" || ![string match "*clkbuf*" [[$leaf_driver getMaster] getName]]} {
       continue
     }
+    set drive      0
+    set branch_net [[$leaf_driver findITerm A] getNet]
+    foreach term [$branch_net getITerms] {
+      if {[$term isOutputSignal]} {
+        regexp {_(\d+)$} [[[$term getInst] getMaster] getName] -> drive
+      }
+    }
     set span [distance $buffer $leaf_driver]
-    if {$best_net eq "NULL" || $span < $best_span} {
-      set best_net  [[$leaf_driver findITerm A] getNet]
-      set best_span $span
+    if {$best_net eq "NULL" || $drive > $best_drive || ($drive == $best_drive && $span < $best_span)} {
+      set best_net   $branch_net
+      set best_span  $span
+      set best_drive $drive
     }
   }
   if {$best_net eq "NULL"} {
@@ -698,7 +710,7 @@ set held_insts {}
 foreach inst [$block getInsts] {
   if {![dict exists $new_names_before_repair [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
-    lappend held_insts $inst
+    lappend held_insts [$inst getName]
   }
 }
 set held_nets {}
@@ -716,7 +728,7 @@ foreach net [$block getNets] {
   }
   if {!$new_pin} {
     $net setDoNotTouch 1
-    lappend held_nets $net
+    lappend held_nets $name
   }
 }
 
@@ -755,11 +767,17 @@ repair_timing -hold -hold_margin $repair_hold_margin
 report_worst_slack -max >> $report_dir/eco_frame_placed.rpt
 report_worst_slack -min >> $report_dir/eco_frame_placed.rpt
 
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
+foreach name $held_insts {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 0
+  }
 }
-foreach net $held_nets {
-  $net setDoNotTouch 0
+foreach name $held_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
 }
 
 # Repair buffers and resized cells are legalized with the same padding,

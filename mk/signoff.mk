@@ -12,6 +12,9 @@ SIGNOFF_AFTER       = handoff handoff-check
 SIGNOFF_ECO_SCRIPTS = $(addprefix eco-,$(SIGNOFF_SCRIPTS)) eco-frame-unit
 SIGNOFF_ECO_AFTER   = $(addprefix eco-,$(SIGNOFF_AFTER))
 
+# SIGNOFF_FLAGS=--record renews the recorded figures of both levels.
+SIGNOFF_FLAGS ?=
+
 # The committed views are those of the ECO, so release 1.1 writes its own
 # into its build folder.
 BASE_HANDOFF = HANDOFF_VIEWS=build/handoff/views
@@ -24,7 +27,7 @@ define signoff-run
 	for target in $(4); do \
 	  $(MAKE) --no-print-directory $$target $(6) || { echo "FAIL make $$target"; status=1; }; \
 	done; \
-	signoff run $(1) --out $(2) 2>&1 | tee $(3); \
+	signoff run $(1) --out $(2) $(SIGNOFF_FLAGS) 2>&1 | tee $(3); \
 	grep -q '^SIGNOFF PASS' $(3) || { echo "FAIL sign-off verdict of $(1): $$(tail -1 $(3))"; status=1; }; \
 	for target in $(5); do \
 	  $(MAKE) --no-print-directory $$target $(6) || { echo "FAIL make $$target"; status=1; }; \
