@@ -127,5 +127,13 @@ layout-picture: $(FLOW_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=$(FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1
 	convert $(FLOW_DIR)/layout.png -resize 800x -colors 64 runs/layout.png
 
+# The delay spread over 10 s of reception at 20 ppm each way, from the
+# model's timebase and release fit (outside CI, about 70 s)
+.PHONY: model-delay
+model-delay:
+	@mkdir -p build/delay_study
+	OPENBLAS_NUM_THREADS=1 python3 model/delay_study.py rate --seconds 10 \
+	  --validate-seeds 40 --jobs 6 | tee build/delay_study/rate.log
+
 clean:
 	rm -rf $(FLOW_DIR)

@@ -895,12 +895,25 @@ if {[info exists env(CLOCK_TRUNK_HOOK)] && $env(CLOCK_TRUNK_HOOK) ne ""} {
 set route_threads 8
 set_thread_count $route_threads
 
+# A call that stops with violations left is followed by further calls,
+# which go on from its wires. The first ECO routes left 9 shorts and
+# spacing faults in one spot beside the changed registers after 51 rounds.
 lassign [split $routing_layers -] bottom_layer top_layer
-detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer    $top_layer \
-  -output_drc           $report_dir/eco_frame_drc.rpt \
-  -verbose              1
+set route_calls 3
+for {set call 1} {$call <= $route_calls} {incr call} {
+  detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -output_drc           $report_dir/eco_frame_drc.rpt \
+    -verbose              1
+  set handle [open $report_dir/eco_frame_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  puts "ECO route call $call: $violations violations"
+  if {$violations == 0} {
+    break
+  }
+}
 
 filler_placement sky130_fd_sc_hd__fill_*
 global_connect
