@@ -7,18 +7,22 @@ demod Hand-off Views
 ===========================
 
 The demod block is handed to chip integration as one hardened macro of
-3870.44 x 1716.32 um in sky130hd. Its views are built by ``make handoff``
-from the routed database of the final layout, and ``make handoff-check``
-compares them with that layout. The small text views are kept in
+3870.44 x 1716.32 um in sky130hd. The views of release 1.2 are built by
+``make eco-handoff`` from the routed database of the ECO layout, and ``make
+eco-handoff-check`` compares them with that layout. The ECO keeps the
+ports, pin shapes, pin order and outline of release 1.1, so the abstract
+equals that of release 1.1, and the timing models and SDC views are those
+of the ECO layout. ``make handoff`` builds the same views of release 1.1
+into its build folder. The small text views are kept in
 ``handoff/``, and the large files are rebuilt into ``build/handoff/``, where
 the manifest names each of them with its size and SHA-256.
 
 1. Views
 ========
 
-The hand-off set is listed below. The views are built from the final layout,
-run 11, which runs 12 and 13 rebuilt with an identical DEF. The sizes below
-are those of the run 9 build, and the manifest gives those of run 13. The
+The hand-off set is listed below. The views are built from the ECO layout
+of release 1.2 (@RUN@). The sizes below are those of the run 9 build, and
+the manifest gives those of @RUN@. The
 merged GDS carries no timestamps, so a rebuild of the layout gives the same
 file and the manifest's checksum.
 

@@ -40,6 +40,36 @@ Corners                               ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
 ====================================  ==============================================
 
 
+1.1 Release 1.2
+---------------
+
+Release 1.2 is a functional ECO on the routed layout of release 1.1, and
+the chip keeps the abstract it holds. The sign-off's frozen check holds the
+ECO layout to the ports, pin shapes, pin order and outline of release 1.1,
+so the LEF abstract, the pin list of section 4 and the keep-outs of section
+9 are unchanged. The timing models and SDC views are rebuilt from the ECO
+layout and replace those of release 1.1. What changes for the chip is
+listed below.
+
+* out_frame marks the first byte of every frame at any FRAME_BYTES from 1
+  to 65,535, across every wrap of the symbol index. Each channel counts its
+  bytes modulo FRAME_BYTES and follows the index across breaks (demod
+  Specification, section 2.10). Release 1.1 lost the frame phase every
+  65,536 symbols (0.26 s) unless FRAME_BYTES divided 8,192, which 188 and
+  204 do not.
+* FRAME_BYTES is taken once per soft word, at channel 0's block, so all
+  four channels change frame length together. A FRAME_BYTES change takes
+  the frame phase afresh from the index, and firmware repeats the last step
+  of the alignment (demod Specification, section 5) after it, as after a
+  CONTROL.run stop of more than 32,640 symbols (0.127 s) or a deinterleaver
+  delay changed by that much.
+* The SRAM data, select and write-enable inputs have drivers beside the
+  macros, so that their input slew meets the flow's 0.20 ns aim (section
+  10).
+* The hand-off SDC views are self-contained, one for each mode and corner
+  (section 12).
+
+
 2. Clocks
 =========
 
@@ -583,11 +613,11 @@ below. DR numbers refer to the demod Design Review.
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
 Item                      Figure                      Cause and remedy
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
-Delay at an ADC offset    1 cycle, 2 with a chance    Every bench run holds 1 cycle at an ADC offset and with a dithered reference path (DR-13). Both instants of a delay are counted in whole cycles, so the release position's remaining wander of up to 0.35 cycle in the model gives a spread of 2 cycles for a fraction of cases of about that size (demod Specification, section 4.2)
+Delay at an ADC offset    1 cycle, 2 with a chance    Every bench run holds 1 cycle at an ADC offset and with a dithered reference path (DR-13). Both instants of a delay are counted in whole cycles, so the release position's wander gives a third delay value now and then: over 10 s at 20 ppm each way, 0.024% of bytes in the model at the testbench's clock periods, none with clk_core at exactly 104 MHz, mostly in the first milliseconds after a reset (demod Specification, section 4.2)
 clk_core insertion delay  6.34 ns at ss               Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
-Counter wrap              design rule                 B must divide 2^24 and FRAME_BYTES 8,192, so a 188-byte packet cannot be marked by out_frame across the wrap of bits 15:0 of the index
+Frame phase after breaks  32,640 symbols              out_frame follows the index across a break of the decoded blocks (ALIGN_SYMBOLS, restart, CONTROL.run stop, a change of D) only while the index moves by less than 32,640 symbols; after a longer break, and after any FRAME_BYTES change, firmware repeats the last alignment step (demod Specification, section 2.10). B must still divide 2^24
 Restart of the store      design rule                 After a restart the deinterleaver erases every word stored before it, so at a span of several seconds nothing is decoded for the first span, and no simulation reaches the end of the longest span
-Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6). No bench run moves the timebase back and forth among the bytes whose delay it measures (section 4.3 there)
+Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6). A reference finger that moves the timebase back and forth keeps the delay within one cycle (dr1_back_forth, section 4.3 there)
 Absolute delay            1/8 sample of tolerance     The bench holds each channel's delay to the formula of the demod Specification, section 4.1, with the release position within 1/8 sample (0.40 cycle). The 20 ppm runs need a release position about 0.02 sample later than the model's, which is unexplained
 SRAM timing               estimates                   Typical-only views under a 10% derate (section 10)
 PN sequences              project's values            The System E polynomials, seeds and period are not available to the project, and firmware enters them (demod Ports, Ring Packets and Registers, section 3.2)

@@ -1144,12 +1144,40 @@ Ring input or output           23.7 ns   40.0 - 16.0 port budget - 0.3
 =============================  ========  ==========================================================
 
 The 3.7 ns after an SRAM read leaves room only for wire and setup, so the
-capture flops stand within 100 um of the pins and no logic precedes them. The
-SRAMs' Liberty limits the slew at their address, data and control inputs to
-0.04 ns, which no cell meets at ss. The wrappers tie wmask0 high and strong
-drivers stand next to every other input pin. The SDC limits the transition of
-every net of the design to 0.75 ns, and the SRAM pins are held to that limit
-in place of their Liberty's. A spine stage spans about 700 um between flops,
+capture flops stand within 100 um of the pins and no logic precedes them.
+The SDC limits the transition of every net of the design to 0.75 ns, and
+the SRAM pins are held to that limit in place of their Liberty's. 
+The SRAMs' Liberty limits the slew at addr0 and wmask0 to 0.04 ns, and the
+setup and hold tables of every port 0 input (addr0, din0, csb0, web0 and
+wmask0) end at an input slew of 0.04 ns, which no cell meets at ss. The
+wrappers tie wmask0 high. The flow repairs addr0 to an aim of 0.20 ns, and
+the SDC limits the transition of every net, the SRAM pins included, to
+0.75 ns. The worst slew at the port 0 inputs, timed with the sign-off parasitics
+of each corner by ``make sram-slew``, is listed below in ns for the release
+1.1 layout (run 13) and the release 1.2 layout (@RUN@).
+
+============  =====  =====  =====  =====  ======  ======================
+Corner        addr0  din0   csb0   web0   wmask0  Pins over 0.20 ns
+============  =====  =====  =====  =====  ======  ======================
+ss_100C_1v60  0.161  0.659  0.466  0.457  tied    367 of 512
+tt_025C_1v80  0.096  0.450  0.298  0.273  tied    156 of 512
+ff_n40C_1v95  0.071  0.310  0.211  0.187  tied    43 of 512
+============  =====  =====  =====  =====  ======  ======================
+
+Every one of these slews lies beyond the end of the Liberty tables, so the
+setup and hold of the SRAM inputs are extrapolated and are an estimate
+only, like every other SRAM figure. addr0 meets the 0.20 ns aim at every
+corner. din0, csb0 and web0 were never repaired to it, because the flow
+sets the aim only on the pins to which the kit gives a 0.04 ns limit, and
+at ss every csb0 and web0 pin and 345 of the 352 din0 pins are over it.
+The worst pins are driven from far away: the 16x inverter rebuffer6624
+drives din0[20] of V0 and V1 over 1,122 um of wire (0.659 ns at ss), the
+12x inverter rebuffer1563 drives csb0 of V0 over 926 um (0.466 ns), and the
+buffer rebuffer1598 drives web0 of V1 over 490 um (0.457 ns). Release 1.2 puts the aim on din0, csb0 and web0 in the
+ECO's SRAM views, so that the ECO's repair gives those pins drivers beside
+the macros.
+
+A spine stage spans about 700 um between flops,
 within the 8.5 ns budget with repeaters. The carrier loop (section 2.5.4)
 allows no added pipeline stage, so its paths are closed by structure: gains
 as shifts, single additions per cycle and a fixed schedule. The constant

@@ -253,12 +253,13 @@ foreach inst [$block getInsts] {
 
 # Centres alone heap the new cells over logic that is already dense, and
 # the router then found no free tracks there (10,262 violations). The
-# placer spreads them with every other cell fixed, and one site on each
-# side of every new cell keeps their pins apart; at a density of 0.75
-# without that padding 35 violations stayed in the densest spot.
+# placer spreads them with every other cell fixed, and two sites on each
+# side of every new cell keep their pins apart. With one site and a density
+# of 0.65 the router left 16 faults beside the changed registers after
+# three calls.
 source flow/padding.tcl
-set eco_padding_sites 1
-set eco_density       0.65
+set eco_padding_sites 2
+set eco_density       0.60
 set_placement_padding -instances [get_cells $new_inst_names] -left $eco_padding_sites -right $eco_padding_sites
 global_placement -incremental -density $eco_density -skip_routability
 
@@ -780,16 +781,24 @@ foreach name $held_nets {
   }
 }
 
-# Repair buffers and resized cells are legalized with the same padding,
-# every other cell locked.
+# Repair buffers, restructured cells and resized cells are legalized with
+# the same padding as the patch, every other cell locked. Without it the
+# repair's cells packed around the changed registers, and the router left
+# 9 faults there after 51 rounds and more after a further call.
 set locked_insts {}
+set repaired_insts {}
 foreach inst [$block getInsts] {
-  if {[dict exists $locations_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked_insts [$inst getName]
+  if {[dict exists $locations_before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked_insts [$inst getName]
+    }
+  } elseif {![string match "*clkbuf*" [[$inst getMaster] getName]]} {
+    lappend repaired_insts [$inst getName]
   }
 }
 source flow/padding.tcl
+set_placement_padding -instances [get_cells $repaired_insts] -left $eco_padding_sites -right $eco_padding_sites
 detailed_placement
 foreach name $locked_insts {
   [$block findInst $name] setPlacementStatus PLACED
@@ -913,6 +922,9 @@ for {set call 1} {$call <= $route_calls} {incr call} {
   if {$violations == 0} {
     break
   }
+}
+if {$violations > 0} {
+  error "the ECO route left $violations violations after $route_calls calls"
 }
 
 filler_placement sky130_fd_sc_hd__fill_*

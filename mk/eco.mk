@@ -126,7 +126,8 @@ ECO_OVERRIDES = CHECK_DIR=$(ECO_DIR)/checks CHECK_DEF=$(ECO_FLOW)/final.def \
                 CLOCK_DATABASE=$(ECO_FLOW)/13_eco.odb XCHECK_FILES=$(ECO_SRC)/rtl/files.f \
                 EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_FLOW)/final.v EQUIV_LIST=$(ECO_SRC)/rtl/files.f \
                 EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_SYNTH=$(ECO_NETLIST) \
-                HANDOFF_LAYOUT=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF)
+                HANDOFF_LAYOUT=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF) \
+                SRAM_SLEW_LAYOUT=$(ECO_FLOW) SRAM_SLEW_PARASITICS=$(ECO_HANDOFF_SIGNOFF)/parasitics
 
 ECO_TARGETS = check rule-report clock-report scan-shift xcheck equiv equiv-damaged sram-slew \
               handoff handoff-views handoff-check handoff-check-faults

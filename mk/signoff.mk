@@ -10,7 +10,7 @@
 SIGNOFF_SCRIPTS     = check rule-report clock-report scan-shift xcheck equiv handoff-views
 SIGNOFF_AFTER       = handoff handoff-check
 SIGNOFF_ECO_SCRIPTS = $(addprefix eco-,$(SIGNOFF_SCRIPTS)) eco-frame-unit
-SIGNOFF_ECO_AFTER   = $(addprefix eco-,$(SIGNOFF_AFTER))
+SIGNOFF_ECO_AFTER   = $(addprefix eco-,$(SIGNOFF_AFTER)) eco-sram-slew
 
 # SIGNOFF_FLAGS=--record renews the recorded figures of both levels.
 SIGNOFF_FLAGS ?=
