@@ -9,7 +9,10 @@
 # because they take the reference pins from the sign-off's parasitics.
 SIGNOFF_SCRIPTS     = check rule-report clock-report scan-shift xcheck equiv handoff-views
 SIGNOFF_AFTER       = handoff handoff-check
-SIGNOFF_ECO_SCRIPTS = $(addprefix eco-,$(SIGNOFF_SCRIPTS)) eco-frame-unit
+# The floorplan check reads a placed DEF before fill, which the ECO, made on
+# a filled and routed database, does not have; its padding is read by the
+# rule report and its pins and outline by the frozen check.
+SIGNOFF_ECO_SCRIPTS = $(addprefix eco-,$(filter-out check,$(SIGNOFF_SCRIPTS))) eco-frame-unit
 SIGNOFF_ECO_AFTER   = $(addprefix eco-,$(SIGNOFF_AFTER)) eco-sram-slew
 
 # SIGNOFF_FLAGS=--record renews the recorded figures of both levels.
