@@ -82,34 +82,23 @@ ECO_VIEW_FILES = $(foreach sram,$(SRAMS),$(ECO_VIEWS)/$(sram).lef $(ECO_VIEWS)/$
 # ECO stages on the release 1.1 database
 # ============================================================================
 
-ECO_FRAME = $(ECO_DIR)/frame
 ECO_FLOW  = $(ECO_DIR)/flow
 ECO_START = $(FLOW_DIR)/final.odb
-ECO_ENV   = MACRO_VIEWS=$(ECO_VIEWS) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH)
+ECO_ENV   = FLOW_DIR=$(ECO_FLOW) MACRO_VIEWS=$(ECO_VIEWS) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH)
 
 .PHONY: eco-frame eco-repair eco-layout eco-gds
 
-# The functional change, legalized and routed, and a first round of the
-# release flow's own repair stage on it
-$(ECO_FRAME)/12_route.odb: $(call hash,flow/eco_frame.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_PATCH) $(ECO_VIEW_FILES)) $(ECO_START)
-	@mkdir -p $(ECO_FRAME)/logs
-	FLOW_DIR=$(ECO_FRAME) $(ECO_ENV) $(PNR) flow/eco_frame.tcl > $(ECO_FRAME)/logs/12_eco_frame.log 2>&1 || (tail -30 $(ECO_FRAME)/logs/12_eco_frame.log; exit 1)
-
-$(ECO_FRAME)/13_eco.odb: $(call hash,flow/eco.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_FRAME)/12_route.odb)
-	FLOW_DIR=$(ECO_FRAME) $(ECO_ENV) $(PNR) flow/eco.tcl > $(ECO_FRAME)/logs/13_eco.log 2>&1 || (tail -30 $(ECO_FRAME)/logs/13_eco.log; exit 1)
-
-# A second round of the repair stage on the routed result. The first round
-# left 52 pins over the 0.75 ns transition limit at ss (1.57 ns at worst)
-# and two hold misses on a scan path, from its own detours.
-$(ECO_FLOW)/12_route.odb: $(ECO_FRAME)/13_eco.odb
+# The functional change, legalized and routed
+$(ECO_FLOW)/12_route.odb: $(call hash,flow/eco_frame.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_PATCH) $(ECO_VIEW_FILES)) $(ECO_START)
 	@mkdir -p $(ECO_FLOW)/logs
-	cp $< $@
+	$(ECO_ENV) $(PNR) flow/eco_frame.tcl > $(ECO_FLOW)/logs/12_eco_frame.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/12_eco_frame.log; exit 1)
 
+# Electrical and timing repair, by the release flow's own repair stage
 $(ECO_FLOW)/13_eco.odb: $(call hash,flow/eco.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_FLOW)/12_route.odb)
-	FLOW_DIR=$(ECO_FLOW) $(ECO_ENV) $(PNR) flow/eco.tcl > $(ECO_FLOW)/logs/13_eco.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/13_eco.log; exit 1)
+	$(ECO_ENV) $(PNR) flow/eco.tcl > $(ECO_FLOW)/logs/13_eco.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/13_eco.log; exit 1)
 
 $(ECO_FLOW)/final.def: $(call hash,flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) $(ECO_FLOW)/13_eco.odb)
-	FLOW_DIR=$(ECO_FLOW) $(ECO_ENV) $(PNR) flow/finish.tcl > $(ECO_FLOW)/logs/finish.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/finish.log; exit 1)
+	$(ECO_ENV) $(PNR) flow/finish.tcl > $(ECO_FLOW)/logs/finish.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/finish.log; exit 1)
 
 $(ECO_FLOW)/final.gds: $(call hash,scripts/gds_merge.py $(ECO_FLOW)/final.def)
 	$(PYTHON_EXE) scripts/gds_merge.py \
@@ -119,7 +108,7 @@ $(ECO_FLOW)/final.gds: $(call hash,scripts/gds_merge.py $(ECO_FLOW)/final.def)
 	  $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) \
 	  --out  $@ > $(ECO_FLOW)/logs/gds.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/gds.log; exit 1)
 
-eco-frame:  $(ECO_FRAME)/12_route.odb
+eco-frame:  $(ECO_FLOW)/12_route.odb
 eco-repair: $(ECO_FLOW)/13_eco.odb
 eco-layout: $(ECO_FLOW)/final.def
 eco-gds:    $(ECO_FLOW)/final.gds
@@ -180,6 +169,6 @@ eco-frame-unit-faults: $(ECO_DIR)/design.json
 
 .PHONY: eco-picture
 eco-picture: $(ECO_FLOW)/final.def flow/eco_picture.tcl
-	PICTURE_DEF=$(ECO_FLOW)/final.def ECO_CHANGES=$(ECO_FRAME)/eco_changes.txt PICTURE=$(ECO_DIR)/eco_cells.png \
+	PICTURE_DEF=$(ECO_FLOW)/final.def ECO_CHANGES=$(ECO_FLOW)/eco_changes.txt PICTURE=$(ECO_DIR)/eco_cells.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/eco_picture.tcl > $(ECO_DIR)/logs/eco_picture.log 2>&1
 	convert $(ECO_DIR)/eco_cells.png -resize 800x -colors 64 runs/eco-cells.png
