@@ -528,7 +528,7 @@ position, so the bytes after it keep theirs. Bytes 1 to 3 held while words
 stop keep the positions given when their block was decoded. FRAME_BYTES = 0
 marks no byte.
 
-The 13-step division of the block sequence reduces |d / 8| (up to 4,096
+The 13-step division of the block sequence reduces the magnitude of d / 8 (up to 4,096
 bytes) modulo FRAME_BYTES, and its last step adds the remainder to P(c), or
 subtracts it for a negative d, with one correction by FRAME_BYTES. Steps 14
 to 17 then give bytes 0 to 3 their positions, and step 17 stores P(c), so
@@ -1347,16 +1347,16 @@ anchors below 0x8000 therefore shows the difference after a wrap, and one
 that anchors at a negative index shows it before the wrap. The two cases are
 listed below.
 
-==============  ===========  ===================================================  ==================  ======================================
-Case            FRAME_BYTES  Index                                                Checked bytes       out_frame in the checked bytes
-==============  ===========  ===================================================  ==================  ======================================
-frame_wrap_188  188          0x7FE0 before traffic, +32,576 written at symbol 136  4 before the wrap   None. Release 1.1 marks the first byte
-                                                                                  at 0x010000, 8      after the wrap
-                                                                                  after it
-frame_wrap_204  204          -336 before traffic                                  34 before the wrap  The byte at index 0, a sync byte.
-                                                                                  at 0, 2 after it    Release 1.1 also marks the byte 32
-                                                                                                      bytes earlier (8,192 mod 204)
-==============  ===========  ===================================================  ==================  ======================================
+==============  ===========  =======================================================  ==================  ======================================
+Case            FRAME_BYTES  Index                                                    Checked bytes       out_frame in the checked bytes
+==============  ===========  =======================================================  ==================  ======================================
+frame_wrap_188  188          0x7FE0 before traffic, +32,576 written at symbol 136     4 before the wrap   None. Release 1.1 marks the first byte
+                                                                                      at 0x010000, 8      after the wrap
+                                                                                      after it
+frame_wrap_204  204          -336 before traffic                                      34 before the wrap  The byte at index 0, a sync byte.
+                                                                                      at 0, 2 after it    Release 1.1 also marks the byte 32
+                                                                                                          bytes earlier (8,192 mod 204)
+==============  ===========  =======================================================  ==================  ======================================
 
 In frame_wrap_188 the first block after the ALIGN_SYMBOLS write follows the
 last one before it by d = 32,640 or 32,672, inside the range of section 2.10

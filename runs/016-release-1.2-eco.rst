@@ -84,4 +84,28 @@ g    As f with both fixes                              9 router faults in one sp
 4. Not Run or Unmet
 ===================
 
-@UNMET@
+The ECO is not signed off. Its layout misses the targets below, which
+stand in ``signoff/pending`` with their figures.
+
+* Setup at ss: -3.33 ns on the 16 remainder bits of the output stage. The
+  worst path runs from three_frames through step 12, about 30 cells of
+  comparison and selection that the repair stage rebuilt (11 ns at ss), and
+  the new flops' leaves stand 1.3 ns later than the leaves of the changed
+  registers, on one branch of the gated tree that the 16 new leaves load.
+  The placement estimate before the route read +0.17 ns, so the route's
+  detours around the changed registers cost the rest. Two causes remain
+  for the next round: the new leaves belong on a branch buffer of their own
+  beside the existing two, and steps 12 and 13 need operands prepared in
+  the idle steps (the position plus and minus FRAME_BYTES, and the chosen
+  channel's position in a register), so that each step holds one add and a
+  selection.
+* Hold at ff and tt: -0.028 ns on the scan input of bits[2] from step[2],
+  two endpoints beside a new flop of the chain.
+* Transition: 52 pins over 0.75 ns at ss (1.57 ns at worst) and 17 at tt,
+  and one load over its limit, on nets of ECO cells that the repair stage's
+  route lengthened after it had sized their drivers. A second round of the
+  repair stage reached -0.11 ns of hold and left 40 pins over, so the
+  layout keeps one round.
+
+``signoff run --release`` was not run, since items are open.
+
