@@ -120,7 +120,12 @@ foreach {name master pins} $patch_cells {
 }
 
 # Nets of the patch
+# Brackets in a net name are escaped, as the netlist reader stores them.
+# Unescaped, the DEF took a net of two indices (next_position[3][12]) for a
+# bit of a bus, and a reader of the layout found 69 pins undriven and 55
+# registers unequal to the synthesized netlist.
 proc patch_net {block name} {
+  set name [string map {[ \\[ ] \\]} $name]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
