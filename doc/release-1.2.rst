@@ -14,7 +14,8 @@ its routed layout. Each channel now gives its bytes a frame position that
 counts modulo FRAME_BYTES and follows the symbol index across every wrap and
 break, so out_frame marks the first byte of each frame at any FRAME_BYTES
 (demod Specification, section 2.10). The release is that of commit
-@COMMIT@, and @RUN@ is its whole sign-off. The release contains the items
+@COMMIT@. Run 15 rebuilt and signed off release 1.1 from a clean checkout,
+and run 16 signed off the ECO layout. The release contains the items
 below.
 
 ==========================  ==================================================================
@@ -57,9 +58,56 @@ Documents                   specification, interface, integration notes, hand-of
 3. Verdict
 ==========
 
-@VERDICT@
+Run 15, ``make signoff`` from a clean checkout with an empty HOME, rebuilt
+release 1.1 with the final DEF of run 13 and signed it off again: SIGNOFF
+PASS with 28 checks passing, and every project script passing. Its ECO
+level stopped on the ECO's net names (the runs record of release 1.2 gives
+the report lines), which commit 5654e45 corrected.
+
+Run 16 rebuilt the ECO layout at that commit with ``make eco-gds`` and ran
+the ECO's sign-off with ``--record`` and the project's scripts on it. It is
+not a clean-checkout run, because a whole ``make signoff`` of both levels
+takes over two hours. Its verdict and main figures are below.
+
+==============================  ==========================================
+Figure                          Run 16
+==============================  ==========================================
+Verdict                         SIGNOFF FAIL: power, ir, parasitics failed,
+                                slack, clocks, electrical open
+Setup, func, ss                 -3.33 ns, 16 endpoints (open)
+Hold, func, ff                  -0.028 ns, 2 endpoints (open)
+Frozen abstract                 pass (ports, pins, pin order, outline)
+Cells added, removed            3,444, 275 (goals 5,000, 1,000)
+Bench, coverage, mutants        17 of 17, 97.4% and 95.7%, 26 of 30
+Equivalence, RTL, gate level    pass, pass, 24 of 24
+LVS, DRC                        pass, pass
+SRAM input slew, ss             0.174 ns at worst (aim 0.20 ns)
+==============================  ==========================================
+
+The parasitics, power and IR checks failed because the ECO stage created
+its new registers with the brackets of their names unescaped (the runs
+record of release 1.2 gives the lines). The fix is known and not applied.
+
 
 4. Open Items
 =============
 
-@OPEN@
+Release 1.2 is not signed off. The ECO layout misses the targets below,
+which stand in ``signoff/pending`` with their figures and causes, and the
+runs record of release 1.2 says what the next round would change.
+
+* Setup at ss, -3.33 ns on the 16 remainder bits of the output stage
+  (steps 12 and 13 of the frame position).
+* Hold at ff and tt, -0.028 ns on one scan input beside a new flop.
+* Parasitics of 360 nets at the new registers, and with them power and
+  IR drop, which no run measured on the ECO layout (names of the new
+  registers unescaped).
+* Transition and load on nets of the ECO cells, and clock transition on
+  the branch of the gated tree that feeds the new leaves (165 ps at tt
+  against the sign-off's 150 ps, 0.505 ns at ss against the SDC's 0.25 ns).
+
+The clk_core insertion delay of release 1.1 (6.34 ns at ss against the aim
+of 3.5 ns) stays open. ``signoff run --release`` was not run, because items
+are open. The six surviving mutants of release 1.1 (0, 9, 25, 28, 101 and
+103) survive the patched RTL too, for the reasons in the runs records.
+

@@ -830,7 +830,7 @@ sample from the peak for 112 symbols (section 4.2).
 The figures of the two runs are listed below. The model's predicted spread
 counts the delays of the expected bytes as the testbench does, with its
 clock periods, over 256 phases of clk_adc against clk_core. The measured
-spreads come from the bench of release 1.2 (run 15). The delays of
+spreads come from the bench of release 1.2 (run 16). The delays of
 dr1_slow_s2 (84,483 to 84,484 on channel 0, 84,669 to 84,670 on channel 2)
 are those that the count gives at 806 of 1,024 phases, and those of
 dr1_back_forth lie at 69,858 to 69,859 on channel 0, inside the range of
@@ -1154,28 +1154,33 @@ wrappers tie wmask0 high. The flow repairs addr0 to an aim of 0.20 ns, and
 the SDC limits the transition of every net, the SRAM pins included, to
 0.75 ns. The worst slew at the port 0 inputs, timed with the sign-off parasitics
 of each corner by ``make sram-slew``, is listed below in ns for the release
-1.1 layout (run 13) and the release 1.2 layout (@RUN@).
+1.1 layout (run 13) and the release 1.2 layout (run 16).
 
-============  =====  =====  =====  =====  ======  ======================
-Corner        addr0  din0   csb0   web0   wmask0  Pins over 0.20 ns
-============  =====  =====  =====  =====  ======  ======================
-ss_100C_1v60  0.161  0.659  0.466  0.457  tied    367 of 512
-tt_025C_1v80  0.096  0.450  0.298  0.273  tied    156 of 512
-ff_n40C_1v95  0.071  0.310  0.211  0.187  tied    43 of 512
-============  =====  =====  =====  =====  ======  ======================
+============  ======  =====  =====  =====  =====  ======  ======================
+Corner        Layout  addr0  din0   csb0   web0   wmask0  Pins over 0.20 ns
+============  ======  =====  =====  =====  =====  ======  ======================
+ss_100C_1v60  1.1     0.161  0.659  0.466  0.457  tied    367 of 512
+tt_025C_1v80  1.1     0.096  0.450  0.298  0.273  tied    156 of 512
+ff_n40C_1v95  1.1     0.071  0.310  0.211  0.187  tied    43 of 512
+ss_100C_1v60  1.2     0.152  0.174  0.112  0.093  tied    none
+tt_025C_1v80  1.2     0.101  0.116  0.069  0.056  tied    none
+ff_n40C_1v95  1.2     0.077  0.085  0.049  0.042  tied    none
+============  ======  =====  =====  =====  =====  ======  ======================
 
 Every one of these slews lies beyond the end of the Liberty tables, so the
 setup and hold of the SRAM inputs are extrapolated and are an estimate
 only, like every other SRAM figure. addr0 meets the 0.20 ns aim at every
-corner. din0, csb0 and web0 were never repaired to it, because the flow
-sets the aim only on the pins to which the kit gives a 0.04 ns limit, and
-at ss every csb0 and web0 pin and 345 of the 352 din0 pins are over it.
+corner. In release 1.1, din0, csb0 and web0 were not repaired to it,
+because the flow sets the aim only on the pins to which the kit gives a
+0.04 ns limit, and at ss every csb0 and web0 pin and 345 of the 352 din0
+pins were over it.
 The worst pins are driven from far away: the 16x inverter rebuffer6624
 drives din0[20] of V0 and V1 over 1,122 um of wire (0.659 ns at ss), the
 12x inverter rebuffer1563 drives csb0 of V0 over 926 um (0.466 ns), and the
-buffer rebuffer1598 drives web0 of V1 over 490 um (0.457 ns). Release 1.2 puts the aim on din0, csb0 and web0 in the
-ECO's SRAM views, so that the ECO's repair gives those pins drivers beside
-the macros.
+buffer rebuffer1598 drives web0 of V1 over 490 um (0.457 ns). Release 1.2
+puts the aim on din0, csb0 and web0 in the ECO's SRAM views, and the ECO's
+repair gives those pins drivers beside the macros, so that every port 0
+input meets the aim at every corner.
 
 A spine stage spans about 700 um between flops,
 within the 8.5 ns budget with repeaters. The carrier loop (section 2.5.4)
@@ -1248,7 +1253,7 @@ The points below are known limits of the design as specified.
 * The release position wanders against the reference instants, by up to
   0.18 sample in the model of dr1_slow, and both instants of a delay are
   counted in whole cycles, so the one-cycle limit holds for a given case
-  only with a chance (section 4.2). Every bench run meets it (run 15),
+  only with a chance (section 4.2). Every bench run meets it (run 16),
   dr1_slow_s2 included, whose model gives 2 cycles at 40 of 256 clock
   phases. Over 10 s of reception at 20 ppm each way, 0.024% of bytes take a
   third delay value at the testbench's clock periods, and none at exactly
@@ -1405,7 +1410,7 @@ with no stop, and the run fails on any other count, so a stop that did not
 take effect is seen.
 
 The frame_wrap run streams the four cases in 7.6 ms of stimulus. It took
-13.4 s of simulation in run 15, against 6.5 s with the two wrap cases alone.
+13.4 s of simulation in a bench run of commit d4b2f58, against 6.5 s with the two wrap cases alone.
 
 The long_span run covers 1.5 ms of a 7.68 s span, because a run that reaches
 the end of the span would simulate for hours, and a store filled before the

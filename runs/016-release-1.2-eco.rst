@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ========================================
-Release 1.2 ECO (runs 14 and 15)
+Release 1.2 ECO (runs 14 to 16)
 ========================================
 
 1. Change
@@ -73,13 +73,93 @@ f    SRAM inputs and hold repaired in the ECO's own    Setup -1.27 ns into remai
                                                                                                    compares with F, 2F and 3F side by side
 g    As f with both fixes                              9 router faults in one spot beside the      The repair's restructured cells packed there
                                                        changed registers, more after a further     without padding. They get the patch's padding
-                                                       call                                        before the second legalization
+                                                       call                                        before the second legalization. At
+                                                                                                   two sites and a density of 0.60 the
+                                                                                                   route closed in one call
+h    Two new branch buffers of the gated tree for the  The repair stage's route left 13,217        Not adopted. The leaves stay on the
+     16 new leaves                                     violations                                   existing branch, whose clock transition
+                                                                                                    misses (section 4)
 ===  ================================================  ==========================================  ==================================================
 
-3. Result (run 15)
-==================
+3. Result (runs 15 and 16)
+==========================
 
-@RESULT@
+Run 15 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 1572295 with an empty HOME. It rebuilt release 1.1 with the final
+DEF of run 13 and signed it off again, with every project script passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS demod: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+It then built the ECO from that database (final DEF identical to the
+ECO trials, sha256 35534fd1...) and started its sign-off, which failed
+beyond the listed misses and was stopped before its deck checks:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 92 s
+         fail undriven: 69 undriven nets and pins ...: eco__091147_.A, eco__092752_.A2, ...
+   FAIL  parasitics   0 of 3 items passed, 615 s
+   FAIL  equiv        5 of 6 items passed, 1034 s
+         fail registers: 55 of 20001 registers' next states differ from the synthesised netlist
+   FAIL  gatesim      12 of 24 items passed, 2113 s
+   FAIL  rtl          5 of 6 items passed, 2122 s
+
+The ECO stage had created its nets with their brackets unescaped, so the
+DEF named a net of two indices, such as next_position[3][12], as a bit of a
+bus. The sign-off reads the layout's netlist from the DEF and found those
+pins undriven, where the Verilog netlist, which the project's equivalence
+proof read, was right. Commit 5654e45 escapes the brackets as the netlist
+reader does. Run 16 rebuilt the ECO from the release 1.1 database with
+``make eco-gds`` at that commit, with the same cells, places and timing,
+ran the project's scripts on it and the sign-off with ``--record``:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 95 s
+   PASS  equiv        6 of 6 items passed, 289 s
+   PASS  bench        17 of 17 items passed, 302 s
+   PASS  frozen       4 of 4 items passed, 579 s
+   OPEN  electrical   13 of 19 items passed, 685 s
+   FAIL  parasitics   0 of 3 items passed, 685 s
+         fail ss_100C_1v60: 360 of 129640 loaded nets have no or partial parasitics (unrouted or open?)
+   OPEN  slack        43 of 48 items passed, 693 s
+         fail setup/func/ss_100C_1v60: -3.3298 ns ... three_frames[0]/Q to remainder[7]/D; 16 of 40626 endpoints miss
+   OPEN  clocks       20 of 22 items passed, 1186 s
+   ERROR power        0 of 1 items passed, 1422 s
+         error run: the parasitics do not fit the layout (net u_viterbi.u_output.next_position\[2\]\[11\]$_DFFE_PP_ not found)
+   PASS  lvs          11 of 11 items passed, 1791 s
+   PASS  rtl          7 of 7 items passed, 1963 s
+   PASS  mutants      2 of 2 items passed, 2469 s
+   PASS  gatesim      24 of 24 items passed, 2757 s
+   PASS  drc          3 of 3 items passed, 2909 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF FAIL demod_eco (not signed off): 25 passed; failed: power, ir, parasitics; open: slack, clocks, electrical
+
+The escaped net names cured structure, equivalence, the RTL check and the
+gate-level runs of the final netlist. The frozen figures are 3,444 cells
+added, 275 removed, 279 resized, 327 moved and 6,655 nets rerouted, within
+the goals. Coverage is 97.4% of lines and 95.7% of branches, and the mutant
+draw catches 26 of 30 and 18 of 20 control mutants, with the survivors of
+release 1.1. The project's scripts passed on the layout (rule report, scan
+shift of 16 chains, four-state check, equivalence with the patched RTL,
+frame-position unit test, SRAM input slew at every corner, 0.174 ns at
+worst), but for the clock report, which finds 37 clk_core tree pins over
+0.25 ns at ss.
+
+The parasitics, power and IR checks fail for one more naming fault. The
+new registers were created with their RTL names unescaped, such as
+next_position[2][11]$_DFFE_PP_, where the netlist reader stores the
+brackets of a register's name escaped. The extractor then gives the nets
+at those registers no parasitics (360 nets, the repair stage's own
+extraction included, so those nets were repaired without their wires),
+and the power run does not find the registers' names in the parasitics.
+The fix is the same escape for the names of new cells. It was found at the
+end of run 16 and is not applied, since the layout would have to be
+rebuilt and signed off again.
+
+
 
 4. Not Run or Unmet
 ===================

@@ -32,17 +32,19 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 12   Sign-off of the release     sign-off   5        +0.20     0         +0.09      0         0    1.26 mm2
 13   Sign-off of the release     sign-off   5        +0.20     0         +0.09      0         0    1.26 mm2
 14   Release 1.2 ECO             ECO        5        \-3.33    \-45.0    \-0.03     \-        0    1.28 mm2
-15   Release 1.2 ECO             sign-off   5        @S15@     @T15@     @H15@      \-        @D15@    @A15@
+15   Release 1.2 ECO             sign-off   5        +0.20     0         +0.09      0         0    1.26 mm2
+16   Release 1.2 ECO             sign-off   5        \-3.33    \-45.0    \-0.03     \-        0    1.28 mm2
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
 which prices wires by fan-out and repairs nothing, so its slack only ranks
 paths. Run 2 gives the placed hold before the clock tree is built, with ideal
-clocks. Runs 4 to 15 give the sign-off command's own figures, with
+clocks. Runs 4 to 16 give the sign-off command's own figures, with
 extracted parasitics in both modes at every corner, runs 7, 8 and 14 from
-the layout checks alone. Runs 14 and 15 are the ECO of release 1.2 on the
-routed database of run 13, and run 15 also rebuilt and signed off release
-1.1 with the figures of run 13. The DRC column of runs 4 and 9 is the kit's deck on
+the layout checks alone. Runs 14 to 16 are the ECO of release 1.2 on the
+routed database of run 13. Row 15 is release 1.1 rebuilt and signed off
+again by run 15, whose ECO level stopped on the net names that run 16
+corrected, and row 16 the ECO layout signed off by run 16. The DRC column of runs 4 and 9 is the kit's deck on
 the GDS, the others the router's check. Cell area counts standard cells
 without taps and fill, and the eleven SRAMs add 2.661 mm2.
 
@@ -91,7 +93,7 @@ A record of its own is kept for each run that decided something:
   minutes in place of 47, the shortened cases, the mutant draw on the new
   checks, the GDS without timestamps, and the two clean-checkout runs that
   say SIGNOFF PASS.
-* Release 1.2 ECO (runs 14 and 15): the frame position patch, the ECO
-  stage on the routed database, the seven trials of its placement, clock
+* Release 1.2 ECO (runs 14 to 16): the frame position patch, the ECO
+  stage on the routed database, the eight trials of its placement, clock
   leaves, repair and route, and the sign-off of both levels with the ECO's
   timing and transition misses.
