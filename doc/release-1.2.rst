@@ -14,9 +14,9 @@ its routed layout. Each channel now gives its bytes a frame position that
 counts modulo FRAME_BYTES and follows the symbol index across every wrap and
 break, so out_frame marks the first byte of each frame at any FRAME_BYTES
 (demod Specification, section 2.10). The release is that of commit
-@COMMIT@. Run 15 rebuilt and signed off release 1.1 from a clean checkout,
-and run 16 signed off the ECO layout. The release contains the items
-below.
+5654e45, whose ECO layout run 16 checked, with the documents of later
+commits. Run 15 rebuilt and signed off release 1.1 from a clean checkout.
+The release is not signed off (section 4). It contains the items below.
 
 ==========================  ==================================================================
 Item                        Where
