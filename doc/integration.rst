@@ -600,7 +600,7 @@ two corners.
 
 The checks of the hand-off views passed on the release 1.1 layout (runs 11 and
 15), and on the ECO layout (run 16), with every timing model within 8.0,
-4.3 and 2.1 ps and every SDC view equal to the signed-off constraints. The LEF, DEF and GDS hold the
+4.3 and 2.1 ps and every SDC view equal to the sign-off run's constraints. The LEF, DEF and GDS hold the
 same 388 pins, the obstructions cover all block metal on li1 to met4, and the
 1,052 reserved tracks are clear where listed. Every timing model agrees with
 the routed block within 8.1 ps at ss, 4.3 ps at tt and 2.1 ps at ff, against
