@@ -528,11 +528,14 @@ position, so the bytes after it keep theirs. Bytes 1 to 3 held while words
 stop keep the positions given when their block was decoded. FRAME_BYTES = 0
 marks no byte.
 
-The 13-step division of the block sequence reduces the magnitude of d / 8 (up to 4,096
-bytes) modulo FRAME_BYTES, and its last step adds the remainder to P(c), or
-subtracts it for a negative d, with one correction by FRAME_BYTES. Steps 14
-to 17 then give bytes 0 to 3 their positions, and step 17 stores P(c), so
-the byte timing is that of release 1.1. Before the first wrap of bits 15:0
+Steps 1 to 12 of the block sequence reduce the magnitude of d / 16 (up to
+2,048) modulo FRAME_BYTES one bit at a time. Step 13 adds twice the
+remainder to P(c), or subtracts it for a negative d, and the result is the
+one of three sums, 0, 1 or 2 times FRAME_BYTES apart, that lies from 0 to
+FRAME_BYTES - 1. The three offsets of P(c) are loaded in steps 1 and 2, so
+that step 13 holds one add and a select. Steps 14 to 17 then give bytes 0
+to 3 their positions, and step 17 stores P(c), so the byte timing is that
+of release 1.1. Before the first wrap of bits 15:0
 after an anchor every byte has the out_frame of release 1.1, whose output
 took the position from (S div 8) mod FRAME_BYTES and lost the frame phase at
 every wrap unless FRAME_BYTES divided 8,192.

@@ -13,16 +13,15 @@
      .rst_n          (unit_rst_n[RESET_VITERBI]),
 --- a/rtl/output_stage.sv
 +++ b/rtl/output_stage.sv
-@@ -31,6 +31,8 @@
+@@ -31,6 +31,7 @@
    localparam int DEPTH          = 8;
    localparam int ENTRY_WIDTH    = 11;
    localparam int DIVIDE_STEPS   = 13;
-+  localparam int DISTANCE_STEPS = 11;
-+  localparam int SCALE_STEP     = 12;
++  localparam int REDUCE_STEPS   = 12;
    localparam int FIRST_STEP     = DIVIDE_STEPS + 1;
    localparam int LAST_STEP      = DIVIDE_STEPS + 4;
    localparam int RELEASE_DELAY  = 152;
-@@ -42,10 +44,10 @@
+@@ -42,10 +43,10 @@
    // ==========================================================================
    // Block sequence
    // ==========================================================================
@@ -37,7 +36,7 @@
    logic       busy;
    logic [4:0] step;
    logic       dividing;
-@@ -70,29 +72,103 @@
+@@ -70,29 +71,112 @@
    assign holding     = busy && step > 5'(FIRST_STEP);
  
    // ==========================================================================
@@ -51,13 +50,13 @@
 +  // often its low bits wrap. The first block of a channel after a reset or
 +  // after a new FRAME_BYTES value anchors as if both were 0.
 +  //
-+  // Steps 1 to 11 reduce the block distance |d / 32| modulo FRAME_BYTES one
-+  // bit at a time, step 12 multiplies the remainder by the four bytes of a
-+  // block, and step 13 adds it to the channel's position or subtracts it.
-+  // Step 12 compares four times the remainder with one, two and three
-+  // frame lengths side by side, the last taken from a register loaded in
-+  // step 1, because two reductions in a row missed the cycle at ss by
-+  // 0.6 ns in the routed ECO.
++  // Steps 1 to 12 reduce twice the block distance m = |d / 32| modulo
++  // FRAME_BYTES one bit at a time, and step 13 adds twice that remainder to
++  // the channel's position or subtracts it. The sum lies within two frame
++  // lengths of the result, so step 13 forms it against three offsets of the
++  // position side by side and keeps the one in range. The offsets are
++  // loaded in steps 1 and 2, because a multiplexer and a second carry chain
++  // behind the add missed the cycle at ss by 3.3 ns in the routed ECO.
    logic        block_clock;
    logic [31:0] bits;
    logic [1:0]  channel;
@@ -67,12 +66,6 @@
    logic [15:0] remainder;
    logic [16:0] partial;
 +  logic [15:0] division_remainder;
-+  logic [17:0] three_frames;
-+  logic [17:0] four_remainder;
-+  logic [18:0] less_one;
-+  logic [18:0] less_two;
-+  logic [18:0] less_three;
-+  logic [15:0] remainder_scaled;
    logic [15:0] remainder_next;
    logic [15:0] position_next;
 +  logic [15:0] position_wrapped;
@@ -88,9 +81,11 @@
 +  logic [10:0] block_magnitude;
 +  logic        follow;
 +  logic        backward;
-+  logic [15:0] follow_base;
-+  logic [16:0] forward_sum;
-+  logic [16:0] backward_sum;
++
++  logic [18:0] offset [3];
++  logic [18:0] twice_remainder;
++  logic [18:0] sum [3];
++  logic [15:0] position_sum;
 +
 +  // FRAME_BYTES is taken at channel 0's block and serves all four blocks of
 +  // the soft word, so that every channel anchors at the same index. The
@@ -105,28 +100,46 @@
 +  assign division_remainder = partial >= {1'b0, frame_length} ? 16'(partial - {1'b0, frame_length})
 +                                                              : partial[15:0];
 +
-+  assign four_remainder = {remainder, 2'b00};
-+  assign less_one       = {1'b0, four_remainder} - {3'b000, frame_length};
-+  assign less_two       = {1'b0, four_remainder} - {2'b00, frame_length, 1'b0};
-+  assign less_three     = {1'b0, four_remainder} - {1'b0, three_frames};
- 
--  assign position_next = remainder + 16'd1;
-+  always_comb begin
-+    if (!less_three[18]) begin
-+      remainder_scaled = less_three[15:0];
-+    end else if (!less_two[18]) begin
-+      remainder_scaled = less_two[15:0];
-+    end else if (!less_one[18]) begin
-+      remainder_scaled = less_one[15:0];
-+    end else begin
-+      remainder_scaled = four_remainder[15:0];
++  // Offsets of the position
++  // Offset k is the position plus 2 - k frame lengths for a step back and
++  // minus k frame lengths otherwise, and step 1 parks the position in
++  // offset 2. A step back adds the inverted twice r, so the position
++  // carries the 1 of the two's complement.
++  always_ff @(posedge block_clock) begin
++    if (busy && step == 5'd1) begin
++      offset[2] <= {3'd0, (follow ? next_position[channel] : 16'd0) + 16'(backward)};
++    end
++    if (busy && step == 5'd2) begin
++      if (backward) begin
++        offset[0] <= offset[2] + {2'd0, frame_length, 1'b0};
++        offset[1] <= offset[2] + {3'd0, frame_length};
++      end else begin
++        offset[0] <= offset[2];
++        offset[1] <= offset[2] - {3'd0, frame_length};
++        offset[2] <= offset[2] - {2'd0, frame_length, 1'b0};
++      end
 +    end
 +  end
 +
-+  assign follow_base  = follow ? next_position[channel] : 16'd0;
-+  assign forward_sum  = {1'b0, follow_base} + {1'b0, remainder};
-+  assign backward_sum = {1'b0, follow_base} - {1'b0, remainder};
++  // Position of byte 0
++  // The sum in range is the last one that is not negative.
++  assign twice_remainder = {2'b00, remainder, 1'b0} ^ {19{backward}};
 +
++  for (genvar k = 0; k < 3; k++) begin : g_sum
++    assign sum[k] = offset[k] + twice_remainder;
++  end
++
++  always_comb begin
++    if (!sum[2][18]) begin
++      position_sum = sum[2][15:0];
++    end else if (!sum[1][18]) begin
++      position_sum = sum[1][15:0];
++    end else begin
++      position_sum = sum[0][15:0];
++    end
++  end
+ 
+-  assign position_next = remainder + 16'd1;
 +  assign position_next    = remainder + 16'd1;
 +  assign position_wrapped = position_next == frame_length ? 16'd0 : position_next;
  
@@ -134,22 +147,17 @@
 -    if (dividing) begin
 -      remainder_next = partial >= {1'b0, frame_length} ? 16'(partial - {1'b0, frame_length})
 -                                                       : partial[15:0];
-+    if (dividing && step <= 5'(DISTANCE_STEPS)) begin
++    if (dividing && step <= 5'(REDUCE_STEPS)) begin
 +      remainder_next = division_remainder;
-+    end else if (dividing && step == 5'(SCALE_STEP)) begin
-+      remainder_next = remainder_scaled;
-+    end else if (dividing && backward) begin
-+      remainder_next = backward_sum[16] ? 16'(backward_sum + {1'b0, frame_length}) : backward_sum[15:0];
 +    end else if (dividing) begin
-+      remainder_next = forward_sum >= {1'b0, frame_length} ? 16'(forward_sum - {1'b0, frame_length})
-+                                                           : forward_sum[15:0];
++      remainder_next = position_sum;
      end else begin
 -      remainder_next = position_next == frame_length ? 16'd0 : position_next;
 +      remainder_next = position_wrapped;
      end
    end
  
-@@ -109,18 +185,50 @@
+@@ -109,18 +193,44 @@
      if (block_valid) begin
        bits         <= block_bits;
        channel      <= block_channel;
@@ -172,12 +180,6 @@
        end
      end
    end
-+
-+  always_ff @(posedge block_clock) begin
-+    if (busy && step == 5'd1) begin
-+      three_frames <= {2'b00, frame_length} + {1'b0, frame_length, 1'b0};
-+    end
-+  end
 +
 +  // Position and expected index of each channel
 +  for (genvar c = 0; c < 4; c++) begin : g_position
