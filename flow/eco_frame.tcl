@@ -43,6 +43,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Each line of the patch names a register or cell, its master and its pin
 # connections, as scripts/eco_cones.py wrote them from the patched netlist.
+# Brackets in the names are escaped, as the netlist reader stores them, so
+# that the parasitics and power readers find the new registers.
 set removed_registers {}
 set patch_registers   {}
 set patch_cells       {}
@@ -53,7 +55,7 @@ while {[gets $handle line] >= 0} {
   }
   set fields [split $line "\t"]
   set kind   [lindex $fields 0]
-  set name   [lindex $fields 1]
+  set name   [string map {[ \\[ ] \\]} [lindex $fields 1]]
   set master [lindex $fields 2]
   set pins   {}
   foreach field [lrange $fields 3 end] {
@@ -272,19 +274,26 @@ global_placement -incremental -density $eco_density -skip_routability
 # Clock leaves of the new flops
 # ============================================================================
 
-# The new flops would overload the leaves of their gated tree (2.31 ns of
-# clock transition with all of them on the nearest leaf). They are split
-# into groups of at most one leaf's load by halving the longer side of
-# their box, and each group gets a leaf buffer of the tree's own kind. Its
-# input joins the branch net that feeds the nearest existing leaf, so the
-# new leaves stand at the same depth of the tree.
-set leaf_sinks  16
-set leaf_master sky130_fd_sc_hd__clkbuf_8
+# The new flops more than double the load of their gated tree, whose five
+# leaves carry 79 flops, and on its nearest leaves their clock transition
+# reached 2.31 ns. They are split into groups of at most one leaf's load by
+# halving the longer side of their box, and each group gets a leaf buffer
+# of the tree's own kind. A group also spans at most 150 um (half the
+# perimeter of its box), because the flops are spread far and a leaf of 12
+# of them carried 171 fF and 0.45 ns of transition at ss. The leaves are
+# grouped again under branch buffers
+# of their own, which join the net that feeds the tree's existing branch
+# buffers, so the new flops stand at the depth of the old ones. Hung on an
+# existing branch, the leaves loaded it to 0.53 ns of transition and
+# clocked the new flops 1.3 ns after the old ones.
+set leaf_sinks    14
+set leaf_span     [expr {150 * $dbu}]
+set leaf_master   sky130_fd_sc_hd__clkbuf_8
+set branch_leaves 5
+set branch_span   [expr {400 * $dbu}]
+set branch_master sky130_fd_sc_hd__clkbuf_16
 
-proc split_groups {insts size} {
-  if {[llength $insts] <= $size} {
-    return [list $insts]
-  }
+proc split_groups {insts size span} {
   set xs {}
   set ys {}
   foreach inst $insts {
@@ -294,15 +303,35 @@ proc split_groups {insts size} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $insts] <= 1 || ([llength $insts] <= $size && $width + $height <= $span)} {
+    return [list $insts]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -command [list compare_axis $axis] $insts]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                 [split_groups [lrange $sorted $half end] $size]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [split_groups [lrange $sorted $half end] $size $span]]
 }
 
 proc compare_axis {axis a b} {
   return [expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}]
+}
+
+# Buffer of the given master at the centre of a group of cells
+proc buffer_at_centre {block master name group} {
+  set x 0
+  set y 0
+  foreach inst $group {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 set added_flops {}
@@ -321,24 +350,22 @@ foreach {kind name master pins} $patch_registers {
 
 set leaf_buffers {}
 set leaf_index 0
-foreach group [split_groups $added_flops $leaf_sinks] {
-  set x 0
-  set y 0
-  foreach inst $group {
-    lassign [$inst getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-  }
-  set x [expr {$x / [llength $group]}]
-  set y [expr {$y / [llength $group]}]
-  set buffer_name eco_clock_leaf_$leaf_index
-  set buffer [odb::dbInst_create $block [$db findMaster $leaf_master] $buffer_name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+foreach group [split_groups $added_flops $leaf_sinks $leaf_span] {
+  set buffer [buffer_at_centre $block [$db findMaster $leaf_master] eco_clock_leaf_$leaf_index $group]
   lappend new_insts $buffer
-  lappend new_inst_names $buffer_name
+  lappend new_inst_names [$buffer getName]
   lappend leaf_buffers $buffer $group
   incr leaf_index
+}
+
+set branch_buffers {}
+set branch_index 0
+foreach group [split_groups [dict keys $leaf_buffers] $branch_leaves $branch_span] {
+  set buffer [buffer_at_centre $block [$db findMaster $branch_master] eco_clock_branch_$branch_index $group]
+  lappend new_insts $buffer
+  lappend new_inst_names [$buffer getName]
+  lappend branch_buffers $buffer $group
+  incr branch_index
 }
 
 detailed_placement
@@ -440,57 +467,75 @@ foreach {kind name master pins} $patch_registers {
   }
 }
 
-# Each new leaf buffer is fed from a branch net of the flops' own gated
-# tree, the one with the strongest driver and, among those, the one above
-# the leaf nearest to it. Leaves of the clock gate's own clock pin stood
-# 1.8 ns earlier than the gated leaves, and a branch driven by a 4x buffer
-# would slow every leaf under it.
+# Each branch buffer joins the net above the branch buffer of the nearest
+# old flop on the same gated clock, as found through its leaf. The branch
+# nets take the trunk rule of the tree, and the leaf nets, like the old
+# ones, none.
+proc clock_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+      if {[string match "*__clkbuf_*" [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  return NULL
+}
+
+set branch_nets {}
+foreach {buffer leaves} $branch_buffers {
+  set root_net  NULL
+  set best_span 0
+  foreach flop [dict get $leaf_buffers [lindex $leaves 0]] {
+    foreach {peer_name peer_pin} [dict get $clock_peers [$flop getName]] {
+      set peer [$block findInst $peer_name]
+      if {$peer eq "NULL" || [$peer findITerm SCD] eq "NULL" || [lsearch -exact $new_insts $peer] >= 0} {
+        continue
+      }
+      set leaf_driver [clock_driver [[$peer findITerm CLK] getNet]]
+      if {$leaf_driver eq "NULL"} {
+        continue
+      }
+      set branch_driver [clock_driver [[$leaf_driver findITerm A] getNet]]
+      if {$branch_driver eq "NULL"} {
+        continue
+      }
+      set span [distance $buffer $peer]
+      if {$root_net eq "NULL" || $span < $best_span} {
+        set root_net  [[$branch_driver findITerm A] getNet]
+        set best_span $span
+      }
+    }
+  }
+  if {$root_net eq "NULL"} {
+    error "no branch of the gated tree above [$buffer getName]"
+  }
+  [$buffer findITerm A] connect $root_net
+  set branch_net [odb::dbNet_create $block [$buffer getName]_net]
+  $branch_net setSigType CLOCK
+  [$buffer findITerm X] connect $branch_net
+  lappend branch_nets [$branch_net getName]
+  dict set touched_nets [$root_net getName] $root_net
+  dict set touched_nets [$branch_net getName] $branch_net
+  foreach leaf $leaves {
+    [$leaf findITerm A] connect $branch_net
+  }
+}
+
 foreach {buffer group} $leaf_buffers {
-  set best_net   NULL
-  set best_span  0
-  set best_drive 0
-  foreach {peer_name peer_pin} [dict get $clock_peers [[lindex $group 0] getName]] {
-    set peer [$block findInst $peer_name]
-    if {$peer eq "NULL" || [$peer findITerm SCD] eq "NULL"} {
-      continue
-    }
-    set leaf_driver NULL
-    foreach term [[[$peer findITerm CLK] getNet] getITerms] {
-      if {[$term isOutputSignal]} {
-        set leaf_driver [$term getInst]
-      }
-    }
-    if {$leaf_driver eq "NULL" || ![string match "*clkbuf*" [[$leaf_driver getMaster] getName]]} {
-      continue
-    }
-    set drive      0
-    set branch_net [[$leaf_driver findITerm A] getNet]
-    foreach term [$branch_net getITerms] {
-      if {[$term isOutputSignal]} {
-        regexp {_(\d+)$} [[[$term getInst] getMaster] getName] -> drive
-      }
-    }
-    set span [distance $buffer $leaf_driver]
-    if {$best_net eq "NULL" || $drive > $best_drive || ($drive == $best_drive && $span < $best_span)} {
-      set best_net   $branch_net
-      set best_span  $span
-      set best_drive $drive
-    }
-  }
-  if {$best_net eq "NULL"} {
-    error "no clock leaf near [$buffer getName]"
-  }
-  [$buffer findITerm A] connect $best_net
   set leaf_net [odb::dbNet_create $block [$buffer getName]_net]
   $leaf_net setSigType CLOCK
   [$buffer findITerm X] connect $leaf_net
   foreach inst $group {
     [$inst findITerm CLK] connect $leaf_net
   }
-  dict set touched_nets [$best_net getName] $best_net
   dict set touched_nets [$leaf_net getName] $leaf_net
 }
-puts "ECO clock leaves added: [expr {[llength $leaf_buffers] / 2}]"
+foreach name $branch_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+puts "ECO clock branches added: [expr {[llength $branch_buffers] / 2}], leaves: [expr {[llength $leaf_buffers] / 2}]"
 
 # ============================================================================
 # Scan chains
