@@ -276,21 +276,20 @@ global_placement -incremental -density $eco_density -skip_routability
 
 # The new flops more than double the load of their gated tree, whose five
 # leaves carry 79 flops, and on its nearest leaves their clock transition
-# reached 2.31 ns. They are split into groups of at most one leaf's load by
-# halving the longer side of their box, and each group gets a leaf buffer
-# of the tree's own kind. A group also spans at most 150 um (half the
-# perimeter of its box), because the flops are spread far and a leaf of 12
-# of them carried 171 fF and 0.45 ns of transition at ss. The leaves are
-# grouped again under branch buffers
-# of their own, which join the net that feeds the tree's existing branch
-# buffers, so the new flops stand at the depth of the old ones. Hung on an
-# existing branch, the leaves loaded it to 0.53 ns of transition and
-# clocked the new flops 1.3 ns after the old ones.
+# reached 2.31 ns. They are split into groups of at most 14 flops and 150 um
+# (half the perimeter of the group's box) by halving the longer side of
+# their box, and each group gets a leaf buffer of the tree's own kind. The
+# span limit is there because the flops lie far apart, and a leaf of 12 of
+# them carried 171 fF and 0.45 ns of transition at ss. The changed registers
+# join them. The leaves are grouped again under branch buffers, and these
+# under a root buffer, all of their own, so the new flops stand at the
+# depth of the old ones. Hung on an old branch, the leaves loaded it to
+# 0.53 ns of transition and clocked the new flops 1.3 ns after the old ones.
 set leaf_sinks    14
 set leaf_span     [expr {150 * $dbu}]
 set leaf_master   sky130_fd_sc_hd__clkbuf_8
-set branch_leaves 5
-set branch_span   [expr {400 * $dbu}]
+set branch_leaves 8
+set branch_span   [expr {300 * $dbu}]
 set branch_master sky130_fd_sc_hd__clkbuf_16
 
 proc split_groups {insts size span} {
@@ -348,9 +347,60 @@ foreach {kind name master pins} $patch_registers {
   }
 }
 
+# The changed registers move to the new leaves too, so that the paths
+# between them and the new flops see no skew between trees.
+set clocked_flops $added_flops
+foreach {kind name master pins} $patch_registers {
+  if {$kind eq "changed"} {
+    lappend clocked_flops [$block findInst $name]
+  }
+}
+
+# The old root buffer of the gated tree is found from the leaves of the old
+# flops on the same clock. The new root and branch nets take the trunk rule
+# of the tree, and the leaf nets, like the old ones, none.
+proc clock_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+      if {[string match "*__clkbuf_*" [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  return NULL
+}
+
+set root_votes {}
+dict for {name peers} $clock_peers {
+  foreach {peer_name peer_pin} $peers {
+    set peer [$block findInst $peer_name]
+    if {$peer eq "NULL" || [$peer findITerm SCD] eq "NULL" || [lsearch -exact $new_insts $peer] >= 0} {
+      continue
+    }
+    set leaf_driver [clock_driver [[$peer findITerm CLK] getNet]]
+    if {$leaf_driver eq "NULL"} {
+      continue
+    }
+    set branch_driver [clock_driver [[$leaf_driver findITerm A] getNet]]
+    if {$branch_driver ne "NULL"} {
+      dict incr root_votes [[$branch_driver findITerm A] getNet]
+    }
+  }
+}
+if {![dict size $root_votes]} {
+  error "no branch of the gated tree above the new flops"
+}
+set root_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $root_votes] 0]
+set root_driver [clock_driver $root_net]
+puts "ECO clock root net [$root_net getName] ([dict size $root_votes] candidates)"
+
+set gate_net [[$root_driver findITerm A] getNet]
+lassign [$root_driver getLocation] root_x root_y
+
 set leaf_buffers {}
 set leaf_index 0
-foreach group [split_groups $added_flops $leaf_sinks $leaf_span] {
+foreach group [split_groups $clocked_flops $leaf_sinks $leaf_span] {
   set buffer [buffer_at_centre $block [$db findMaster $leaf_master] eco_clock_leaf_$leaf_index $group]
   lappend new_insts $buffer
   lappend new_inst_names [$buffer getName]
@@ -360,12 +410,34 @@ foreach group [split_groups $added_flops $leaf_sinks $leaf_span] {
 
 set branch_buffers {}
 set branch_index 0
+# A branch buffer stands halfway between the root buffers and its leaves,
+# which keeps the root net short. At the centre of its leaves the root net
+# reached 0.51 ns of transition at ss.
 foreach group [split_groups [dict keys $leaf_buffers] $branch_leaves $branch_span] {
   set buffer [buffer_at_centre $block [$db findMaster $branch_master] eco_clock_branch_$branch_index $group]
+  lassign [$buffer getLocation] x y
+  $buffer setLocation [expr {($x + $root_x) / 2}] [expr {($y + $root_y) / 2}]
   lappend new_insts $buffer
   lappend new_inst_names [$buffer getName]
   lappend branch_buffers $buffer $group
   incr branch_index
+}
+
+# The new branches hang on root buffers of their own beside the old one,
+# all fed by the net above it, at most five branches to a root. On the old
+# root net they took its transition to 0.28 ns at ss, over the SDC's
+# 0.25 ns, for the old leaves too, and ten on one new root reached 0.33 ns.
+set root_branches 5
+set root_buffers  {}
+set root_index    0
+foreach group [split_groups [dict keys $branch_buffers] $root_branches [expr {10000 * $dbu}]] {
+  set buffer [odb::dbInst_create $block [$root_driver getMaster] eco_clock_root_$root_index]
+  $buffer setLocation $root_x $root_y
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  lappend new_inst_names [$buffer getName]
+  lappend root_buffers $buffer $group
+  incr root_index
 }
 
 detailed_placement
@@ -467,56 +539,25 @@ foreach {kind name master pins} $patch_registers {
   }
 }
 
-# Each branch buffer joins the net above the branch buffer of the nearest
-# old flop on the same gated clock, as found through its leaf. The branch
-# nets take the trunk rule of the tree, and the leaf nets, like the old
-# ones, none.
-proc clock_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-      if {[string match "*__clkbuf_*" [[$driver getMaster] getName]]} {
-        return $driver
-      }
-    }
+set branch_nets {}
+dict set touched_nets [$gate_net getName] $gate_net
+foreach {buffer branches} $root_buffers {
+  [$buffer findITerm A] connect $gate_net
+  set root_net [odb::dbNet_create $block [$buffer getName]_net]
+  $root_net setSigType CLOCK
+  [$buffer findITerm X] connect $root_net
+  lappend branch_nets [$root_net getName]
+  dict set touched_nets [$root_net getName] $root_net
+  foreach branch $branches {
+    [$branch findITerm A] connect $root_net
   }
-  return NULL
 }
 
-set branch_nets {}
 foreach {buffer leaves} $branch_buffers {
-  set root_net  NULL
-  set best_span 0
-  foreach flop [dict get $leaf_buffers [lindex $leaves 0]] {
-    foreach {peer_name peer_pin} [dict get $clock_peers [$flop getName]] {
-      set peer [$block findInst $peer_name]
-      if {$peer eq "NULL" || [$peer findITerm SCD] eq "NULL" || [lsearch -exact $new_insts $peer] >= 0} {
-        continue
-      }
-      set leaf_driver [clock_driver [[$peer findITerm CLK] getNet]]
-      if {$leaf_driver eq "NULL"} {
-        continue
-      }
-      set branch_driver [clock_driver [[$leaf_driver findITerm A] getNet]]
-      if {$branch_driver eq "NULL"} {
-        continue
-      }
-      set span [distance $buffer $peer]
-      if {$root_net eq "NULL" || $span < $best_span} {
-        set root_net  [[$branch_driver findITerm A] getNet]
-        set best_span $span
-      }
-    }
-  }
-  if {$root_net eq "NULL"} {
-    error "no branch of the gated tree above [$buffer getName]"
-  }
-  [$buffer findITerm A] connect $root_net
   set branch_net [odb::dbNet_create $block [$buffer getName]_net]
   $branch_net setSigType CLOCK
   [$buffer findITerm X] connect $branch_net
   lappend branch_nets [$branch_net getName]
-  dict set touched_nets [$root_net getName] $root_net
   dict set touched_nets [$branch_net getName] $branch_net
   foreach leaf $leaves {
     [$leaf findITerm A] connect $branch_net
@@ -528,60 +569,104 @@ foreach {buffer group} $leaf_buffers {
   $leaf_net setSigType CLOCK
   [$buffer findITerm X] connect $leaf_net
   foreach inst $group {
-    [$inst findITerm CLK] connect $leaf_net
+    set clock_pin [$inst findITerm CLK]
+    set old_net   [$clock_pin getNet]
+    if {$old_net ne "NULL"} {
+      $clock_pin disconnect
+      dict set touched_nets [$old_net getName] $old_net
+    }
+    $clock_pin connect $leaf_net
   }
   dict set touched_nets [$leaf_net getName] $leaf_net
 }
 foreach name $branch_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
-puts "ECO clock branches added: [expr {[llength $branch_buffers] / 2}], leaves: [expr {[llength $leaf_buffers] / 2}]"
+puts "ECO clock roots added: [expr {[llength $root_buffers] / 2}], branches: [expr {[llength $branch_buffers] / 2}], leaves: [expr {[llength $leaf_buffers] / 2}]"
 
 # ============================================================================
 # Scan chains
 # ============================================================================
 
-# Each new flop joins the chain of the nearest flop on its own clock tree,
-# just ahead of it, with that flop's scan enable.
-set chained 0
+# The new flops of each leaf join a chain as one segment, in the order of a
+# walk to the nearest next flop, just ahead of the nearest scan flop on the
+# same gated clock, with that flop's scan enable. A changed register, which
+# hangs on a new leaf too, is taken before an old flop. Each new flop
+# inserted alone ahead of an old one made a hop from an early leaf to a
+# late one, and hold repair then added 267 buffers.
+set added_names {}
 foreach {kind name master pins} $patch_registers {
-  if {$kind ne "added"} {
+  if {$kind eq "added"} {
+    dict set added_names $name 1
+  }
+}
+set changed_names {}
+foreach inst $changed_registers {
+  dict set changed_names [$inst getName] 1
+}
+
+set chained 0
+foreach {buffer group} $leaf_buffers {
+  set pending {}
+  foreach inst $group {
+    if {[dict exists $added_names [$inst getName]]} {
+      lappend pending $inst
+    }
+  }
+  if {![llength $pending]} {
     continue
   }
-  set inst [$block findInst $name]
-  set clock_net [[$inst findITerm CLK] getNet]
-  set clock_peers {}
-  foreach {pin reference} $pins {
-    if {$pin eq "CLK"} {
-      set clock_peers [lrange $reference 1 end]
-    }
-  }
+
   set best NULL
   set best_span 0
-  foreach {peer_name peer_pin} $clock_peers {
+  set best_rank 0
+  foreach {peer_name peer_pin} [dict get $clock_peers [[lindex $pending 0] getName]] {
     set peer [$block findInst $peer_name]
-    if {$peer eq "NULL" || [$peer findITerm SCD] eq "NULL" || [lsearch -exact $new_insts $peer] >= 0} {
+    if {$peer eq "NULL" || [$peer findITerm SCD] eq "NULL" || [dict exists $added_names [$peer getName]]} {
       continue
     }
-    set span [distance $inst $peer]
-    if {$best eq "NULL" || $span < $best_span} {
+    set rank [expr {[dict exists $changed_names [$peer getName]] ? 0 : 1}]
+    set span [distance [lindex $pending 0] $peer]
+    if {$best eq "NULL" || $rank < $best_rank || ($rank == $best_rank && $span < $best_span)} {
       set best $peer
       set best_span $span
+      set best_rank $rank
     }
   }
   if {$best eq "NULL"} {
-    error "no scan flop on the clock of $name"
+    error "no scan flop on the clock of [[lindex $pending 0] getName]"
   }
+
+  set segment {}
+  set last $best
+  while {[llength $pending]} {
+    set next_index 0
+    set next_span  -1
+    for {set index 0} {$index < [llength $pending]} {incr index} {
+      set span [distance $last [lindex $pending $index]]
+      if {$next_span < 0 || $span < $next_span} {
+        set next_index $index
+        set next_span  $span
+      }
+    }
+    set last [lindex $pending $next_index]
+    lappend segment $last
+    set pending [lreplace $pending $next_index $next_index]
+  }
+
   set scan_in_net [[$best findITerm SCD] getNet]
   set enable_net  [[$best findITerm SCE] getNet]
   [$best findITerm SCD] disconnect
-  [$inst findITerm SCD] connect $scan_in_net
-  [$inst findITerm SCE] connect $enable_net
-  [$best findITerm SCD] connect [[$inst findITerm Q] getNet]
-  foreach net [list $scan_in_net $enable_net [[$inst findITerm Q] getNet]] {
-    dict set touched_nets [$net getName] $net
+  dict set touched_nets [$scan_in_net getName] $scan_in_net
+  dict set touched_nets [$enable_net getName] $enable_net
+  foreach inst $segment {
+    [$inst findITerm SCD] connect $scan_in_net
+    [$inst findITerm SCE] connect $enable_net
+    set scan_in_net [[$inst findITerm Q] getNet]
+    dict set touched_nets [$scan_in_net getName] $scan_in_net
+    incr chained
   }
-  incr chained
+  [$best findITerm SCD] connect $scan_in_net
 }
 puts "ECO flops added to scan chains: $chained"
 
@@ -939,43 +1024,8 @@ puts "ECO nets rerouted: [dict size $touched_nets]"
 
 global_route -end_incremental
 
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk_nets [$net getName]
-  }
-}
-if {[info exists env(CLOCK_TRUNK_HOOK)] && $env(CLOCK_TRUNK_HOOK) ne ""} {
-  source $env(CLOCK_TRUNK_HOOK)
-}
-
-# Fixed for the same reason as in the routing stage: the result depends on
-# how the die is cut between threads.
-set route_threads 8
-set_thread_count $route_threads
-
-# A call that stops with violations left is followed by further calls,
-# which go on from its wires. The first ECO routes left 9 shorts and
-# spacing faults in one spot beside the changed registers after 51 rounds.
-lassign [split $routing_layers -] bottom_layer top_layer
-set route_calls 3
-for {set call 1} {$call <= $route_calls} {incr call} {
-  detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer \
-    -output_drc           $report_dir/eco_frame_drc.rpt \
-    -verbose              1
-  set handle [open $report_dir/eco_frame_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-  puts "ECO route call $call: $violations violations"
-  if {$violations == 0} {
-    break
-  }
-}
-if {$violations > 0} {
-  error "the ECO route left $violations violations after $route_calls calls"
-}
+source flow/eco_route.tcl
+route_until_clean $report_dir/eco_frame_drc.rpt
 
 filler_placement sky130_fd_sc_hd__fill_*
 global_connect

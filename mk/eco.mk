@@ -89,13 +89,13 @@ ECO_ENV   = FLOW_DIR=$(ECO_FLOW) MACRO_VIEWS=$(ECO_VIEWS) ECO_START=$(ECO_START)
 .PHONY: eco-frame eco-repair eco-layout eco-gds
 
 # The functional change, legalized and routed
-$(ECO_FLOW)/12_route.odb: $(call hash,flow/eco_frame.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_PATCH) $(ECO_VIEW_FILES)) $(ECO_START)
+$(ECO_FLOW)/12_route.odb: $(call hash,flow/eco_frame.tcl flow/eco_route.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_PATCH) $(ECO_VIEW_FILES)) $(ECO_START)
 	@mkdir -p $(ECO_FLOW)/logs
 	$(ECO_ENV) $(PNR) flow/eco_frame.tcl > $(ECO_FLOW)/logs/12_eco_frame.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/12_eco_frame.log; exit 1)
 
-# Electrical and timing repair, by the release flow's own repair stage
-$(ECO_FLOW)/13_eco.odb: $(call hash,flow/eco.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_FLOW)/12_route.odb)
-	$(ECO_ENV) $(PNR) flow/eco.tcl > $(ECO_FLOW)/logs/13_eco.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/13_eco.log; exit 1)
+# Electrical and timing repair of the ECO's own cells on routed parasitics
+$(ECO_FLOW)/13_eco.odb: $(call hash,flow/eco_frame_repair.tcl flow/eco_route.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_FLOW)/12_route.odb)
+	$(ECO_ENV) $(PNR) flow/eco_frame_repair.tcl > $(ECO_FLOW)/logs/13_eco.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/13_eco.log; exit 1)
 
 $(ECO_FLOW)/final.def: $(call hash,flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) $(ECO_FLOW)/13_eco.odb)
 	$(ECO_ENV) $(PNR) flow/finish.tcl > $(ECO_FLOW)/logs/finish.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/finish.log; exit 1)
