@@ -34,17 +34,20 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 14   Release 1.2 ECO             ECO        5        \-3.33    \-45.0    \-0.03     \-        0    1.28 mm2
 15   Release 1.2 ECO             sign-off   5        +0.20     0         +0.09      0         0    1.26 mm2
 16   Release 1.2 ECO             sign-off   5        \-3.33    \-45.0    \-0.03     \-        0    1.28 mm2
+17   Release 1.2 ECO rework      sign-off   5        \-2.12    \-48.9    +0.09      \-        0    1.28 mm2
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
 which prices wires by fan-out and repairs nothing, so its slack only ranks
 paths. Run 2 gives the placed hold before the clock tree is built, with ideal
-clocks. Runs 4 to 16 give the sign-off command's own figures, with
+clocks. Runs 4 to 17 give the sign-off command's own figures, with
 extracted parasitics in both modes at every corner, runs 7, 8 and 14 from
-the layout checks alone. Runs 14 to 16 are the ECO of release 1.2 on the
+the layout checks alone. Runs 14 to 17 are the ECO of release 1.2 on the
 routed database of run 13. Row 15 is release 1.1 rebuilt and signed off
 again by run 15, whose ECO level stopped on the net names that run 16
-corrected, and row 16 the ECO layout signed off by run 16. The DRC column of runs 4 and 9 is the kit's deck on
+corrected, and row 16 the ECO layout signed off by run 16. Run 17 rebuilt
+and signed off both levels from a clean checkout, and its row is the
+reworked ECO layout. The DRC column of runs 4 and 9 is the kit's deck on
 the GDS, the others the router's check. Cell area counts standard cells
 without taps and fill, and the eleven SRAMs add 2.661 mm2.
 
@@ -97,3 +100,7 @@ A record of its own is kept for each run that decided something:
   stage on the routed database, the eight trials of its placement, clock
   leaves, repair and route, and the sign-off of both levels with the ECO's
   timing and transition misses.
+* Release 1.2 ECO, second round (run 17): step 13 against three offsets,
+  escaped register names, clock roots, branches and leaves of the ECO's own,
+  its own repair stage without setup repair, the twelve trials, and the
+  clean-checkout sign-off of both levels.
