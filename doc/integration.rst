@@ -590,16 +590,16 @@ Manifest                       Size, SHA-256, commit and run of every view
 =============================  =================================================================
 
 The views of release 1.2 are built by ``make eco-handoff`` from the ECO
-layout (run 16), whose netlist was proved equal to the patched RTL with
+layout (run 17), whose netlist was proved equal to the patched RTL with
 scan_en held at 0. The SDC views name the reference register of each clock
-as the sign-off of run 16 found it at each corner, so a chip-level run reads them without the
+as the sign-off of run 17 found it at each corner, so a chip-level run reads them without the
 sign-off environment, each view at its own corner. The SDC that the flow
 writes with the final netlist is no hand-off view, because it leaves scan_en
 free, as layout does, and its reference registers come from a session with
 two corners.
 
 The checks of the hand-off views passed on the release 1.1 layout (runs 11 and
-15), and on the ECO layout (run 16), with every timing model within 8.0,
+15), and on the ECO layout (run 17), with every timing model within 8.1,
 4.3 and 2.1 ps and every SDC view equal to the sign-off run's constraints. The LEF, DEF and GDS hold the
 same 388 pins, the obstructions cover all block metal on li1 to met4, and the
 1,052 reserved tracks are clear where listed. Every timing model agrees with
@@ -618,7 +618,7 @@ below. DR numbers refer to the demod Design Review.
 Item                      Figure                      Cause and remedy
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
 Delay at an ADC offset    1 cycle, 2 with a chance    Every bench run holds 1 cycle at an ADC offset and with a dithered reference path (DR-13). Both instants of a delay are counted in whole cycles, so the release position's wander gives a third delay value now and then: over 10 s at 20 ppm each way, 0.024% of bytes in the model at the testbench's clock periods, none with clk_core at exactly 104 MHz, mostly in the first milliseconds after a reset (demod Specification, section 4.2)
-ECO timing                release 1.2 not signed off  The ECO layout misses setup at ss by 3.33 ns in steps 12 and 13 of the frame position, hold by 0.028 ns on one scan input, the transition limit on some ECO nets and the clock transition limit on the branch of the output stage's gated tree that feeds the new flops (run 16). The out_frame function is proved on the netlist and passes every bench run, but the layout is not timing-clean at ss; the runs record of release 1.2 names the next changes
+ECO timing                release 1.2 not signed off  The ECO layout misses setup at ss by 2.12 ns on the remainder and offset registers of the frame position (86 endpoints), the transition limit on 48 pins of ECO nets at ss and the SDC's clock-path limit at the output stage's block clock gate at ss (0.265 ns against 0.25 ns), and its mutant draw catches 25 of 30 (run 17). The out_frame function is proved on the netlist and passes every bench run and the frame-position unit test, but the layout is not timing-clean at ss; the runs record of release 1.2, second round, names the next changes
 clk_core insertion delay  6.34 ns at ss               Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
 Frame phase after breaks  32,640 symbols              out_frame follows the index across a break of the decoded blocks (ALIGN_SYMBOLS, restart, CONTROL.run stop, a change of D) only while the index moves by less than 32,640 symbols; after a longer break, and after any FRAME_BYTES change, firmware repeats the last alignment step (demod Specification, section 2.10). B must still divide 2^24
 Restart of the store      design rule                 After a restart the deinterleaver erases every word stored before it, so at a span of several seconds nothing is decoded for the first span, and no simulation reaches the end of the longest span

@@ -14,9 +14,9 @@ its routed layout. Each channel now gives its bytes a frame position that
 counts modulo FRAME_BYTES and follows the symbol index across every wrap and
 break, so out_frame marks the first byte of each frame at any FRAME_BYTES
 (demod Specification, section 2.10). The release is that of commit
-5654e45, whose ECO layout run 16 checked, with the documents of later
-commits. Run 15 rebuilt and signed off release 1.1 from a clean checkout.
-The release is not signed off (section 4). It contains the items below.
+2b7da59, which run 17 built and signed off at both levels from a clean
+checkout, with the documents of later commits. The release is not signed
+off (section 4). It contains the items below.
 
 ==========================  ==================================================================
 Item                        Where
@@ -25,8 +25,9 @@ Release 1.1, rebuilt        ``rtl/``, ``tb/``, ``tests/cases/`` (the locked case
                             ``design.json``, ``constraints/``, ``flow/``, ``signoff/demod.toml``
 ECO patches                 ``eco/rtl.patch`` (output stage), ``eco/bench.patch`` (testbench
                             and run list)
-ECO stages                  ``flow/eco_frame.tcl``, ``scripts/eco_cones.py``, ``mk/eco.mk``,
-                            then the release's repair and finishing stages
+ECO stages                  ``scripts/eco_cones.py``, ``flow/eco_frame.tcl``,
+                            ``flow/eco_frame_repair.tcl``, ``flow/eco_route.tcl``,
+                            ``mk/eco.mk``, then the release's finishing stage
 ECO sign-off                ``signoff/demod_eco.toml``
 New cases and tests         ``tests/cases/`` (frame_wrap_188, frame_wrap_204, frame_change,
                             run_stop, dr1_back_forth, dr1_slow_s2),
@@ -58,53 +59,60 @@ Documents                   specification, interface, integration notes, hand-of
 3. Verdict
 ==========
 
-Run 15, ``make signoff`` from a clean checkout with an empty HOME, rebuilt
-release 1.1 with the final DEF of run 13 and signed it off again: SIGNOFF
-PASS with 28 checks passing, and every project script passing. Its ECO
-level stopped on the ECO's net names (the runs record of release 1.2 gives
-the report lines), which commit 5654e45 corrected.
-
-Run 16 rebuilt the ECO layout at that commit with ``make eco-gds`` and ran
-the ECO's sign-off with ``--record`` and the project's scripts on it. It is
-not a clean-checkout run, because a whole ``make signoff`` of both levels
-takes over two hours. Its verdict and main figures are below.
+Run 17, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 2b7da59 with an empty HOME, rebuilt release 1.1 with the final DEF
+of run 13 and signed it off again, then built the ECO on its database and
+signed that off, each level with the project's scripts. The run was
+stopped from outside after the ECO's sign-off, in its hand-off step, and
+that step, the hand-off check and the SRAM slew report were run again in
+the same checkout, where they passed. Its verdicts and the main figures of
+the ECO layout are below.
 
 ==============================  ==========================================
-Figure                          Run 16
+Figure                          Run 17
 ==============================  ==========================================
-Verdict                         SIGNOFF FAIL: power, ir, parasitics failed,
-                                slack, clocks, electrical open
-Setup, func, ss                 -3.33 ns, 16 endpoints (open)
-Hold, func, ff                  -0.028 ns, 2 endpoints (open)
+Release 1.1                     SIGNOFF PASS, 28 checks; final DEF
+                                equal to run 13's
+ECO layout                      SIGNOFF FAIL: mutants failed, slack
+                                and electrical open
+Setup, func, ss                 -2.12 ns, 86 endpoints (open)
+Hold, worst corner              +0.092 ns
+Transition, ss                  48 pins over 0.75 ns (open)
+Clock transition, tt            127 ps (limit 150 ps)
+Power, IR drop                  172.9 mW, 0.67%
 Frozen abstract                 pass (ports, pins, pin order, outline)
-Cells added, removed            3,444, 275 (goals 5,000, 1,000)
-Bench, coverage, mutants        17 of 17, 97.4% and 95.7%, 26 of 30
+Bench, coverage, mutants        17 of 17, 97.4% and 95.7%, 25 of 30
 Equivalence, RTL, gate level    pass, pass, 24 of 24
 LVS, DRC                        pass, pass
-SRAM input slew, ss             0.174 ns at worst (aim 0.20 ns)
 ==============================  ==========================================
 
-The parasitics, power and IR checks failed because the ECO stage created
-its new registers with the brackets of their names unescaped (the runs
-record of release 1.2 gives the lines). The fix is known and not applied.
-
+Run 16 had signed off an earlier ECO layout, built at commit 5654e45 in the
+working build, which missed setup by 3.33 ns and whose parasitics, power
+and IR checks failed on unescaped register names. The runs record of
+release 1.2, second round, gives the changes and trials between the two.
 
 4. Open Items
 =============
 
 Release 1.2 is not signed off. The ECO layout misses the targets below,
 which stand in ``signoff/pending`` with their figures and causes, and the
-runs record of release 1.2 says what the next round would change.
+runs record of release 1.2, second round, says what the next round would
+change.
 
-* Setup at ss, -3.33 ns on the 16 remainder bits of the output stage
-  (steps 12 and 13 of the frame position).
-* Hold at ff and tt, -0.028 ns on one scan input beside a new flop.
-* Parasitics of 360 nets at the new registers, and with them power and
-  IR drop, which no run measured on the ECO layout (names of the new
-  registers unescaped).
-* Transition and load on nets of the ECO cells, and clock transition on
-  the branch of the gated tree that feeds the new leaves (165 ps at tt
-  against the sign-off's 150 ps, 0.505 ns at ss against the SDC's 0.25 ns).
+* Setup at ss, -2.12 ns on 86 endpoints, the remainder and offset
+  registers of the frame position. Each step holds one 19-bit add, which
+  synthesis maps as a ripple, among cells spread up to 150 um apart in a
+  full part of the band.
+* Transition at ss on 48 pins of ECO nets (1.11 ns at worst).
+* Mutants, 25 of 30 caught against 85%. The new survivor inverts the
+  direction in the load of the position offsets, which shows only after a
+  block that starts away from its expected index, and the bench skips the
+  bytes before alignment, where the frame runs' anchors and jumps lie. The
+  frame-position unit test catches it. A bench case with a jump after
+  alignment is the better test, and it is not written yet.
+* The project's clock report at ss: the output of the output stage's block
+  clock gate, which drives the old root buffer of its tree and the ECO's
+  two, at 0.265 ns against the SDC's 0.25 ns (4 pins).
 
 The clk_core insertion delay of release 1.1 (6.34 ns at ss against the aim
 of 3.5 ns) stays open. ``signoff run --release`` was not run, because items
