@@ -90,6 +90,12 @@ set_dont_touch $clock_gates
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# A build of its own may add constraints, such as tighter delays on a
+# part, and the base netlist reads none.
+if {[info exists env(SYNTH_EXTRA_SDC)] && $env(SYNTH_EXTRA_SDC) ne ""} {
+  read_sdc $env(SYNTH_EXTRA_SDC)
+}
+
 # ============================================================================
 # Synthesis and reports
 # ============================================================================
