@@ -451,14 +451,17 @@ class Receiver:
 
 def deinterleave(soft_words, first, last, branches, unit_delay):
     """Words in decoder order, keyed by the decoder's symbol index."""
-    output = {}
-    for offset in range(((last - first) & SYMBOL_MASK) + 1):
-        index = (first + offset) & SYMBOL_MASK
-        branch = index % branches
-        source = (index + branch * unit_delay * branches) & SYMBOL_MASK
-        if source in soft_words:
-            output[index] = soft_words[source]
-    return output
+    # Each source word serves one index, so the loop runs over the words
+    # and not over the span, which an index moved back makes 2^24 long
+    length = (last - first) & SYMBOL_MASK
+    placed = {}
+    for source, word in soft_words.items():
+        branch = source % branches
+        index = (source - branch * unit_delay * branches) & SYMBOL_MASK
+        if (index - first) & SYMBOL_MASK <= length:
+            placed[index] = word
+    return {index: placed[index]
+            for index in sorted(placed, key=lambda index: (index - first) & SYMBOL_MASK)}
 
 
 def deinterleaver_branches(branches):
@@ -635,6 +638,7 @@ class FramePositions:
         self.position = [0] * channels
         self.expected = [0] * channels
         self.frame_bytes = None
+        self.follows = []
 
     def block(self, channel, start, frame_bytes):
         """out_frame of the four bytes of a block whose first bit is start."""
@@ -655,6 +659,9 @@ class FramePositions:
         if d & 0x8000:
             d -= 0x10000
         first = (position + d // 8) % frame_bytes
+        if d != 0 and self.anchored[channel]:
+            self.follows.append({"channel": channel, "start": start, "position": position,
+                                 "d": d, "frame_bytes": frame_bytes, "first": first})
         self.anchored[channel] = True
         self.position[channel] = (first + 4) % frame_bytes
         self.expected[channel] = (start + 32) & INDEX_MASK & ~31
@@ -690,7 +697,7 @@ def pack_bytes(blocks, channel, frame_bytes, positions=None):
     return output
 
 
-def decode(soft_words, first, last, settings, frame_bytes=None):
+def decode(soft_words, first, last, settings, frame_bytes=None, positions=None):
     """Decoded bytes of every channel from the words at indices first to
     last, which may cross the wrap of the 24-bit index. The frame positions
     are anchored at the first block after a core reset, as the decoder does
@@ -706,7 +713,8 @@ def decode(soft_words, first, last, settings, frame_bytes=None):
 
     # Blocks in decoder order, channel 0 to 3 of each word
     blocks.sort(key=lambda item: ((item[0] - first) & SYMBOL_MASK, item[1]))
-    positions = FramePositions()
+    if positions is None:
+        positions = FramePositions()
     start = first_block_start(first, settings.branches, settings.unit_delay)
     for channel in range(4):
         positions.block(channel, start, frame_value(frame_bytes, start + VITERBI_LAG))
