@@ -14,7 +14,7 @@ diff -ruN a/design.json b/design.json
        "+test=dr1_dither",
 -      "+test=long_span"
 +      "+test=long_span",
-+      "+test=frame_wrap +case=frame_wrap_188 +then=frame_wrap_204,frame_change,run_stop",
++      "+test=frame_wrap +case=frame_wrap_188 +then=frame_wrap_204,frame_change,run_stop,align_back",
 +      "+test=dr1_dither +case=dr1_back_forth",
 +      "+test=dr1_offset +case=dr1_slow_s2"
      ]
@@ -227,8 +227,8 @@ diff -ruN a/tb/demod_tb.sv b/tb/demod_tb.sv
  
 +  // Bytes of one case of a run with several, counted before the next loads
 +  function automatic void close_case();
-+    $display("%s: case %s, %0d bytes checked, %0d skipped before alignment, %0d mismatches",
-+             test_name, case_name, bytes.checked, bytes.skipped, bytes.mismatches);
++    $display("%s: case %s, %0d bytes checked, %0d skipped before alignment, %0d after index moves, %0d mismatches",
++             test_name, case_name, bytes.checked, bytes.skipped, bytes.gap_skipped, bytes.mismatches);
 +    if (bytes.checked == 0) fail($sformatf("no byte of case %s was checked", case_name));
 +    errors = errors + bytes.mismatches;
 +    bytes.mismatches = 0;
@@ -261,7 +261,24 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
  
    typedef struct {
      logic [1:0] channel;
-@@ -39,6 +40,11 @@
+@@ -26,19 +27,28 @@
+ 
+   // Expected bytes in file order, and per channel the line numbers
+   byte_t  expected[$];
++  int     gap_of[$];
+   int     lines_of[4][$];
+   int     next_of[4];
+   bit     aligned[4];
+   bit     candidate[4];
++  bit     resyncing[4];
++  int     gap_seen[4];
+ 
+   int     checked;
+   int     mismatches;
+   int     errors;
+   int     skipped;
++  int     gap_skipped;
+   int     extra;
    bit     checking;
    bit     comparing;
    bit     single_byte;
@@ -273,7 +290,7 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
  
    // Core cycle at which each line of expected.txt was transferred
    longint accept_cycle[];
-@@ -54,6 +60,7 @@
+@@ -54,6 +64,7 @@
      checking    = 1'b0;
      comparing   = 1'b0;
      single_byte = 1'b0;
@@ -281,16 +298,82 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
      held_valid  = 1'b0;
      taken_last  = 1'b0;
      order_known = 1'b0;
-@@ -105,6 +112,8 @@
+@@ -63,16 +74,20 @@
+   // Expected bytes
+   // ==========================================================================
+ 
+-  // Lines are "CHANNEL BYTE FRAME", and a line starting with // is a comment
++  // Lines are "CHANNEL BYTE FRAME", and a line starting with // is a comment.
++  // A fourth number gives the bytes of the channel that are sent ahead of
++  // this one after a move of the index and are not compared.
+   function automatic int load(input string path);
+     int    file;
+     int    channel;
+     int    data;
+     int    frame;
++    int    gap;
+     string line;
+     byte_t entry;
+ 
+     expected.delete();
++    gap_of.delete();
+     file = $fopen(path, "r");
+     if (file == 0) begin
+       return -1;
+@@ -80,20 +95,41 @@
+     while ($fgets(line, file) != 0) begin
+       if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
+       if ($sscanf(line, "%h %h %d", channel, data, frame) != 3) continue;
++      gap = -1;
++      if (words(line) == 4 && $sscanf(line, "%h %h %d %d", channel, data, frame, gap) != 4) gap = -1;
+       entry.channel = 2'(channel);
+       entry.data    = 8'(data);
+       entry.frame   = frame != 0;
+       expected.push_back(entry);
++      gap_of.push_back(gap);
+     end
+     $fclose(file);
+     restart();
+     return expected.size();
+   endfunction
+ 
++  function automatic int words(input string line);
++    int  count;
++    bit  in_word;
++
++    count  = 0;
++    in_word = 1'b0;
++    for (int position = 0; position < line.len(); position++) begin
++      if (line[position] == " " || line[position] == "\t" || line[position] == "\n") begin
++        in_word = 1'b0;
++      end else if (!in_word) begin
++        in_word = 1'b1;
++        count++;
++      end
++    end
++    return count;
++  endfunction
++
+   function automatic void restart();
+     checked     = 0;
+     mismatches  = 0;
+     skipped     = 0;
++    gap_skipped = 0;
+     extra       = 0;
+     order_known = 1'b0;
+     accept_cycle = new[expected.size()];
+@@ -105,6 +141,10 @@
        next_of[channel]   = 0;
        aligned[channel]   = 1'b0;
        candidate[channel] = 1'b0;
++      resyncing[channel] = 1'b0;
++      gap_seen[channel]  = 0;
 +      recent[channel].delete();
 +      recent_cycle[channel].delete();
      end
      foreach (expected[line]) begin
        lines_of[expected[line].channel].push_back(line);
-@@ -205,6 +214,11 @@
+@@ -205,6 +245,23 @@
        return;
      end
  
@@ -299,53 +382,83 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
 +      return;
 +    end
 +
++    // After a move of the index the channel syncs on data again, within
++    // exactly the bytes that the case gives, so that a gap never takes the
++    // rest of the run
++    if (aligned[channel] && !resyncing[channel] && gap_of[lines_of[channel][next_of[channel]]] >= 0) begin
++      resyncing[channel] = 1'b1;
++      gap_seen[channel]  = 0;
++    end
++    if (resyncing[channel]) begin
++      sync_on_data(channel, taken);
++      return;
++    end
++
      if (!aligned[channel]) begin
        if (candidate[channel]) begin
          wanted = expected[lines_of[channel][1]];
-@@ -244,4 +258,49 @@
+@@ -244,4 +301,67 @@
      checked            = checked + 1;
    endtask
  
 +  // Cases whose checked bytes hold no frame start align a channel on its
-+  // first four expected bytes by channel and data alone. Their out_frame is
-+  // compared once the channel is aligned, like that of every later byte.
++  // first four expected bytes by channel and data alone, and on the next
++  // four after a move of the index. Their out_frame is compared once the
++  // channel is aligned, like that of every later byte.
 +  function automatic void sync_on_data(input int channel, input byte_t taken);
 +    byte_t wanted;
 +    bit    found;
 +    int    line;
++    int    base;
++    int    gap;
 +
++    base = next_of[channel];
++    gap  = resyncing[channel] ? gap_of[lines_of[channel][base]] : 0;
 +    recent[channel].push_back(taken);
 +    recent_cycle[channel].push_back(core_cycle);
 +    if (recent[channel].size() > DATA_SYNC_BYTES) begin
 +      void'(recent[channel].pop_front());
 +      void'(recent_cycle[channel].pop_front());
-+      skipped = skipped + 1;
++      if (resyncing[channel]) gap_seen[channel] = gap_seen[channel] + 1;
++      else skipped = skipped + 1;
 +    end
-+    if (recent[channel].size() < DATA_SYNC_BYTES || lines_of[channel].size() < DATA_SYNC_BYTES) return;
++
++    // Past the gap the four bytes are compared where they stand
++    if (resyncing[channel] && gap_seen[channel] > gap) begin
++      report($sformatf("channel %0d: no data sync within %0d bytes after its byte %0d",
++                       channel, gap, base - 1));
++    end
++    if (recent[channel].size() < DATA_SYNC_BYTES || lines_of[channel].size() < base + DATA_SYNC_BYTES) return;
 +
 +    found = 1'b1;
 +    for (int number = 0; number < DATA_SYNC_BYTES; number++) begin
-+      wanted = expected[lines_of[channel][number]];
++      wanted = expected[lines_of[channel][base + number]];
 +      if (recent[channel][number].channel !== wanted.channel ||
 +          recent[channel][number].data !== wanted.data) found = 1'b0;
 +    end
-+    if (!found) return;
++    if (!found && !(resyncing[channel] && gap_seen[channel] > gap)) return;
 +
-+    aligned[channel] = 1'b1;
++    if (resyncing[channel] && found && gap_seen[channel] != gap) begin
++      report($sformatf("channel %0d: %0d bytes skipped after its byte %0d, expected %0d",
++                       channel, gap_seen[channel], base - 1, gap));
++    end
++    if (resyncing[channel]) gap_skipped = gap_skipped + gap_seen[channel];
++    aligned[channel]   = 1'b1;
++    resyncing[channel] = 1'b0;
 +    for (int number = 0; number < DATA_SYNC_BYTES; number++) begin
-+      line   = lines_of[channel][number];
++      line   = lines_of[channel][base + number];
 +      wanted = expected[line];
 +      accept_cycle[line] = recent_cycle[channel][number];
-+      if (recent[channel][number].frame !== wanted.frame) begin
++      if (recent[channel][number].data !== wanted.data || recent[channel][number].frame !== wanted.frame) begin
 +        mismatches = mismatches + 1;
 +        if (mismatches <= REPORT_LIMIT) begin
 +          $error("output: expected byte %0d (channel %0d, its byte %0d) is %02h frame %b, expected %02h frame %b",
-+                 line, channel, number, recent[channel][number].data, recent[channel][number].frame,
++                 line, channel, base + number, recent[channel][number].data, recent[channel][number].frame,
 +                 wanted.data, wanted.frame);
 +        end
 +      end
 +    end
-+    next_of[channel] = DATA_SYNC_BYTES;
++    next_of[channel] = base + DATA_SYNC_BYTES;
 +    checked          = checked + DATA_SYNC_BYTES;
 +    recent[channel].delete();
 +    recent_cycle[channel].delete();

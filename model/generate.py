@@ -240,6 +240,25 @@ CASES = {
                  "anchor at the restart would place 108 bytes (8,192 mod "
                  "188) away.",
     },
+    "align_back": {
+        "seed": 25, "samples": 99328, "paths": WORKLOAD_PATHS[:3],
+        "fingers": [0, 1, 2], "carrier_hz": 110.0, "ppm": 0.0,
+        "snr_db": 15.0, "rms": 28.0, "branches": 2, "frame_bytes": 188,
+        "align_symbols": 5984,
+        "writes": [(291, "align", -4800, None), (547, "align", 2752, None)],
+        "moves_checked": True,
+        "notes": "ALIGN_SYMBOLS moves the index back by 4,800 symbols once "
+                 "the bytes are checked, and then forward by 2,752. The "
+                 "first block after the move back starts 4,704 symbols "
+                 "before its channel expected it, with a frame position of "
+                 "12 before it, so the follow wraps below zero. The forward "
+                 "move gives a sum of 364 bytes, which wraps above 188. Each "
+                 "move places a frame start among the checked bytes that "
+                 "follow it, and the bytes sent between a move and the "
+                 "first checked byte after it are counted. Both moves are "
+                 "multiples of 64 symbols, so the symbols that the combiner "
+                 "holds at a write keep their data under the new index.",
+    },
 }
 
 DEFAULTS = {
@@ -445,6 +464,40 @@ def stop_words(case, receiver):
     last = restart + span + 8
     for symbol in range(first, last):
         receiver.soft_words.pop((settings.align + symbol) & demod_model.SYMBOL_MASK, None)
+
+
+def move_words(receiver):
+    """Soft words around each ALIGN_SYMBOLS write in traffic as the decoder
+    takes them, and the old and new index at each write's boundary.
+
+    The words that the deinterleaver holds at the write are lost. The 34
+    symbols that the combiner holds leave with the new index, and the
+    restarted deinterleaver sends D erasures ahead of them, so the first
+    block after the write falls where the first block after a core reset
+    would."""
+    settings = receiver.settings
+    span = demod_model.deinterleaver_span(settings.branches, settings.unit_delay)
+    hold = demod_model.RELEASE_SYMBOLS
+    mask = demod_model.SYMBOL_MASK
+    erasure = np.zeros((4, 2), dtype=np.int64)
+    words = {}
+    moves = []
+    previous = None
+    for tag, word in receiver.soft_words.items():
+        if previous is not None and tag != (previous + 1) & mask:
+            boundary = (previous + 1) & mask
+            moves.append((boundary, tag))
+            held = [words.pop((boundary - hold + k) & mask) for k in range(hold)]
+            for k in range(span):
+                words.pop((boundary - hold - span + k) & mask)
+            for k in range(span):
+                words[(tag - hold - span + k) & mask] = erasure
+            for k in range(hold):
+                words[(tag - hold + k) & mask] = held[k]
+        words[tag] = word
+        previous = tag
+    receiver.soft_words = words
+    return moves
 
 
 # A FRAME_BYTES write issued this many samples before byte 0 of channel 0's
@@ -671,6 +724,101 @@ def wrap_bytes(case, decoded, channel_data, receiver, start_chip):
     return lines, references
 
 
+def move_bytes(case, decoded, channel_data, receiver, start_chip, moves):
+    """Expected bytes of a case that moves the index in traffic. Each channel
+    is checked from its first clean byte to the end of the stimulus, except
+    for the bytes that the decoder sends between a move and D + 130 symbols
+    after it. The first byte checked after a move carries the number of
+    bytes of its channel sent ahead of it since the move."""
+    settings = receiver.settings
+    mask = demod_model.SYMBOL_MASK
+    span = demod_model.deinterleaver_span(settings.branches, settings.unit_delay)
+    hold = demod_model.RELEASE_SYMBOLS
+    first = next(iter(receiver.soft_words))
+
+    def order(index):
+        return (index - first) & mask
+
+    # Index shift and first checked bit of each run of blocks
+    shifts = [case.get("align_symbols", 0)]
+    for _, action, offset, _ in case["writes"]:
+        if action == "align":
+            shifts.append(shifts[-1] + offset)
+    if len(shifts) != len(moves) + 1:
+        raise RuntimeError("an ALIGN_SYMBOLS write did not move the model's index")
+    clean = 8 * -(-first_clean_bit(case, start_chip) // 8)
+    starts = [(shifts[0] + clean) & mask]
+    runs = [order(first)]
+    for boundary, start in moves:
+        # A byte leaves with the word 129 + D symbols after its first bit
+        starts.append((start + 8) & mask & ~7)
+        runs.append(order(start - hold - span))
+
+        # The last block before the move must leave whole, with margin on
+        # either side against the word that would add or remove a block
+        last_word = boundary - hold - 1 - span
+        last_block = max((item[0] for item in decoded
+                          if order(item[0]) <= order(last_word)), key=order)
+        margin = (last_word - last_block) & mask
+        if not 24 + 2 * settings.unit_delay * settings.branches <= margin < 32:
+            raise RuntimeError(f"move at index {boundary:#x}: last block {margin} words before the write")
+
+    def run_of(item):
+        return max(k for k, offset in enumerate(runs) if order(item[0]) >= offset)
+
+    interleaving = (settings.branches - 1) * settings.unit_delay * settings.branches
+    extra = demod_model.deinterleaver_extra(settings.branches)
+    lag = demod_model.VITERBI_LAG + interleaving + extra + demod_model.RELEASE_SYMBOLS
+    last_symbol = receiver.symbols - 3 + settings.align - shifts[-1]
+
+    chosen = []
+    gaps = {}
+    for channel in range(4):
+        data = channel_data[channel]
+        stream = [item for item in decoded if item[2] == channel]
+        segments = [[] for _ in runs]
+        ahead = [0] * len(runs)
+        for item in stream:
+            k = run_of(item)
+            if order(item[5]) < order(starts[k]):
+                ahead[k] += 1
+                continue
+            number = ((item[5] - shifts[k]) & mask) // 8
+            if 8 * number + lag + 2 > last_symbol:
+                continue
+            if number >= len(data) or item[3] != data[number]:
+                raise RuntimeError(f"channel {channel}: byte {number} not decoded cleanly")
+            segments[k].append((number, item))
+        for k, segment in enumerate(segments):
+            sync = [data[number] for number, _ in segment[:4]]
+            found = sum(1 for n in range(len(data) - 3) if data[n:n + 4] == sync)
+            if len(segment) < 4 or found != 1 or not any(sync):
+                raise RuntimeError(f"channel {channel}: bytes after move {k} are not unique")
+            if k > 0 and not any(item[4] for _, item in segment):
+                raise RuntimeError(f"channel {channel}: no frame start after move {k}")
+            if k > 0:
+                gaps[(channel, segment[0][0])] = ahead[k]
+            chosen.extend(segment)
+
+    marks = {}
+    for number, item in chosen:
+        marks.setdefault(number, set()).add(item[4])
+    split = [number for number, values in marks.items() if len(values) > 1]
+    if split:
+        raise RuntimeError(f"channels differ in out_frame at byte {split[0]}")
+
+    lines = []
+    references = []
+    chosen.sort(key=lambda entry: (entry[0], entry[1][2]))
+    for number, item in chosen:
+        sample = reference_sample(case, start_chip,
+                                  (8 * number + interleaving) * CHIPS_PER_SYMBOL)
+        whole = int(np.floor(sample))
+        lines.append((item[2], item[3], item[4], number, gaps.get((item[2], number))))
+        references.append((whole, int((sample - whole) * 65536)))
+    return lines, references
+
+
 # Inputs that reach the deinterleaver: the combiner releases index n - 34 at
 # strobe n, from the first strobe, whose index is the ALIGN_SYMBOLS offset.
 # The last few strobes are left out, so that every listed burst has been
@@ -877,7 +1025,8 @@ def build(name):
     symbols = start_symbol + int(case["samples"] * rate / 128) + 16
     frame_bytes = last_frame_bytes(case)
     frames = symbols // (8 * frame_bytes) + 2
-    lead = frame_lead(case, start_chip) if "window" in case else 0
+    lead = (frame_lead(case, start_chip)
+            if "window" in case or case.get("moves_checked") else 0)
     channel_data = []
     channel_words = []
     for channel in range(4):
@@ -901,13 +1050,23 @@ def build(name):
         return case, samples, start_chip, writes, lines, references, receiver, None, traffic
     if "run_stop" in case:
         stop_words(case, receiver)
+    moves = move_words(receiver) if case.get("moves_checked") else None
 
     # Words in the order the receiver made them, which may cross the wrap of
     # the 24-bit index
     indices = list(receiver.soft_words)
+    positions = demod_model.FramePositions()
     decoded = demod_model.decode(receiver.soft_words, indices[0], indices[-1],
-                                 settings, frame_schedule(case))
-    if "window" in case:
+                                 settings, frame_schedule(case), positions)
+    # Channel 0's follow at the first block after each move
+    firsts = [demod_model.first_block_start(start, settings.branches, settings.unit_delay)
+              & demod_model.INDEX_MASK for _, start in moves or []]
+    receiver.follows = [entry for entry in positions.follows
+                        if entry["channel"] == 0 and entry["start"] in firsts]
+    if moves is not None:
+        lines, references = move_bytes(case, decoded, channel_data, receiver,
+                                       start_chip, moves)
+    elif "window" in case:
         lines, references = wrap_bytes(case, decoded, channel_data, receiver,
                                        start_chip)
     else:
@@ -946,8 +1105,11 @@ def write_case(name, folder):
 
     with open(os.path.join(folder, "expected.txt"), "w") as handle:
         handle.write(f"// {header('Expected bytes,')}\n")
-        for channel, value, frame, _ in lines:
-            handle.write(f"{channel:X} {value:02X} {frame}\n")
+        for line in lines:
+            channel, value, frame = line[:3]
+            gap = line[4] if len(line) > 4 else None
+            handle.write(f"{channel:X} {value:02X} {frame}"
+                         + (f" {gap}" if gap is not None else "") + "\n")
 
     with open(os.path.join(folder, "delay.txt"), "w") as handle:
         handle.write(f"// {header('Reference sample of each expected byte, whole and fraction in 2^-16,')}\n")
@@ -995,6 +1157,18 @@ def write_case(name, folder):
         description["sync"] = "data"
         description["index_shift"] = index_shift(case)
         description["window_bytes"] = list(case["window"])
+    if case.get("moves_checked"):
+        description["sync"] = "data"
+        description["index_shift"] = index_shift(case)
+        aligns = [write for write in writes if write[1] == 0x005]
+        description["index_moves"] = [
+            {"sample": sample, "offset": data - (0x10000 if data & 0x8000 else 0),
+             "block": entry["start"], "position": entry["position"], "d": entry["d"],
+             "sum": entry["position"] + entry["d"] // 8,
+             "frame_bytes": entry["frame_bytes"], "first": entry["first"]}
+            for (sample, _, data), entry in zip(aligns, receiver.follows)]
+        if len(receiver.follows) != len(aligns):
+            raise RuntimeError("the model follows a jump that no write made")
     if "window_origin" in case:
         description["window_origin"] = case["window_origin"]
     if "run_stop" in case:
