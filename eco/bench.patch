@@ -320,7 +320,7 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
      file = $fopen(path, "r");
      if (file == 0) begin
        return -1;
-@@ -80,20 +95,41 @@
+@@ -80,20 +95,42 @@
      while ($fgets(line, file) != 0) begin
        if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
        if ($sscanf(line, "%h %h %d", channel, data, frame) != 3) continue;
@@ -337,11 +337,12 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
      return expected.size();
    endfunction
  
++  // Fields of a line
 +  function automatic int words(input string line);
-+    int  count;
-+    bit  in_word;
++    int count;
++    bit in_word;
 +
-+    count  = 0;
++    count   = 0;
 +    in_word = 1'b0;
 +    for (int position = 0; position < line.len(); position++) begin
 +      if (line[position] == " " || line[position] == "\t" || line[position] == "\n") begin
@@ -362,7 +363,7 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
      extra       = 0;
      order_known = 1'b0;
      accept_cycle = new[expected.size()];
-@@ -105,6 +141,10 @@
+@@ -105,6 +142,10 @@
        next_of[channel]   = 0;
        aligned[channel]   = 1'b0;
        candidate[channel] = 1'b0;
@@ -373,7 +374,7 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
      end
      foreach (expected[line]) begin
        lines_of[expected[line].channel].push_back(line);
-@@ -205,6 +245,23 @@
+@@ -205,6 +246,23 @@
        return;
      end
  
@@ -397,7 +398,7 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
      if (!aligned[channel]) begin
        if (candidate[channel]) begin
          wanted = expected[lines_of[channel][1]];
-@@ -244,4 +301,67 @@
+@@ -244,4 +302,67 @@
      checked            = checked + 1;
    endtask
  

@@ -474,7 +474,9 @@ def move_words(receiver):
     symbols that the combiner holds leave with the new index, and the
     restarted deinterleaver sends D erasures ahead of them, so the first
     block after the write falls where the first block after a core reset
-    would."""
+    would. The held symbols keep their data in the RTL only for a move that
+    is a multiple of 64 symbols. Other moves gave wrong bytes just after
+    D + 130 symbols, so move_bytes refuses them."""
     settings = receiver.settings
     span = demod_model.deinterleaver_span(settings.branches, settings.unit_delay)
     hold = demod_model.RELEASE_SYMBOLS
@@ -743,6 +745,8 @@ def move_bytes(case, decoded, channel_data, receiver, start_chip, moves):
     shifts = [case.get("align_symbols", 0)]
     for _, action, offset, _ in case["writes"]:
         if action == "align":
+            if offset % 64:
+                raise RuntimeError(f"a checked move of {offset} symbols is not a multiple of 64")
             shifts.append(shifts[-1] + offset)
     if len(shifts) != len(moves) + 1:
         raise RuntimeError("an ALIGN_SYMBOLS write did not move the model's index")
