@@ -1323,8 +1323,8 @@ dr6_ring_reset  workload                                rst_ring_n and rst_core_
 align           align                                   Stimulus starts mid-frame at branch 5, ALIGN_SYMBOLS from registers.txt restores the phase
 long_span       long_span                               B = 16 and U = 8,191 (1,966,128 symbols) with 512-cycle AXI latency, burst addresses and erasures
 frame_wrap      frame_wrap_188, frame_wrap_204,         out_frame of every checked byte across the wrap of index bits 15:0 at
-                frame_change, run_stop                  FRAME_BYTES 188 and 204, after FRAME_BYTES writes in traffic and after
-                                                        a CONTROL.run stop (below)
+                frame_change, run_stop, align_back      FRAME_BYTES 188 and 204, after FRAME_BYTES writes in traffic, after
+                                                        a CONTROL.run stop and after ALIGN_SYMBOLS moves in traffic (below)
 ==============  ======================================  ========================================================================
 
 The cases of the dr2_fullscale run are checked as listed below. Until
@@ -1412,8 +1412,42 @@ ahead of the checked ones, 4 before the stop and 20 after it, against 40
 with no stop, and the run fails on any other count, so a stop that did not
 take effect is seen.
 
-The frame_wrap run streams the four cases in 7.6 ms of stimulus. It took
-13.4 s of simulation in a bench run of commit d4b2f58, against 6.5 s with the two wrap cases alone.
+The align_back case moves the index twice in traffic, after its bytes are
+already compared. Its channels follow across both moves, so out_frame stays
+on the frame phase of the aligned index. Both moves are multiples of 64
+symbols and the index stays from 1,408 to 6,300, where bits 15:0 keep their
+sign. FRAME_BYTES is 188, B = 2 and U = 1 (D = 38). The two moves are listed
+below with the values of the follow at the first block after each.
+
+====================  ======  ==========  ======  ==========  ===========  ==========  ============  ==============================
+ALIGN_SYMBOLS write   P       Last block  d       First block P + d / 8    p0          Bytes sent    out_frame after the move
+                              before                                                   ahead
+====================  ======  ==========  ======  ==========  ===========  ==========  ============  ==============================
+-4,800 at symbol 291  12      6,080       -4,704  1,408       -576         176         9 a channel   Index 1,504, the fourth of 11
+                                                                                                     checked bytes a channel
++2,752 at symbol 547  8       1,536       +2,848  4,416       364          176         9 a channel   Index 4,512, the fourth of 7
+                                                                                                     checked bytes a channel, a
+                                                                                                     sync byte (0x47)
+====================  ======  ==========  ======  ==========  ===========  ==========  ============  ==============================
+
+The move back needs the modulo to wrap below zero. In the steps of section
+2.10 the remainder of |d / 16| is 106, and P less twice that is -200, so the
+result is the sum two times FRAME_BYTES higher. The move forward needs the
+modulo to wrap above FRAME_BYTES, both in the sum and in the steps (8 plus
+twice 178 is 364). Before the moves each channel is checked on 8 bytes from
+index 6,048. After each move the testbench syncs each channel again on the
+data of its next four expected bytes and compares every byte from there,
+out_frame included. The bytes that a channel sends between the move and
+its first checked byte must number exactly as given, and the run fails as
+soon as a channel has sent more without the next four bytes. The first
+checked byte after a move is the first that leaves D + 130 symbols or more
+after the write (section 5). The case holds 99,328 samples (3.03 ms) and
+took 4.9 s of simulation alone. With the direction of the offset load in
+step 2 inverted, the run fails at a frame start of the first case.
+
+The frame_wrap run streams the five cases in 10.6 ms of stimulus. It took
+17.3 s of simulation in a bench run of commit 3d318c6, against 6.5 s with
+the two wrap cases alone.
 
 The long_span run covers 1.5 ms of a 7.68 s span, because a run that reaches
 the end of the span would simulate for hours, and a store filled before the
@@ -1432,7 +1466,13 @@ rows, the index wrap and every decoded frame at this setting.
 No run checks a CONTROL.run stop or an ALIGN_SYMBOLS offset near the limits
 of the follow, a FRAME_BYTES write that reaches the register in the cycle of
 channel 0's block, or a DI_SHAPE change with run at 0, all of which section
-2.10 gives a frame position for.
+2.10 gives a frame position for. No run checks the bytes that leave from
+D + 130 symbols after an ALIGN_SYMBOLS write that is not a multiple of 64
+symbols, which section 5 declares valid. With moves of -4,792 and +2,792
+symbols the RTL sent the symbols that the combiner held at the write with
+the data of symbols 8 later and 24 earlier (the move modulo 64), and after
+the forward move three channels delivered their first two bytes past
+D + 130 symbols wrong. This is an open point of the release (section 5).
 
 The frame position is also checked on the output stage alone by
 tests/unit/frame_position_tb.sv (``make eco-frame-unit``). It feeds 1,200
@@ -1475,7 +1515,7 @@ File           Contents
 adc.hex        One sample per line, four hex digits QQII (two's complement)
 registers.txt  Ring writes before traffic, "ADDR DATA" in hex, in order
 writes.txt     Ring writes during traffic, "SAMPLE ADDR DATA", sent in order once sample SAMPLE has been presented, each after the previous response
-expected.txt   Expected bytes, "CHANNEL BYTE FRAME" in hex, hex and 0 or 1
+expected.txt   Expected bytes, "CHANNEL BYTE FRAME" in hex, hex and 0 or 1, and after a move of the index a fourth number on the first checked byte of each channel: the bytes of that channel sent ahead of it since the move, in decimal
 delay.txt      Reference instant (section 4.1) of each line of expected.txt, as the whole sample and the fraction in units of 2^-16 sample, in decimal
 case.json      Sample count, ppm offset, core clock, fingers used, AXI latency, shape, model figures (moves and delay spread)
 axi.txt        Store bursts of long_span in issue order, "W|R SYMBOL ADDRESS", the input symbol in decimal and the byte address in hex
@@ -1506,6 +1546,17 @@ position marks frame starts. The model anchors every channel at the first
 block that the decoder forms after the core reset, on the erasures that the
 deinterleaver sends ahead of the first words. That block holds index
 ALIGN_SYMBOLS - 34 - D at the earliest, with D the deinterleaver delay.
+
+At an ALIGN_SYMBOLS write in traffic the model drops the words that the
+deinterleaver holds, gives the 34 symbols that the combiner holds the new
+index, and feeds D erasures ahead of them, so its first block after the
+write falls where the first block after a core reset would. case.json of
+such a case lists each move under index_moves with P, d, the sum P + d / 8
+and the start position p0 of channel 0's first block after it. The generator
+checks that every channel has a frame start among the checked bytes after
+each move and that the first four of them occur once in its payload. It
+refuses a checked move that is not a multiple of 64 symbols (see the open
+point above).
 
 The signal has a pilot on Walsh 0, the four data channels on Walsh 3, 21, 42
 and 60, and six further codes of random traffic, all scrambled by the two PN
