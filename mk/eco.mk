@@ -30,11 +30,12 @@ eco-sources: $(ECO_DIR)/design.json
 # Synthesis of the patched RTL
 # ============================================================================
 
-ECO_NETLIST = $(ECO_DIR)/synth/demod.v
+ECO_NETLIST   = $(ECO_DIR)/synth/demod.v
+ECO_SYNTH_SDC = constraints/eco_synth.sdc
 
-$(ECO_NETLIST): $(ECO_DIR)/design.json $(call hash,tools/synth.tcl constraints/func.sdc) $(VIEWS)
+$(ECO_NETLIST): $(ECO_DIR)/design.json $(call hash,tools/synth.tcl constraints/func.sdc $(ECO_SYNTH_SDC)) $(VIEWS)
 	@mkdir -p $(dir $@) $(ECO_DIR)/logs
-	$(SYNTH) demod $(ECO_SRC)/rtl/files.f $(dir $@) > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -30 $(ECO_DIR)/logs/synth.log; exit 1)
+	SYNTH_EXTRA_SDC=$(ECO_SYNTH_SDC) $(SYNTH) demod $(ECO_SRC)/rtl/files.f $(dir $@) > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -30 $(ECO_DIR)/logs/synth.log; exit 1)
 
 eco-synth: $(ECO_NETLIST)
 
