@@ -440,6 +440,17 @@ foreach group [split_groups [dict keys $branch_buffers] $root_branches [expr {10
   incr root_index
 }
 
+# The new roots hang on one feed buffer beside the old root, so that the
+# clock gate drives two buffers, as it drove one before the ECO. With the
+# roots on its output that net reached 0.265 ns of transition at ss, over
+# the SDC's 0.25 ns.
+set feed_master sky130_fd_sc_hd__clkbuf_8
+set feed_buffer [odb::dbInst_create $block [$db findMaster $feed_master] eco_clock_feed]
+$feed_buffer setLocation $root_x $root_y
+$feed_buffer setPlacementStatus PLACED
+lappend new_insts $feed_buffer
+lappend new_inst_names [$feed_buffer getName]
+
 detailed_placement
 
 foreach inst $locked_insts {
@@ -539,10 +550,16 @@ foreach {kind name master pins} $patch_registers {
   }
 }
 
-set branch_nets {}
+[$feed_buffer findITerm A] connect $gate_net
+set feed_net [odb::dbNet_create $block eco_clock_feed_net]
+$feed_net setSigType CLOCK
+[$feed_buffer findITerm X] connect $feed_net
+
+set branch_nets [list [$feed_net getName]]
 dict set touched_nets [$gate_net getName] $gate_net
+dict set touched_nets [$feed_net getName] $feed_net
 foreach {buffer branches} $root_buffers {
-  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm A] connect $feed_net
   set root_net [odb::dbNet_create $block [$buffer getName]_net]
   $root_net setSigType CLOCK
   [$buffer findITerm X] connect $root_net
