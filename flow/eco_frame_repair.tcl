@@ -64,11 +64,12 @@ report_worst_slack -min >> $report_dir/eco_before.rpt
 # The release's repair stage, run on the whole layout, added about 1,000
 # buffers and resized 1,700 cells around the output stage, and its route
 # left 17 to 3,227 violations there. This stage repairs only the cells that
-# the ECO added or changed, every other cell held as routed, and only for
-# slew, load and hold. Setup repair of the same cells added 933 buffers and
-# upsized 1,079 cells, whose legalization moved 1,250 cells by up to 172 um
-# and left 20,398 route violations, so the setup misses of the ECO stand as
-# routed here.
+# the ECO added or changed, every other cell held as routed. Setup is
+# repaired by sizing alone, because buffering added 933 buffers whose
+# legalization moved 1,250 cells by up to 172 um and left 20,398 route
+# violations. Each round ends routed and extracted, and the second repairs
+# what the first round's new wires broke, which left 48 pins over the
+# transition limit at ss in run 17.
 set eco_names {}
 set handle [open $env(FLOW_DIR)/eco_changes.txt]
 while {[gets $handle line] >= 0} {
@@ -78,114 +79,114 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-set masters_before   {}
-set locations_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before   [$inst getName] [[$inst getMaster] getName]
-  dict set locations_before [$inst getName] [$inst getLocation]
-}
-
+source flow/eco_route.tcl
 remove_fillers
-global_route -start_incremental
 
-set held_insts {}
-foreach inst [$block getInsts] {
-  if {![dict exists $eco_names [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_insts [$inst getName]
+set eco_rounds         2
+set hold_margin        0.03
+set slew_margin        10
+set cap_margin         10
+set eco_padding_sites  2
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set masters_before   {}
+  set locations_before {}
+  foreach inst [$block getInsts] {
+    dict set masters_before   [$inst getName] [[$inst getMaster] getName]
+    dict set locations_before [$inst getName] [$inst getLocation]
   }
-}
+  global_route -start_incremental
 
-# Hold comes first, because its buffers on long nets broke the transition
-# limit at 0.33 ns over. Slew and load are repaired in both modes, so
-# scan_mode is left free.
-set hold_margin 0.03
-repair_timing -hold -hold_margin $hold_margin
-
-unset_case_analysis [get_ports scan_mode]
-set slew_margin 10
-set cap_margin  10
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports scan_mode]
-
-foreach name $held_insts {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 0
-  }
-}
-
-# ============================================================================
-# Legalization
-# ============================================================================
-
-# New and resized cells are legalized with the padding of the ECO stage,
-# every other cell locked.
-set eco_padding_sites 2
-set changed_insts {}
-set locked_insts  {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed_insts $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked_insts $name
-  }
-}
-source flow/padding.tcl
-if {[llength $changed_insts]} {
-  set_placement_padding -instances [get_cells $changed_insts] -left $eco_padding_sites -right $eco_padding_sites
-}
-detailed_placement
-foreach name $locked_insts {
-  [$block findInst $name] setPlacementStatus PLACED
-}
-
-# ============================================================================
-# Routing of the touched nets
-# ============================================================================
-
-set touched_nets {}
-set moved_insts  0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set moved [expr {[dict exists $locations_before $name] && [dict get $locations_before $name] ne [$inst getLocation]}]
-  if {$moved} {
-    incr moved_insts
-  }
-  if {!$moved && [lsearch -exact $changed_insts $name] < 0} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched_nets [$net getName] $net
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $eco_names [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts [$inst getName]
     }
   }
-}
-dict for {name net} $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 
-set eco_list [open $env(FLOW_DIR)/eco_changes.txt a]
-foreach name $changed_insts {
-  if {[dict exists $masters_before $name]} {
-    puts $eco_list "resized $name [dict get $masters_before $name] [[[$block findInst $name] getMaster] getName]"
-  } else {
-    puts $eco_list "added   $name [[[$block findInst $name] getMaster] getName]"
-  }
-}
-close $eco_list
-puts "ECO repair: [llength $changed_insts] cells added or resized, $moved_insts moved,\
-      [dict size $touched_nets] nets routed again"
+  # Hold comes after setup sizing and before slew, because its buffers on
+  # long nets broke the transition limit at 0.33 ns over. Slew and load
+  # are repaired in both modes, so scan_mode is left free.
+  repair_timing -setup -sequence {size swap} -skip_buffering -skip_gate_cloning
+  repair_timing -hold -hold_margin $hold_margin
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports scan_mode]
 
-global_route -end_incremental
-source flow/eco_route.tcl
-route_until_clean $report_dir/eco_drc.rpt
+  foreach name $held_insts {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 0
+    }
+  }
+
+  # New and resized cells are legalized with the padding of the ECO
+  # stage, every other cell locked.
+  set changed_insts {}
+  set locked_insts  {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend changed_insts $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked_insts $name
+    }
+  }
+  source flow/padding.tcl
+  if {[llength $changed_insts]} {
+    set_placement_padding -instances [get_cells $changed_insts] -left $eco_padding_sites -right $eco_padding_sites
+  }
+  detailed_placement
+  foreach name $locked_insts {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+
+  # Every net of a new, resized or moved cell is routed again.
+  set touched_nets {}
+  set moved_insts  0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved [expr {[dict exists $locations_before $name] && [dict get $locations_before $name] ne [$inst getLocation]}]
+    if {$moved} {
+      incr moved_insts
+    }
+    if {!$moved && [lsearch -exact $changed_insts $name] < 0} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  set eco_list [open $env(FLOW_DIR)/eco_changes.txt a]
+  foreach name $changed_insts {
+    if {[dict exists $masters_before $name]} {
+      puts $eco_list "resized $name [dict get $masters_before $name] [[[$block findInst $name] getMaster] getName]"
+    } else {
+      puts $eco_list "added   $name [[[$block findInst $name] getMaster] getName]"
+      dict set eco_names $name 1
+    }
+  }
+  close $eco_list
+  puts "ECO repair round $round: [llength $changed_insts] cells added or resized, $moved_insts moved,\
+        [dict size $touched_nets] nets routed again"
+
+  global_route -end_incremental
+  route_until_clean $report_dir/eco_drc.rpt
+  extract_corners $rc_rules_dir $env(FLOW_DIR)/13_eco
+  report_worst_slack -max >> $report_dir/eco_before.rpt
+  report_worst_slack -min >> $report_dir/eco_before.rpt
+}
 
 filler_placement sky130_fd_sc_hd__fill_*
 global_connect
@@ -199,8 +200,6 @@ write_def $env(FLOW_DIR)/13_eco.def
 # ============================================================================
 # Reports
 # ============================================================================
-
-extract_corners $rc_rules_dir $env(FLOW_DIR)/13_eco
 
 report_design_area                                           > $report_dir/eco_slack.rpt
 report_tns                                                  >> $report_dir/eco_slack.rpt
