@@ -424,7 +424,7 @@ foreach group [split_groups [dict keys $leaf_buffers] $branch_leaves $branch_spa
 }
 
 # The new branches hang on root buffers of their own beside the old one,
-# all fed by the net above it, at most five branches to a root. On the old
+# at most five branches to a root. On the old
 # root net they took its transition to 0.28 ns at ss, over the SDC's
 # 0.25 ns, for the old leaves too, and ten on one new root reached 0.33 ns.
 set root_branches 5
