@@ -30,14 +30,25 @@ eco-sources: $(ECO_DIR)/design.json
 # Synthesis of the patched RTL
 # ============================================================================
 
-ECO_NETLIST   = $(ECO_DIR)/synth/demod.v
-ECO_SYNTH_SDC = constraints/eco_synth.sdc
+ECO_NETLIST      = $(ECO_DIR)/synth/demod.v
+ECO_CONE_NETLIST = $(ECO_DIR)/synth_cones/demod.v
+ECO_SYNTH_SDC    = constraints/eco_synth.sdc
 
-$(ECO_NETLIST): $(ECO_DIR)/design.json $(call hash,tools/synth.tcl constraints/func.sdc $(ECO_SYNTH_SDC)) $(VIEWS)
+# The patched RTL as the release synthesizes it. Sign-off and the
+# equivalence check compare the ECO layout's netlist with this one.
+$(ECO_NETLIST): $(ECO_DIR)/design.json $(call hash,tools/synth.tcl constraints/func.sdc) $(VIEWS)
 	@mkdir -p $(dir $@) $(ECO_DIR)/logs
-	SYNTH_EXTRA_SDC=$(ECO_SYNTH_SDC) $(SYNTH) demod $(ECO_SRC)/rtl/files.f $(dir $@) > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -30 $(ECO_DIR)/logs/synth.log; exit 1)
+	$(SYNTH) demod $(ECO_SRC)/rtl/files.f $(dir $@) > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -30 $(ECO_DIR)/logs/synth.log; exit 1)
 
-eco-synth: $(ECO_NETLIST)
+# The cones that the ECO places come from a second synthesis under the
+# ECO's own limits. Compared whole with the layout, whose other logic is the
+# release's, that netlist left 14 timebase registers undecided in sign-off's
+# equivalence check (run 18), because the limits had mapped them anew.
+$(ECO_CONE_NETLIST): $(ECO_DIR)/design.json $(call hash,tools/synth.tcl constraints/func.sdc $(ECO_SYNTH_SDC)) $(VIEWS)
+	@mkdir -p $(dir $@) $(ECO_DIR)/logs
+	SYNTH_EXTRA_SDC=$(ECO_SYNTH_SDC) $(SYNTH) demod $(ECO_SRC)/rtl/files.f $(dir $@) > $(ECO_DIR)/logs/synth_cones.log 2>&1 || (tail -30 $(ECO_DIR)/logs/synth_cones.log; exit 1)
+
+eco-synth: $(ECO_NETLIST) $(ECO_CONE_NETLIST)
 
 # ============================================================================
 # Patch cones
@@ -50,8 +61,8 @@ ECO_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
               $(foreach sram,$(SRAMS),$(MACRO_VIEWS)/$(sram).lib)
 ECO_PATCH   = $(ECO_DIR)/patch.txt
 
-$(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) $(call hash,scripts/eco_cones.py)
-	python3 scripts/eco_cones.py --base $(NETLIST) --new $(ECO_NETLIST) \
+$(ECO_PATCH): $(NETLIST) $(ECO_CONE_NETLIST) $(call hash,scripts/eco_cones.py)
+	python3 scripts/eco_cones.py --base $(NETLIST) --new $(ECO_CONE_NETLIST) \
 	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) \
 	  $(foreach pattern,$(ECO_CHANGED),--changed '$(pattern)') --out $@
 
