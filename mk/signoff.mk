@@ -48,5 +48,5 @@ signoff:
 signoff-base: gds
 	$(call signoff-run,signoff/demod.toml,build/signoff/demod,build/signoff.log,$(SIGNOFF_SCRIPTS),$(SIGNOFF_AFTER),$(BASE_HANDOFF))
 
-signoff-eco: eco-gds
+signoff-eco: eco-gds eco-synth
 	$(call signoff-run,signoff/demod_eco.toml,build/signoff/demod_eco,build/signoff_eco.log,$(SIGNOFF_ECO_SCRIPTS),$(SIGNOFF_ECO_AFTER))
