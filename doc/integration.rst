@@ -621,6 +621,7 @@ Delay at an ADC offset    1 cycle, 2 with a chance    Every bench run holds 1 cy
 ECO timing                release 1.2 not signed off  The ECO layout misses setup at ss by 2.12 ns on the remainder and offset registers of the frame position (86 endpoints), the transition limit on 48 pins of ECO nets at ss and the SDC's clock-path limit at the output stage's block clock gate at ss (0.265 ns against 0.25 ns), and its mutant draw catches 25 of 30 (run 17). The out_frame function is proved on the netlist and passes every bench run and the frame-position unit test, but the layout is not timing-clean at ss; the runs record of release 1.2, second round, names the next changes
 clk_core insertion delay  6.34 ns at ss               Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
 Frame phase after breaks  32,640 symbols              out_frame follows the index across a break of the decoded blocks (ALIGN_SYMBOLS, restart, CONTROL.run stop, a change of D) only while the index moves by less than 32,640 symbols; after a longer break, and after any FRAME_BYTES change, firmware repeats the last alignment step (demod Specification, section 2.10). B must still divide 2^24
+Index moves off 64        2 bytes, 3 channels         A bench probe that moved the index by -4,792 and +2,792 symbols (multiples of 8, not of 64) saw the symbols that the combiner held at the write sent with the data of symbols 8 later and 24 earlier, and after the forward move three channels delivered their first two bytes wrong although they left after the D + 130 symbols that the demod Specification, section 5, gives. The cause is not analysed. The bench checks moves that are multiples of 64 symbols, where every byte after D + 130 symbols is right
 Restart of the store      design rule                 After a restart the deinterleaver erases every word stored before it, so at a span of several seconds nothing is decoded for the first span, and no simulation reaches the end of the longest span
 Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6). A reference finger that moves the timebase back and forth keeps the delay within one cycle (dr1_back_forth, section 4.3 there)
 Absolute delay            1/8 sample of tolerance     The bench holds each channel's delay to the formula of the demod Specification, section 4.1, with the release position within 1/8 sample (0.40 cycle). The 20 ppm runs need a release position about 0.02 sample later than the model's, which is unexplained
