@@ -1157,7 +1157,7 @@ wrappers tie wmask0 high. The flow repairs addr0 to an aim of 0.20 ns, and
 the SDC limits the transition of every net, the SRAM pins included, to
 0.75 ns. The worst slew at the port 0 inputs, timed with the sign-off parasitics
 of each corner by ``make sram-slew``, is listed below in ns for the release
-1.1 layout (run 13) and the release 1.2 layout (run 17).
+1.1 layout (run 13) and the release 1.2 layout (run 18).
 
 ============  ======  =====  =====  =====  =====  ======  ======================
 Corner        Layout  addr0  din0   csb0   web0   wmask0  Pins over 0.20 ns
@@ -1165,9 +1165,9 @@ Corner        Layout  addr0  din0   csb0   web0   wmask0  Pins over 0.20 ns
 ss_100C_1v60  1.1     0.161  0.659  0.466  0.457  tied    367 of 512
 tt_025C_1v80  1.1     0.096  0.450  0.298  0.273  tied    156 of 512
 ff_n40C_1v95  1.1     0.071  0.310  0.211  0.187  tied    43 of 512
-ss_100C_1v60  1.2     0.162  0.185  0.169  0.164  tied    none
-tt_025C_1v80  1.2     0.099  0.116  0.100  0.095  tied    none
-ff_n40C_1v95  1.2     0.072  0.085  0.070  0.067  tied    none
+ss_100C_1v60  1.2     0.148  0.173  0.128  0.110  tied    none
+tt_025C_1v80  1.2     0.099  0.115  0.075  0.066  tied    none
+ff_n40C_1v95  1.2     0.073  0.085  0.053  0.047  tied    none
 ============  ======  =====  =====  =====  =====  ======  ======================
 
 Every one of these slews lies beyond the end of the Liberty tables, so the
