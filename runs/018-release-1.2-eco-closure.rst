@@ -161,6 +161,20 @@ new wires beside them raised. Sizing the old cells on failing paths (trial
 k) and holding the old nets (trial l) made the worst slack worse. Not
 tried: keeping the repair's slew buffers off nets that reach no ECO pin
 while leaving the nets into the cones free, and a blockage of the tracks
-beside the clk_core trunk during the ECO's routes. The hand-off step after
-the sign-off, the hand-off check and the SRAM slew report ran in the third
-pass (section 4 of the release notes).
+beside the clk_core trunk during the ECO's routes.
+
+After the ECO's sign-off the third pass built the hand-off views and
+checked them, and reported the SRAM input slew, all passing:
+
+.. code-block:: text
+
+   PASS LEF check: 388 pins equal in LEF, DEF and GDS; ... 1052 reserved tracks clear where listed
+   PASS demod_func_ss_100C_1v60.lib: 636 port and insertion checks, worst difference 8.0 ps, tolerance 20 ps
+   PASS demod_func_ss_100C_1v60.sdc: 768 port budgets against 3 reference pins, 20627 other constraint lines, all equal
+   PASS SRAM input slew at ss_100C_1v60 in func mode: 512 pins on 11 macros, worst 0.1733 ns at
+        u_viterbi.u_survivor2.u_macro/din0[6] (sky130_fd_sc_hd__clkinv_16), all within the 0.20 ns aim
+
+The ECO's final DEF has SHA-256 8a836d25..., the same in the clean
+checkout and in the working build. ``make signoff`` as a whole exits 1,
+because it passes only on SIGNOFF PASS at both levels. ``signoff run
+--release`` was not run, because two items are open.
