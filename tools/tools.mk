@@ -14,6 +14,7 @@ PNR            = laypnr -exit -no_splash -threads $(THREADS)
 # layout stages
 export CLOCK_TREE_HOOK  = tools/clock_tree_options.tcl
 export CLOCK_TRUNK_HOOK = tools/clock_trunk_layers.tcl
+export ECO_REPAIR_HOOK  = tools/eco_repair_options.tcl
 
 # Global router lines that summarize overflow and wire length
 GROUTE_SUMMARY = GRT-9010|GRT-9011|GRT-0018
