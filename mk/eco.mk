@@ -106,7 +106,7 @@ $(ECO_FLOW)/12_route.odb: $(call hash,flow/eco_frame.tcl flow/eco_route.tcl $(FL
 	$(ECO_ENV) $(PNR) flow/eco_frame.tcl > $(ECO_FLOW)/logs/12_eco_frame.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/12_eco_frame.log; exit 1)
 
 # Electrical and timing repair of the ECO's own cells on routed parasitics
-$(ECO_FLOW)/13_eco.odb: $(call hash,flow/eco_frame_repair.tcl flow/eco_route.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_FLOW)/12_route.odb)
+$(ECO_FLOW)/13_eco.odb: $(call hash,flow/eco_frame_repair.tcl $(ECO_REPAIR_HOOK) flow/eco_route.tcl $(FLOW_COMMON) flow/padding.tcl $(SDC_FILES) $(ECO_FLOW)/12_route.odb)
 	$(ECO_ENV) $(PNR) flow/eco_frame_repair.tcl > $(ECO_FLOW)/logs/13_eco.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/13_eco.log; exit 1)
 
 $(ECO_FLOW)/final.def: $(call hash,flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) $(ECO_FLOW)/13_eco.odb)
