@@ -64,6 +64,11 @@ listed below.
   of the alignment (demod Specification, section 5) after it, as after a
   CONTROL.run stop of more than 32,640 symbols (0.127 s) or a deinterleaver
   delay changed by that much.
+* Firmware waits D + 161 symbols after each ALIGN_SYMBOLS step of the
+  alignment search, in place of the D + 130 that release 1.1 stated. The
+  logic is that of release 1.1, whose combiner sums up to 30 held entries
+  into the first symbols after a move that is not a multiple of 64
+  symbols (demod Specification, sections 2.6 and 5).
 * The SRAM data, select and write-enable inputs have drivers beside the
   macros, so that their input slew meets the flow's 0.20 ns aim (section
   10).
@@ -629,7 +634,7 @@ Delay at an ADC offset    1 cycle, 2 with a chance    Every bench run holds 1 cy
 ECO timing                release 1.2 not signed off  The ECO layout misses setup at ss by 0.066 ns on one endpoint (the read address clock gate of the deinterleaver) and recovery at ss by 0.40 ns on four AXI master registers from axi_aresetn, old paths beside the ECO that its routes slowed (run 18). The output stage's paths meet timing, out_frame is proved on the netlist and passes every bench run and the frame-position unit test; the runs record of release 1.2, third round, gives the trials
 clk_core insertion delay  6.34 ns at ss               Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
 Frame phase after breaks  32,640 symbols              out_frame follows the index across a break of the decoded blocks (ALIGN_SYMBOLS, restart, CONTROL.run stop, a change of D) only while the index moves by less than 32,640 symbols; after a longer break, and after any FRAME_BYTES change, firmware repeats the last alignment step (demod Specification, section 2.10). B must still divide 2^24
-Index moves off 64        2 bytes, 3 channels         A bench probe that moved the index by -4,792 and +2,792 symbols (multiples of 8, not of 64) saw the symbols that the combiner held at the write sent with the data of symbols 8 later and 24 earlier, and after the forward move three channels delivered their first two bytes wrong although they left after the D + 130 symbols that the demod Specification, section 5, gives. The cause is not analysed. The bench checks moves that are multiples of 64 symbols, where every byte after D + 130 symbols is right
+Index moves off 64        D + 161 symbols             After an ALIGN_SYMBOLS move that is not a multiple of 64 symbols, up to 30 combiner entries held at the write are added into the symbols n0 to n0 + 30 at the new index, so bytes up to D + 161 symbols after the write may be wrong (two bytes on every channel in a probe with a move of +2,792 symbols). Firmware waits D + 161 symbols after each step of the alignment search (demod Specification, sections 2.6 and 5). No bench run checks this bound
 Restart of the store      design rule                 After a restart the deinterleaver erases every word stored before it, so at a span of several seconds nothing is decoded for the first span, and no simulation reaches the end of the longest span
 Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6). A reference finger that moves the timebase back and forth keeps the delay within one cycle (dr1_back_forth, section 4.3 there)
 Absolute delay            1/8 sample of tolerance     The bench holds each channel's delay to the formula of the demod Specification, section 4.1, with the release position within 1/8 sample (0.40 cycle). The 20 ppm runs need a release position about 0.02 sample later than the model's, which is unexplained

@@ -374,6 +374,14 @@ shifts each part right by soft_shift, and clips it to -7 to +7. The soft word
 carries channel c in bits 8c+7:8c, with the value for the first code bit in
 the low nibble. A positive value means code bit 0, and 0 is an erasure.
 
+An ALIGN_SYMBOLS write moves the entry address with the index. A move that
+is not a multiple of 64 symbols shifts the 34 releases after it onto other
+entries, so up to 30 of the entries held at the write are never read or
+cleared. Each of them is added into the sum of one of the first 31 symbols
+after the write (symbols n0 to n0 + 30, where n0 is the first symbol at the
+new index), whose soft words then carry two unrelated symbols. Section 5
+gives the wait that covers them.
+
 2.7 Deinterleaver
 -----------------
 
@@ -870,12 +878,18 @@ Firmware finds the phase by trial. With a wrong branch phase the decoder
 output is noise, and with a wrong bit phase the bytes are shifted, so in
 either case the transport stage finds no sync byte (0x47) at its packet
 spacing. Firmware steps ALIGN_SYMBOLS by one symbol at a time through the
-lcm(B, 8) phases, waiting D + 130 symbols after each write, until the
+lcm(B, 8) phases, waiting D + 161 symbols after each write, until the
 transport stage reports sync. It then moves the index by the distance in
 bits between the sync byte and the byte that carries out_frame, a multiple of
 lcm(B, 8), so that out_frame marks the first byte of each frame. Each write
-restarts the deinterleaver and the decoder, so the output between a write
-and D + 130 symbols later is not valid. The align run starts its stimulus at
+restarts the deinterleaver and the decoder, and a byte leaves D + 130
+symbols after its first symbol (34 symbols in the combiner, D in the
+deinterleaver, 95 in the decoder and 1 in the output stage). The output
+between a write and D + 130 symbols later is therefore not valid, and after
+a move that is not a multiple of 64 symbols the bytes up to D + 161 symbols
+after the write may carry the summed combiner entries of section 2.6.
+Bytes from D + 161 symbols on are valid after any move, and from D + 130
+symbols on after a move that is a multiple of 64. The align run starts its stimulus at
 branch 5 in the middle of a frame, and registers.txt carries the offset that
 this search would find.
 
@@ -1270,6 +1284,12 @@ The points below are known limits of the design as specified.
   that period and is one possible cause (section 4.3).
 * clk_core reaches its registers 6.34 ns after the pin at ss, over the aim
   of 3.5 ns (section 7.4).
+* After an ALIGN_SYMBOLS move that is not a multiple of 64 symbols, the
+  bytes up to D + 161 symbols after the write may be wrong, against D + 130
+  after a multiple of 64, because held combiner entries are summed into the
+  first symbols at the new index (sections 2.6 and 5). The bound was derived
+  from the combiner's addressing and seen in probe runs, and no run of the
+  list checks it (section 11.1).
 * B must divide 2^24, because the branch counter derives from the 24-bit
   symbol index (section 2.7). The frame position follows the index at any
   FRAME_BYTES, but a break of more than 32,640 symbols, or a FRAME_BYTES
@@ -1466,13 +1486,19 @@ rows, the index wrap and every decoded frame at this setting.
 No run checks a CONTROL.run stop or an ALIGN_SYMBOLS offset near the limits
 of the follow, a FRAME_BYTES write that reaches the register in the cycle of
 channel 0's block, or a DI_SHAPE change with run at 0, all of which section
-2.10 gives a frame position for. No run checks the bytes that leave from
-D + 130 symbols after an ALIGN_SYMBOLS write that is not a multiple of 64
-symbols, which section 5 declares valid. With moves of -4,792 and +2,792
-symbols the RTL sent the symbols that the combiner held at the write with
-the data of symbols 8 later and 24 earlier (the move modulo 64), and after
-the forward move three channels delivered their first two bytes past
-D + 130 symbols wrong. This is an open point of the release (section 5).
+2.10 gives a frame position for. No run checks the bytes after an
+ALIGN_SYMBOLS write that is not a multiple of 64 symbols. A probe with
+moves of -4,792 and +2,792 symbols, run on the patched RTL outside the run
+list, saw the symbols that the combiner held at the write sent with the
+data of symbols 8 later and 24 earlier (the move modulo 64), and the words
+of symbols n0 + 22 to n0 + 29 and n0 to n0 + 23 summed with held entries
+(section 2.6). After the forward move all four channels delivered two wrong
+bytes that left after D + 130 symbols and before D + 161. A model of the
+combiner's addressing over the 64 residues of a move, which matched the
+RTL's soft words of three probe moves within 1 LSB, put every summed word
+within n0 to n0 + 30, which gives the D + 161 symbols of section 5. The
+generator cannot yet predict the held words of such a move, so no run of
+the list checks that bound.
 
 The frame position is also checked on the output stage alone by
 tests/unit/frame_position_tb.sv (``make eco-frame-unit``). It feeds 1,200
