@@ -10,7 +10,8 @@ Specification gives a rule for three of them and keeps the fourth as an open
 point. Findings DR-13 to DR-20 came later, against the frozen design and its
 layout, and run 13 is the whole sign-off run of the final layout. Release
 1.2 adds two groups, listed in section 2: FP-1 to FP-8 against the frame
-position change before its RTL was written, and HR-1 to HR-5 from a read of
+position change before its RTL was written, FP-9 from a probe of the
+alignment on the patched RTL, and HR-1 to HR-5 from a read of
 the release 1.1 hand-off as a chip team would read it. Each row names the test or
 run that covers the finding, where bench runs are named as in the
 specification's test plan.
@@ -188,6 +189,13 @@ are listed below.
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
 | FP-8                   | No outcome was given for a FRAME_BYTES write | Low      | The value seen at channel 0's block serves   | frame_change run; unit |
 |                        | that meets the four blocks of a soft word.   |          | the whole soft word (interface section 4.1). | test                   |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| FP-9                   | An ALIGN_SYMBOLS move of +2,792 symbols, not | Medium   | Section 5 asks for D + 161 symbols after a   | Probe runs outside the |
+|                        | a multiple of 64, gave two wrong bytes on    |          | move off 64 and section 2.6 states the       | run list; no run of    |
+|                        | every channel after the D + 130 symbols that |          | summed entries. Addressing the buffer by a   | the list checks it     |
+|                        | section 5 called valid, because held         |          | count that no write moves would keep D +     |                        |
+|                        | combiner entries were summed into new        |          | 130, and needs another ECO round.            |                        |
+|                        | symbols.                                     |          |                                              |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
 | HR-1                   | The hand-off SDCs sourced the sign-off       | High     | Six self-contained views, one for each mode  | make handoff-check in  |
 |                        | environment's helper by an absolute path of  |          | and corner, with every port budget resolved  | a plain timer session; |
