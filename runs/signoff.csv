@@ -18,16 +18,16 @@ demod,wire_length_um,5.5455e+06
 demod_eco,bench_carrier_loop_cycles,4
 demod_eco,bench_chip_cycles,6
 demod_eco,bench_delay_spread_cycles,1
-demod_eco,cell_area_um2,1.28842e+06
+demod_eco,cell_area_um2,1.28726e+06
 demod_eco,core_area_um2,6.49568e+06
 demod_eco,die_area_um2,6.64291e+06
 demod_eco,excepted_endpoints,81426
 demod_eco,exceptions,26
-demod_eco,hold_slack_ns,0.091865
+demod_eco,hold_slack_ns,0.0371
 demod_eco,max_delays_ns,49.615
 demod_eco,period_ns,9.615
-demod_eco,power_mw,172.952
-demod_eco,setup_slack_ns,-0.400059
+demod_eco,power_mw,172.944
+demod_eco,setup_slack_ns,0.069951
 demod_eco,synth_cells,96038
 demod_eco,timed_endpoints,106477
-demod_eco,wire_length_um,5.86464e+06
+demod_eco,wire_length_um,5.85895e+06
