@@ -21,8 +21,8 @@ the manifest names each of them with its size and SHA-256.
 ========
 
 The hand-off set is listed below. The views are built from the ECO layout
-of release 1.2 (run 18). The sizes below are those of the run 9 build, and
-the manifest gives those of run 18. The
+of release 1.2 (run 19). The sizes below are those of the run 9 build, and
+the manifest gives those of run 19. The
 merged GDS carries no timestamps, so a rebuild of the layout gives the same
 file and the manifest's checksum.
 

@@ -24,7 +24,8 @@ final DEF, and their figures of timing, clocks and rules equal those of run
 11. The port timing tables of section 4 are those of earlier runs, as named
 there. Release 1.1 is signed off by run 13 (and again by run 15), and the
 open items are listed in section 13. Release 1.2 is an ECO of that layout
-(section 1.1) and is not signed off, for the timing misses listed there. The physical figures are listed below.
+(section 1.1), signed off by run 19 at both levels. The physical figures
+are listed below.
 
 ====================================  ==============================================
 Item                                  Value
@@ -122,10 +123,10 @@ clk_ring    tt_025C_1v80  1.567  1.574  1.586  0.019  0.145
 clk_ring    ff_n40C_1v95  1.040  1.048  1.061  0.021  0.106
 ==========  ============  =====  =====  =====  =====  ==========
 
-On the ECO layout of release 1.2 (run 18) clk_adc and clk_ring are
-unchanged, and clk_core reaches its sinks at ss from 5.496 to 6.970 ns
-(mean 6.389 ns, skew 1.474 ns, tree slew 0.244 ns), at tt from 3.002 to
-3.818 ns and at ff from 1.996 to 2.537 ns. The output stage's new
+On the ECO layout of release 1.2 (run 19) clk_adc and clk_ring are
+unchanged, and clk_core reaches its sinks at ss from 5.496 to 6.963 ns
+(mean 6.387 ns, skew 1.468 ns, tree slew 0.245 ns), at tt from 3.002 to
+3.815 ns and at ff from 1.996 to 2.535 ns. The output stage's new
 registers hang on leaves, branches, two root buffers and a feed buffer of
 their own below the block clock gate, and their paths to and from the
 release's registers are timed in sign-off with these arrivals.
@@ -603,16 +604,16 @@ Manifest                       Size, SHA-256, commit and run of every view
 =============================  =================================================================
 
 The views of release 1.2 are built by ``make eco-handoff`` from the ECO
-layout (run 18), whose netlist was proved equal to the patched RTL with
+layout (run 19), whose netlist was proved equal to the patched RTL with
 scan_en held at 0. The SDC views name the reference register of each clock
-as the sign-off of run 18 found it at each corner, so a chip-level run reads them without the
+as the sign-off of run 19 found it at each corner, so a chip-level run reads them without the
 sign-off environment, each view at its own corner. The SDC that the flow
 writes with the final netlist is no hand-off view, because it leaves scan_en
 free, as layout does, and its reference registers come from a session with
 two corners.
 
 The checks of the hand-off views passed on the release 1.1 layout (runs 11 and
-15), and on the ECO layout (run 18), with every timing model within 8.0,
+15), and on the ECO layout (runs 18 and 19), with every timing model within 8.1,
 4.3 and 2.1 ps and every SDC view equal to the sign-off run's constraints. The LEF, DEF and GDS hold the
 same 388 pins, the obstructions cover all block metal on li1 to met4, and the
 1,052 reserved tracks are clear where listed. Every timing model agrees with
@@ -631,7 +632,6 @@ below. DR numbers refer to the demod Design Review.
 Item                      Figure                      Cause and remedy
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
 Delay at an ADC offset    1 cycle, 2 with a chance    Every bench run holds 1 cycle at an ADC offset and with a dithered reference path (DR-13). Both instants of a delay are counted in whole cycles, so the release position's wander gives a third delay value now and then: over 10 s at 20 ppm each way, 0.024% of bytes in the model at the testbench's clock periods, none with clk_core at exactly 104 MHz, mostly in the first milliseconds after a reset (demod Specification, section 4.2)
-ECO timing                release 1.2 not signed off  The ECO layout misses setup at ss by 0.066 ns on one endpoint (the read address clock gate of the deinterleaver) and recovery at ss by 0.40 ns on four AXI master registers from axi_aresetn, old paths beside the ECO that its routes slowed (run 18). The output stage's paths meet timing, out_frame is proved on the netlist and passes every bench run and the frame-position unit test; the runs record of release 1.2, third round, gives the trials
 clk_core insertion delay  6.34 ns at ss               Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
 Frame phase after breaks  32,640 symbols              out_frame follows the index across a break of the decoded blocks (ALIGN_SYMBOLS, restart, CONTROL.run stop, a change of D) only while the index moves by less than 32,640 symbols; after a longer break, and after any FRAME_BYTES change, firmware repeats the last alignment step (demod Specification, section 2.10). B must still divide 2^24
 Index moves off 64        D + 161 symbols             After an ALIGN_SYMBOLS move that is not a multiple of 64 symbols, up to 30 combiner entries held at the write are added into the symbols n0 to n0 + 30 at the new index, so bytes up to D + 161 symbols after the write may be wrong (two bytes on every channel in a probe with a move of +2,792 symbols). Firmware waits D + 161 symbols after each step of the alignment search (demod Specification, sections 2.6 and 5). No bench run checks this bound

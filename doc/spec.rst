@@ -1171,7 +1171,8 @@ wrappers tie wmask0 high. The flow repairs addr0 to an aim of 0.20 ns, and
 the SDC limits the transition of every net, the SRAM pins included, to
 0.75 ns. The worst slew at the port 0 inputs, timed with the sign-off parasitics
 of each corner by ``make sram-slew``, is listed below in ns for the release
-1.1 layout (run 13) and the release 1.2 layout (run 18).
+1.1 layout (run 13) and the release 1.2 layout (run 19, equal to run 18's
+figures).
 
 ============  ======  =====  =====  =====  =====  ======  ======================
 Corner        Layout  addr0  din0   csb0   web0   wmask0  Pins over 0.20 ns
