@@ -36,21 +36,24 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 16   Release 1.2 ECO             sign-off   5        \-3.33    \-45.0    \-0.03     \-        0    1.28 mm2
 17   Release 1.2 ECO rework      sign-off   5        \-2.12    \-48.9    +0.09      \-        0    1.28 mm2
 18   Release 1.2 ECO closure     sign-off   5        \-0.40    \-1.59    +0.09      \-        0    1.29 mm2
+19   Release 1.2 ECO sign-off    sign-off   5        +0.07    0         +0.04      \-        0    1.29 mm2
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
 which prices wires by fan-out and repairs nothing, so its slack only ranks
 paths. Run 2 gives the placed hold before the clock tree is built, with ideal
-clocks. Runs 4 to 18 give the sign-off command's own figures, with
+clocks. Runs 4 to 19 give the sign-off command's own figures, with
 extracted parasitics in both modes at every corner, runs 7, 8 and 14 from
-the layout checks alone. Runs 14 to 18 are the ECO of release 1.2 on the
+the layout checks alone. Runs 14 to 19 are the ECO of release 1.2 on the
 routed database of run 13. Row 15 is release 1.1 rebuilt and signed off
 again by run 15, whose ECO level stopped on the net names that run 16
 corrected, and row 16 the ECO layout signed off by run 16. Run 17 rebuilt
 and signed off both levels from a clean checkout, and its row is the
 reworked ECO layout. Run 18 did the same for the third ECO layout, whose
 WNS and TNS count setup and recovery together (-0.066 ns setup on one
-endpoint, -0.40 ns recovery on four). The DRC column of runs 4 and 9 is the kit's deck on
+endpoint, -0.40 ns recovery on four). Run 19 did the same for the fourth
+ECO layout, the first to say SIGNOFF PASS, whose WNS is a recovery check
+(+0.070 ns; the worst clk_core path has +0.118 ns). The DRC column of runs 4 and 9 is the kit's deck on
 the GDS, the others the router's check. Cell area counts standard cells
 without taps and fill, and the eleven SRAMs add 2.661 mm2.
 
@@ -112,3 +115,8 @@ A record of its own is kept for each run that decided something:
   sizing in two routed repair rounds, the twelve trials, the equivalence
   check that the single constrained netlist left undecided, and the
   sign-off of both levels.
+* Release 1.2 ECO, fourth round (run 19): old nets held in the ECO's
+  repair, the sizing trade-off, five rounds with the old cells of one path
+  sized in the last, the six trials, the cause of the wrong bytes after an
+  index move off 64 symbols, and the clean-checkout sign-off that says
+  SIGNOFF PASS at both levels.
