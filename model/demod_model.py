@@ -83,7 +83,7 @@ class Settings:
             self.pn_seed_q = data & 0x7FFF
         elif address == 0x00C:
             period = data & 0xFFF
-            self.pn_period = 2048 if period == 0 else period & ~63
+            self.pn_period = (period & ~63) or 2048
         elif address == 0x010:
             self.combiner_shift = data & 0x1F
             self.soft_shift = (data >> 8) & 0x1F
