@@ -7,6 +7,8 @@
 // The start position of every block is read inside the stage when byte 0
 // is pushed and compared with the rule of the specification's frame
 // position section. +damaged_rule reads d without its sign, which must fail.
+// WITHOUT_CLOCKED_RESET builds it against an output stage that has no
+// reset input without the scan bypass.
 module frame_position_tb;
 
   logic        clk = 1'b0;
@@ -27,6 +29,9 @@ module frame_position_tb;
   output_stage dut (
     .clk            (clk),
     .rst_n          (rst_n),
+`ifndef WITHOUT_CLOCKED_RESET
+    .clocked_rst_n  (rst_n),
+`endif
     .scan_en        (1'b0),
     .block_valid    (block_valid),
     .block_bits     (32'h47000000),

@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# unit.mk    Unit testbenches of release 1.3
+# ----------------------------------------------------------------------------
+
+.PHONY: unit-tests unit-tests-faults
+
+UNIT_DIR = $(REL_DIR)/checks/unit
+
+# Sources of each testbench, relative to the RTL and bench folder that it
+# runs on, and its own file under tests/unit
+UNIT_TESTS = frame_position ring_node pn_period timebase_reference timebase_release reset_assertion \
+             deinterleaver_reset deinterleaver_reset_16
+
+CLOCK_GATE_MODEL = tb/models/sky130_fd_sc_hd__sdlclkp_2.v rtl/clock_gate.sv
+
+UNIT_frame_position     = $(CLOCK_GATE_MODEL) rtl/output_stage.sv
+UNIT_ring_node          = $(CLOCK_GATE_MODEL) rtl/sync_bit.sv rtl/ring_node.sv
+UNIT_pn_period          = $(CLOCK_GATE_MODEL) rtl/timebase.sv
+UNIT_timebase_reference = $(CLOCK_GATE_MODEL) rtl/timebase.sv
+UNIT_timebase_release   = $(CLOCK_GATE_MODEL) rtl/timebase.sv
+UNIT_reset_assertion    = rtl/files.f tb/models/sky130_fd_sc_hd__sdlclkp_2.v \
+                          tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+UNIT_deinterleaver_reset = $(CLOCK_GATE_MODEL) tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v rtl/sram_512x32.sv \
+                          rtl/deinterleaver_queue.sv rtl/deinterleaver_schedule.sv rtl/axi_master.sv rtl/deinterleaver.sv \
+                          tb/axi_slave_memory.sv tb/axi_protocol_checker.sv
+
+# The same testbench with sixteen branches, where a reset also lands on the
+# edge that pops a read
+UNIT_deinterleaver_reset_16 = $(UNIT_deinterleaver_reset)
+UNIT_TB_deinterleaver_reset_16   = deinterleaver_reset
+UNIT_ARGS_deinterleaver_reset_16 = -G BRANCHES=16
+
+# The release whose defect each testbench was written for: release 1.2,
+# except the frame position test of release 1.2, which release 1.1 fails.
+UNIT_BEFORE                = $(PREVIOUS_DIR)/src
+UNIT_BEFORE_frame_position = .
+
+# Units of the earlier releases have no restart input from the fingers and
+# no reset without the scan bypass.
+UNIT_BEFORE_ARGS = +define+WITHOUT_TIMING_RESTART +define+WITHOUT_CLOCKED_RESET
+
+# unit-run TEST SOURCE_FOLDER LOG PLUSARGS: a file list (.f) is read with -f
+unit-sources = $(foreach file,$(UNIT_$(1)),$(if $(filter %.f,$(file)),-f $(2)/$(file),$(2)/$(file)))
+unit-bench = $(or $(UNIT_TB_$(1)),$(1))
+unit-run = mkdir -p $(UNIT_DIR) && \
+	$(SIM_RUN) $(call unit-sources,$(1),$(2)) tests/unit/$(call unit-bench,$(1))_tb.sv --top $(call unit-bench,$(1))_tb \
+	  --seed 1 $(UNIT_ARGS_$(1)) $(4) > $(UNIT_DIR)/$(3).log 2>&1
+
+# Every testbench passes on release 1.3.
+unit-tests: $(REL_DIR)/design.json
+	@status=0; \
+	for test in $(UNIT_TESTS); do \
+	  if $(MAKE) --no-print-directory unit-run-$$test-pass; then echo "PASS $$test: $$(tail -1 $(UNIT_DIR)/$$test.log)"; \
+	  else echo "FAIL $$test"; tail -5 $(UNIT_DIR)/$$test.log; status=1; fi; \
+	done; \
+	exit $$status
+
+# Every testbench fails on the release whose defect it was written for, and
+# on release 1.3 with its own reference rule damaged.
+unit-tests-faults: $(REL_DIR)/design.json $(PREVIOUS_DIR)/design.json
+	@status=0; \
+	for test in $(UNIT_TESTS); do \
+	  if $(MAKE) --no-print-directory unit-run-$$test-previous; then echo "FAIL $$test passed on the release before its mend"; status=1; \
+	  else echo "PASS $$test fails on the release before its mend: $$(grep -m1 -i 'error\|fail' $(UNIT_DIR)/$$test.previous.log)"; fi; \
+	  if $(MAKE) --no-print-directory unit-run-$$test-damaged; then echo "FAIL $$test passed with its rule damaged"; status=1; \
+	  else echo "PASS $$test fails with its rule damaged: $$(grep -m1 -i 'error\|fail' $(UNIT_DIR)/$$test.damaged.log)"; fi; \
+	done; \
+	exit $$status
+
+unit-run-%-pass:
+	@$(call unit-run,$*,$(REL_SRC),$*,)
+
+unit-run-%-previous:
+	@$(call unit-run,$*,$(or $(UNIT_BEFORE_$*),$(UNIT_BEFORE)),$*.previous,$(UNIT_BEFORE_ARGS))
+
+unit-run-%-damaged:
+	@$(call unit-run,$*,$(REL_SRC),$*.damaged,+damaged_rule)
