@@ -77,3 +77,27 @@ sram-slew: $(SRAM_SLEW_LAYOUT)/final.odb $(VIEWS)
 	  done; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Timing through clear and set pins
+# ============================================================================
+
+# The routed layout with the flow's parasitics: setup at the slow corner and
+# hold at the fast one, each in a session of its own.
+RESET_DATABASE ?= $(FLOW_DIR)/final.odb
+RESET_SPEF      = $(FLOW_DIR)/13_eco
+RESET_DIR       = $(CHECK_DIR)/reset_timing
+
+.PHONY: reset-timing
+
+reset-timing: $(RESET_DATABASE) $(VIEWS)
+	@mkdir -p $(RESET_DIR)
+	@status=0; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  log=$(RESET_DIR)/$$corner.log; \
+	  RESET_CORNER=$$corner RESET_DATABASE=$(RESET_DATABASE) RESET_PARASITICS=$(RESET_SPEF)_$$corner.spef \
+	  RESET_SDC=constraints/func.sdc \
+	    $(PNR) scripts/reset_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) reset timing' $$log || { tail -5 $$log; echo "FAIL reset timing at $$corner did not finish"; status=1; }; \
+	done; \
+	exit $$status
