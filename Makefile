@@ -15,7 +15,8 @@ SDC_FILES            = constraints/flow.sdc constraints/func.sdc
 
 SRAMS      = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-RTL_FILES  = $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f)
+RTL_LIST  ?= rtl/files.f
+RTL_FILES  = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST))
 LOG_DIR    = $(FLOW_DIR)/logs
 HASH_DIR   = $(FLOW_DIR)/hash
 
@@ -49,9 +50,21 @@ $(MACRO_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(dir $@)
 	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
+# SRAM_DATA_AIM=1 also puts the aim on the data, select and write-enable
+# inputs, which the kit leaves without a limit, so that repair sizes their
+# drivers too. Release 1.1 was laid out without it.
+SRAM_DATA_AIM ?=
+
 $(MACRO_VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
 	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.20 ;/' $< > $@
+ifneq ($(SRAM_DATA_AIM),)
+	awk '/^ *(bus\(din0\)|pin\(csb0\)|pin\(web0\))/ { aim = 1 } \
+	     { print } \
+	     aim && /direction *: *input/ { print "        max_transition : 0.20 ;"; aim = 0 }' $@ > $@.aim
+	mv $@.aim $@
+	@test $$(grep -c 'max_transition : 0.20' $@) -eq 6 || { echo "FAIL $@ does not hold six 0.2 ns limits"; exit 1; }
+endif
 
 # ============================================================================
 # Synthesis
@@ -59,9 +72,9 @@ $(MACRO_VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 
 synth: $(NETLIST)
 
-$(NETLIST): $(call hash,tools/synth.tcl constraints/func.sdc rtl/files.f $(RTL_FILES)) $(VIEWS)
+$(NETLIST): $(call hash,tools/synth.tcl constraints/func.sdc $(RTL_LIST) $(RTL_FILES)) $(VIEWS)
 	@mkdir -p $(LOG_DIR)
-	$(SYNTH) demod rtl/files.f $(dir $@) > $(LOG_DIR)/synth.log 2>&1 || (tail -30 $(LOG_DIR)/synth.log; exit 1)
+	$(SYNTH) demod $(RTL_LIST) $(dir $@) > $(LOG_DIR)/synth.log 2>&1 || (tail -30 $(LOG_DIR)/synth.log; exit 1)
 
 # ============================================================================
 # Floorplan and placement stages
@@ -92,7 +105,8 @@ include mk/checks.mk
 include mk/handoff.mk
 include tools/equiv.mk
 include mk/clock.mk
-include mk/eco.mk
+include mk/release.mk
+include mk/unit.mk
 include mk/signoff.mk
 
 floorplan: $(FLOW_DIR)/6_scan_swap.odb

@@ -124,9 +124,9 @@ set_input_delay {*}$ring_edge -min 0.0                   $test_controls -add_del
 
 set reset_ports [get_ports {rst_core_n rst_adc_n rst_ring_n}]
 
-# Domain resets are asserted asynchronously and released through a reset
-# synchronizer of each domain that uses them, so the pin is bounded to one
-# core period and has no hold check.
+# Domain resets may change at any time and are sampled by a two-stage
+# synchronizer of each domain that uses them, for assertion and release, so
+# the pin is bounded to one core period and has no hold check.
 set_max_delay 9.615 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 

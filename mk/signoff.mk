@@ -1,25 +1,22 @@
 # ----------------------------------------------------------------------------
-# signoff.mk    Whole sign-off of release 1.1 and of its ECO
+# signoff.mk    Whole sign-off of release 1.1 and release 1.3
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-base signoff-eco
+.PHONY: signoff signoff-base signoff-release
 
 # The abstract and timing models are built before the sign-off run, which
 # compares them with the committed views. The SDC views come after it,
 # because they take the reference pins from the sign-off's parasitics.
 SIGNOFF_SCRIPTS     = check rule-report clock-report scan-shift xcheck equiv handoff-views
 SIGNOFF_AFTER       = handoff handoff-check
-# The floorplan check reads a placed DEF before fill, which the ECO, made on
-# a filled and routed database, does not have; its padding is read by the
-# rule report and its pins and outline by the frozen check.
-SIGNOFF_ECO_SCRIPTS = $(addprefix eco-,$(filter-out check,$(SIGNOFF_SCRIPTS))) eco-frame-unit
-SIGNOFF_ECO_AFTER   = $(addprefix eco-,$(SIGNOFF_AFTER)) eco-sram-slew
+SIGNOFF_REL_SCRIPTS = $(addprefix release-,$(SIGNOFF_SCRIPTS) reset-timing) unit-tests
+SIGNOFF_REL_AFTER   = $(addprefix release-,$(SIGNOFF_AFTER)) release-sram-slew
 
 # SIGNOFF_FLAGS=--record renews the recorded figures of both levels.
 SIGNOFF_FLAGS ?=
 
-# The committed views are those of the ECO, so release 1.1 writes its own
-# into its build folder.
+# The committed views are those of release 1.3, so release 1.1 writes its
+# own into its build folder.
 BASE_HANDOFF = HANDOFF_VIEWS=build/handoff/views
 
 # signoff-run CONFIG OUT LOG BEFORE AFTER: every step runs even after a
@@ -38,15 +35,16 @@ define signoff-run
 	exit $$status
 endef
 
-# Release 1.1 is rebuilt and signed off first, then the ECO on its database.
+# Release 1.1 is rebuilt and signed off first, because release 1.3 is held
+# to its abstract.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
 	exit $$status
 
 signoff-base: gds
 	$(call signoff-run,signoff/demod.toml,build/signoff/demod,build/signoff.log,$(SIGNOFF_SCRIPTS),$(SIGNOFF_AFTER),$(BASE_HANDOFF))
 
-signoff-eco: eco-gds eco-synth
-	$(call signoff-run,signoff/demod_eco.toml,build/signoff/demod_eco,build/signoff_eco.log,$(SIGNOFF_ECO_SCRIPTS),$(SIGNOFF_ECO_AFTER))
+signoff-release: release-gds
+	$(call signoff-run,signoff/demod_rel13.toml,build/signoff/demod_rel13,build/signoff_rel13.log,$(SIGNOFF_REL_SCRIPTS),$(SIGNOFF_REL_AFTER))
