@@ -189,18 +189,23 @@ delays. The three clocks need no balance between them in functional operation.
 3.1 Power-on order
 ------------------
 
-All resets are active low. rst_core_n, rst_adc_n and rst_ring_n are asserted
-asynchronously and released through a two-stage synchronizer of each domain
-that uses them. axi_aresetn clears the AXI master directly and must be
-released synchronously to clk_core. The effect of each reset alone is given in
-the demod Specification, section 6.1.
+All resets are active low. rst_core_n, rst_adc_n and rst_ring_n may be
+asserted and released at any time. Each is sampled by a two-stage
+synchronizer of every domain that it resets, for assertion as for release,
+so the block acts on it only just after a rising edge of the domain's clock,
+and the clocks must run while it is asserted. axi_aresetn must be asserted
+and released just after a rising edge of clk_core, within the AXI input
+budget of section 4.3. It clears the AXI valids at once and the rest of the
+AXI master on the first clk_core edge at which it is low. The edges on which
+each part of the block enters reset and the effect of each reset alone are
+given in the demod Specification, section 6.1.
 
 The power-on order below is the one that the testbench uses.
 
 1. Assert all four resets at power-up, with axi_aresetn asserted together
-   with the SDRAM controller's reset. Only axi_aresetn brings the AXI
-   master to a known state, and the drain that rst_core_n starts needs that
-   state.
+   with the SDRAM controller's reset, and start the three clocks. Only
+   axi_aresetn brings the AXI master to a known state, and the drain that
+   rst_core_n starts needs that state.
 2. Release axi_aresetn just after a rising edge of clk_core. Its recovery and
    removal are timed as an AXI input (section 4.3).
 3. Release rst_core_n and rst_ring_n. The core logic leaves reset on the
@@ -211,15 +216,17 @@ The power-on order below is the one that the testbench uses.
 5. Release rst_adc_n last. Sample 0 is then the sample present at the third
    rising edge of clk_adc after the release.
 
-Later in operation each reset may be asserted alone. A core reset first drains
-the AXI master, which holds the core in reset for up to 520 core cycles after
-the pin falls when the SDRAM answers at the longest latency of section 5.
+Later in operation each reset may be asserted alone, axi_aresetn just after
+a rising edge of clk_core. A core reset first drains the AXI master, which
+holds the core in reset for up to 523 core cycles after the pin falls when
+the SDRAM answers at the longest latency of section 5.
 
 3.2 Minimum lengths
 -------------------
 
-Each reset must be held long enough for the synchronizers on the far side to
-see it and for the handshake legs that it clears to return. The minimum
+Each reset must be held long enough for its own synchronizer to take it, for
+the synchronizers on the far side to see it and for the handshake legs that
+it clears to return. The minimum
 lengths at the pin are listed below, and their derivation is in the demod
 Specification, section 6.2.
 
@@ -228,7 +235,7 @@ Reset         Minimum at the pin
 ============  ================================
 rst_adc_n     3 clk_adc cycles (92 ns)
 rst_ring_n    3 clk_ring cycles (120 ns)
-rst_core_n    13 clk_core cycles (125 ns)
+rst_core_n    14 clk_core cycles (135 ns)
 axi_aresetn   3 clk_core cycles
 ============  ================================
 
@@ -240,7 +247,13 @@ The budgets below are delays outside the block, counted from the mean arrival
 of section 2.3. An input must arrive no later than its maximum after that edge
 and may change at the edge itself (minimum 0 ns). For an output the maximum is
 the time that the chip needs from the block's pin to its capturing register,
-setup included, and the output holds its value at least until the edge. Timing
+setup included, and the output holds its value at least until the edge. This
+also holds when rst_core_n or rst_ring_n is asserted, because the block acts
+on them only just after an edge. out_valid and out_frame fall just after the
+fourth clk_core edge after rst_core_n falls, and ring_out_valid just after the
+second clk_ring edge after rst_ring_n falls (demod Specification, section
+6.1). axi_aresetn clears the AXI valids directly, in the clk_core cycle in
+which it is asserted, while the SDRAM controller is in reset with it. Timing
 assumes a sky130_fd_sc_hd__buf_4 driving each input, clocks included, and 20
 fF on each port. The slacks are the worst of each group in the sign-off of run
 9, setup at ss_100C_1v60 and hold at ff_n40C_1v95, in functional mode.
@@ -263,9 +276,12 @@ rst_adc_n     in   none     9.615     none      +7.565       none
 clk_adc       in   clock
 ============  ===  =======  ========  ========  ===========  ==========
 
-The three domain resets carry no port budget. Each is bounded to 9.615 ns from
-its pin to the registers it reaches, without clock latency, and has no hold
-check, so the chip may drive it from any clock.
+The three domain resets carry no port budget. In functional mode each
+reaches only the first stage of its synchronizers, is bounded to 9.615 ns
+from its pin without clock latency and has no hold check, so the chip may
+drive it from any clock. The reset slacks in the tables of this section and
+of section 4.4 are those of run 9, measured to the clear pins of both
+synchronizer stages, and have not been measured again for this release.
 
 4.2 East edge
 -------------
@@ -295,7 +311,9 @@ axi_aresetn                                          in   clk_core  5.3       0.
 ===================================================  ===  ========  ========  ========  ===========  ==========
 
 The worst input is axi_wready and the worst output is axi_araddr[9]. For
-axi_aresetn the slacks are those of its recovery and removal checks.
+axi_aresetn the slacks are those of its recovery and removal checks. The
+chip asserts and releases axi_aresetn within the input budget of this
+table (section 3.1).
 
 4.4 South edge
 --------------
@@ -631,13 +649,13 @@ below. DR numbers refer to the demod Design Review.
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
 Item                      Figure                      Cause and remedy
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
-Delay at an ADC offset    1 cycle, 2 with a chance    Every bench run holds 1 cycle at an ADC offset and with a dithered reference path (DR-13). Both instants of a delay are counted in whole cycles, so the release position's wander gives a third delay value now and then: over 10 s at 20 ppm each way, 0.024% of bytes in the model at the testbench's clock periods, none with clk_core at exactly 104 MHz, mostly in the first milliseconds after a reset (demod Specification, section 4.2)
+Delay at an ADC offset    1 cycle, 2 with a chance    Every bench run of release 1.2 holds 1 cycle at an ADC offset and with a dithered reference path (DR-13). Both instants of a delay are counted in whole cycles, so the release position's wander gives a third delay value now and then. Over 10 s at 20 ppm each way the model gives it to 0.024% of bytes at the testbench's clock periods and to none with clk_core at exactly 104 MHz, mostly in the first milliseconds after a reset. These figures are from release 1.2 and have not been measured again with the release tick of this release (demod Specification, section 4.2)
 clk_core insertion delay  6.34 ns at ss               Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
 Frame phase after breaks  32,640 symbols              out_frame follows the index across a break of the decoded blocks (ALIGN_SYMBOLS, restart, CONTROL.run stop, a change of D) only while the index moves by less than 32,640 symbols; after a longer break, and after any FRAME_BYTES change, firmware repeats the last alignment step (demod Specification, section 2.10). B must still divide 2^24
 Index moves off 64        D + 161 symbols             After an ALIGN_SYMBOLS move that is not a multiple of 64 symbols, up to 30 combiner entries held at the write are added into the symbols n0 to n0 + 30 at the new index, so bytes up to D + 161 symbols after the write may be wrong (two bytes on every channel in a probe with a move of +2,792 symbols). Firmware waits D + 161 symbols after each step of the alignment search (demod Specification, sections 2.6 and 5). No bench run checks this bound
 Restart of the store      design rule                 After a restart the deinterleaver erases every word stored before it, so at a span of several seconds nothing is decoded for the first span, and no simulation reaches the end of the longest span
 Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6). A reference finger that moves the timebase back and forth keeps the delay within one cycle (dr1_back_forth, section 4.3 there)
-Absolute delay            1/8 sample of tolerance     The bench holds each channel's delay to the formula of the demod Specification, section 4.1, with the release position within 1/8 sample (0.40 cycle). The 20 ppm runs need a release position about 0.02 sample later than the model's, which is unexplained
+Absolute delay            1/8 sample of tolerance     The bench holds each channel's delay to the formula of the demod Specification, section 4.1, with the release position within 1/8 sample (0.40 cycle). The 20 ppm runs of release 1.2 need a release position about 0.02 sample later than the model's, which is unexplained and has not been measured again for this release
 SRAM timing               estimates                   Typical-only views under a 10% derate (section 10)
 PN sequences              project's values            The System E polynomials, seeds and period are not available to the project, and firmware enters them (demod Ports, Ring Packets and Registers, section 3.2)
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================

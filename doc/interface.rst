@@ -16,10 +16,14 @@ Timing inside the block is given in the demod Specification.
 1.1 Clocks and resets
 ---------------------
 
-The three clocks are mutually asynchronous. Every reset is active low,
-asserted asynchronously and released through a two-stage synchronizer of its
-own domain. While scan_mode is 1 the raw reset pin replaces the synchronizer
-output. The clock and reset ports are listed below.
+The three clocks are mutually asynchronous. Every reset is active low.
+rst_core_n, rst_adc_n and rst_ring_n may be asserted and released at any
+time. The block samples each of them through a two-stage synchronizer of
+each domain that it resets, for assertion as for release. A domain therefore
+enters and leaves reset just after a rising edge of its own clock, at the
+edges that the demod Specification gives in section 6.1, and its clock must
+run while the reset is asserted. While scan_mode is 1 the raw reset pin
+replaces the synchronizer output. The clock and reset ports are listed below.
 
 ============  ===  =====  ======================================================
 Port          Dir  Width  Function
@@ -33,9 +37,11 @@ rst_ring_n    in   1      Ring node reset
 axi_aresetn   in   1      ARESETn of the SDRAM interface, clears the AXI master state
 ============  ===  =====  ======================================================
 
-axi_aresetn is asserted together with the SDRAM controller's own reset and is
-released synchronously to clk_core. It clears the outstanding-transaction
-counts, the burst state and every AXI valid flop directly, without a drain.
+axi_aresetn is asserted together with the SDRAM controller's own reset, and
+it is asserted and released synchronously to clk_core, within the input
+budget of the AXI ports (section 1.4). It clears AWVALID, WVALID and ARVALID at
+once, and the outstanding-transaction counts and the burst state on the
+first clk_core edge at which it is low, without a drain.
 It must be asserted at power-up, because the drain that rst_core_n starts
 needs a known AXI state to begin from.
 
@@ -243,8 +249,11 @@ Bit    Name         Set when
 ----------------------------
 
 A packet whose command is 11, or whose node field differs from NODE_ADDRESS, is
-forwarded. Every word of it leaves on ring_out one cycle after it arrives, and
-the gaps between forwarded packets are kept. A packet with command 01 or 10
+forwarded. While the node's four-word insertion buffer is empty and no
+response is leaving, every word of a forwarded packet leaves on ring_out one
+cycle after it arrives. Two packets always leave at least one idle cycle
+apart, so a header that arrives while the last word of another packet leaves
+is held in the insertion buffer for one cycle. A packet with command 01 or 10
 and this node's address is consumed and never reaches ring_out.
 
 The ring master must keep at most one request outstanding and wait for its
@@ -253,7 +262,7 @@ response header of a register access leaves about 9 clk_ring cycles after the
 last word of the request, and never later than 24 cycles while the core runs.
 A response leaves as one run, starting in a cycle when ring_out_valid is low
 and no word is waiting to be forwarded. Words to forward that arrive while a
-response is being sent are held in a four-word insertion buffer and follow
+response is being sent are held in the insertion buffer and follow
 the response after one idle cycle.
 
 The malformed and refused cases are consumed without forwarding, as listed
@@ -320,14 +329,18 @@ Each PN sequence comes from a 15-stage shift register whose bit 0 gives the
 chip's PN bit. At every chip the register shifts toward bit 0 and bit 14
 takes the parity of the register ANDed with PN_POLY, so bit i of PN_POLY taps
 bit i of the register. The reset values 0x0003 and 0x0011 give the maximal
-sequences of x^15 + x + 1 and x^15 + x^4 + 1 in this form. A PN period value of
-0, or one that is not a multiple of 64, is stored, but the timebase uses the
-value rounded down to a multiple of 64, and 2048 for 0.
+sequences of x^15 + x + 1 and x^15 + x^4 + 1 in this form. A PN period value
+that is not a multiple of 64 is stored and reads back as written, but the
+timebase uses it rounded down to a multiple of 64 and uses 2048 for 0, and
+values from 1 to 63 round down to 0 and so give 2048.
 
 The timebase nudges its chip step by 2^(16 - timing_gain_shift) units of
 2^-16 sample at each move of the reference finger, up to 4,096 units (1/16
 sample per chip) either way. The reset value 15 gives the smallest nudge, two
-units or about 15 ppm.
+units or about 15 ppm. A write that changes ref_finger, like a restart of the
+reference finger, makes the release position follow the new reference path
+from its next estimate, so the delay of the bytes moves once by the
+difference between the two paths (demod Specification, section 2.3).
 
 Each finger holds its last strobe-to-last-accumulation count. A write to
 CHIP_CYCLES_MAX restarts the maximum from the fingers' latest counts, so in

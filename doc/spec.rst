@@ -125,29 +125,47 @@ until the first estimate arrives.
 The estimate comes from the reference finger's code loop once per period of
 2^L counted symbols, where L is code_loop_symbols_log2 (section 2.5.6). The
 measured position is the integer part of chip_position at the last chip 0
-less 5/4 of the discriminator d (section 2.5.6). For the n-th estimate, with
-e the measured position less the position taken at that chip 0 and
-k = floor(log2 n), the first estimate loads the position, and each later one
-adds e / 2^(k-1) to the position and e / 2^(2k-1+L) to both the rate and the
-position. n stops at 1,023. This is a growing-memory fit of a straight line to every estimate
-since reset, which averages their noise and follows a constant rate offset
-without lag. From the 16th estimate on (k at least 4), e is clamped to
--1/4 to 1/4 sample less one unit before it is used, so the few estimates
-taken while d saturates (section 4.2) move the fit by little.
+less 5/4 of the discriminator d (section 2.5.6), and e is the measured
+position less the release position taken at that chip 0. The fit keeps two
+estimate counts, n for the position and m for the rate, and both stop at
+1,023. An estimate with n = 1 loads the position and leaves the rate. Every
+later one adds e / 2^(k-1) to the position, with k = floor(log2 n), and
+e / 2^(2j-1+L) to both the rate and the position, with j = floor(log2 m).
+From k = 4 on (the 16th estimate of the position), e is clamped to -1/4 to
+1/4 sample less one unit before it is used, so the few estimates taken while
+d saturates (section 4.2) move the fit by little.
+
+m counts every estimate since reset. n restarts at a change of
+TIMING.ref_finger and at a restart of the reference finger (section 2.5.7),
+so the next estimate loads the position, and until then the position runs
+on by its rate. The rate is set by the ADC clock against the transmitter's
+chip clock, which is the same for every path, so it keeps its value and its
+count. The release tick therefore moves once, at the first estimate of the
+new reference, by the difference between the on-time points of the two
+paths. This is a growing-memory fit of a straight line to the estimates of
+the present reference path, which averages their noise and follows a
+constant rate offset without lag.
 
 The release instant of a symbol is its release position at chip 0 plus 8
 samples, which is later than every sample that the strobe of chip 0 waits
-for. Its whole sample W and its fraction f, to 2^-10 sample, are taken when
-chip 0 is declared. The timebase times the clk_adc edges in core cycles to
-2^-12 cycle. It counts the core cycles of every 4,096 samples, predicts the
-arrival of each sample from the previous one by that period, and clamps the
-prediction into the cycle in which the sample arrives. After sample W arrives,
-the release tick is issued in the first core cycle at or after its predicted
-arrival plus f sample periods, 2 to 7 cycles after the arrival. The instant is
-therefore rounded to a core cycle once, and a move, a path that dithers across
-a sample boundary or the 3 cycles of strobe jitter at a move do not change it.
+for. The position is taken to 2^-10 sample when chip 0 is declared. The
+timebase times the clk_adc edges in core cycles to 2^-20 cycle. It predicts
+the arrival of each sample from the previous one by the sample period and
+clamps the prediction into the cycle in which the sample arrives. The period
+starts at the nominal 104 / 32.768 cycles, is counted over the second 4,096
+samples after reset, and is then corrected at every wrap of the sample count
+by the mean clamp of the last 4,096 arrivals. When chip 0 is declared, the
+timebase takes the predicted arrival of the last sample received and adds
+the distance from that sample to the release instant in sample periods. The
+release tick is registered 3 cycles after the first core edge at or after
+that predicted instant (section 4.1). The instant is one linear function of
+the release position and is rounded to a core cycle once, so a move, a path
+that dithers across a sample boundary or the 3 cycles of strobe jitter at a
+move do not change it.
 
-The timebase counts chip_index modulo PN_PERIOD and the raw symbol count. The
+The timebase counts chip_index modulo the PN period in use, which is
+PN_PERIOD rounded down to a multiple of 64 and 2048 for a result of 0 (demod
+Ports, Ring Packets and Registers, section 3.2), and the raw symbol count. The
 aligned symbol index is the raw count plus the offset that ALIGN_SYMBOLS
 writes have added, modulo 2^24. A write takes effect at the next symbol
 strobe, so every unit downstream sees one jump of the index. The combiner,
@@ -413,6 +431,18 @@ beat whose response is not OKAY sets STATUS.axi_error, and a read burst with
 such a beat is treated as late, so its words leave as erasures and
 deint_underrun is set as well.
 
+axi_aresetn loses every write burst that has been started but not
+acknowledged when it is asserted, every burst started while it is asserted
+and every read burst in flight. A lost write burst is never read, and the
+words of every lost burst leave as erasures with deint_underrun set. No read
+leaves the request queue while axi_aresetn is asserted or on the first
+clk_core edge after its release. If axi_aresetn is asserted again before the
+reads have passed the bursts lost at the previous assertion, the bursts
+acknowledged between the two assertions also leave as erasures with the flag.
+During a long assertion the waiting read requests can fill the four-entry
+request queue, and a request that meets a full queue is dropped, so its words
+leave as erasures with the flag too.
+
 A word older than the first input after a restart leaves as an erasure,
 without the flag. The store is never trusted across a restart, because after
 a reset or an ALIGN_SYMBOLS write its contents belong to another stream or
@@ -607,20 +637,23 @@ formula's while the release position holds the reference path exactly.
 
 The release position must stay within 1/8 sample of the reference path's
 on-time point. The model keeps it within 0.08 sample in the five cases whose
-delays the testbench measures, and in the 20 ppm cases the RTL's lies up to
-0.02 sample later than the model's (section 10). With P the formula's value
-and e the 1/8 sample in core cycles (0.40 cycles at 104 MHz), every delay
-therefore lies from the whole value at or below P - e to the whole value
-above P + e. The testbench holds every byte of those cases to this range.
+delays the testbench measures, and the delays that release 1.2 gave in the
+20 ppm cases place the RTL's up to 0.02 sample later than the model's
+(section 10). That figure has not been measured again for this release. With
+P the formula's value and e the 1/8 sample in core cycles (0.40 cycles at
+104 MHz), every delay therefore lies from the whole value at or below P - e
+to the whole value above P + e. The testbench holds every byte of those cases to this range.
 
 The cycle constants follow from the path below. It starts at the release
-instant of section 2.3, the capture edge of sample W plus f ADC periods, and
-counts rising clk_core edges from the first one at or after that instant.
-The timebase takes sample W at the third rising edge after its capture edge
-and sets the wait count two edges later, and the wait then ends so that the
-release tick is registered at edge 6 whatever the phase of the capture edge.
-S is the slot of section 2.9, 272 + 110 c for channels 0 and 1 and
-52 + 110 (c - 2) for channels 2 and 3.
+instant of section 2.3, the capture edge of the whole sample below the
+release position plus the fraction in ADC periods, and counts rising
+clk_core edges from the first one at or after that instant. The timebase
+sees each sample from the third rising edge after its capture edge, so its
+predicted instant lies 3 cycles after the release instant. It registers the
+release tick 3 edges after the first edge at or after the predicted instant,
+which is edge 6 whatever the phase of the capture edge. S is the slot of
+section 2.9, 272 + 110 c for channels 0 and 1 and 52 + 110 (c - 2) for
+channels 2 and 3.
 
 ==========================================  =========
 Step                                        Edge
@@ -636,8 +669,19 @@ The transfer therefore follows the release instant by S + 8 to S + 9
 cycles. The release instant is rounded up to a rising edge and the
 reference instant down to the falling edge at or before it, so the delay is
 the whole value below or above S + 8.5 cycles plus the time from the
-reference instant to the release instant. The sample phase of section 2.3
-settles within 0.05 cycle of the capture edges and adds nothing.
+reference instant to the release instant. The predicted arrivals of section
+2.3 follow the capture edges to a small fraction of a cycle, so the tick
+falls one edge off only where the release instant lies that close to a core
+edge. In the timebase's unit testbench every tick whose instant lies more
+than 1/128 cycle from a core edge is registered at edge 6, at the
+testbench's clock periods and with the ADC 20 ppm slow, 20 ppm fast and
+50 ppm fast. The phase error has not been measured at chip level.
+
+At a sample period of a whole number of core cycles, as in rate98, every
+sample arrives at the same phase of clk_core, and the clamps cannot place the
+capture edges within the cycle. The predicted arrivals then rest at the end
+of their arrival cycle, because the nominal period is longer than the true
+one, and the tick can be registered at edge 7.
 
 4.2 Timebase moves and dithering
 --------------------------------
@@ -676,9 +720,12 @@ The remaining error of the release position has three parts. The slope of d
 varies from one period to the next (section 2.5.6), a single estimate
 scatters by about 0.12 sample, and d saturates in a period whose on-time
 sample lies more than one sample from the peak. The fit averages the first
-two over the estimates since reset. A saturated estimate is short by up to
+two over the estimates of the present reference path. After a change of
+reference the position rests on one estimate until the next ones are
+averaged, so the release error of the first code-loop periods after the
+change is that of a single estimate. A saturated estimate is short by up to
 0.7 sample, and the clamp of section 2.3 bounds each to a quarter sample from
-the 16th estimate on. Over the bytes of a case the model's release position
+the 16th estimate of the position on. Over the bytes of a case the model's release position
 wanders against the reference instants by the amounts in the table below
 (model/delay_study.py case and trace, commit 8d09bd1). The last column
 counts the code-loop periods of the whole case whose mean on-time sample lies
@@ -716,15 +763,18 @@ of a channel falls at the same phase, and a third value needs a wander of a
 whole cycle. The testbench's clock periods (30.517 ns and 9.615 ns) move the
 phase by 0.068 cycle per byte, as an offset of 21 ppm does.
 
-The rates below were taken with the testbench's clock periods over 16 phases
-of clk_adc against clk_core. The short-case rate is the full model's, over the
-8 checked bytes per channel of 40 seeds of each offset case. The long-run
-rates come from a 10 s run of the model's timebase and release fit at each
-offset, with the reference finger's code-loop sums drawn from 11,400 periods
-of full-model runs, from 32 ms on (1,023 estimates), averaged over 16
-positions of the rounding boundary (model/delay_study.py rate --seconds 10
---validate-seeds 40, commit 8d09bd1). The reduced run gives 0.0196 and
-0.0013 where the full model gives the short-case rates of the table.
+The rates below were computed for release 1.2 from the model, which rounds
+the release instant of section 2.3 exactly, and they have not been measured
+again with the release tick of this release. They were taken with the
+testbench's clock periods over 16 phases of clk_adc against clk_core. The
+short-case rate is the full model's, over the 8 checked bytes per channel of
+40 seeds of each offset case. The long-run rates come from a 10 s run of the
+model's timebase and release fit at each offset, with the reference finger's
+code-loop sums drawn from 11,400 periods of full-model runs, from 32 ms on
+(1,023 estimates), averaged over 16 positions of the rounding boundary
+(model/delay_study.py rate --seconds 10 --validate-seeds 40, commit 8d09bd1).
+The reduced run gives 0.0196 and 0.0013 where the full model gives the short-
+case rates of the table.
 
 =========================================  ===========  ===========
 Share with a spread of 2 cycles            ADC -20 ppm  ADC +20 ppm
@@ -736,9 +786,9 @@ Share with a spread of 2 cycles            ADC -20 ppm  ADC +20 ppm
 Bytes on a third value over 10 s           0.00024      0.00024
 =========================================  ===========  ===========
 
-Once the fit holds 1,023 estimates the release error stays within
-0.03 sample of its mean (-0.062 sample at -20 ppm, -0.049 sample at
-+20 ppm, 0.1 to 99.9 % of symbols), so a spread of 2 comes from the first
+Once the fit holds 1,023 estimates of one reference path the release error
+stays within 0.03 sample of its mean (-0.062 sample at -20 ppm, -0.049 sample
+at +20 ppm, 0.1 to 99.9 % of symbols), so a spread of 2 comes from the first
 milliseconds after a reset, mostly after the first move of a slow ADC, or
 over long stretches at a rounding boundary that falls inside that range. At
 the worst boundary position 2.7 % of 128-byte windows and 0.24 % of all bytes
@@ -770,7 +820,9 @@ RTL before the release tick (commit 651bdc8), with it (commit d6c5999), with
 the unscaled discriminator (commit 0751dfe) and with the gain of 5/4 and the
 clamp of section 2.3 (commit 7b2d42d). The model's figure is the spread of
 its release position against the reference instants in core cycles, before
-the rounding, with the gain and the clamp.
+the rounding, with the gain and the clamp. The RTL figures of this section
+were all measured with the release tick of release 1.2 or an earlier one and
+have not been measured again with the release tick of this release.
 
 =============  ====================  =======  =======  =======  =======  =====
 Case           ADC                   651bdc8  d6c5999  0751dfe  7b2d42d  Model
@@ -900,18 +952,56 @@ this search would find.
 6.1 Behaviour of each reset alone
 ---------------------------------
 
-Each reset is asserted at once and released through its own domain's
-two-stage synchronizer, and each domain tells the others through a
-synchronized in-reset flag. No port accepts a transfer while the logic behind
-it is in reset. The crossings are the sample FIFO (clk_adc to clk_core), the
-ring handshake and its in-reset flags (clk_ring and clk_core), the AXI4
-interface to the SDRAM controller and the byte interface to the transport
-stage. The effect of rst_adc_n alone is listed below.
+rst_core_n, rst_adc_n and rst_ring_n may be asserted and released at any
+time. Each is sampled by a two-stage synchronizer of every domain that it
+resets, for assertion as for release, so every flop enters and leaves reset
+just after a rising edge of its own clock, and the clocks must run while a
+reset is asserted. The flops whose outputs reach a part that the reset does
+not clear take the reset one edge later through their data inputs, so those
+outputs change only through timed paths from a clock edge. They are the
+deinterleaver's requests to the AXI master, sample_valid and the east port
+flops out_valid and out_frame. axi_aresetn must be asserted and released
+synchronously to clk_core, within the input budget of the AXI ports. The AXI
+master, the drain request and the deinterleaver's queues of AXI transfers
+take it through their data inputs on the first clk_core edge at which it is
+low. Only the AWVALID, WVALID and ARVALID port flops are cleared at once, so
+that no valid is high while axi_aresetn is low.
+Each domain tells the others through a synchronized in-reset flag. No port
+accepts a transfer while the logic behind it is in reset. The crossings are
+the sample FIFO (clk_adc to clk_core), the ring handshake and its in-reset
+flags (clk_ring and clk_core), the AXI4 interface to the SDRAM controller and
+the byte interface to the transport stage.
+
+The edges on which each part of the block enters reset are listed below,
+counted in rising edges of the named clock after the pin falls or after the
+event named. A synchronizer whose first stage resolves late adds one edge.
+
+===========  =======================================  ============================================
+Reset        Part                                     Enters reset just after
+===========  =======================================  ============================================
+rst_core_n   Held core reset                          2nd clk_core edge
+rst_core_n   Every unit                               3rd clk_core edge
+rst_core_n   out_valid, out_frame, requests to AXI    4th clk_core edge
+rst_core_n   Drain request to the AXI master          4th clk_core edge
+rst_core_n   FIFO read side                           4th clk_core edge
+rst_core_n   sample_valid                             5th clk_core edge
+rst_core_n   FIFO write side                          2nd clk_adc edge after the held core reset
+rst_core_n   Core-in-reset flag of the ring node      2nd clk_ring edge after the held core reset
+rst_adc_n    FIFO write side                          2nd clk_adc edge
+rst_adc_n    FIFO read side                           2nd clk_core edge after the write side
+rst_adc_n    sample_valid                             3rd clk_core edge after the write side
+rst_ring_n   Ring node, ring_out_valid                2nd clk_ring edge
+rst_ring_n   Ring-in-reset flag of the register file  2nd clk_core edge after the ring node
+axi_aresetn  AWVALID, WVALID, ARVALID                  At once, in the cycle of the assertion
+axi_aresetn  AXI master, drain request, AXI queues    1st clk_core edge at which it is low
+===========  =======================================  ============================================
+
+The effect of rst_adc_n alone is listed below.
 
 ======================  =================================================================
 Crossing (far side)     What the far side sees and does
 ======================  =================================================================
-FIFO read side (core)   Sees adc-in-reset within 2 core cycles, clears its pointers and emits no samples
+FIFO read side (core)   Enters reset on the second clk_core edge after the write side, clears its pointers, drops sample_valid just after the next edge and emits no samples
 Timebase (core)         Gets no samples, so no strobes, and counts on from where it stopped after release
 Fingers (core)          Keep their delays, but every path has moved by the number of lost samples, so firmware must search again
 Downstream (core)       Pause with the strobes and go on with the symbol index unbroken, on data that is not valid until the fingers are set again
@@ -923,10 +1013,11 @@ The effect of rst_ring_n alone is listed below.
 ======================  =================================================================
 Crossing (far side)     What the far side sees and does
 ======================  =================================================================
-Register file (core)    Sees ring-in-reset within 2 core cycles and acts on no new request
+Register file (core)    Sees ring-in-reset on the second clk_core edge after the node enters reset and acts on no new request
 Access in flight        Completes with the held values if the core had seen the request, else is dropped
 Acknowledge leg         Falls once the core sees the request low, and the node waits for it before a new request
-Ring ports              ring_out_valid stays 0 and packets in the node are lost until release
+Ring ports              ring_out_valid falls just after the second clk_ring edge after the pin and stays 0, and packets in the node are lost until release
+Run at release          The rest of a run that was passing when the node leaves reset is dropped up to its next idle cycle, neither forwarded, performed nor answered, and a header in the first cycle after release is handled normally
 Data path, AXI          Unaffected
 ======================  =================================================================
 
@@ -935,10 +1026,10 @@ The effect of rst_core_n alone is listed below.
 ======================  =================================================================
 Crossing (far side)     What the far side sees and does
 ======================  =================================================================
-AXI (SDRAM)             The master issues no new address, completes accepted write bursts with WSTRB = 0 and takes every R and B beat, then resets
-Ring node (ring)        Sees core-in-reset within 2 ring cycles and answers every access with core_reset set
-FIFO write side (adc)   Sees core-in-reset within 2 ADC cycles, clears its pointers and drops samples
-Output (transport)      out_valid falls at once and stays 0 until the core restarts
+AXI (SDRAM)             From the drain request on, the master issues no new address, completes accepted write bursts with WSTRB = 0 and takes every R and B beat, then the core may leave reset
+Ring node (ring)        Sees core-in-reset on the second clk_ring edge after the held core reset and answers every access with core_reset set
+FIFO write side (adc)   Enters reset on the second clk_adc edge after the held core reset, clears its pointers and drops samples
+Output (transport)      out_valid and out_frame fall just after the fourth clk_core edge after the pin, one edge after the units enter reset, and out_valid stays 0 until the core restarts
 ======================  =================================================================
 
 The effect of axi_aresetn alone is listed below.
@@ -946,8 +1037,8 @@ The effect of axi_aresetn alone is listed below.
 ======================  =================================================================
 Crossing (far side)     What the far side sees and does
 ======================  =================================================================
-AXI (SDRAM)             Every valid falls at once, and outstanding counts and burst state clear
-Deinterleaver (core)    Bursts in flight are lost, their words leave as erasures with deint_underrun set, and a drain in progress ends
+AXI (SDRAM)             AWVALID, WVALID and ARVALID fall in the clk_core cycle in which axi_aresetn is asserted, and the ready outputs, outstanding counts and burst state clear on the first clk_core edge at which it is low
+Deinterleaver (core)    Write and read bursts in flight are lost, and their words leave as erasures with deint_underrun set (section 2.7). A drain in progress ends
 Other domains           Unaffected
 ======================  =================================================================
 
@@ -958,22 +1049,30 @@ alone starts the drain, whose bookkeeping needs that known state.
 6.2 Minimum lengths
 -------------------
 
-Each reset must be held long enough for every synchronizer on the far side to
-see it and for every handshake leg that it clears to return. The minimum
-lengths are listed below.
+Each reset must be held long enough for its own synchronizer to take it, for
+every synchronizer on the far side to see it and for every handshake leg
+that it clears to return. A synchronizer can take the fall of its pin one
+edge later than the rise, so the reset that it passes on can be one cycle of
+its clock shorter than the pin. The minimum lengths are listed below.
 
-============  ================================  ==========================================
+============  ================================  ==============================================
 Reset         Minimum at the pin                Covers
-============  ================================  ==========================================
-rst_adc_n     3 clk_adc cycles (92 ns)          Own synchronizer, core flag (2 core cycles)
+============  ================================  ==============================================
+rst_adc_n     3 clk_adc cycles (92 ns)          Own synchronizer, read-side synchronizer (2 core cycles)
 rst_ring_n    3 clk_ring cycles (120 ns)        Own synchronizer, core flag, acknowledge leg
-rst_core_n    13 clk_core cycles (125 ns)       3 cycles of each far clock for its flag
-axi_aresetn   3 clk_core cycles                 Direct clear, synchronous release
-============  ================================  ==========================================
+rst_core_n    14 clk_core cycles (135 ns)       Own synchronizer (1 core cycle), 3 cycles of each far clock for its flag
+axi_aresetn   3 clk_core cycles                 Taken on a clk_core edge, synchronous assertion and release
+============  ================================  ==============================================
+
+The held core reset must last the 3 clk_ring cycles (120 ns) that the
+core-in-reset flag needs. With the core cycle that the pin synchronizer can
+lose, rst_core_n needs 129.6 ns, which is 14 clk_core cycles. The ADC write
+side is held for at least 2 clk_adc cycles (61 ns), far longer than the
+2 core cycles that the read-side synchronizer needs.
 
 The core logic leaves reset on the fourth rising edge of clk_core after
 rst_core_n rises when no drain is pending. A drain that is still running
-holds the core until one cycle after it ends, at most 520 cycles after the
+holds the core until one cycle after it ends, at most 523 cycles after the
 pin falls at the 512-cycle AXI latency. The ring answers core_reset until it
 has seen the core leave reset, so an access in the first cycle after
 rst_core_n rises gets a core_reset response.
@@ -985,10 +1084,14 @@ The held core reset, which follows rst_core_n through the pin synchronizer
 and the AXI drain, is copied into one flop in each unit: the register file,
 the timebase, the sample buffer, each finger, the combiner, the deinterleaver
 and the Viterbi decoder. Each release net therefore stays within its unit.
-Every copy is set on the same clk_core edge, one cycle after the drain hold
-ends, and all units leave reset together. The FIFO resets and the
-core-in-reset flag take the held reset through their own synchronizers and
-are released later. In scan mode the raw rst_core_n pin replaces every copy.
+The copies have no clear and follow the held reset one clk_core edge later,
+so all units enter reset on the same edge and leave it on the same edge, one
+cycle after the drain hold ends. The FIFO resets and the core-in-reset flag
+take the held reset through their own synchronizers, so they enter and leave
+reset later than the units. In scan mode the raw rst_core_n pin replaces
+every copy that reaches a clear pin. The flops that take the reset through
+their data inputs read the copies without that bypass, because the pin would
+otherwise reach their data inputs with no synchronizer.
 
 
 7. Floorplan and Clocking
@@ -1222,8 +1325,8 @@ The exceptions and the endpoints that each reaches on the release 1.1 layout
 =========================  =====  =========  ====================================  ===========================  ==================================
 Exception                  Mode   Endpoints  Pins                                  Reason                       Still timed by
 =========================  =====  =========  ====================================  ===========================  ==================================
-rst_core_n, rst_adc_n,     func   21         RESET_B of both stages of the core,   asserted asynchronously,     9.615 ns from the pin, recovery
-rst_ring_n                                   ring and FIFO write pin               released by a synchronizer   and removal of every reset pin
+rst_core_n, rst_adc_n,     func   21         RESET_B of both stages of the core,   sampled by a synchronizer    9.615 ns from the pin, recovery
+rst_ring_n                                   ring and FIFO write pin               for assertion and release    and removal of every reset pin
                                              synchronizers (6), A1 of the 15                                    behind the synchronizers
                                              scan-mode reset bypass muxes,
                                              which scan_mode deselects
@@ -1252,6 +1355,12 @@ scan_en, clk_ring to       shift  19,885     SCE of clk_core (19,590) and clk_ad
 clk_adc and clk_core                         (295)
 =========================  =====  =========  ====================================  ===========================  ==================================
 
+The pins and counts of the table are those of the release 1.1 layout, in
+which each stage of the reset synchronizers has an asynchronous clear. In
+this release the stages have no clear, so the three domain resets and the
+FIFO reset crossings reach the D pin of the first stage, and the table has
+not been taken again.
+
 The sign-off's figure of 80,778 excepted endpoints counts an endpoint once
 for each exception that reaches it in each mode. The hold cut of every row
 reaches the same endpoints as its bound, so each endpoint is counted at least
@@ -1271,16 +1380,19 @@ The points below are known limits of the design as specified.
 * The release position wanders against the reference instants, by up to
   0.18 sample in the model of dr1_slow, and both instants of a delay are
   counted in whole cycles, so the one-cycle limit holds for a given case
-  only with a chance (section 4.2). Every bench run meets it (run 16),
-  dr1_slow_s2 included, whose model gives 2 cycles at 40 of 256 clock
-  phases. Over 10 s of reception at 20 ppm each way, 0.024% of bytes take a
-  third delay value at the testbench's clock periods, and none at exactly
-  104 MHz (section 4.2).
+  only with a chance (section 4.2). Every bench run of release 1.2 meets it
+  (run 16), dr1_slow_s2 included, whose model gives 2 cycles at 40 of 256
+  clock phases. Over 10 s of reception at 20 ppm each way, the model gives
+  0.024% of bytes a third delay value at the testbench's clock periods, and
+  none at exactly 104 MHz (section 4.2). These figures are those of release
+  1.2 and have not been measured again with the release tick of this
+  release.
 * The delays of dr1_slow and dr1_fast follow from the path of section 4.1
   only if the RTL's release position lies later than the model's, by at
   least 0.02 sample in dr1_slow and 0.003 sample in dr1_fast when the
-  difference is the same for every byte. The testbench does not observe the
-  RTL's release position. The model takes a timebase move at chip 2 and
+  difference is the same for every byte. These figures come from the delays
+  of release 1.2 and have not been measured again for this release. The
+  testbench does not observe the RTL's release position. The model takes a timebase move at chip 2 and
   the RTL at chip 2 or 3 (section 2.3), which changes the discriminator of
   that period and is one possible cause (section 4.3).
 * clk_core reaches its registers 6.34 ns after the pin at ss, over the aim
