@@ -12,9 +12,12 @@ layout, and run 13 is the whole sign-off run of the final layout. Release
 1.2 adds two groups, listed in section 2: FP-1 to FP-8 against the frame
 position change before its RTL was written, FP-9 from a probe of the
 alignment on the patched RTL, and HR-1 to HR-5 from a read of
-the release 1.1 hand-off as a chip team would read it. Each row names the test or
-run that covers the finding, where bench runs are named as in the
-specification's test plan.
+the release 1.1 hand-off as a chip team would read it. Release 1.3 adds
+RR-1 to RR-5, listed in section 3, from a review of its changed plan (resets
+sampled on their clocks, lost AXI bursts, ring node gap, PN period, release
+tick and fit restart) by a reader who had no part in the changes. Each row
+names the test or run that covers the finding, where bench runs are named as
+in the specification's test plan.
 
 1. Plan and release 1.1
 =======================
@@ -221,4 +224,41 @@ are listed below.
 | HR-5                   | The committed LEF and Liberty views were not | Medium   | The ECO configuration lists them, since the  | Sign-off rebuilt check |
 |                        | listed under rebuilt, so nothing compared    |          | committed views now come from the ECO        | of demod_eco           |
 |                        | them with the views just built.              |          | layout.                                      |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+
+3. Release 1.3
+==============
+
+The findings against the release 1.3 changes are listed below.
+
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| Finding                | Failing case                                 | Severity | Fix or reason for none                       | Covered by             |
++========================+==============================================+==========+==============================================+========================+
+| RR-1                   | A PN_PERIOD write of 64 at chip 101 takes    | Medium   | The new period is taken at the next chip 0,  | pn_period unit test,   |
+|                        | effect at once, so chip 0 falls at           |          | and from the first chip after reset          | write at chip 101      |
+|                        | chip_in_symbol 38 for good and the fingers   |          | (specification section 2.3).                 |                        |
+|                        | dump 38 chips off the timebase's symbol.     |          |                                              |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| RR-2                   | A write burst started on the first clk_core  | Medium   | A burst started on that edge is not passed   | Traced through the     |
+|                        | edge after axi_aresetn rises reaches the     |          | to the master and is recorded as lost, and   | RTL; no test starts a  |
+|                        | SDRAM, but the deinterleaver's queue is      |          | section 2.7 lists it with the bursts lost to | burst on that edge     |
+|                        | flushed on that edge, so its response is     |          | the reset.                                   |                        |
+|                        | ignored and its words leave as erasures.     |          |                                              |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| RR-3                   | During rst_adc_n alone the read side's       | Low      | None. Firmware must search again after       | None                   |
+|                        | synchronizers can see the write pointer      |          | rst_adc_n, and section 6.1 states that up to |                        |
+|                        | return to 0 an edge before the read side's   |          | 16 stale samples can be emitted.             |                        |
+|                        | reset, so stale samples are emitted and      |          |                                              |                        |
+|                        | STATUS.fifo_overflow can be set.             |          |                                              |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| RR-4                   | PN_PERIOD values from 2049 to 4095 wrap at   | Low      | The Ports document and section 2.3 state     | None                   |
+|                        | 2048, because the chip index has 11 bits,    |          | that values above 2048 act as 2048.          |                        |
+|                        | where the stated rounding gives 3072 for     |          |                                              |                        |
+|                        | 0xC00.                                       |          |                                              |                        |
++------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+| RR-5                   | The text said that the delay moves at the    | Low      | Sections 2.3 and 4.1 and the Ports document  | timebase_reference     |
+|                        | first estimate of a new reference by the     |          | give the change at the write.                | unit test              |
+|                        | difference between the paths, where the      |          |                                              |                        |
+|                        | release tick moves by about one sample then  |          |                                              |                        |
+|                        | and the delay changes at the write.          |          |                                              |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+

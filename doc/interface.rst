@@ -332,15 +332,17 @@ bit i of the register. The reset values 0x0003 and 0x0011 give the maximal
 sequences of x^15 + x + 1 and x^15 + x^4 + 1 in this form. A PN period value
 that is not a multiple of 64 is stored and reads back as written, but the
 timebase uses it rounded down to a multiple of 64 and uses 2048 for 0, and
-values from 1 to 63 round down to 0 and so give 2048.
+values from 1 to 63 round down to 0 and so give 2048. Values above 2048 act
+as 2048, because the chip index has 11 bits.
 
 The timebase nudges its chip step by 2^(16 - timing_gain_shift) units of
 2^-16 sample at each move of the reference finger, up to 4,096 units (1/16
 sample per chip) either way. The reset value 15 gives the smallest nudge, two
 units or about 15 ppm. A write that changes ref_finger, like a restart of the
 reference finger, makes the release position follow the new reference path
-from its next estimate, so the delay of the bytes moves once by the
-difference between the two paths (demod Specification, section 2.3).
+from its next estimate. The delay of the bytes changes by the difference
+between the two fingers' delays, from the write on (demod Specification,
+sections 2.3 and 4.1).
 
 Each finger holds its last strobe-to-last-accumulation count. A write to
 CHIP_CYCLES_MAX restarts the maximum from the fingers' latest counts, so in

@@ -140,9 +140,12 @@ TIMING.ref_finger and at a restart of the reference finger (section 2.5.7),
 so the next estimate loads the position, and until then the position runs
 on by its rate. The rate is set by the ADC clock against the transmitter's
 chip clock, which is the same for every path, so it keeps its value and its
-count. The release tick therefore moves once, at the first estimate of the
-new reference, by the difference between the on-time points of the two
-paths. This is a growing-memory fit of a straight line to the estimates of
+count. The measured position is taken against chip_position, which no
+finger delay enters, so at the first estimate of the new reference the
+release tick moves only by 5/4 of the difference between the two fingers'
+discriminators, at most about one sample. The delay of section 4.1 changes
+by the difference between the two fingers' delays when ref_finger is
+written, because d_ref changes. This is a growing-memory fit of a straight line to the estimates of
 the present reference path, which averages their noise and follows a
 constant rate offset without lag.
 
@@ -164,8 +167,10 @@ that dithers across a sample boundary or the 3 cycles of strobe jitter at a
 move do not change it.
 
 The timebase counts chip_index modulo the PN period in use, which is
-PN_PERIOD rounded down to a multiple of 64 and 2048 for a result of 0 (demod
-Ports, Ring Packets and Registers, section 3.2), and the raw symbol count. The
+PN_PERIOD rounded down to a multiple of 64, with 2048 for a result of 0 and
+for values above 2048 (demod Ports, Ring Packets and Registers, section
+3.2). A new value is taken at the next chip 0, so chip 0 stays on a symbol
+boundary. The timebase also counts the raw symbols. The
 aligned symbol index is the raw count plus the offset that ALIGN_SYMBOLS
 writes have added, modulo 2^24. A write takes effect at the next symbol
 strobe, so every unit downstream sees one jump of the index. The combiner,
@@ -433,7 +438,8 @@ deint_underrun is set as well.
 
 axi_aresetn loses every write burst that has been started but not
 acknowledged when it is asserted, every burst started while it is asserted
-and every read burst in flight. A lost write burst is never read, and the
+or on the first clk_core edge after its release, and every read burst in
+flight. A lost write burst is never read, and the
 words of every lost burst leave as erasures with deint_underrun set. No read
 leaves the request queue while axi_aresetn is asserted or on the first
 clk_core edge after its release. If axi_aresetn is asserted again before the
@@ -1001,7 +1007,7 @@ The effect of rst_adc_n alone is listed below.
 ======================  =================================================================
 Crossing (far side)     What the far side sees and does
 ======================  =================================================================
-FIFO read side (core)   Enters reset on the second clk_core edge after the write side, clears its pointers, drops sample_valid just after the next edge and emits no samples
+FIFO read side (core)   Enters reset on the second clk_core edge after the write side, clears its pointers and drops sample_valid just after the next edge. Its synchronizers can see the write pointer return to 0 an edge before the reset, so up to 16 stale samples can be emitted and STATUS.fifo_overflow can be set in that window
 Timebase (core)         Gets no samples, so no strobes, and counts on from where it stopped after release
 Fingers (core)          Keep their delays, but every path has moved by the number of lost samples, so firmware must search again
 Downstream (core)       Pause with the strobes and go on with the symbol index unbroken, on data that is not valid until the fingers are set again
