@@ -191,6 +191,59 @@ module pn_period_tb;
              written, period, chips, wraps, symbols, largest, value_errors);
   endtask
 
+  // A write while the index runs takes effect at the next chip 0, so the
+  // index runs on to 2047 under the old period and chip 0 stays on a symbol
+  // boundary.
+  task automatic run_change(input int written, input int write_chip);
+    int period;
+    int expected;
+    int chips;
+    int cycles;
+
+    period       = 2048;
+    expected     = 0;
+    chips        = 2048 + 3 * period_used(written);
+    cycles       = 0;
+    value_errors = 0;
+
+    @(negedge clk);
+    rst_n     = 1'b0;
+    pn_period = 12'd2048;
+    repeat (4) @(negedge clk);
+    rst_n     = 1'b1;
+
+    for (int chip = 0; chip < chips; ) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > 10 * chips + 100) begin
+        report($sformatf("%0d of %0d chips strobed", chip, chips));
+        break;
+      end
+      if (!chip_strobe) begin
+        continue;
+      end
+      if (chip == write_chip) begin
+        pn_period = 12'(written);
+      end
+
+      if (int'(chip_index) != expected) begin
+        report($sformatf("chip %0d after a write at chip %0d has index %0d, expected %0d",
+                         chip, write_chip, chip_index, expected));
+      end
+      if (symbol_strobe != (chip_index[5:0] == 6'd0)) begin
+        report($sformatf("symbol strobe %0b at index %0d after a write at chip %0d", symbol_strobe, chip_index, write_chip));
+      end
+
+      expected = index_after(int'(chip_index), period);
+      if (expected == 0 && chip >= write_chip) begin
+        period = period_used(written);
+      end
+      chip++;
+    end
+
+    $display("PN_PERIOD %4d written at chip %0d: %0d chips, %0d errors", written, write_chip, chips, value_errors);
+  endtask
+
   initial begin
     // +damaged_rule keeps the written value in the reference, which must fail
     damaged_rule = $test$plusargs("damaged_rule");
@@ -199,8 +252,9 @@ module pn_period_tb;
     foreach (VALUES[n]) begin
       run_period(VALUES[n]);
     end
+    run_change(64, 101);
 
-    $display("%0d values checked, %0d errors", $size(VALUES), errors);
+    $display("%0d values and one change checked, %0d errors", $size(VALUES), errors);
     if (errors == 0) begin
       $display("PN PERIOD PASS");
     end else begin
