@@ -92,7 +92,11 @@ endef
 
 $(eval $(call stage,1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call stage,2_macros,macros,$(FLOW_DIR)/1_floorplan.odb))
-$(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_macros.odb))
+# PIN_SOURCE_DEF names the pin DEF of an earlier release whose pins the
+# layout keeps.
+PIN_SOURCE_DEF ?=
+export PIN_SOURCE_DEF
+$(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_macros.odb $(PIN_SOURCE_DEF)))
 $(eval $(call stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call stage,5_pdn,pdn,$(FLOW_DIR)/4_taps.odb))
 $(eval $(call stage,6_scan_swap,scan_swap,$(FLOW_DIR)/5_pdn.odb))

@@ -71,11 +71,33 @@ foreach group {
   }
 }
 
-place_pins \
-  -hor_layers $pin_layer_horizontal \
-  -ver_layers $pin_layer_vertical \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-  -corner_avoidance 20
+# A later release of the block keeps the pins of the abstract that the chip
+# already holds, so it copies every pin from that release's pin DEF.
+if {[info exists env(PIN_SOURCE_DEF)] && $env(PIN_SOURCE_DEF) ne ""} {
+  set file [open $env(PIN_SOURCE_DEF)]
+  set text [read $file]
+  close $file
+  regexp {DISTANCE MICRONS (\d+)} $text -> source_dbu
+  set pins_section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set copied 0
+  foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+ [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $pins_section] {
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {double($x) / $source_dbu}] [expr {double($y) / $source_dbu}]] \
+      -pin_size [list [expr {double($x2 - $x1) / $source_dbu}] [expr {double($y2 - $y1) / $source_dbu}]]
+    incr copied
+  }
+  if {$copied != [llength [$block getBTerms]]} {
+    puts "Error: $copied pins copied from $env(PIN_SOURCE_DEF) for [llength [$block getBTerms]] ports"
+    exit 1
+  }
+} else {
+  place_pins \
+    -hor_layers $pin_layer_horizontal \
+    -ver_layers $pin_layer_vertical \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+    -corner_avoidance 20
+}
 
 write_db  $env(FLOW_DIR)/3_pins.odb
 write_def $env(FLOW_DIR)/3_pins.def

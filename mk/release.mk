@@ -46,7 +46,9 @@ $(PREVIOUS_DIR)/design.json: $(call hash,$(PREVIOUS_PATCHES) $(BASE_SOURCES) scr
 # through these folders: release-gds, release-check, release-rule-report and
 # so on. The SRAM data, select and write-enable inputs carry the repair aim.
 REL_HANDOFF_SIGNOFF ?= build/signoff/demod_rel13
+REL_PINS      = $(FLOW_DIR)/3_pins.def
 REL_OVERRIDES = FLOW_DIR=$(REL_FLOW) NETLIST=$(REL_FLOW)/synth/demod.v RTL_LIST=$(REL_SRC)/rtl/files.f \
+                PIN_SOURCE_DEF=$(REL_PINS) \
                 SRAM_DATA_AIM=1 CHECK_DIR=$(REL_DIR)/checks XCHECK_FILES=$(REL_SRC)/rtl/files.f \
                 EQUIV_DIR=$(REL_DIR)/equiv EQUIV_LIST=$(REL_SRC)/rtl/files.f \
                 HANDOFF_DIR=$(REL_DIR)/handoff HANDOFF_SIGNOFF=$(REL_HANDOFF_SIGNOFF) \
@@ -55,5 +57,6 @@ REL_OVERRIDES = FLOW_DIR=$(REL_FLOW) NETLIST=$(REL_FLOW)/synth/demod.v RTL_LIST=
 REL_TARGETS = synth place gds picture layout-picture utilization check rule-report clock-report scan-shift reset-timing \
               xcheck equiv equiv-damaged sram-slew handoff handoff-views handoff-check handoff-check-faults
 
-$(addprefix release-,$(REL_TARGETS)): release-%: $(REL_DIR)/design.json
+# The pins are those of the release 1.1 layout, whose abstract the chip holds.
+$(addprefix release-,$(REL_TARGETS)): release-%: $(REL_DIR)/design.json $(FLOW_DIR)/3_pins.odb
 	$(MAKE) --no-print-directory $* $(REL_OVERRIDES)
