@@ -80,11 +80,15 @@ if {[info exists env(PIN_SOURCE_DEF)] && $env(PIN_SOURCE_DEF) ne ""} {
   regexp {DISTANCE MICRONS (\d+)} $text -> source_dbu
   set pins_section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
   set copied 0
+  set scale [expr {$dbu / $source_dbu}]
+  set tech  [ord::get_db_tech]
   foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
       {- (\S+) \+ NET \S+ [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $pins_section] {
-    place_pin -pin_name $name -layer $layer \
-      -location [list [expr {double($x) / $source_dbu}] [expr {double($y) / $source_dbu}]] \
-      -pin_size [list [expr {double($x2 - $x1) / $source_dbu}] [expr {double($y2 - $y1) / $source_dbu}]]
+    set pin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $pin [$tech findLayer $layer] \
+      [expr {($x + $x1) * $scale}] [expr {($y + $y1) * $scale}] \
+      [expr {($x + $x2) * $scale}] [expr {($y + $y2) * $scale}]
+    $pin setPlacementStatus PLACED
     incr copied
   }
   if {$copied != [llength [$block getBTerms]]} {
