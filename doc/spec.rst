@@ -1559,8 +1559,8 @@ sign. FRAME_BYTES is 188, B = 2 and U = 1 (D = 38). The two moves are listed
 below with the values of the follow at the first block after each.
 
 ====================  ======  ==========  ======  ==========  ===========  ==========  ============  ==============================
-ALIGN_SYMBOLS write   P       Last block  d       First block P + d / 8    p0          Bytes sent    out_frame after the move
-                              before                                                   ahead
+ALIGN_SYMBOLS write   P       Last block  d       First       P + d / 8    p0          Bytes sent    out_frame after the move
+                              before              block                                ahead
 ====================  ======  ==========  ======  ==========  ===========  ==========  ============  ==============================
 -4,800 at symbol 291  12      6,080       -4,704  1,408       -576         176         9 a channel   Index 1,504, the fourth of 11
                                                                                                      checked bytes a channel
@@ -1570,7 +1570,7 @@ ALIGN_SYMBOLS write   P       Last block  d       First block P + d / 8    p0   
 ====================  ======  ==========  ======  ==========  ===========  ==========  ============  ==============================
 
 The move back needs the modulo to wrap below zero. In the steps of section
-2.10 the remainder of |d / 16| is 106, and P less twice that is -200, so the
+2.10 the remainder of ``|d / 16|`` is 106, and P less twice that is -200, so the
 result is the sum two times FRAME_BYTES higher. The move forward needs the
 modulo to wrap above FRAME_BYTES, both in the sum and in the steps (8 plus
 twice 178 is 364). Before the moves each channel is checked on 8 bytes from
