@@ -233,6 +233,33 @@ foreach inst $touched_insts {
     dict set touched_nets [$net getName] $net
   }
 }
+# Clock trunks that run below met3 for longer than pin access allows
+# (4 um a segment, as the rule report counts it) are routed again with the
+# touched nets, under the trunk layers.
+set pin_access_dbu [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
+set trunk_reroutes 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape    [odb::dbShape]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ni {li1 met1 met2}} {
+      continue
+    }
+    set dx [expr {[$shape xMax] - [$shape xMin]}]
+    set dy [expr {[$shape yMax] - [$shape yMin]}]
+    if {max($dx, $dy) - min($dx, $dy) > $pin_access_dbu} {
+      dict set touched_nets [$net getName] $net
+      incr trunk_reroutes
+      break
+    }
+  }
+}
+puts "Clock trunks routed again below met3: $trunk_reroutes"
+
 dict for {name net} $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
