@@ -51,7 +51,7 @@ REL_OVERRIDES = FLOW_DIR=$(REL_FLOW) NETLIST=$(REL_FLOW)/synth/demod.v RTL_LIST=
                 PIN_SOURCE_DEF=$(REL_PINS) \
                 SRAM_DATA_AIM=1 CHECK_DIR=$(REL_DIR)/checks XCHECK_FILES=$(REL_SRC)/rtl/files.f \
                 EQUIV_DIR=$(REL_DIR)/equiv EQUIV_LIST=$(REL_SRC)/rtl/files.f \
-                HANDOFF_DIR=$(REL_DIR)/handoff HANDOFF_SIGNOFF=$(REL_HANDOFF_SIGNOFF) \
+                HANDOFF_LAYOUT=$(REL_FLOW) HANDOFF_DIR=$(REL_DIR)/handoff HANDOFF_SIGNOFF=$(REL_HANDOFF_SIGNOFF) \
                 SRAM_SLEW_PARASITICS=$(REL_HANDOFF_SIGNOFF)/parasitics
 
 REL_TARGETS = synth place gds picture layout-picture utilization check rule-report clock-report scan-shift reset-timing \
