@@ -31,3 +31,19 @@ demod_eco,setup_slack_ns,0.069951
 demod_eco,synth_cells,96038
 demod_eco,timed_endpoints,106477
 demod_eco,wire_length_um,5.85895e+06
+demod_rel13,bench_carrier_loop_cycles,4
+demod_rel13,bench_chip_cycles,6
+demod_rel13,bench_delay_spread_cycles,1
+demod_rel13,cell_area_um2,1.27437e+06
+demod_rel13,core_area_um2,6.49568e+06
+demod_rel13,die_area_um2,6.64291e+06
+demod_rel13,excepted_endpoints,82240
+demod_rel13,exceptions,26
+demod_rel13,hold_slack_ns,0.085599
+demod_rel13,max_delays_ns,49.615
+demod_rel13,period_ns,9.615
+demod_rel13,power_mw,174.624
+demod_rel13,setup_slack_ns,0.122474
+demod_rel13,synth_cells,99902
+demod_rel13,timed_endpoints,107496
+demod_rel13,wire_length_um,5.69398e+06
