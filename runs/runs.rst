@@ -37,6 +37,7 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 17   Release 1.2 ECO rework      sign-off   5        \-2.12    \-48.9    +0.09      \-        0    1.28 mm2
 18   Release 1.2 ECO closure     sign-off   5        \-0.40    \-1.59    +0.09      \-        0    1.29 mm2
 19   Release 1.2 ECO sign-off    sign-off   5        +0.07    0         +0.04      \-        0    1.29 mm2
+20   Release 1.3                 sign-off   5        +0.12    0         +0.09       \-        0    1.27 mm2
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
@@ -53,7 +54,9 @@ reworked ECO layout. Run 18 did the same for the third ECO layout, whose
 WNS and TNS count setup and recovery together (-0.066 ns setup on one
 endpoint, -0.40 ns recovery on four). Run 19 did the same for the fourth
 ECO layout, the first to say SIGNOFF PASS, whose WNS is a recovery check
-(+0.070 ns; the worst clk_core path has +0.118 ns). The DRC column of runs 4 and 9 is the kit's deck on
+(+0.070 ns; the worst clk_core path has +0.118 ns). Run 20 rebuilt release 1.1 from a clean checkout
+and signed it off again, then laid out and signed off release 1.3 from
+synthesis with the release 1.1 pins; its row is the release 1.3 layout. The DRC column of runs 4 and 9 is the kit's deck on
 the GDS, the others the router's check. Cell area counts standard cells
 without taps and fill, and the eleven SRAMs add 2.661 mm2.
 
@@ -120,3 +123,8 @@ A record of its own is kept for each run that decided something:
   sized in the last, the six trials, the cause of the wrong bytes after an
   index move off 64 symbols, and the clean-checkout sign-off that says
   SIGNOFF PASS at both levels.
+* Release 1.3 (run 20): the nine mends in one new layout of the patched
+  RTL with the release 1.1 pins, the ten layouts that led to it, the reset
+  timing check and the flops that take their reset on a clock edge, the
+  review findings, the trunk net routed again, and the clean-checkout
+  sign-off of both levels.
