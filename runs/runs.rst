@@ -36,8 +36,8 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 16   Release 1.2 ECO             sign-off   5        \-3.33    \-45.0    \-0.03     \-        0    1.28 mm2
 17   Release 1.2 ECO rework      sign-off   5        \-2.12    \-48.9    +0.09      \-        0    1.28 mm2
 18   Release 1.2 ECO closure     sign-off   5        \-0.40    \-1.59    +0.09      \-        0    1.29 mm2
-19   Release 1.2 ECO sign-off    sign-off   5        +0.07    0         +0.04      \-        0    1.29 mm2
-20   Release 1.3                 sign-off   5        +0.12    0         +0.09       \-        0    1.27 mm2
+19   Release 1.2 ECO sign-off    sign-off   5        +0.07     0         +0.04      \-        0    1.29 mm2
+20   Release 1.3                 sign-off   5        +0.12     0         +0.09      \-        0    1.27 mm2
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
