@@ -7,22 +7,23 @@ demod Hand-off Views
 ===========================
 
 The demod block is handed to chip integration as one hardened macro of
-3870.44 x 1716.32 um in sky130hd. The views of release 1.2 are built by
-``make eco-handoff`` from the routed database of the ECO layout, and ``make
-eco-handoff-check`` compares them with that layout. The ECO keeps the
-ports, pin shapes, pin order and outline of release 1.1, so the abstract
-equals that of release 1.1, and the timing models and SDC views are those
-of the ECO layout. ``make handoff`` builds the same views of release 1.1
-into its build folder. The small text views are kept in
-``handoff/``, and the large files are rebuilt into ``build/handoff/``, where
+3870.44 x 1716.32 um in sky130hd. The views of release 1.3 are built by
+``make release-handoff`` from the routed database of the release 1.3
+layout, and ``make release-handoff-check`` compares them with that layout.
+Release 1.3 keeps the ports, pin shapes, pin order and outline of release
+1.1, so the abstract equals that of release 1.1, and the timing models and
+SDC views are those of the release 1.3 layout. ``make handoff`` builds the
+same views of release 1.1 into its build folder. The small text views are
+kept in ``handoff/``, and the large files are rebuilt into
+``build/rel13/handoff/``, where
 the manifest names each of them with its size and SHA-256.
 
 1. Views
 ========
 
-The hand-off set is listed below. The views are built from the ECO layout
-of release 1.2 (run 19). The sizes below are those of the run 9 build, and
-the manifest gives those of run 19. The
+The hand-off set is listed below. The views are built from the release 1.3
+layout (run 20). The sizes below are those of the run 9 build, and the
+manifest gives those of run 20. The
 merged GDS carries no timestamps, so a rebuild of the layout gives the same
 file and the manifest's checksum.
 
