@@ -24,8 +24,11 @@ final DEF, and their figures of timing, clocks and rules equal those of run
 11. The port timing tables of section 4 are those of earlier runs, as named
 there. Release 1.1 is signed off by run 13 (and again by run 15), and the
 open items are listed in section 13. Release 1.2 is an ECO of that layout
-(section 1.1), signed off by run 19 at both levels. The physical figures
-are listed below.
+(section 1.1), signed off by run 19 at both levels. Release 1.3 is a new
+layout of the patched RTL with the pins and outline of release 1.1 (section
+1.2). Run 20 passed every project script and 29 of its 30 sign-off checks,
+and one gate-level run gave no verdict within the sign-off's time limit, so
+release 1.3 is not signed off. The physical figures are listed below.
 
 ====================================  ==============================================
 Item                                  Value
@@ -77,6 +80,34 @@ listed below.
   (section 12).
 
 
+
+1.2 Release 1.3
+---------------
+
+Release 1.3 is laid out anew from its patched RTL with the pins, pin order
+and outline of release 1.1, held by the sign-off's frozen check, so the LEF
+abstract, the pin list of section 4 and the keep-outs of section 9 are
+unchanged. The timing models and SDC views are rebuilt from the release 1.3
+layout and replace those of release 1.2. What changes for the chip is
+listed below.
+
+* rst_core_n, rst_adc_n and rst_ring_n are sampled on their own clocks for
+  assertion as well as release, so each domain enters reset a few edges
+  after the pin (demod Specification, section 6.1), its clock must run while
+  the reset is asserted, and rst_core_n must be held for 14 clk_core cycles.
+* axi_aresetn must be asserted and released synchronously to clk_core
+  within the AXI input budget. AWVALID, WVALID and ARVALID fall at once,
+  and the rest of the AXI master clears on the first edge at which it is
+  low. Bursts in flight at an AXI reset leave as erasures with
+  deint_underrun set.
+* out_valid and out_frame, like every other output, change only just after
+  a clock edge, also when a reset asserts.
+* Two ring packets always leave at least one idle cycle apart, and a run
+  passing when the node leaves reset is dropped.
+* PN_PERIOD is used rounded down to whole symbols, from the next chip 0.
+* The release tick follows the release position alone, and a change of
+  TIMING.ref_finger moves the delay at the write.
+
 2. Clocks
 =========
 
@@ -123,7 +154,10 @@ clk_ring    tt_025C_1v80  1.567  1.574  1.586  0.019  0.145
 clk_ring    ff_n40C_1v95  1.040  1.048  1.061  0.021  0.106
 ==========  ============  =====  =====  =====  =====  ==========
 
-On the ECO layout of release 1.2 (run 19) clk_adc and clk_ring are
+On the release 1.3 layout (run 20) clk_core reaches its sinks at ss from
+5.258 to 6.279 ns (mean 6.162 ns, skew 1.020 ns, tree slew 0.215 ns), clk_adc
+at 2.560 to 2.650 ns and clk_ring at 2.112 to 2.156 ns. On the ECO layout of
+release 1.2 (run 19) clk_adc and clk_ring are
 unchanged, and clk_core reaches its sinks at ss from 5.496 to 6.963 ns
 (mean 6.387 ns, skew 1.468 ns, tree slew 0.245 ns), at tt from 3.002 to
 3.815 ns and at ff from 1.996 to 2.535 ns. The output stage's new
@@ -621,10 +655,10 @@ Scan table                     Each chain with its clock, ports, length and flop
 Manifest                       Size, SHA-256, commit and run of every view
 =============================  =================================================================
 
-The views of release 1.2 are built by ``make eco-handoff`` from the ECO
-layout (run 19), whose netlist was proved equal to the patched RTL with
-scan_en held at 0. The SDC views name the reference register of each clock
-as the sign-off of run 19 found it at each corner, so a chip-level run reads them without the
+The views of release 1.3 are built by ``make release-handoff`` from the
+release 1.3 layout (run 20), whose netlist was proved equal to the patched
+RTL with scan_en held at 0. The SDC views name the reference register of
+each clock as the sign-off of run 20 found it at each corner, so a chip-level run reads them without the
 sign-off environment, each view at its own corner. The SDC that the flow
 writes with the final netlist is no hand-off view, because it leaves scan_en
 free, as layout does, and its reference registers come from a session with
