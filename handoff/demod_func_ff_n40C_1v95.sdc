@@ -62,9 +62,9 @@ set_load 0.020 [all_outputs]
 # arrival at ff_n40C_1v95
 set_propagated_clock [all_clocks]
 
-set core_edge [list -clock clk_core -reference_pin [get_pins {g_finger[3].u_finger.u_window.slot_data[1][85]$_DFFE_PP_/CLK}]]
-set adc_edge  [list -clock clk_adc -reference_pin [get_pins {u_adc_fifo.g_entry[13].entry_word[7]$_DFF_P_/CLK}]]
-set ring_edge [list -clock clk_ring -reference_pin [get_pins {u_ring_node.buffer_data[1][8]$_DFFE_PP_/CLK}]]
+set core_edge [list -clock clk_core -reference_pin [get_pins {u_deinterleaver.stage_write_wdata[28]$_DFF_P_/CLK}]]
+set adc_edge  [list -clock clk_adc -reference_pin [get_pins {u_adc_fifo.g_entry[10].entry_word[12]$_DFF_P_/CLK}]]
+set ring_edge [list -clock clk_ring -reference_pin [get_pins {u_ring_node.ring_out_data[1]$_DFF_P_/CLK}]]
 
 # ADC samples
 set adc_inputs [get_ports {adc_i[*] adc_q[*]}]
@@ -127,9 +127,9 @@ set_input_delay {*}$ring_edge -min 0.0                   $test_controls -add_del
 
 set reset_ports [get_ports {rst_core_n rst_adc_n rst_ring_n}]
 
-# Domain resets are asserted asynchronously and released through a reset
-# synchronizer of each domain that uses them, so the pin is bounded to one
-# core period and has no hold check.
+# Domain resets may change at any time and are sampled by a two-stage
+# synchronizer of each domain that uses them, for assertion and release, so
+# the pin is bounded to one core period and has no hold check.
 set_max_delay 9.615 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 

@@ -62,9 +62,9 @@ set_load 0.020 [all_outputs]
 # arrival at ss_100C_1v60
 set_propagated_clock [all_clocks]
 
-set core_edge [list -clock clk_core -reference_pin [get_pins {u_viterbi.u_metrics.stage[3][293]$_DFF_PP0_/CLK}]]
-set adc_edge  [list -clock clk_adc -reference_pin [get_pins {u_adc_fifo.g_entry[3].entry_word[12]$_DFF_P_/CLK}]]
-set ring_edge [list -clock clk_ring -reference_pin [get_pins {u_ring_node.write_data[5]$_DFFE_PP_/CLK}]]
+set core_edge [list -clock clk_core -reference_pin [get_pins {g_finger[4].u_finger.u_correlator.sum_q[4][7]$_DFFE_PP_/CLK}]]
+set adc_edge  [list -clock clk_adc -reference_pin [get_pins {u_adc_fifo.g_entry[2].entry_word[7]$_DFF_P_/CLK}]]
+set ring_edge [list -clock clk_ring -reference_pin [get_pins {u_ring_node.buffer_data[0][8]$_DFFE_PP_/CLK}]]
 
 # ADC samples
 set adc_inputs [get_ports {adc_i[*] adc_q[*]}]
@@ -127,9 +127,9 @@ set_input_delay {*}$ring_edge -min 0.0                   $test_controls -add_del
 
 set reset_ports [get_ports {rst_core_n rst_adc_n rst_ring_n}]
 
-# Domain resets are asserted asynchronously and released through a reset
-# synchronizer of each domain that uses them, so the pin is bounded to one
-# core period and has no hold check.
+# Domain resets may change at any time and are sampled by a two-stage
+# synchronizer of each domain that uses them, for assertion and release, so
+# the pin is bounded to one core period and has no hold check.
 set_max_delay 9.615 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
