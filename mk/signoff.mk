@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# signoff.mk    Whole sign-off of release 1.1 and release 1.3
+# signoff.mk    Whole sign-off of release 1.1 and release 1.4
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff signoff-base signoff-release
@@ -15,7 +15,7 @@ SIGNOFF_REL_AFTER   = $(addprefix release-,$(SIGNOFF_AFTER)) release-sram-slew
 # SIGNOFF_FLAGS=--record renews the recorded figures of both levels.
 SIGNOFF_FLAGS ?=
 
-# The committed views are those of release 1.3, so release 1.1 writes its
+# The committed views are those of release 1.4, so release 1.1 writes its
 # own into its build folder.
 BASE_HANDOFF = HANDOFF_VIEWS=build/handoff/views
 
@@ -35,7 +35,7 @@ define signoff-run
 	exit $$status
 endef
 
-# Release 1.1 is rebuilt and signed off first, because release 1.3 is held
+# Release 1.1 is rebuilt and signed off first, because release 1.4 is held
 # to its abstract.
 signoff:
 	@status=0; \
@@ -47,4 +47,4 @@ signoff-base: gds
 	$(call signoff-run,signoff/demod.toml,build/signoff/demod,build/signoff.log,$(SIGNOFF_SCRIPTS),$(SIGNOFF_AFTER),$(BASE_HANDOFF))
 
 signoff-release: release-gds
-	$(call signoff-run,signoff/demod_rel13.toml,build/signoff/demod_rel13,build/signoff_rel13.log,$(SIGNOFF_REL_SCRIPTS),$(SIGNOFF_REL_AFTER))
+	$(call signoff-run,signoff/demod_rel14.toml,build/signoff/demod_rel14,build/signoff_rel14.log,$(SIGNOFF_REL_SCRIPTS),$(SIGNOFF_REL_AFTER))

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# unit.mk    Unit testbenches of release 1.3
+# unit.mk    Unit testbenches of release 1.4
 # ----------------------------------------------------------------------------
 
 .PHONY: unit-tests unit-tests-faults
@@ -9,7 +9,7 @@ UNIT_DIR = $(REL_DIR)/checks/unit
 # Sources of each testbench, relative to the RTL and bench folder that it
 # runs on, and its own file under tests/unit
 UNIT_TESTS = frame_position ring_node pn_period timebase_reference timebase_release reset_assertion \
-             deinterleaver_reset deinterleaver_reset_16
+             deinterleaver_reset deinterleaver_reset_16 deinterleaver_reset_pair deinterleaver_reset_pair_16
 
 CLOCK_GATE_MODEL = tb/models/sky130_fd_sc_hd__sdlclkp_2.v rtl/clock_gate.sv
 
@@ -30,14 +30,29 @@ UNIT_deinterleaver_reset_16 = $(UNIT_deinterleaver_reset)
 UNIT_TB_deinterleaver_reset_16   = deinterleaver_reset
 UNIT_ARGS_deinterleaver_reset_16 = -G BRANCHES=16
 
-# The release whose defect each testbench was written for: release 1.2,
-# except the frame position test of release 1.2, which release 1.1 fails.
-UNIT_BEFORE                = $(PREVIOUS_DIR)/src
-UNIT_BEFORE_frame_position = .
+# Three resets, each while the bursts lost at the one before are still
+# ahead of the reads, at four and at sixteen branches
+UNIT_deinterleaver_reset_pair      = $(UNIT_deinterleaver_reset)
+UNIT_TB_deinterleaver_reset_pair   = deinterleaver_reset
+UNIT_ARGS_deinterleaver_reset_pair = -G UNIT_DELAY=8 -G RESET_PAIR=1
 
-# Units of the earlier releases have no restart input from the fingers and
+UNIT_deinterleaver_reset_pair_16      = $(UNIT_deinterleaver_reset)
+UNIT_TB_deinterleaver_reset_pair_16   = deinterleaver_reset
+UNIT_ARGS_deinterleaver_reset_pair_16 = -G BRANCHES=16 -G UNIT_DELAY=8 -G RESET_PAIR=1
+
+# The release whose defect each testbench was written for: release 1.2,
+# except the frame position test of release 1.2, which release 1.1 fails,
+# and the reset pair tests of release 1.4, which release 1.3 fails.
+UNIT_BEFORE                             = $(PREVIOUS_DIR)/src
+UNIT_BEFORE_frame_position              = .
+UNIT_BEFORE_deinterleaver_reset_pair    = $(REL13_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_pair_16 = $(REL13_DIR)/src
+
+# Units of releases 1.1 and 1.2 have no restart input from the fingers and
 # no reset without the scan bypass.
-UNIT_BEFORE_ARGS = +define+WITHOUT_TIMING_RESTART +define+WITHOUT_CLOCKED_RESET
+UNIT_BEFORE_ARGS                             = +define+WITHOUT_TIMING_RESTART +define+WITHOUT_CLOCKED_RESET
+UNIT_BEFORE_ARGS_deinterleaver_reset_pair    =
+UNIT_BEFORE_ARGS_deinterleaver_reset_pair_16 =
 
 # unit-run TEST SOURCE_FOLDER LOG PLUSARGS: a file list (.f) is read with -f
 unit-sources = $(foreach file,$(UNIT_$(1)),$(if $(filter %.f,$(file)),-f $(2)/$(file),$(2)/$(file)))
@@ -46,7 +61,7 @@ unit-run = mkdir -p $(UNIT_DIR) && \
 	$(SIM_RUN) $(call unit-sources,$(1),$(2)) tests/unit/$(call unit-bench,$(1))_tb.sv --top $(call unit-bench,$(1))_tb \
 	  --seed 1 $(UNIT_ARGS_$(1)) $(4) > $(UNIT_DIR)/$(3).log 2>&1
 
-# Every testbench passes on release 1.3.
+# Every testbench passes on release 1.4.
 unit-tests: $(REL_DIR)/design.json
 	@status=0; \
 	for test in $(UNIT_TESTS); do \
@@ -56,8 +71,8 @@ unit-tests: $(REL_DIR)/design.json
 	exit $$status
 
 # Every testbench fails on the release whose defect it was written for, and
-# on release 1.3 with its own reference rule damaged.
-unit-tests-faults: $(REL_DIR)/design.json $(PREVIOUS_DIR)/design.json
+# on release 1.4 with its own reference rule damaged.
+unit-tests-faults: $(REL_DIR)/design.json $(PREVIOUS_DIR)/design.json $(REL13_DIR)/design.json
 	@status=0; \
 	for test in $(UNIT_TESTS); do \
 	  if $(MAKE) --no-print-directory unit-run-$$test-previous; then echo "FAIL $$test passed on the release before its mend"; status=1; \
@@ -71,7 +86,7 @@ unit-run-%-pass:
 	@$(call unit-run,$*,$(REL_SRC),$*,)
 
 unit-run-%-previous:
-	@$(call unit-run,$*,$(or $(UNIT_BEFORE_$*),$(UNIT_BEFORE)),$*.previous,$(UNIT_BEFORE_ARGS))
+	@$(call unit-run,$*,$(or $(UNIT_BEFORE_$*),$(UNIT_BEFORE)),$*.previous,$(if $(filter undefined,$(origin UNIT_BEFORE_ARGS_$*)),$(UNIT_BEFORE_ARGS),$(UNIT_BEFORE_ARGS_$*)))
 
 unit-run-%-damaged:
 	@$(call unit-run,$*,$(REL_SRC),$*.damaged,+damaged_rule)

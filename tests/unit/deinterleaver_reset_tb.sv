@@ -10,23 +10,28 @@
 // leave its queue. No read may address a lost burst until it is written
 // again, the words of lost bursts must leave as erasures with the underrun
 // flag, and every word outside the reset windows must be the one written.
+// With RESET_PAIR three resets come 16 B symbols apart at U = 8, two while
+// a write waits and one in a copy, so each lands while the bursts lost at the
+// one before are still ahead of the reads. Every burst acknowledged after a reset must be read and decoded
+// unless a later reset cuts its read.
 // +damaged_rule expects the word one row later, which must fail.
 // WITHOUT_CLOCKED_RESET builds it against a deinterleaver that has no reset
 // input without the scan bypass.
 module deinterleaver_reset_tb #(
-  parameter int BRANCHES = 4
+  parameter int BRANCHES   = 4,
+  parameter int UNIT_DELAY = 0,
+  parameter bit RESET_PAIR = 1'b0
 );
 
   timeunit 1ns;
   timeprecision 1ps;
 
   localparam int          SYMBOL_CYCLES = 100;
-  localparam int          UNIT_DELAY    = 0;
   localparam int          SPAN          = BRANCHES * ((BRANCHES - 1) * UNIT_DELAY + 18);
   localparam int          WINDOW        = SPAN + 32;
   localparam int          RESET_CYCLES  = 6;
-  localparam int          FIRST_RESET   = SPAN + 80;
-  localparam int          RESET_GAP     = 200 + 16 * BRANCHES;
+  localparam int          FIRST_RESET   = RESET_PAIR ? SPAN + 150 : SPAN + 80;
+  localparam int          RESET_GAP     = RESET_PAIR ? 16 * BRANCHES : 200 + 16 * BRANCHES;
   localparam int          RESETS_MAX    = 7;
   localparam int          SYMBOLS       = FIRST_RESET + RESETS_MAX * RESET_GAP + SPAN + 64;
   localparam logic [31:0] BASE          = 32'h0010_0000;
@@ -264,8 +269,12 @@ module deinterleaver_reset_tb #(
   // order on the one ID, so each B handshake retires the oldest open write.
   // Every write open at the reset is lost, and so is a burst whose write
   // starts while the reset is asserted, which never shows on the bus.
+  int          reset_symbols[$];
   logic [31:0] open_writes[$];
+  logic [31:0] open_reads[$];
   bit          lost[logic [31:0]];
+  bit          read_cut[logic [31:0]];
+  int          acked_after[logic [31:0]];
   int          opened_at_reset[$];
   int          started_in_reset[$];
   int          lost_reads;
@@ -289,6 +298,12 @@ module deinterleaver_reset_tb #(
         lost[open_writes[write]] = 1'b1;
       end
       open_writes.delete();
+      foreach (open_reads[read]) begin
+        read_cut[open_reads[read]] = 1'b1;
+      end
+      open_reads.delete();
+      if (axi_arvalid === 1'b1) read_cut[axi_araddr] = 1'b1;
+      if (dut.read_start === 1'b1) read_cut[dut.read_address] = 1'b1;
       if (dut.write_start === 1'b1 && started_in_reset.size() != 0) begin
         lost[dut.write_address] = 1'b1;
         started_in_reset[$]++;
@@ -304,7 +319,14 @@ module deinterleaver_reset_tb #(
       end
       if (axi_bvalid === 1'b1 && axi_bready === 1'b1 && open_writes.size() != 0) begin
         lost.delete(open_writes[0]);
+        if (reset_symbols.size() != 0) acked_after[open_writes[0]] = reset_symbols.size();
         void'(open_writes.pop_front());
+      end
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        open_reads.push_back(axi_araddr);
+      end
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1 && axi_rlast === 1'b1 && open_reads.size() != 0) begin
+        void'(open_reads.pop_front());
       end
       if (dut.write_start === 1'b1) begin
         open_writes.push_back(dut.write_address);
@@ -316,11 +338,12 @@ module deinterleaver_reset_tb #(
   // Output words
   // ==========================================================================
 
-  int reset_symbols[$];
   int valid_words;
   int erasures;
   int lost_erasures;
   int lost_decoded;
+  int acked_erased;
+  int acked_decoded[logic [31:0]];
   int wrong_words;
   int last_valid;
 
@@ -329,6 +352,7 @@ module deinterleaver_reset_tb #(
     erasures      = 0;
     lost_erasures = 0;
     lost_decoded  = 0;
+    acked_erased  = 0;
     wrong_words   = 0;
     last_valid    = 0;
   end
@@ -361,6 +385,11 @@ module deinterleaver_reset_tb #(
           fail($sformatf("symbol %0d: erasure of index %0d outside a reset window",
                          symbol_now, out_symbol));
         end
+        if (acked_after.exists(address) && !read_cut.exists(address)) begin
+          acked_erased++;
+          fail($sformatf("symbol %0d: erasure of index %0d from burst 0x%08h, acknowledged after reset %0d",
+                         symbol_now, out_symbol, address, acked_after[address]));
+        end
         underrun_clear <= 1'b1;
       end else if (lost.exists(address)) begin
         lost_decoded++;
@@ -373,6 +402,9 @@ module deinterleaver_reset_tb #(
       end else begin
         valid_words++;
         last_valid = int'(out_symbol);
+        if (acked_after.exists(address)) begin
+          acked_decoded[address] = acked_decoded.exists(address) ? acked_decoded[address] + 1 : 1;
+        end
       end
     end
   end
@@ -469,8 +501,12 @@ module deinterleaver_reset_tb #(
 
     damaged_rule = $test$plusargs("damaged_rule");
     errors       = 0;
-    kinds        = '{WRITE_OPEN, WRITE_OPEN, WRITE_OPEN, READ_BEATS, READ_LAST, COPY_ACTIVE};
-    if (BRANCHES >= 8) kinds.push_back(REQUEST_READY);
+    if (RESET_PAIR) begin
+      kinds = '{WRITE_OPEN, WRITE_OPEN, COPY_ACTIVE};
+    end else begin
+      kinds = '{WRITE_OPEN, WRITE_OPEN, WRITE_OPEN, READ_BEATS, READ_LAST, COPY_ACTIVE};
+      if (BRANCHES >= 8) kinds.push_back(REQUEST_READY);
+    end
     #1;
     rst_n     = 1'b0;
     axi_rst_n = 1'b0;
@@ -493,7 +529,8 @@ module deinterleaver_reset_tb #(
       begin
         foreach (kinds[reset]) begin
           while (symbol_now < FIRST_RESET + RESET_GAP * reset) @(posedge clk);
-          pulse_axi_reset(kinds[reset], 40 + 130 * reset);
+          while (RESET_PAIR && reset != 0 && symbol_now < reset_symbols[$] + RESET_GAP) @(posedge clk);
+          pulse_axi_reset(kinds[reset], RESET_PAIR ? 0 : 40 + 130 * reset);
         end
       end
     join
@@ -524,6 +561,25 @@ module deinterleaver_reset_tb #(
     if (last_valid < SYMBOLS - SPAN - 4) begin
       fail($sformatf("last valid word has index %0d", last_valid));
     end
+    // Bursts acknowledged between two resets, all decoded
+    if (RESET_PAIR) begin
+      int between;
+
+      between = 0;
+      foreach (acked_after[address]) begin
+        if (acked_after[address] < kinds.size()) begin
+          between++;
+          if (read_cut.exists(address)) begin
+            fail($sformatf("read of burst 0x%08h cut by a reset", address));
+          end else if (!acked_decoded.exists(address) || acked_decoded[address] != 16) begin
+            fail($sformatf("burst 0x%08h acknowledged between the resets: %0d of 16 words decoded",
+                           address, acked_decoded.exists(address) ? acked_decoded[address] : 0));
+          end
+        end
+      end
+      $display("%0d bursts acknowledged between the resets", between);
+      if (between < 2) fail($sformatf("%0d bursts acknowledged between the resets", between));
+    end
     if (axi_rules.errors != 0) begin
       fail($sformatf("%0d AXI rule errors", axi_rules.errors));
     end
@@ -532,6 +588,7 @@ module deinterleaver_reset_tb #(
              lost_erasures, lost.size());
     $display("%0d reads of lost bursts, %0d words decoded from lost bursts, %0d other wrong words",
              lost_reads, lost_decoded, wrong_words);
+    $display("%0d erasures from bursts acknowledged after a reset", acked_erased);
     if (errors == 0) begin
       $display("DEINTERLEAVER RESET PASS");
     end else begin
