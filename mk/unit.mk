@@ -24,6 +24,12 @@ UNIT_deinterleaver_reset = $(CLOCK_GATE_MODEL) tb/models/sky130_sram_2kbyte_1rw1
                           rtl/deinterleaver_queue.sv rtl/deinterleaver_schedule.sv rtl/axi_master.sv rtl/deinterleaver.sv \
                           tb/axi_slave_memory.sv tb/axi_protocol_checker.sv
 
+# Settling after a change of reference is a measurement over six seeds that
+# takes minutes, so it runs as timebase-settle and stays out of UNIT_TESTS.
+UNIT_timebase_settle = $(CLOCK_GATE_MODEL) rtl/timebase.sv
+SETTLE_SEEDS         = 11 23 37 41 53 67
+SETTLE_CHANGES       = 250
+
 # The same testbench with sixteen branches, where a reset also lands on the
 # edge that pops a read
 UNIT_deinterleaver_reset_16 = $(UNIT_deinterleaver_reset)
@@ -90,3 +96,30 @@ unit-run-%-previous:
 
 unit-run-%-damaged:
 	@$(call unit-run,$*,$(REL_SRC),$*.damaged,+damaged_rule)
+
+# ============================================================================
+# Settling after a change of reference
+# ============================================================================
+
+.PHONY: timebase-settle timebase-settle-faults
+
+# Every seed settles at least 99% of its changes by the 16th estimate
+timebase-settle: $(REL_DIR)/design.json
+	@status=0; \
+	for seed in $(SETTLE_SEEDS); do \
+	  log=$(UNIT_DIR)/timebase_settle.$$seed.log; \
+	  if $(call unit-run,timebase_settle,$(REL_SRC),timebase_settle.$$seed,+changes=$(SETTLE_CHANGES) +tbseed=$$seed); \
+	  then echo "PASS timebase_settle $$(grep -m1 '^seed .* changes settled by' $$log)"; \
+	  else echo "FAIL timebase_settle seed $$seed"; tail -5 $$log; status=1; fi; \
+	done; \
+	cat $(foreach seed,$(SETTLE_SEEDS),$(UNIT_DIR)/timebase_settle.$(seed).log) | \
+	  awk '/^seed .* changes settled by/ { settled += $$3; changes += $$5; estimate = $$NF } \
+	       END { printf "timebase_settle, all seeds: %d of %d changes settled by estimate %d\n", settled, changes, estimate }'; \
+	exit $$status
+
+# The first seed fails when settling is asked by the 2nd estimate
+timebase-settle-faults: $(REL_DIR)/design.json
+	@log=$(UNIT_DIR)/timebase_settle.damaged.log; \
+	if $(call unit-run,timebase_settle,$(REL_SRC),timebase_settle.damaged,+changes=$(SETTLE_CHANGES) +tbseed=$(firstword $(SETTLE_SEEDS)) +damaged_rule); \
+	then echo "FAIL timebase_settle passed with its rule damaged"; exit 1; \
+	else echo "PASS timebase_settle fails with its rule damaged: $$(grep -m1 -i 'error\|fail' $$log)"; fi
