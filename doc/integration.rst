@@ -392,9 +392,9 @@ Write and read ID                  0, so B and R responses return in order
 Burst                              INCR, 8 beats of 8 bytes (64 bytes), 64-byte aligned
 AxCACHE, AxPROT, AxQOS, AxLOCK     0011, 000, 0000, 0
 Write bursts on the W channel      1 at most
-Writes waiting for B               4 at most
+Writes waiting for B               4 at most, counted from the write address
 Reads outstanding                  4 at most
-axi_rready                         high at most every other cycle
+axi_rready                         high at most every other cycle in operation, held high through a core reset drain
 Latency hidden                     512 clk_core cycles for a write and for a read
 =================================  ==============================================
 

@@ -61,9 +61,10 @@ adc_q         in   8      Quadrature sample, two's complement
 
 Sample 0 is the first sample taken once both the ADC domain and the core
 logic are out of reset. When rst_adc_n is released last, it is the sample
-present at the third rising edge of clk_adc after the release. The timebase
-counts samples from sample 0, so every delay in the registers is measured
-from it.
+present at the third rising edge of clk_adc after the release. After a core
+reset alone, sample 0 is the sample present at the third rising clk_adc edge
+after the core leaves reset, to within one edge. The timebase counts samples
+from sample 0, so every delay in the registers is measured from it.
 
 1.3 Decoded bytes (east)
 ------------------------
@@ -137,16 +138,19 @@ axi_arready   in   1      Read address ready
 axi_rid       in   4      Ignored
 axi_rdata     in   64     Read data, same word order as axi_wdata
 axi_rresp     in   2      Other than OKAY sets STATUS.axi_error, and the burst leaves as erasures
-axi_rlast     in   1      Ignored, the master counts eight beats
+axi_rlast     in   1      Ends the burst, and must come with the eighth beat
 axi_rvalid    in   1      Read data valid
 axi_rready    out  1      Read data ready
 ============  ===  =====  ======================================================
 
 The master never drops a valid before its ready, and write data follows the
 order of the write addresses. At most one write burst is on the W channel, at
-most four writes wait for their B response and at most four reads are
-outstanding. axi_rready is high at most every other cycle, so the slave must
-accept it low on any cycle.
+most four write bursts, counted from their write address, wait for their B
+response, and at most four reads are outstanding. In operation axi_rready is
+high at most every other cycle, and it stays high through a core reset
+drain. The slave must accept axi_rready low on any cycle. Eight R beats
+offered back to back are taken within 21 cycles (every other cycle, except
+the 5 cycles around each symbol's output read).
 
 1.4.1 Store footprint
 ~~~~~~~~~~~~~~~~~~~~~
@@ -260,6 +264,9 @@ The ring master must keep at most one request outstanding and wait for its
 response before sending the next. With both clocks at their nominal rates the
 response header of a register access leaves about 9 clk_ring cycles after the
 last word of the request, and never later than 24 cycles while the core runs.
+This bound holds while forwarded traffic leaves ring_out idle for a cycle with
+no word waiting. Forwarded packets delay a response for as long as they hold
+ring_out or wait to be forwarded.
 A response leaves as one run, starting in a cycle when ring_out_valid is low
 and no word is waiting to be forwarded. Words to forward that arrive while a
 response is being sent are held in the insertion buffer and follow
@@ -342,7 +349,11 @@ units or about 15 ppm. A write that changes ref_finger, like a restart of the
 reference finger, makes the release position follow the new reference path
 from its next estimate. The delay of the bytes changes by the difference
 between the two fingers' delays, from the write on (demod Specification,
-sections 2.3 and 4.1).
+sections 2.3 and 4.1). The release position then settles on the new
+reference path, and the delays keep to the range of the demod Specification,
+section 4.1, again from the 16th code-loop estimate of the new reference on.
+ref_finger must name an enabled, built finger while any finger is enabled.
+Firmware writes TIMING before it disables the old reference.
 
 Each finger holds its last strobe-to-last-accumulation count. A write to
 CHIP_CYCLES_MAX restarts the maximum from the fingers' latest counts, so in
@@ -389,7 +400,9 @@ using, which the code loop moves, so a written value reads back only from
 the finger's next symbol boundary on. Until the finger first applies a delay,
 F_DELAY reads the written value, which is 0x800 after reset. A written delay
 outside 24 to 4064 is clamped to the nearer limit when it is written, so the
-value read back is already clamped.
+value read back is already clamped. A disabled finger's F_DELAY reads the
+delay it last used. F_STATUS.at_limit stays set until the finger restarts or
+is disabled.
 
 3.4 When settings take effect
 -----------------------------
@@ -416,10 +429,13 @@ The deinterleaver delay D is given in the demod Specification. A PN register
 written while a finger is enabled gives that finger a mixed sequence until
 the next chip 0 of a PN period, and its results in that time are not valid.
 
-A finger that is enabled, or whose delay or codes change, contributes to the
+A finger that is enabled, or whose delay is written, contributes to the
 combiner again only after one whole symbol at the new setting and
 2^pilot_filter_shift further symbols of pilot filtering. F_STATUS.settled is
-0 during that time.
+0 during that time. Settling ends once the symbols counted since the restart
+exceed 2^pilot_filter_shift at the shift in use, so an F_GAINS change moves
+its end. An F_CODES change applies at the next symbol boundary without
+settling.
 
 
 4. Meeting Requests
@@ -441,12 +457,12 @@ CHIP_CYCLES_MAX write and a new measurement, same cycle     The register takes t
 CARRIER_CYCLES_MAX write and a new measurement, same cycle  The register takes the new measurement
 Two ALIGN_SYMBOLS writes before one boundary                The last written offset is applied, once
 AXI read of a burst whose write is not yet acknowledged     The read waits until the write response has returned
-Finger reconfigured while running                           Applied at its next symbol boundary, results dropped until settled
+Finger enabled or its delay written while running           Applied at its next symbol boundary, results dropped until settled
 out_ready low while bytes keep coming                       The FIFO holds up to 8 bytes, and the backlog then drains one byte per cycle
 Output FIFO full when a byte is due                         The new byte is dropped and STATUS.output_overflow is set, and later bytes keep their frame positions
 FRAME_BYTES write while the blocks of one soft word arrive  The value seen at channel 0's block serves all four channels of that word
 ADC sample while the FIFO is full                           The sample is dropped and STATUS.fifo_overflow is set
-Strobe due while two strobes are already queued             The strobe is dropped and STATUS.strobe_overrun is set
+Strobe due while two strobes are already queued             The strobe waits and STATUS.strobe_overrun is set
 Read data of a burst later than its release time            Its words leave as erasures and STATUS.deint_underrun is set
 Ring request while the node is busy                         Dropped without a response
 ==========================================================  ===================================================
@@ -454,10 +470,11 @@ Ring request while the node is busy                         Dropped without a re
 4.2 Order left free
 -------------------
 
-The order is free, and no outcome depends on it, in these cases: the order in
-which fingers' results reach the combiner within one symbol, the interleaving
-of AXI write and read bursts, the cycle within a symbol at which a ring access
-completes, and the phase of clk_adc against clk_core.
+The order is free, and no outcome depends on it, in these cases: the
+interleaving of AXI write and read bursts, the cycle within a symbol at which
+a ring access completes, and the phase of clk_adc against clk_core. The order
+in which the fingers' results reach the combiner is fixed (demod
+Specification, section 2.6).
 
 4.3 Bytes and frames
 --------------------

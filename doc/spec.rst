@@ -82,9 +82,10 @@ its reset synchronizer has released, so sample 0 is the one present at the
 third rising edge after rst_adc_n rises. The read side emits one sample per
 clk_core cycle while it is not empty. A sample that meets a full FIFO is
 dropped and sets STATUS.fifo_overflow, which cannot happen while both clocks
-are within 1% of their nominal rates. The FIFO adds two or three core cycles
-of latency, and this variation is the only one in the delay from west sample
-to east byte.
+are within 1% of their nominal rates. Samples dropped at a full FIFO move
+every path by their number, as an ADC reset does (section 6.1). The FIFO
+adds two or three core cycles of latency, and this variation is the only one
+in the delay from west sample to east byte.
 
 2.3 Timebase
 ------------
@@ -98,12 +99,14 @@ sample count, chip_position and the chip count are 0 and the chip step is
 
 Chip k is due when sample cpi(k) + 1 has been received. A due chip is strobed
 in the first cycle that is at least 6 cycles after the previous strobe, and up
-to two due chips may wait. A third sets STATUS.strobe_overrun and is dropped.
-In steady state two samples arrive 6 or 7 cycles apart, so no chip waits. A
-move of the timebase by one sample toward older samples makes the next chip
-due about 3 cycles after the previous strobe, and that chip then waits for
-the 6-cycle spacing. After each strobe chip_position advances by the chip
-step.
+to two due chips are queued. A third waits until the queue has room and sets
+STATUS.strobe_overrun. At nominal clocks the strobes then gain about 0.35
+cycle a chip until none waits, and the release tick and the delay of section
+4.1 hold again only from then. In steady state two samples arrive 6 or 7
+cycles apart, so no chip waits. A move of the timebase by one sample toward
+older samples makes the next chip due about 3 cycles after the previous
+strobe, and that chip then waits for the 6-cycle spacing. After each strobe
+chip_position advances by the chip step.
 
 The reference finger (TIMING.ref_finger) never moves its own delay. Its code
 loop moves chip_position instead, by one sample. The move is added to the
@@ -136,18 +139,23 @@ From k = 4 on (the 16th estimate of the position), e is clamped to -1/4 to
 d saturates (section 4.2) move the fit by little.
 
 m counts every estimate since reset. n restarts at a change of
-TIMING.ref_finger and at a restart of the reference finger (section 2.5.7),
-so the next estimate loads the position, and until then the position runs
-on by its rate. The rate is set by the ADC clock against the transmitter's
-chip clock, which is the same for every path, so it keeps its value and its
-count. The measured position is taken against chip_position, which no
-finger delay enters, so at the first estimate of the new reference the
-release tick moves only by 5/4 of the difference between the two fingers'
-discriminators, at most about one sample. The delay of section 4.1 changes
-by the difference between the two fingers' delays when ref_finger is
-written, because d_ref changes. This is a growing-memory fit of a straight line to the estimates of
-the present reference path, which averages their noise and follows a
-constant rate offset without lag.
+TIMING.ref_finger and at a restart of the reference finger (section 2.5.7), so
+the next estimate loads the position, and until then the position runs on by
+its rate. The rate is set by the ADC clock against the transmitter's chip
+clock, which is the same for every path, so it keeps its value and its count.
+The measured position is taken against chip_position, which no finger delay
+enters, so at the first estimate of the new reference the release tick moves
+only by 5/4 of the difference between the two fingers' discriminators, at most
+about one sample. The delay of section 4.1 changes by the difference between
+the two fingers' delays when ref_finger is written, because d_ref changes.
+This is a growing-memory fit of a straight line to the estimates of the
+present reference path, which averages their noise and follows a constant rate
+offset without lag. In the timebase settling testbench (``make
+timebase-settle``, run 21), with estimates scattered by 0.12 sample (section
+4.2) and six seeds of 250 changes, the release position lay within 1/8 sample
+of the new reference path, and so the delay within the range of section 4.1,
+from the 16th estimate of the new reference on after 1,493 of the 1,500
+changes of ref_finger.
 
 The release instant of a symbol is its release position at chip 0 plus 8
 samples, which is later than every sample that the strobe of chip 0 waits
@@ -250,7 +258,9 @@ PN_SEED at chip_index 0 and otherwise shifted toward bit 0, with the parity of
 the register ANDed with PN_POLY entering bit 14. A PN bit of 0 counts as +1
 and 1 as -1. The Walsh sign of code c for chip-in-symbol n is -1 when the
 parity of (c AND n) is 1. The NCO phase is 32 bits and its top six bits index
-a 64-entry sine table of amplitude 127. The on-time sample (I, Q) is derotated
+a 64-entry sine table of amplitude 127, rounded to the nearest integer. A
+chip looks up the NCO phase as the previous chip left it (0 after a restart),
+then advances it by the frequency word. The on-time sample (I, Q) is derotated
 as Id = (I C + Q S) >>> 7 and Qd = (Q C - I S) >>> 7, and despread as
 D = (Id + jQd)(p_i - j p_q). Each code accumulates its Walsh sign times D over
 the 64 chips of a symbol in 18 bits. The early and late samples are despread
@@ -296,9 +306,11 @@ settled and its energy exceeds LOCK_THRESHOLD.
 2.5.6 Code loop
 ^^^^^^^^^^^^^^^
 
-The code loop sums the magnitudes of the early and late dumps, each shifted
-right by code_loop_symbols_log2, over 2^code_loop_symbols_log2 counted
-symbols. The magnitude of a complex value x + jy is ``max(abs(x), abs(y)) + min(abs(x), abs(y)) / 2``.
+The code loop sums the magnitudes of the early and late dumps over
+2^code_loop_symbols_log2 counted symbols, each magnitude truncated by a right
+shift of code_loop_symbols_log2 before it is summed. Periods run from the
+first counted symbol after a restart. A discarded symbol does not restart a
+period. The magnitude of a complex value x + jy is ``max(abs(x), abs(y)) + min(abs(x), abs(y)) / 2``.
 When the early sum exceeds three times the late sum, the on-time sample moves
 one sample older (delay plus 1), and when the late sum exceeds three times the
 early sum it moves one sample newer. The new delay is used from chip 2 of the
@@ -361,9 +373,12 @@ Symbol 0 after a restart is discarded because the lines are still being
 fetched. Symbols from 1 on are counted and update the loops. A result goes to
 the combiner only from symbol 1 + 2^pilot_filter_shift on, when
 F_STATUS.settled is set. A symbol in which a wanted line was missing is
-discarded and the count starts again at 1 with the next symbol. Codes and
-gains are taken at each symbol strobe. Disabling a finger is immediate, and a
-result still waiting for the chain is dropped.
+discarded and the count starts again at 1 with the next symbol. A symbol
+with an early sample before sample 0 is discarded in the same way (section
+2.4), so when the restart symbol has such a sample, the first symbol whose
+early samples all lie at or after sample 0 is symbol 1. Codes and gains are
+taken at each symbol strobe. Disabling a finger is immediate, and a result
+still waiting for the chain is dropped.
 
 2.6 Combiner
 ------------
@@ -371,15 +386,19 @@ result still waiting for the chain is dropped.
 Each finger passes one result per counted symbol over a chain of one register
 per finger on the ungated clock. A disabled finger clears its valid bit and
 passes the chain on. The result holds the symbol index modulo 64, the four
-data sums saturated to 16 bits and the pilot estimate. Because all fingers
-dump on the same strobe, every stage loads its own result 9 cycles after the
-strobe of the symbol's last chip, and the combiner receives finger FINGERS-1
-in cycle 10 and finger 0 in cycle 9 + FINGERS, so no result waits.
+data sums saturated to 16 bits and the pilot estimate after its update with
+the same symbol's pilot dump. Because all fingers dump on the same strobe,
+every stage loads its own result 9 cycles after the strobe of the symbol's
+last chip, and the combiner receives finger FINGERS-1 in cycle 10 and finger
+0 in cycle 9 + FINGERS, so no result waits.
 
 For each result and channel the combiner forms the product of the data sum
 and the conjugate pilot estimate in 33 bits, shifts each part right by
 combiner_shift, saturates it to 16 bits and adds it, with saturation, into the
-entry {symbol mod 64, channel} of the 256x32 buffer.
+entry {symbol mod 64, channel} of the 256x32 buffer. The order of the results
+(finger FINGERS-1 first, finger 0 last) matters only where an entry
+saturates. The buffer is cleared in the 256 cycles after a core reset, so
+every entry starts at 0.
 
 The widths follow from a full-scale input with every finger on one path.
 Each 16-bit operand is at most 2^15, so each part of a product is at most 2^31
@@ -395,7 +414,10 @@ after the last possible contribution (symbol k's dump plus FINGERS chain
 cycles) at any finger setup. Release reads and clears the four entries of k,
 shifts each part right by soft_shift, and clips it to -7 to +7. The soft word
 carries channel c in bits 8c+7:8c, with the value for the first code bit in
-the low nibble. A positive value means code bit 0, and 0 is an erasure.
+the low nibble. A positive value means code bit 0, and 0 is an erasure. The
+first code bit (generator 171) is carried by the in-phase part and the second
+(generator 133) by the quadrature part of the data channel's QPSK symbol, a
+code bit 0 as +1. The pilot, Walsh 0, is on the in-phase part.
 
 An ALIGN_SYMBOLS write moves the entry address with the index. A move that
 is not a multiple of 64 symbols shifts the 34 releases after it onto other
@@ -431,7 +453,8 @@ leave on the symbol schedule, 45 cycles after the input word of the same
 symbol. A write latency (AWVALID to the B handshake) and a read latency
 (ARVALID to the last R beat) of up to 512 cycles each are hidden, with write
 plus read at most 3 B T - 38 cycles for a symbol of T cycles. A burst that is
-later leaves its words as erasures and sets STATUS.deint_underrun. A B or R
+later leaves its words as erasures and sets STATUS.deint_underrun.
+deint_underrun is set as each erased word of such a burst leaves. A B or R
 beat whose response is not OKAY sets STATUS.axi_error, and a read burst with
 such a beat is treated as late, so its words leave as erasures and
 deint_underrun is set as well.
@@ -525,11 +548,13 @@ next.
 The frame bit of a byte is formed when its block is decoded, so a FRAME_BYTES
 write reaches bytes 1 to 3 of a block already decoded only from the next
 block, up to 24 words later. When the words stop, bytes 1 to 3 of the last
-block stay held until words resume, and a core reset clears them.
+block stay held until words resume, and a core reset clears them. Bytes 1 to
+3 held across a break carry the bits of their block.
 
 With out_ready held at 1 the FIFO never holds more than one byte. A stall
 lets the backlog build up to 8 bytes, and it then drains at one byte per
-cycle, after which the fixed timing applies again. A byte that meets a full
+cycle, after which the fixed timing applies again. The eight bytes of the
+output FIFO include the byte held at the port. A byte that meets a full
 FIFO is dropped and sets STATUS.output_overflow.
 
 2.10 Frame position
@@ -616,11 +641,11 @@ finger's path, the position that the byte's first code word would have
 without interleaving. It is a whole and fractional sample position x, which
 the case generator knows from the transmitter's timing. Its time is the
 clk_adc edge that carries sample floor(x) plus frac(x) ADC periods, and it is
-counted in the core cycle in progress at that time, by the same rule that
-counts a whole sample at its capture edge. The delay of the byte is its
-transfer cycle less that cycle. The spread of a run is the largest difference
-between the delays of two bytes of one channel, taken over the channels. With
-the ADC locked to the transmitter frac(x) is 0 on a reference path that sits
+counted in the core cycle that begins at the falling clk_core edge at or
+before that time, by the same rule that counts a whole sample at its capture
+edge. The delay of the byte is its transfer cycle less that cycle. The spread
+of a run is the largest difference between the delays of two bytes of one
+channel, taken over the channels. With the ADC locked to the transmitter frac(x) is 0 on a reference path that sits
 on a whole sample.
 
 Every stage contributes a fixed number of samples or cycles, and the release
@@ -1020,7 +1045,7 @@ The effect of rst_ring_n alone is listed below.
 Crossing (far side)     What the far side sees and does
 ======================  =================================================================
 Register file (core)    Sees ring-in-reset on the second clk_core edge after the node enters reset and acts on no new request
-Access in flight        Completes with the held values if the core had seen the request, else is dropped
+Access in flight        Completes with the held values if the core had seen the request, else is dropped. A request whose response had not left is not answered after release, and firmware repeats it
 Acknowledge leg         Falls once the core sees the request low, and the node waits for it before a new request
 Ring ports              ring_out_valid falls just after the second clk_ring edge after the pin and stays 0, and packets in the node are lost until release
 Run at release          The rest of a run that was passing when the node leaves reset is dropped up to its next idle cycle, neither forwarded, performed nor answered, and a header in the first cycle after release is handled normally
@@ -1080,8 +1105,9 @@ The core logic leaves reset on the fourth rising edge of clk_core after
 rst_core_n rises when no drain is pending. A drain that is still running
 holds the core until one cycle after it ends, at most 523 cycles after the
 pin falls at the 512-cycle AXI latency. The ring answers core_reset until it
-has seen the core leave reset, so an access in the first cycle after
-rst_core_n rises gets a core_reset response.
+has seen the core leave reset. An access in the first ring cycles after
+rst_core_n rises is either refused with core_reset or performed, and its
+status says which.
 
 6.3 Core reset distribution
 ---------------------------
