@@ -9,7 +9,8 @@ UNIT_DIR = $(REL_DIR)/checks/unit
 # Sources of each testbench, relative to the RTL and bench folder that it
 # runs on, and its own file under tests/unit
 UNIT_TESTS = frame_position ring_node pn_period timebase_reference timebase_release reset_assertion \
-             deinterleaver_reset deinterleaver_reset_16 deinterleaver_reset_pair deinterleaver_reset_pair_16
+             deinterleaver_reset deinterleaver_reset_16 deinterleaver_reset_pair deinterleaver_reset_pair_16 \
+             deinterleaver_reset_run deinterleaver_restart
 
 CLOCK_GATE_MODEL = tb/models/sky130_fd_sc_hd__sdlclkp_2.v rtl/clock_gate.sv
 
@@ -37,28 +38,44 @@ UNIT_TB_deinterleaver_reset_16   = deinterleaver_reset
 UNIT_ARGS_deinterleaver_reset_16 = -G BRANCHES=16
 
 # Three resets, each while the bursts lost at the one before are still
-# ahead of the reads, at four and at sixteen branches
+# ahead of the reads, at four and at sixteen branches, and seven resets 64
+# symbols apart, where branch 0 requests of lost bursts are dropped
 UNIT_deinterleaver_reset_pair      = $(UNIT_deinterleaver_reset)
 UNIT_TB_deinterleaver_reset_pair   = deinterleaver_reset
-UNIT_ARGS_deinterleaver_reset_pair = -G UNIT_DELAY=8 -G RESET_PAIR=1
+UNIT_ARGS_deinterleaver_reset_pair = -G UNIT_DELAY=8 -G CLOSE_RESETS=3
 
 UNIT_deinterleaver_reset_pair_16      = $(UNIT_deinterleaver_reset)
 UNIT_TB_deinterleaver_reset_pair_16   = deinterleaver_reset
-UNIT_ARGS_deinterleaver_reset_pair_16 = -G BRANCHES=16 -G UNIT_DELAY=8 -G RESET_PAIR=1
+UNIT_ARGS_deinterleaver_reset_pair_16 = -G BRANCHES=16 -G UNIT_DELAY=8 -G CLOSE_RESETS=3
+
+UNIT_deinterleaver_reset_run      = $(UNIT_deinterleaver_reset)
+UNIT_TB_deinterleaver_reset_run   = deinterleaver_reset
+UNIT_ARGS_deinterleaver_reset_run = -G UNIT_DELAY=8 -G CLOSE_RESETS=7 -G RESET_SPACING=64
+
+# A restart of the symbol index while the AXI reset is asserted, in the
+# cycle of a write start
+UNIT_deinterleaver_restart      = $(UNIT_deinterleaver_reset)
+UNIT_TB_deinterleaver_restart   = deinterleaver_reset
+UNIT_ARGS_deinterleaver_restart = -G BRANCHES=16 -G UNIT_DELAY=8 -G RESTART_IN_RESET=1
 
 # The release whose defect each testbench was written for: release 1.2,
 # except the frame position test of release 1.2, which release 1.1 fails,
-# and the reset pair tests of release 1.4, which release 1.3 fails.
+# and the close reset and restart tests of release 1.4, which release 1.3
+# fails.
 UNIT_BEFORE                             = $(PREVIOUS_DIR)/src
 UNIT_BEFORE_frame_position              = .
 UNIT_BEFORE_deinterleaver_reset_pair    = $(REL13_DIR)/src
 UNIT_BEFORE_deinterleaver_reset_pair_16 = $(REL13_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_run     = $(REL13_DIR)/src
+UNIT_BEFORE_deinterleaver_restart       = $(REL13_DIR)/src
 
 # Units of releases 1.1 and 1.2 have no restart input from the fingers and
 # no reset without the scan bypass.
 UNIT_BEFORE_ARGS                             = +define+WITHOUT_TIMING_RESTART +define+WITHOUT_CLOCKED_RESET
 UNIT_BEFORE_ARGS_deinterleaver_reset_pair    =
 UNIT_BEFORE_ARGS_deinterleaver_reset_pair_16 =
+UNIT_BEFORE_ARGS_deinterleaver_reset_run     =
+UNIT_BEFORE_ARGS_deinterleaver_restart       =
 
 # unit-run TEST SOURCE_FOLDER LOG PLUSARGS: a file list (.f) is read with -f
 unit-sources = $(foreach file,$(UNIT_$(1)),$(if $(filter %.f,$(file)),-f $(2)/$(file),$(2)/$(file)))

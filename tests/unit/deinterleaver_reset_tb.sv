@@ -10,17 +10,23 @@
 // leave its queue. No read may address a lost burst until it is written
 // again, the words of lost bursts must leave as erasures with the underrun
 // flag, and every word outside the reset windows must be the one written.
-// With RESET_PAIR three resets come 16 B symbols apart at U = 8, two while
-// a write waits and one in a copy, so each lands while the bursts lost at the
-// one before are still ahead of the reads. Every burst acknowledged after a reset must be read and decoded
-// unless a later reset cuts its read.
+// With CLOSE_RESETS the resets come RESET_SPACING symbols apart at U = 8,
+// each while a write waits except the last, in a copy, so each lands while
+// the bursts lost at the one before are still ahead of the reads. Every
+// burst acknowledged after a reset must then be read and decoded unless a
+// later reset cuts its read. With RESTART_IN_RESET the symbol index jumps
+// back while ARESETn is low, in the cycle of a write start, and no word of
+// the new stream may leave as an erasure with the underrun flag.
 // +damaged_rule expects the word one row later, which must fail.
 // WITHOUT_CLOCKED_RESET builds it against a deinterleaver that has no reset
 // input without the scan bypass.
 module deinterleaver_reset_tb #(
-  parameter int BRANCHES   = 4,
-  parameter int UNIT_DELAY = 0,
-  parameter bit RESET_PAIR = 1'b0
+  parameter int BRANCHES         = 4,
+  parameter int UNIT_DELAY       = 0,
+  parameter int CLOSE_RESETS     = 0,
+  parameter int RESET_SPACING    = 16 * BRANCHES,
+  parameter bit RESTART_IN_RESET = 1'b0,
+  parameter int RESTART_JUMP     = -1000
 );
 
   timeunit 1ns;
@@ -30,8 +36,9 @@ module deinterleaver_reset_tb #(
   localparam int          SPAN          = BRANCHES * ((BRANCHES - 1) * UNIT_DELAY + 18);
   localparam int          WINDOW        = SPAN + 32;
   localparam int          RESET_CYCLES  = 6;
-  localparam int          FIRST_RESET   = RESET_PAIR ? SPAN + 150 : SPAN + 80;
-  localparam int          RESET_GAP     = RESET_PAIR ? 16 * BRANCHES : 200 + 16 * BRANCHES;
+  localparam bit          CLOSE         = CLOSE_RESETS != 0;
+  localparam int          FIRST_RESET   = CLOSE || RESTART_IN_RESET ? SPAN + 150 : SPAN + 80;
+  localparam int          RESET_GAP     = CLOSE ? RESET_SPACING : 200 + 16 * BRANCHES;
   localparam int          RESETS_MAX    = 7;
   localparam int          SYMBOLS       = FIRST_RESET + RESETS_MAX * RESET_GAP + SPAN + 64;
   localparam logic [31:0] BASE          = 32'h0010_0000;
@@ -366,15 +373,30 @@ module deinterleaver_reset_tb #(
     return 1'b0;
   endfunction
 
+  // Words older than the first input after a restart leave as erasures
+  // without the flag, so only the new stream is checked from then on.
+  int restart_index;
+  int restart_erasures;
+
+  initial begin
+    restart_index    = -1;
+    restart_erasures = 0;
+  end
+
+  function automatic bit old_stream(input int source);
+    return restart_index >= 0 && source < restart_index;
+  endfunction
+
   always @(posedge clk) begin
     underrun_clear <= 1'b0;
-    if (out_valid === 1'b1 && out_symbol[23] === 1'b0) begin
+    if (out_valid === 1'b1 && out_symbol[23] === 1'b0 && !old_stream(input_symbol(int'(out_symbol)))) begin
       int          source;
       logic [31:0] address;
 
       source  = input_symbol(int'(out_symbol));
       address = burst_address(source);
       if (out_word === 32'd0) begin
+        if (restart_index >= 0) restart_erasures++;
         erasures++;
         if (lost.exists(address)) lost_erasures++;
         if (underrun !== 1'b1) begin
@@ -501,8 +523,9 @@ module deinterleaver_reset_tb #(
 
     damaged_rule = $test$plusargs("damaged_rule");
     errors       = 0;
-    if (RESET_PAIR) begin
-      kinds = '{WRITE_OPEN, WRITE_OPEN, COPY_ACTIVE};
+    if (CLOSE) begin
+      repeat (CLOSE_RESETS - 1) kinds.push_back(WRITE_OPEN);
+      kinds.push_back(COPY_ACTIVE);
     end else begin
       kinds = '{WRITE_OPEN, WRITE_OPEN, WRITE_OPEN, READ_BEATS, READ_LAST, COPY_ACTIVE};
       if (BRANCHES >= 8) kinds.push_back(REQUEST_READY);
@@ -519,24 +542,51 @@ module deinterleaver_reset_tb #(
     axi_rules.addresses_allowed = 1'b1;
     axi_rules.checking          = 1'b1;
 
-    fork
-      begin
-        for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
-          send_symbol();
-          repeat (SYMBOL_CYCLES - 2) @(posedge clk);
+    if (RESTART_IN_RESET) begin
+      run_restart();
+    end else begin
+      fork
+        begin
+          for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+            send_symbol();
+            repeat (SYMBOL_CYCLES - 2) @(posedge clk);
+          end
         end
-      end
-      begin
-        foreach (kinds[reset]) begin
-          while (symbol_now < FIRST_RESET + RESET_GAP * reset) @(posedge clk);
-          while (RESET_PAIR && reset != 0 && symbol_now < reset_symbols[$] + RESET_GAP) @(posedge clk);
-          pulse_axi_reset(kinds[reset], RESET_PAIR ? 0 : 40 + 130 * reset);
+        begin
+          foreach (kinds[reset]) begin
+            while (symbol_now < FIRST_RESET + RESET_GAP * reset) @(posedge clk);
+            while (CLOSE && reset != 0 && symbol_now < reset_symbols[$] + RESET_GAP) @(posedge clk);
+            pulse_axi_reset(kinds[reset], CLOSE ? 0 : 40 + 130 * reset);
+          end
         end
-      end
-    join
+      join
+      repeat (2 * SYMBOL_CYCLES) @(posedge clk);
+      check_resets(kinds);
+    end
 
-    repeat (2 * SYMBOL_CYCLES) @(posedge clk);
+    if (axi_rules.errors != 0) begin
+      fail($sformatf("%0d AXI rule errors", axi_rules.errors));
+    end
 
+    $display("%0d valid words, %0d erasures, %0d from %0d lost bursts", valid_words, erasures,
+             lost_erasures, lost.size());
+    $display("%0d reads of lost bursts, %0d words decoded from lost bursts, %0d other wrong words",
+             lost_reads, lost_decoded, wrong_words);
+    $display("%0d erasures from bursts acknowledged after a reset", acked_erased);
+    if (errors == 0) begin
+      $display("DEINTERLEAVER RESET PASS");
+    end else begin
+      $display("DEINTERLEAVER RESET FAIL");
+      $fatal(1, "%0d errors", errors);
+    end
+    $finish;
+  end
+
+  // ==========================================================================
+  // Checks after the resets
+  // ==========================================================================
+
+  task automatic check_resets(input reset_kind_t kinds[$]);
     // Every reset met its burst
     if (reset_kinds.size() != kinds.size() || opened_at_reset.size() != kinds.size()) begin
       fail($sformatf("%0d resets made, %0d seen", reset_kinds.size(), opened_at_reset.size()));
@@ -561,8 +611,9 @@ module deinterleaver_reset_tb #(
     if (last_valid < SYMBOLS - SPAN - 4) begin
       fail($sformatf("last valid word has index %0d", last_valid));
     end
+
     // Bursts acknowledged between two resets, all decoded
-    if (RESET_PAIR) begin
+    if (CLOSE) begin
       int between;
 
       between = 0;
@@ -580,22 +631,82 @@ module deinterleaver_reset_tb #(
       $display("%0d bursts acknowledged between the resets", between);
       if (between < 2) fail($sformatf("%0d bursts acknowledged between the resets", between));
     end
-    if (axi_rules.errors != 0) begin
-      fail($sformatf("%0d AXI rule errors", axi_rules.errors));
-    end
+  endtask
 
-    $display("%0d valid words, %0d erasures, %0d from %0d lost bursts", valid_words, erasures,
-             lost_erasures, lost.size());
-    $display("%0d reads of lost bursts, %0d words decoded from lost bursts, %0d other wrong words",
-             lost_reads, lost_decoded, wrong_words);
-    $display("%0d erasures from bursts acknowledged after a reset", acked_erased);
-    if (errors == 0) begin
-      $display("DEINTERLEAVER RESET PASS");
-    end else begin
-      $display("DEINTERLEAVER RESET FAIL");
-      $fatal(1, "%0d errors", errors);
-    end
-    $finish;
+  // ==========================================================================
+  // Restart while the AXI reset is asserted
+  // ==========================================================================
+
+  int restart_drops;
+
+  initial begin
+    restart_drops = 0;
   end
+
+  // The probe is built only for the restart run, because the deinterleaver
+  // of release 1.2 has no request_drop.
+  if (RESTART_IN_RESET) begin : drop_probe
+    always @(posedge clk) begin
+      if (restart_index >= 0 && dut.request_drop === 1'b1) begin
+        restart_drops++;
+      end
+    end
+  end
+
+  // The write of the old stream that starts in the restart cycle is lost to
+  // the reset, and must not mark the new stream's requests as lost.
+  task automatic run_restart();
+    int waited;
+    int words_before;
+
+    while (symbol_now < FIRST_RESET || symbol_now % (16 * BRANCHES) != 15 * BRANCHES) begin
+      send_symbol();
+      repeat (SYMBOL_CYCLES - 2) @(posedge clk);
+    end
+    send_symbol();
+    axi_rst_n = 1'b0;
+
+    // Two edges before the write start
+    waited = 0;
+    while (!(dut.copy_valid[1] === 1'b1 && dut.copy_index[1] == 4'd15) && waited < 200) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    @(posedge clk);
+    @(posedge clk);
+    #1;
+    if (dut.write_start !== 1'b1) fail("no write start in the restart cycle");
+
+    symbol_now    = symbol_now + RESTART_JUMP;
+    restart_index = symbol_now;
+    words_before  = valid_words;
+    $display("symbol %0d: restart in the AXI reset, in the cycle of a write start", symbol_now);
+    soft_valid  = 1'b1;
+    soft_word   = word_of(symbol_now);
+    soft_symbol = 24'(symbol_now);
+    @(posedge clk);
+    #1;
+    soft_valid = 1'b0;
+    symbol_now++;
+    repeat (10) @(posedge clk);
+    #1;
+    axi_rst_n = 1'b1;
+    repeat (SYMBOL_CYCLES - 14) @(posedge clk);
+
+    for (int symbol = 0; symbol < 4 * SPAN; symbol++) begin
+      send_symbol();
+      repeat (SYMBOL_CYCLES - 2) @(posedge clk);
+    end
+    repeat (2 * SYMBOL_CYCLES) @(posedge clk);
+
+    $display("%0d requests dropped and %0d erasures in the new stream, %0d words decoded",
+             restart_drops, restart_erasures, valid_words - words_before);
+    if (restart_drops != 0) fail($sformatf("%0d requests of the new stream dropped", restart_drops));
+    if (restart_erasures != 0) fail($sformatf("%0d erasures in the new stream", restart_erasures));
+    if (valid_words - words_before < 2 * SPAN) begin
+      fail($sformatf("%0d words of the new stream decoded", valid_words - words_before));
+    end
+  endtask
 
 endmodule
