@@ -15,7 +15,10 @@ alignment on the patched RTL, and HR-1 to HR-5 from a read of
 the release 1.1 hand-off as a chip team would read it. Release 1.3 adds
 RR-1 to RR-5, listed in section 3, from a review of its changed plan (resets
 sampled on their clocks, lost AXI bursts, ring node gap, PN period, release
-tick and fit restart) by a reader who had no part in the changes. Each row
+tick and fit restart) by a reader who had no part in the changes. Release
+1.4 adds LR-1 to LR-5, listed in section 4, from a review of its first RTL
+for the bursts lost to axi_aresetn by a reader who had no part in it, who
+simulated each case on the unit testbench of the deinterleaver. Each row
 names the test or run that covers the finding, where bench runs are named as
 in the specification's test plan.
 
@@ -262,3 +265,51 @@ The findings against the release 1.3 changes are listed below.
 |                        | release tick moves by about one sample then  |          |                                              |                        |
 |                        | and the delay changes at the write.          |          |                                              |                        |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+------------------------+
+
+4. Release 1.4
+==============
+
+The findings against the first release 1.4 RTL are listed below. Each was
+simulated on the unit testbench of the deinterleaver, and the RTL carries
+each fix.
+
++------------------------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| Finding                | Failing case                                 | Severity | Fix or reason for none                       | Covered by               |
++========================+==============================================+==========+==============================================+==========================+
+| LR-1                   | Seven resets 64 symbols apart at B = 4, U =  | Medium   | A range retires when a branch 0 request      | deinterleaver_reset_run, |
+|                        | 8, each while a write waits. The branch 0    |          | beyond it reaches the head of the request    | a unit test              |
+|                        | requests of lost bursts are dropped, which   |          | queue, read or dropped, because every        |                          |
+|                        | did not retire a range, so all four ranges   |          | request behind it is newer.                  |                          |
+|                        | stay held and the fifth reset joins the      |          |                                              |                          |
+|                        | newest one, erasing burst 0x001801c0, which  |          |                                              |                          |
+|                        | was acknowledged between the fourth and      |          |                                              |                          |
+|                        | fifth resets.                                |          |                                              |                          |
++------------------------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| LR-2                   | Seven resets 256 symbols apart at B = 16, U  | Medium   | None beyond the bound. Every assertion       | None (stated limit)      |
+|                        | = 8 (span 2,208 symbols) need more than four |          | separated from the last by an acknowledged   |                          |
+|                        | ranges at once, and 39 acknowledged bursts   |          | burst needs its own range, and nothing       |                          |
+|                        | leave as erasures.                           |          | limits their rate. Section 2.7 of the        |                          |
+|                        |                                              |          | specification states the four ranges and the |                          |
+|                        |                                              |          | loss beyond them. A capture takes a slot     |                          |
+|                        |                                              |          | freed in the same cycle.                     |                          |
++------------------------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| LR-3                   | The join test subtracted written_symbol from | Medium   | The join test is a flag set by an            | Sign-off setup of the    |
+|                        | the newest range behind a priority mux, and  |          | acknowledgement and cleared by a capture,    | release 1.4 layout       |
+|                        | the retirement ran from the read pop into    |          | and the retirement starts from a flop.       |                          |
+|                        | about 200 range flops. A synthesis of the    |          |                                              |                          |
+|                        | unit put the range flops at -0.86 ns, and    |          |                                              |                          |
+|                        | that of the block at -2.2 ns before repair.  |          |                                              |                          |
++------------------------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| LR-4                   | An ALIGN_SYMBOLS move of -1,000 symbols at B | Low      | A write started in the cycle of a restart    | deinterleaver_restart, a |
+|                        | = 16 takes effect in the cycle of a write    |          | records no loss in the new stream.           | unit test                |
+|                        | start while axi_aresetn is asserted. The     |          |                                              |                          |
+|                        | next cycle records an unbounded lost range   |          |                                              |                          |
+|                        | at the old stamp, and 37 requests and 583    |          |                                              |                          |
+|                        | words of the new stream are lost (release    |          |                                              |                          |
+|                        | 1.3 too).                                    |          |                                              |                          |
++------------------------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| LR-5                   | The guard that keeps a range from retiring   | Low      | Kept, because retirement at the queue head   | Traced through the RTL   |
+|                        | in the cycle that a capture joins it could   |          | can now meet a capture in the same cycle     |                          |
+|                        | never act while retirement followed the read |          | when write responses stop for longer than    |                          |
+|                        | pop.                                         |          | the branch 0 delay.                          |                          |
++------------------------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
