@@ -67,9 +67,9 @@ set_load 0.020 [all_outputs]
 # arrival at ss_100C_1v60
 set_propagated_clock [all_clocks]
 
-set core_edge [list -clock clk_core -reference_pin [get_pins {g_finger[4].u_finger.u_correlator.sum_q[4][7]$_DFFE_PP_/CLK}]]
-set adc_edge  [list -clock clk_adc -reference_pin [get_pins {u_adc_fifo.g_entry[2].entry_word[7]$_DFF_P_/CLK}]]
-set ring_edge [list -clock clk_ring -reference_pin [get_pins {u_ring_node.buffer_data[0][8]$_DFFE_PP_/CLK}]]
+set core_edge [list -clock clk_core -reference_pin [get_pins {g_finger[3].u_finger.u_window.slot_data[0][88]$_DFFE_PP_/CLK}]]
+set adc_edge  [list -clock clk_adc -reference_pin [get_pins {u_adc_fifo.g_entry[12].entry_word[1]$_DFF_P_/CLK}]]
+set ring_edge [list -clock clk_ring -reference_pin [get_pins {u_ring_node.ring_out_data[13]$_DFF_P_/CLK}]]
 set budget    [expr {0.4 * 40.0}]
 
 # ADC samples

@@ -47,3 +47,19 @@ demod_rel13,setup_slack_ns,0.122474
 demod_rel13,synth_cells,99902
 demod_rel13,timed_endpoints,107496
 demod_rel13,wire_length_um,5.69398e+06
+demod_rel14,bench_carrier_loop_cycles,4
+demod_rel14,bench_chip_cycles,6
+demod_rel14,bench_delay_spread_cycles,1
+demod_rel14,cell_area_um2,1.30314e+06
+demod_rel14,core_area_um2,6.49568e+06
+demod_rel14,die_area_um2,6.64291e+06
+demod_rel14,excepted_endpoints,82848
+demod_rel14,exceptions,26
+demod_rel14,hold_slack_ns,0.100778
+demod_rel14,max_delays_ns,49.615
+demod_rel14,period_ns,9.615
+demod_rel14,power_mw,176.595
+demod_rel14,setup_slack_ns,0.24786
+demod_rel14,synth_cells,100485
+demod_rel14,timed_endpoints,108264
+demod_rel14,wire_length_um,5.71718e+06
