@@ -7,23 +7,23 @@ demod Hand-off Views
 ===========================
 
 The demod block is handed to chip integration as one hardened macro of
-3870.44 x 1716.32 um in sky130hd. The views of release 1.3 are built by
-``make release-handoff`` from the routed database of the release 1.3
+3870.44 x 1716.32 um in sky130hd. The views of release 1.4 are built by
+``make release-handoff`` from the routed database of the release 1.4
 layout, and ``make release-handoff-check`` compares them with that layout.
-Release 1.3 keeps the ports, pin shapes, pin order and outline of release
+Release 1.4 keeps the ports, pin shapes, pin order and outline of release
 1.1, so the abstract equals that of release 1.1, and the timing models and
-SDC views are those of the release 1.3 layout. ``make handoff`` builds the
+SDC views are those of the release 1.4 layout. ``make handoff`` builds the
 same views of release 1.1 into its build folder. The small text views are
 kept in ``handoff/``, and the large files are rebuilt into
-``build/rel13/handoff/``, where
+``build/rel14/handoff/``, where
 the manifest names each of them with its size and SHA-256.
 
 1. Views
 ========
 
-The hand-off set is listed below. The views are built from the release 1.3
-layout (run 20). The sizes below are those of the run 9 build, and the
-manifest gives those of run 20. The
+The hand-off set is listed below. The views are built from the release 1.4
+layout (run 21). The sizes below are those of the run 9 build, and the
+manifest gives those of run 21. The
 merged GDS carries no timestamps, so a rebuild of the layout gives the same
 file and the manifest's checksum.
 
@@ -138,19 +138,20 @@ shift mode the resets are held released.
 3.3 Clock insertion
 -------------------
 
-The insertion delays of the functional models are given below, for a rising
-edge at the clock pin with no transition.
+The insertion delays of the functional models of the release 1.4 layout
+(run 21) are given below, for a rising edge at the clock pin with no
+transition.
 
 ==========  ==================  ==================  ==================
 Clock       ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 ==========  ==================  ==================  ==================
-clk_core    5.01 to 6.11        2.75 to 3.31        1.83 to 2.19
-clk_adc     2.57 to 2.62        1.41 to 1.44        0.94 to 0.97
-clk_ring    2.16 to 2.19        1.18 to 1.21        0.78 to 0.82
+clk_core    4.95 to 5.94        2.68 to 3.22        1.76 to 2.12
+clk_adc     1.88 to 1.93        1.03 to 1.07        0.68 to 0.72
+clk_ring    2.12 to 2.14        1.15 to 1.19        0.77 to 0.80
 ==========  ==================  ==================  ==================
 
 The shift models carry the same insertion delays. Input pin capacitance is
-0.1 to 56.1 fF at ss_100C_1v60.
+0.1 to 37.0 fF at ss_100C_1v60.
 
 4. Constraints
 ==============
@@ -194,16 +195,16 @@ parasitics in a session that times the design as the sign-off does.
 5. Scan
 =======
 
-The block has 16 scan chains, each within one clock domain and clocked on the
-rising edge, with 19,872 flops in all. No chain inverts. The chains are
-listed below.
+The release 1.4 layout has 16 scan chains, each within one clock domain and
+clocked on the rising edge, with 20,395 flops in all. No chain inverts. The
+chains are listed below.
 
 =======  ==========  ===========================  ==============
 Chains   Clock       Ports                        Length (flops)
 =======  ==========  ===========================  ==============
 0        clk_adc     scan_in[0], scan_out[0]      279
-1        clk_ring    scan_in[1], scan_out[1]      189
-2 to 15  clk_core    scan_in[k], scan_out[k]      1,386
+1        clk_ring    scan_in[1], scan_out[1]      188
+2 to 15  clk_core    scan_in[k], scan_out[k]      1,423 or 1,424
 =======  ==========  ===========================  ==============
 
 During test scan_mode is held at 1, which hands the raw reset pins to the
@@ -243,6 +244,11 @@ SDC views                           read without the sign-off helper, every port
                                     to those of the mode's SDC read with the sign-off
                                     parasitics of the corner
 ==================================  =================================================  ===============================
+
+On the release 1.4 views of run 21 the same checks passed: 388 pins equal,
+1,052 reserved tracks clear where listed, every timing model within 8.1 ps
+(ss), 3.8 ps (tt) and 2.5 ps (ff), and 768 budgets equal in each of the six
+SDC views.
 
 The timing check times the routed block, with parasitics extracted afresh at
 the model's corner, and a wrapper of the model in OpenSTA, under the same

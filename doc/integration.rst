@@ -24,11 +24,11 @@ final DEF, and their figures of timing, clocks and rules equal those of run
 11. The port timing tables of section 4 are those of earlier runs, as named
 there. Release 1.1 is signed off by run 13 (and again by run 15), and the
 open items are listed in section 13. Release 1.2 is an ECO of that layout
-(section 1.1), signed off by run 19 at both levels. Release 1.3 is a new
-layout of the patched RTL with the pins and outline of release 1.1 (section
-1.2). Run 20 passed every project script and 29 of its 30 sign-off checks,
-and one gate-level run gave no verdict within the sign-off's time limit, so
-release 1.3 is not signed off. The physical figures are listed below.
+(section 1.1), signed off by run 19 at both levels. Releases 1.3 and 1.4
+are new layouts of the patched RTL with the pins and outline of release 1.1
+(section 1.2). Release 1.4 is signed off by run 21, which passed every
+sign-off check and project script at both levels. The physical figures are
+listed below.
 
 ====================================  ==============================================
 Item                                  Value
@@ -81,15 +81,19 @@ listed below.
 
 
 
-1.2 Release 1.3
----------------
+1.2 Releases 1.3 and 1.4
+------------------------
 
-Release 1.3 is laid out anew from its patched RTL with the pins, pin order
-and outline of release 1.1, held by the sign-off's frozen check, so the LEF
-abstract, the pin list of section 4 and the keep-outs of section 9 are
-unchanged. The timing models and SDC views are rebuilt from the release 1.3
-layout and replace those of release 1.2. What changes for the chip is
-listed below.
+Releases 1.3 and 1.4 are laid out anew from their patched RTL with the
+pins, pin order and outline of release 1.1, held by the sign-off's frozen
+check, so the LEF abstract, the pin list of section 4 and the keep-outs of
+section 9 are unchanged. The timing models and SDC views are rebuilt from
+the release 1.4 layout and replace those of the earlier releases. Release
+1.4 differs from release 1.3 for the chip in one point. A write burst
+acknowledged between two axi_aresetn assertions is read and decoded, and
+only the bursts in flight at each assertion leave as erasures, for up to
+four assertions within one deinterleaver span (demod Specification,
+section 2.7). What changed for the chip from release 1.2 is listed below.
 
 * rst_core_n, rst_adc_n and rst_ring_n are sampled on their own clocks for
   assertion as well as release, so each domain enters reset a few edges
@@ -154,9 +158,9 @@ clk_ring    tt_025C_1v80  1.567  1.574  1.586  0.019  0.145
 clk_ring    ff_n40C_1v95  1.040  1.048  1.061  0.021  0.106
 ==========  ============  =====  =====  =====  =====  ==========
 
-On the release 1.3 layout (run 20) clk_core reaches its sinks at ss from
-5.258 to 6.279 ns (mean 6.162 ns, skew 1.020 ns, tree slew 0.215 ns), clk_adc
-at 2.560 to 2.650 ns and clk_ring at 2.112 to 2.156 ns. On the ECO layout of
+On the release 1.4 layout (run 21) clk_core reaches its sinks at ss from
+5.431 to 6.463 ns (mean 6.206 ns, skew 1.031 ns, tree slew 0.208 ns), clk_adc
+at 2.188 to 2.242 ns and clk_ring at 2.444 to 2.468 ns. On the ECO layout of
 release 1.2 (run 19) clk_adc and clk_ring are
 unchanged, and clk_core reaches its sinks at ss from 5.496 to 6.963 ns
 (mean 6.387 ns, skew 1.468 ns, tree slew 0.245 ns), at tt from 3.002 to
@@ -655,18 +659,19 @@ Scan table                     Each chain with its clock, ports, length and flop
 Manifest                       Size, SHA-256, commit and run of every view
 =============================  =================================================================
 
-The views of release 1.3 are built by ``make release-handoff`` from the
-release 1.3 layout (run 20), whose netlist was proved equal to the patched
+The views of release 1.4 are built by ``make release-handoff`` from the
+release 1.4 layout (run 21), whose netlist was proved equal to the patched
 RTL with scan_en held at 0. The SDC views name the reference register of
-each clock as the sign-off of run 20 found it at each corner, so a chip-level run reads them without the
-sign-off environment, each view at its own corner. The SDC that the flow
+each clock as the sign-off of run 21 found it at each corner, so a
+chip-level run reads them without the sign-off environment, each view at its own corner. The SDC that the flow
 writes with the final netlist is no hand-off view, because it leaves scan_en
 free, as layout does, and its reference registers come from a session with
 two corners.
 
 The checks of the hand-off views passed on the release 1.1 layout (runs 11 and
-15), and on the ECO layout (runs 18 and 19), with every timing model within 8.1,
-4.3 and 2.1 ps and every SDC view equal to the sign-off run's constraints. The LEF, DEF and GDS hold the
+15), on the ECO layout (runs 18 and 19) and on the release 1.4 layout (run
+21, every timing model within 8.1, 3.8 and 2.5 ps), with every SDC view
+equal to the sign-off run's constraints. The LEF, DEF and GDS hold the
 same 388 pins, the obstructions cover all block metal on li1 to met4, and the
 1,052 reserved tracks are clear where listed. Every timing model agrees with
 the routed block within 8.0 ps at ss, 4.3 ps at tt and 2.1 ps at ff, against

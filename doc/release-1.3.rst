@@ -20,8 +20,9 @@ Item                        Where
 ==========================  ==================================================================
 Release 1.1, rebuilt        ``rtl/``, ``tb/``, ``tests/cases/`` (the locked cases),
                             ``design.json``, ``constraints/``, ``flow/``, ``signoff/demod.toml``
-Release 1.3 patches         ``patches/rtl.patch``, ``patches/bench.patch`` (the whole change
-                            from release 1.1, the frame position of release 1.2 included)
+Release 1.3 patches         ``patches/release-1.3/rtl.patch``, ``patches/release-1.3/bench.patch``
+                            (the whole change from release 1.1, the frame position of
+                            release 1.2 included)
 Release 1.3 build           ``mk/release.mk``, the release 1.1 stage scripts, the pins of
                             release 1.1 (``flow/pins.tcl``)
 Release 1.3 sign-off        ``signoff/demod_rel13.toml``

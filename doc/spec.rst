@@ -459,18 +459,20 @@ beat whose response is not OKAY sets STATUS.axi_error, and a read burst with
 such a beat is treated as late, so its words leave as erasures and
 deint_underrun is set as well.
 
-axi_aresetn loses every write burst that has been started but not
-acknowledged when it is asserted, every burst started while it is asserted
-or on the first clk_core edge after its release, and every read burst in
-flight. A lost write burst is never read, and the
-words of every lost burst leave as erasures with deint_underrun set. No read
-leaves the request queue while axi_aresetn is asserted or on the first
-clk_core edge after its release. If axi_aresetn is asserted again before the
-reads have passed the bursts lost at the previous assertion, the bursts
-acknowledged between the two assertions also leave as erasures with the flag.
-During a long assertion the waiting read requests can fill the four-entry
-request queue, and a request that meets a full queue is dropped, so its words
-leave as erasures with the flag too.
+axi_aresetn loses every write burst that has been started but not acknowledged
+when it is asserted, every burst started while it is asserted or on the first
+clk_core edge after its release, and every read burst in flight. A lost write
+burst is never read, and the words of every lost burst leave as erasures with
+deint_underrun set. A burst acknowledged between two assertions is read when
+its symbols are due, as any other. The block keeps the lost write bursts of up
+to four assertions apart, each until the branch 0 reads have passed them. An
+assertion that loses bursts while four such sets are kept adds them to the
+newest set, so the bursts acknowledged since that set was lost also leave as
+erasures with the flag. No read leaves the request queue while axi_aresetn is
+asserted or on the first clk_core edge after its release. During a long
+assertion the waiting read requests can fill the four-entry request queue, and
+a request that meets a full queue is dropped, so its words leave as erasures
+with the flag too.
 
 A word older than the first input after a restart leaves as an erasure,
 without the flag. The store is never trusted across a restart, because after

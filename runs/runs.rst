@@ -38,12 +38,13 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 18   Release 1.2 ECO closure     sign-off   5        \-0.40    \-1.59    +0.09      \-        0    1.29 mm2
 19   Release 1.2 ECO sign-off    sign-off   5        +0.07     0         +0.04      \-        0    1.29 mm2
 20   Release 1.3                 sign-off   5        +0.12     0         +0.09      \-        0    1.27 mm2
+21   Release 1.4                 sign-off   5        +0.25     0         +0.10      \-        0    1.30 mm2
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
 which prices wires by fan-out and repairs nothing, so its slack only ranks
 paths. Run 2 gives the placed hold before the clock tree is built, with ideal
-clocks. Runs 4 to 19 give the sign-off command's own figures, with
+clocks. Runs 4 to 21 give the sign-off command's own figures, with
 extracted parasitics in both modes at every corner, runs 7, 8 and 14 from
 the layout checks alone. Runs 14 to 19 are the ECO of release 1.2 on the
 routed database of run 13. Row 15 is release 1.1 rebuilt and signed off
@@ -56,7 +57,9 @@ endpoint, -0.40 ns recovery on four). Run 19 did the same for the fourth
 ECO layout, the first to say SIGNOFF PASS, whose WNS is a recovery check
 (+0.070 ns; the worst clk_core path has +0.118 ns). Run 20 rebuilt release 1.1 from a clean checkout
 and signed it off again, then laid out and signed off release 1.3 from
-synthesis with the release 1.1 pins; its row is the release 1.3 layout. The DRC column of runs 4 and 9 is the kit's deck on
+synthesis with the release 1.1 pins; its row is the release 1.3 layout. Run
+21 did the same for release 1.4, and said SIGNOFF PASS at both levels; its
+row is the release 1.4 layout. The DRC column of runs 4 and 9 is the kit's deck on
 the GDS, the others the router's check. Cell area counts standard cells
 without taps and fill, and the eleven SRAMs add 2.661 mm2.
 
@@ -128,3 +131,7 @@ A record of its own is kept for each run that decided something:
   timing check and the flops that take their reset on a clock edge, the
   review findings, the trunk net routed again, and the clean-checkout
   sign-off of both levels.
+* Release 1.4 (run 21): the lost write bursts of each axi_aresetn kept as
+  ranges of their own, the review of the first RTL and its three mends, the
+  frame_wrap run split across two runs, the two layouts, and the
+  clean-checkout sign-off that says SIGNOFF PASS at both levels.
