@@ -10,9 +10,10 @@
 // leave its queue. No read may address a lost burst until it is written
 // again, the words of lost bursts must leave as erasures with the underrun
 // flag, and every word outside the reset windows must be the one written.
-// With CLOSE_RESETS the resets come RESET_SPACING symbols apart at U = 8,
-// each while a write waits except the last, in a copy, so each lands while
-// the bursts lost at the one before are still ahead of the reads. Every
+// With CLOSE_RESETS the resets come RESET_SPACING symbols apart (the unit
+// tests run them at U = 8), each while a write waits except the last, in a
+// copy, so each lands while the bursts lost at the one before are still
+// ahead of the reads. Every
 // burst acknowledged after a reset must then be read and decoded unless a
 // later reset cuts its read. With RESTART_IN_RESET the symbol index jumps
 // back while ARESETn is low, in the cycle of a write start, and no word of
