@@ -152,7 +152,10 @@ The mutant survivors are those of run 20 (0, 25, 28 and 31 of the whole
 draw, 102 and 105 of the control draw), and no bench check was added for
 them. The timebase settling testbench (``make timebase-settle``) gave 1,493
 of 1,500 changes of reference finger settled by the 16th estimate, 248 to
-250 a seed, and failed with its rule damaged. Not run: a local run of
-``.ci/run`` on the final commit, which is listed in the closing records of
-this release if it ran, and any chip-level bench case of two AXI resets
-within one span.
+250 a seed, and failed with its rule damaged.
+
+``bash .ci/run`` ran in another clean checkout with an empty HOME at commit
+5f7a5e9, which differs from the landing only in documents, the hand-off
+manifest and a comment of the deinterleaver reset testbench: 30 steps passed and none failed, in 62 minutes against the aim
+of 30 (the unit fault runs print their expected failures). No chip-level
+bench case of two AXI resets within one span was written or run.
