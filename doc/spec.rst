@@ -313,7 +313,7 @@ first counted symbol after a restart. A discarded symbol does not restart a
 period. The magnitude of a complex value x + jy is ``max(abs(x), abs(y)) + min(abs(x), abs(y)) / 2``.
 When the early sum exceeds three times the late sum, the on-time sample moves
 one sample older (delay plus 1), and when the late sum exceeds three times the
-early sum it moves one sample newer. The new delay is used from chip 2 of the
+early sum it moves one sample newer. The new delay is used from chip 4 of the
 symbol after the deciding one. A move that would leave 24 to 4,064 samples is
 not made and sets F_STATUS.at_limit.
 
@@ -367,7 +367,9 @@ than followed.
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A finger restarts at the next symbol strobe after it is enabled or its delay
-is written. From that strobe it uses the new delay, and its NCO phase,
+is written. After it is enabled, a finger restarts at the first symbol strobe
+that follows a strobe of chip 63, so a finger enabled before symbol 0 after a
+core reset restarts at the strobe of symbol 1. From that strobe it uses the new delay, and its NCO phase,
 frequency word, loop integral, code-loop sums and symbol count are cleared.
 Symbol 0 after a restart is discarded because the lines are still being
 fetched. Symbols from 1 on are counted and update the loops. A result goes to
