@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------------------
-# release.mk    Release 1.4: patched RTL laid out in its own run
+# release.mk    Release 1.5: patched RTL laid out in its own run
 # ----------------------------------------------------------------------------
 
-# The locked release 1.1 RTL and bench stay as released. Release 1.4 is a
+# The locked release 1.1 RTL and bench stay as released. Release 1.5 is a
 # copy with patches/rtl.patch and patches/bench.patch applied, laid out from
 # synthesis by the same stage scripts as release 1.1 in a folder of its own,
 # and held to the release 1.1 abstract by its sign-off's frozen check.
 
 .PHONY: release-sources
 
-REL_DIR      = build/rel14
+REL_DIR      = build/rel15
 REL_SRC      = $(REL_DIR)/src
 REL_FLOW     = $(REL_DIR)/flow
 REL_PATCHES  = patches/rtl.patch patches/bench.patch
@@ -45,14 +45,21 @@ REL13_PATCHES = patches/release-1.3/rtl.patch patches/release-1.3/bench.patch
 $(REL13_DIR)/design.json: $(call hash,$(REL13_PATCHES) $(BASE_SOURCES) scripts/eco_design.py)
 	$(call patched-sources,$(REL13_DIR),$(REL13_PATCHES))
 
+# Release 1.4 sources, for the unit tests that must fail on them
+REL14_DIR     = build/rel14
+REL14_PATCHES = patches/release-1.4/rtl.patch patches/release-1.4/bench.patch
+
+$(REL14_DIR)/design.json: $(call hash,$(REL14_PATCHES) $(BASE_SOURCES) scripts/eco_design.py)
+	$(call patched-sources,$(REL14_DIR),$(REL14_PATCHES))
+
 # ============================================================================
-# Layout of release 1.4
+# Layout of release 1.5
 # ============================================================================
 
-# Every target of the release 1.1 flow and its checks runs on release 1.4
+# Every target of the release 1.1 flow and its checks runs on release 1.5
 # through these folders: release-gds, release-check, release-rule-report and
 # so on. The SRAM data, select and write-enable inputs carry the repair aim.
-REL_HANDOFF_SIGNOFF ?= build/signoff/demod_rel14
+REL_HANDOFF_SIGNOFF ?= build/signoff/demod_rel15
 REL_PINS      = $(FLOW_DIR)/3_pins.def
 REL_OVERRIDES = FLOW_DIR=$(REL_FLOW) NETLIST=$(REL_FLOW)/synth/demod.v RTL_LIST=$(REL_SRC)/rtl/files.f \
                 PIN_SOURCE_DEF=$(REL_PINS) \

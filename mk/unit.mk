@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# unit.mk    Unit testbenches of release 1.4
+# unit.mk    Unit testbenches of release 1.5
 # ----------------------------------------------------------------------------
 
 .PHONY: unit-tests unit-tests-faults
@@ -10,7 +10,8 @@ UNIT_DIR = $(REL_DIR)/checks/unit
 # runs on, and its own file under tests/unit
 UNIT_TESTS = frame_position ring_node pn_period timebase_reference timebase_release reset_assertion \
              deinterleaver_reset deinterleaver_reset_16 deinterleaver_reset_pair deinterleaver_reset_pair_16 \
-             deinterleaver_reset_run deinterleaver_restart
+             deinterleaver_reset_run deinterleaver_restart deinterleaver_reset_five deinterleaver_reset_seven_16 \
+             deinterleaver_reset_long
 
 CLOCK_GATE_MODEL = tb/models/sky130_fd_sc_hd__sdlclkp_2.v rtl/clock_gate.sv
 
@@ -39,7 +40,7 @@ UNIT_ARGS_deinterleaver_reset_16 = -G BRANCHES=16
 
 # Three resets, each while the bursts lost at the one before are still
 # ahead of the reads, at four and at sixteen branches, and seven resets 64
-# symbols apart, where branch 0 requests of lost bursts are dropped
+# symbols apart
 UNIT_deinterleaver_reset_pair      = $(UNIT_deinterleaver_reset)
 UNIT_TB_deinterleaver_reset_pair   = deinterleaver_reset
 UNIT_ARGS_deinterleaver_reset_pair = -G UNIT_DELAY=8 -G CLOSE_RESETS=3
@@ -52,6 +53,22 @@ UNIT_deinterleaver_reset_run      = $(UNIT_deinterleaver_reset)
 UNIT_TB_deinterleaver_reset_run   = deinterleaver_reset
 UNIT_ARGS_deinterleaver_reset_run = -G UNIT_DELAY=8 -G CLOSE_RESETS=7 -G RESET_SPACING=64
 
+# Five resets 64 symbols apart within a span of 552 symbols, seven resets
+# within a span of 2,208 symbols at sixteen branches, and five resets of
+# 10,000 cycles each, whose lost bursts cross group boundaries
+UNIT_deinterleaver_reset_five      = $(UNIT_deinterleaver_reset)
+UNIT_TB_deinterleaver_reset_five   = deinterleaver_reset
+UNIT_ARGS_deinterleaver_reset_five = -G UNIT_DELAY=40 -G CLOSE_RESETS=5 -G RESET_SPACING=64
+
+UNIT_deinterleaver_reset_seven_16      = $(UNIT_deinterleaver_reset)
+UNIT_TB_deinterleaver_reset_seven_16   = deinterleaver_reset
+UNIT_ARGS_deinterleaver_reset_seven_16 = -G BRANCHES=16 -G UNIT_DELAY=8 -G CLOSE_RESETS=7
+
+UNIT_deinterleaver_reset_long      = $(UNIT_deinterleaver_reset)
+UNIT_TB_deinterleaver_reset_long   = deinterleaver_reset
+UNIT_ARGS_deinterleaver_reset_long = -G BRANCHES=16 -G UNIT_DELAY=8 -G CLOSE_RESETS=5 -G RESET_SPACING=300 \
+                                     -G RESET_CYCLES=10000
+
 # A restart of the symbol index while the AXI reset is asserted, in the
 # cycle of a write start
 UNIT_deinterleaver_restart      = $(UNIT_deinterleaver_reset)
@@ -60,22 +77,29 @@ UNIT_ARGS_deinterleaver_restart = -G BRANCHES=16 -G UNIT_DELAY=8 -G RESTART_IN_R
 
 # The release whose defect each testbench was written for: release 1.2,
 # except the frame position test of release 1.2, which release 1.1 fails,
-# and the close reset and restart tests of release 1.4, which release 1.3
-# fails.
-UNIT_BEFORE                             = $(PREVIOUS_DIR)/src
-UNIT_BEFORE_frame_position              = .
-UNIT_BEFORE_deinterleaver_reset_pair    = $(REL13_DIR)/src
-UNIT_BEFORE_deinterleaver_reset_pair_16 = $(REL13_DIR)/src
-UNIT_BEFORE_deinterleaver_reset_run     = $(REL13_DIR)/src
-UNIT_BEFORE_deinterleaver_restart       = $(REL13_DIR)/src
+# the close reset and restart tests of release 1.4, which release 1.3
+# fails, and the tests of five or more resets within a span, which release
+# 1.4 fails.
+UNIT_BEFORE                              = $(PREVIOUS_DIR)/src
+UNIT_BEFORE_frame_position               = .
+UNIT_BEFORE_deinterleaver_reset_pair     = $(REL13_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_pair_16  = $(REL13_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_run      = $(REL13_DIR)/src
+UNIT_BEFORE_deinterleaver_restart        = $(REL13_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_five     = $(REL14_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_seven_16 = $(REL14_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_long     = $(REL14_DIR)/src
 
 # Units of releases 1.1 and 1.2 have no restart input from the fingers and
 # no reset without the scan bypass.
-UNIT_BEFORE_ARGS                             = +define+WITHOUT_TIMING_RESTART +define+WITHOUT_CLOCKED_RESET
-UNIT_BEFORE_ARGS_deinterleaver_reset_pair    =
-UNIT_BEFORE_ARGS_deinterleaver_reset_pair_16 =
-UNIT_BEFORE_ARGS_deinterleaver_reset_run     =
-UNIT_BEFORE_ARGS_deinterleaver_restart       =
+UNIT_BEFORE_ARGS                              = +define+WITHOUT_TIMING_RESTART +define+WITHOUT_CLOCKED_RESET
+UNIT_BEFORE_ARGS_deinterleaver_reset_pair     =
+UNIT_BEFORE_ARGS_deinterleaver_reset_pair_16  =
+UNIT_BEFORE_ARGS_deinterleaver_reset_run      =
+UNIT_BEFORE_ARGS_deinterleaver_restart        =
+UNIT_BEFORE_ARGS_deinterleaver_reset_five     =
+UNIT_BEFORE_ARGS_deinterleaver_reset_seven_16 =
+UNIT_BEFORE_ARGS_deinterleaver_reset_long     =
 
 # unit-run TEST SOURCE_FOLDER LOG PLUSARGS: a file list (.f) is read with -f
 unit-sources = $(foreach file,$(UNIT_$(1)),$(if $(filter %.f,$(file)),-f $(2)/$(file),$(2)/$(file)))
@@ -84,7 +108,7 @@ unit-run = mkdir -p $(UNIT_DIR) && \
 	$(SIM_RUN) $(call unit-sources,$(1),$(2)) tests/unit/$(call unit-bench,$(1))_tb.sv --top $(call unit-bench,$(1))_tb \
 	  --seed 1 $(UNIT_ARGS_$(1)) $(4) > $(UNIT_DIR)/$(3).log 2>&1
 
-# Every testbench passes on release 1.4.
+# Every testbench passes on release 1.5.
 unit-tests: $(REL_DIR)/design.json
 	@status=0; \
 	for test in $(UNIT_TESTS); do \
@@ -94,8 +118,8 @@ unit-tests: $(REL_DIR)/design.json
 	exit $$status
 
 # Every testbench fails on the release whose defect it was written for, and
-# on release 1.4 with its own reference rule damaged.
-unit-tests-faults: $(REL_DIR)/design.json $(PREVIOUS_DIR)/design.json $(REL13_DIR)/design.json
+# on release 1.5 with its own reference rule damaged.
+unit-tests-faults: $(REL_DIR)/design.json $(PREVIOUS_DIR)/design.json $(REL13_DIR)/design.json $(REL14_DIR)/design.json
 	@status=0; \
 	for test in $(UNIT_TESTS); do \
 	  if $(MAKE) --no-print-directory unit-run-$$test-previous; then echo "FAIL $$test passed on the release before its mend"; status=1; \

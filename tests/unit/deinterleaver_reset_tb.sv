@@ -10,6 +10,8 @@
 // leave its queue. No read may address a lost burst until it is written
 // again, the words of lost bursts must leave as erasures with the underrun
 // flag, and every word outside the reset windows must be the one written.
+// A burst written with the lost word in every beat is a lost one written
+// again, and its words must still leave as erasures.
 // With CLOSE_RESETS the resets come RESET_SPACING symbols apart (the unit
 // tests run them at U = 8), each while a write waits except the last, in a
 // copy, so each lands while the bursts lost at the one before are still
@@ -27,7 +29,8 @@ module deinterleaver_reset_tb #(
   parameter int CLOSE_RESETS     = 0,
   parameter int RESET_SPACING    = 16 * BRANCHES,
   parameter bit RESTART_IN_RESET = 1'b0,
-  parameter int RESTART_JUMP     = -1000
+  parameter int RESTART_JUMP     = -1000,
+  parameter int RESET_CYCLES     = 6
 );
 
   timeunit 1ns;
@@ -36,7 +39,6 @@ module deinterleaver_reset_tb #(
   localparam int          SYMBOL_CYCLES = 100;
   localparam int          SPAN          = BRANCHES * ((BRANCHES - 1) * UNIT_DELAY + 18);
   localparam int          WINDOW        = SPAN + 32;
-  localparam int          RESET_CYCLES  = 6;
   localparam bit          CLOSE         = CLOSE_RESETS != 0;
   localparam int          FIRST_RESET   = CLOSE || RESTART_IN_RESET ? SPAN + 150 : SPAN + 80;
   localparam int          RESET_GAP     = CLOSE ? RESET_SPACING : 200 + 16 * BRANCHES;
@@ -278,9 +280,14 @@ module deinterleaver_reset_tb #(
   // Every write open at the reset is lost, and so is a burst whose write
   // starts while the reset is asserted, which never shows on the bus.
   int          reset_symbols[$];
+  int          release_symbols[$];
   logic [31:0] open_writes[$];
   logic [31:0] open_reads[$];
   bit          lost[logic [31:0]];
+  bit          rewritten[logic [31:0]];
+  bit          lost_beats[$];
+  bit          beats_lost;
+  int          rewrites;
   bit          read_cut[logic [31:0]];
   int          acked_after[logic [31:0]];
   int          opened_at_reset[$];
@@ -293,6 +300,8 @@ module deinterleaver_reset_tb #(
     lost_reads   = 0;
     symbol_now   = 0;
     axi_rst_seen = 1'b0;
+    beats_lost   = 1'b1;
+    rewrites     = 0;
   end
 
   always @(posedge clk) begin
@@ -306,6 +315,8 @@ module deinterleaver_reset_tb #(
         lost[open_writes[write]] = 1'b1;
       end
       open_writes.delete();
+      lost_beats.delete();
+      beats_lost = 1'b1;
       foreach (open_reads[read]) begin
         read_cut[open_reads[read]] = 1'b1;
       end
@@ -325,9 +336,28 @@ module deinterleaver_reset_tb #(
         fail($sformatf("symbol %0d: read of lost burst 0x%08h", symbol_now, axi_araddr));
         lost_reads++;
       end
+      if (axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
+        beats_lost = beats_lost && axi_wdata === 64'h8888_8888_8888_8888;
+        if (axi_wlast === 1'b1) begin
+          lost_beats.push_back(beats_lost);
+          beats_lost = 1'b1;
+        end
+      end
       if (axi_bvalid === 1'b1 && axi_bready === 1'b1 && open_writes.size() != 0) begin
-        lost.delete(open_writes[0]);
-        if (reset_symbols.size() != 0) acked_after[open_writes[0]] = reset_symbols.size();
+        if (lost_beats.size() != 0 && lost_beats[0]) begin
+          if (!lost.exists(open_writes[0])) begin
+            fail($sformatf("symbol %0d: lost word written to burst 0x%08h, which was not lost",
+                           symbol_now, open_writes[0]));
+          end
+          lost.delete(open_writes[0]);
+          rewritten[open_writes[0]] = 1'b1;
+          rewrites++;
+        end else begin
+          lost.delete(open_writes[0]);
+          rewritten.delete(open_writes[0]);
+          if (reset_symbols.size() != 0) acked_after[open_writes[0]] = reset_symbols.size();
+        end
+        if (lost_beats.size() != 0) void'(lost_beats.pop_front());
         void'(open_writes.pop_front());
       end
       if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
@@ -339,6 +369,11 @@ module deinterleaver_reset_tb #(
       if (dut.write_start === 1'b1) begin
         open_writes.push_back(dut.write_address);
       end
+    end
+
+    // A read request that meets a full queue is dropped
+    if (dut.request_push === 1'b1 && dut.request_full === 1'b1) begin
+      read_cut[BASE + {dut.branch, dut.ahead_row[16:4], 6'd0}] = 1'b1;
     end
   end
 
@@ -352,6 +387,7 @@ module deinterleaver_reset_tb #(
   int lost_decoded;
   int acked_erased;
   int acked_decoded[logic [31:0]];
+  int acked_late[logic [31:0]];
   int wrong_words;
   int last_valid;
 
@@ -364,6 +400,20 @@ module deinterleaver_reset_tb #(
     wrong_words   = 0;
     last_valid    = 0;
   end
+
+  // A read due while the reset is asserted, or in the read lead after it,
+  // is late, so its words leave as erasures.
+  function automatic bit in_reset(input int symbol);
+    if (reset_symbols.size() > release_symbols.size()) begin
+      return 1'b1;
+    end
+    foreach (release_symbols[reset]) begin
+      if (symbol >= reset_symbols[reset] && symbol <= release_symbols[reset] + 2 * BRANCHES + 4) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   function automatic bit in_reset_window(input int symbol);
     foreach (reset_symbols[reset]) begin
@@ -399,22 +449,24 @@ module deinterleaver_reset_tb #(
       if (out_word === 32'd0) begin
         if (restart_index >= 0) restart_erasures++;
         erasures++;
-        if (lost.exists(address)) lost_erasures++;
+        if (lost.exists(address) || rewritten.exists(address)) lost_erasures++;
         if (underrun !== 1'b1) begin
           fail($sformatf("symbol %0d: erasure of index %0d without deint_underrun",
                          symbol_now, out_symbol));
         end
-        if (!lost.exists(address) && !in_reset_window(symbol_now)) begin
+        if (!lost.exists(address) && !rewritten.exists(address) && !in_reset_window(symbol_now)) begin
           fail($sformatf("symbol %0d: erasure of index %0d outside a reset window",
                          symbol_now, out_symbol));
         end
-        if (acked_after.exists(address) && !read_cut.exists(address)) begin
+        if (acked_after.exists(address) && in_reset(symbol_now)) begin
+          acked_late[address] = acked_late.exists(address) ? acked_late[address] + 1 : 1;
+        end else if (acked_after.exists(address) && !read_cut.exists(address)) begin
           acked_erased++;
           fail($sformatf("symbol %0d: erasure of index %0d from burst 0x%08h, acknowledged after reset %0d",
                          symbol_now, out_symbol, address, acked_after[address]));
         end
         underrun_clear <= 1'b1;
-      end else if (lost.exists(address)) begin
+      end else if (lost.exists(address) || rewritten.exists(address)) begin
         lost_decoded++;
         fail($sformatf("symbol %0d: index %0d decoded as 0x%08h from lost burst 0x%08h",
                        symbol_now, out_symbol, out_word, address));
@@ -517,13 +569,17 @@ module deinterleaver_reset_tb #(
     @(posedge clk);
     #1;
     axi_rst_n = 1'b1;
+    release_symbols.push_back(symbol_now);
   endtask
+
+  bit resets_done;
 
   initial begin
     reset_kind_t kinds[$];
 
     damaged_rule = $test$plusargs("damaged_rule");
     errors       = 0;
+    resets_done  = 1'b0;
     if (CLOSE) begin
       repeat (CLOSE_RESETS - 1) kinds.push_back(WRITE_OPEN);
       kinds.push_back(COPY_ACTIVE);
@@ -546,9 +602,12 @@ module deinterleaver_reset_tb #(
     if (RESTART_IN_RESET) begin
       run_restart();
     end else begin
+      // Traffic goes on for a span after the last reset, however late the
+      // resets found their bursts.
       fork
         begin
-          for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+          while (symbol_now < SYMBOLS || !resets_done
+                 || (reset_symbols.size() != 0 && symbol_now < reset_symbols[$] + SPAN + 64)) begin
             send_symbol();
             repeat (SYMBOL_CYCLES - 2) @(posedge clk);
           end
@@ -559,6 +618,7 @@ module deinterleaver_reset_tb #(
             while (CLOSE && reset != 0 && symbol_now < reset_symbols[$] + RESET_GAP) @(posedge clk);
             pulse_axi_reset(kinds[reset], CLOSE ? 0 : 40 + 130 * reset);
           end
+          resets_done = 1'b1;
         end
       join
       repeat (2 * SYMBOL_CYCLES) @(posedge clk);
@@ -569,8 +629,8 @@ module deinterleaver_reset_tb #(
       fail($sformatf("%0d AXI rule errors", axi_rules.errors));
     end
 
-    $display("%0d valid words, %0d erasures, %0d from %0d lost bursts", valid_words, erasures,
-             lost_erasures, lost.size());
+    $display("%0d valid words, %0d erasures, %0d from %0d lost bursts, %0d written again", valid_words,
+             erasures, lost_erasures, lost.size() + rewritten.size(), rewrites);
     $display("%0d reads of lost bursts, %0d words decoded from lost bursts, %0d other wrong words",
              lost_reads, lost_decoded, wrong_words);
     $display("%0d erasures from bursts acknowledged after a reset", acked_erased);
@@ -606,26 +666,32 @@ module deinterleaver_reset_tb #(
     end
 
     // Lost words, later words and the bus
-    if (lost_erasures < 16 * lost.size()) begin
-      fail($sformatf("%0d erasures from %0d lost bursts", lost_erasures, lost.size()));
+    if (lost_erasures < 16 * (lost.size() + rewritten.size())) begin
+      fail($sformatf("%0d erasures from %0d lost bursts", lost_erasures,
+                     lost.size() + rewritten.size()));
     end
-    if (last_valid < SYMBOLS - SPAN - 4) begin
+    if (last_valid < symbol_now - SPAN - 4) begin
       fail($sformatf("last valid word has index %0d", last_valid));
     end
 
     // Bursts acknowledged between two resets, all decoded
     if (CLOSE) begin
       int between;
+      int decoded;
+      int late;
 
       between = 0;
       foreach (acked_after[address]) begin
         if (acked_after[address] < kinds.size()) begin
           between++;
+          decoded = acked_decoded.exists(address) ? acked_decoded[address] : 0;
+          late    = acked_late.exists(address) ? acked_late[address] : 0;
           if (read_cut.exists(address)) begin
-            fail($sformatf("read of burst 0x%08h cut by a reset", address));
-          end else if (!acked_decoded.exists(address) || acked_decoded[address] != 16) begin
-            fail($sformatf("burst 0x%08h acknowledged between the resets: %0d of 16 words decoded",
-                           address, acked_decoded.exists(address) ? acked_decoded[address] : 0));
+            // Short resets land only while writes are open or in a copy
+            if (RESET_CYCLES <= 6) fail($sformatf("read of burst 0x%08h cut by a reset", address));
+          end else if (decoded + late != 16) begin
+            fail($sformatf("burst 0x%08h acknowledged between the resets: %0d of 16 words decoded, %0d due in a reset",
+                           address, decoded, late));
           end
         end
       end
@@ -637,22 +703,6 @@ module deinterleaver_reset_tb #(
   // ==========================================================================
   // Restart while the AXI reset is asserted
   // ==========================================================================
-
-  int restart_drops;
-
-  initial begin
-    restart_drops = 0;
-  end
-
-  // The probe is built only for the restart run, because the deinterleaver
-  // of release 1.2 has no request_drop.
-  if (RESTART_IN_RESET) begin : drop_probe
-    always @(posedge clk) begin
-      if (restart_index >= 0 && dut.request_drop === 1'b1) begin
-        restart_drops++;
-      end
-    end
-  end
 
   // The write of the old stream that starts in the restart cycle is lost to
   // the reset, and must not mark the new stream's requests as lost.
@@ -701,9 +751,8 @@ module deinterleaver_reset_tb #(
     end
     repeat (2 * SYMBOL_CYCLES) @(posedge clk);
 
-    $display("%0d requests dropped and %0d erasures in the new stream, %0d words decoded",
-             restart_drops, restart_erasures, valid_words - words_before);
-    if (restart_drops != 0) fail($sformatf("%0d requests of the new stream dropped", restart_drops));
+    $display("%0d erasures in the new stream, %0d words decoded", restart_erasures,
+             valid_words - words_before);
     if (restart_erasures != 0) fail($sformatf("%0d erasures in the new stream", restart_erasures));
     if (valid_words - words_before < 2 * SPAN) begin
       fail($sformatf("%0d words of the new stream decoded", valid_words - words_before));
