@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# signoff.mk    Whole sign-off of release 1.1 and release 1.4
+# signoff.mk    Whole sign-off of release 1.1 and release 1.5
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff signoff-base signoff-release
@@ -15,7 +15,7 @@ SIGNOFF_REL_AFTER   = $(addprefix release-,$(SIGNOFF_AFTER)) release-sram-slew
 # SIGNOFF_FLAGS=--record renews the recorded figures of both levels.
 SIGNOFF_FLAGS ?=
 
-# The committed views are those of release 1.4, so release 1.1 writes its
+# The committed views are those of release 1.5, so release 1.1 writes its
 # own into its build folder.
 BASE_HANDOFF = HANDOFF_VIEWS=build/handoff/views
 
@@ -35,16 +35,16 @@ define signoff-run
 	exit $$status
 endef
 
-# Release 1.1 is rebuilt and signed off first, because release 1.4 is held
-# to its abstract.
-signoff:
+# Both layouts are built before either level is signed off, because
+# release 1.5 is held to the release 1.1 abstract. The two levels share no
+# build folder, so make -j2 signoff runs them side by side.
+signoff: gds release-gds
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) -k --no-print-directory signoff-base signoff-release || status=1; \
 	exit $$status
 
 signoff-base: gds
 	$(call signoff-run,signoff/demod.toml,build/signoff/demod,build/signoff.log,$(SIGNOFF_SCRIPTS),$(SIGNOFF_AFTER),$(BASE_HANDOFF))
 
-signoff-release: release-gds
-	$(call signoff-run,signoff/demod_rel14.toml,build/signoff/demod_rel14,build/signoff_rel14.log,$(SIGNOFF_REL_SCRIPTS),$(SIGNOFF_REL_AFTER))
+signoff-release: gds release-gds
+	$(call signoff-run,signoff/demod_rel15.toml,build/signoff/demod_rel15,build/signoff_rel15.log,$(SIGNOFF_REL_SCRIPTS),$(SIGNOFF_REL_AFTER))
