@@ -81,19 +81,23 @@ listed below.
 
 
 
-1.2 Releases 1.3 and 1.4
-------------------------
+1.2 Releases 1.3 to 1.5
+-----------------------
 
-Releases 1.3 and 1.4 are laid out anew from their patched RTL with the
+Releases 1.3 to 1.5 are laid out anew from their patched RTL with the
 pins, pin order and outline of release 1.1, held by the sign-off's frozen
 check, so the LEF abstract, the pin list of section 4 and the keep-outs of
 section 9 are unchanged. The timing models and SDC views are rebuilt from
-the release 1.4 layout and replace those of the earlier releases. Release
-1.4 differs from release 1.3 for the chip in one point. A write burst
+the release 1.5 layout and replace those of the earlier releases. Release
+1.5 differs from release 1.3 for the chip in one point. A write burst
 acknowledged between two axi_aresetn assertions is read and decoded, and
-only the bursts in flight at each assertion leave as erasures, for up to
-four assertions within one deinterleaver span (demod Specification,
-section 2.7). What changed for the chip from release 1.2 is listed below.
+only the bursts in flight at each assertion leave as erasures, however many
+assertions fall within one deinterleaver span. After each release of
+axi_aresetn the block writes the bursts that it lost again, ahead of newer
+bursts, with 0x8888888888888888 in every beat, so the SDRAM controller sees
+each lost burst written a second time after the assertion (demod Interface,
+section 1.4, and Specification, section 2.7). What changed for the chip from
+release 1.2 is listed below.
 
 * rst_core_n, rst_adc_n and rst_ring_n are sampled on their own clocks for
   assertion as well as release, so each domain enters reset a few edges

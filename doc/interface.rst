@@ -123,7 +123,7 @@ Port          Dir  Width  Function
 axi_awaddr    out  32     Write burst address, bits 5:0 zero
 axi_awvalid   out  1      Write address valid
 axi_awready   in   1      Write address ready
-axi_wdata     out  64     Write data, word 2k in bits 31:0 and word 2k+1 in bits 63:32 of beat k
+axi_wdata     out  64     Write data, word 2k in bits 31:0 and word 2k+1 in bits 63:32 of beat k, 0x8888888888888888 in every beat of a lost burst written again
 axi_wstrb     out  8      FF, or 00 on a burst completed by the reset drain
 axi_wlast     out  1      Last beat of the burst
 axi_wvalid    out  1      Write data valid
@@ -151,6 +151,15 @@ high at most every other cycle, and it stays high through a core reset
 drain. The slave must accept axi_rready low on any cycle. Eight R beats
 offered back to back are taken within 21 cycles (every other cycle, except
 the 5 cycles around each symbol's output read).
+
+Write bursts leave in the order in which their 16 rows are gathered. The
+bursts that axi_aresetn loses are those started and not yet acknowledged when
+it is asserted and those started while it is asserted or on the first
+clk_core edge after its release. After the release each of them is written
+again, oldest first and ahead of any newer burst, at its own address and
+with 0x8888888888888888 in every beat. A lost burst is read only after that
+second write has been acknowledged, and its words then leave as erasures with
+STATUS.deint_underrun set (demod Specification, section 2.7).
 
 1.4.1 Store footprint
 ~~~~~~~~~~~~~~~~~~~~~

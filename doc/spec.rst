@@ -463,23 +463,34 @@ deint_underrun is set as well.
 
 axi_aresetn loses every write burst that has been started but not acknowledged
 when it is asserted, every burst started while it is asserted or on the first
-clk_core edge after its release, and every read burst in flight. A lost write
-burst is never read, and the words of every lost burst leave as erasures with
-deint_underrun set. A burst acknowledged between two assertions is read when
-its symbols are due, as any other. The block keeps the lost write bursts of up
-to four assertions apart, each until the branch 0 reads have passed them. An
-assertion that loses bursts while four such sets are kept adds them to the
-newest set, so the bursts acknowledged since that set was lost also leave as
-erasures with the flag. No read leaves the request queue while axi_aresetn is
-asserted or on the first clk_core edge after its release. During a long
-assertion the waiting read requests can fill the four-entry request queue, and
-a request that meets a full queue is dropped, so its words leave as erasures
-with the flag too.
+clk_core edge after its release, and every read burst in flight. Write bursts
+are started and acknowledged in the order in which they are gathered, so the
+lost bursts always follow one another in that order. After the release the
+block writes every lost burst again, oldest first and ahead of any newer
+burst, with each word 0x88888888. The combiner never gives this value, since
+its soft values lie within -7 to +7, and a word read with it leaves as an
+erasure and sets deint_underrun. A burst is read only once its write or its
+second write has been acknowledged, so the words of every lost burst leave as
+erasures with deint_underrun set, and a burst acknowledged between two
+assertions is read when its symbols are due, however many assertions fall
+within one span. An assertion during the second writes loses those in
+flight, and they are written again with the rest. A copy into the AXI master
+that an assertion meets is made again after the release, unless it ends while
+axi_aresetn is still asserted. A burst gathered while the second writes are
+under way waits for them and counts their time into its write latency. It is
+lost as well, and written again with 0x88888888, when a new burst arrives at
+the full four-entry pending queue or when the write staging macro is about to
+overwrite it, which takes assertions repeated faster than the write latency
+or one held for many symbols. No read leaves the request queue while
+axi_aresetn is asserted or on the first clk_core edge after its release.
+During a long assertion the waiting read requests can fill the four-entry
+request queue, and a request that meets a full queue is dropped, so its
+words leave as erasures with the flag too.
 
 A word older than the first input after a restart leaves as an erasure,
 without the flag. The store is never trusted across a restart, because after
 a reset or an ALIGN_SYMBOLS write its contents belong to another stream or
-phase. After a restart the output therefore carries real words on every
+phase, so a restart also ends the second writes of lost bursts. After a restart the output therefore carries real words on every
 branch only once D symbols have passed.
 
 The unit delay is 13 bits (0 to 8,191), the rings are 131,072 rows and the
