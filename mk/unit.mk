@@ -11,7 +11,7 @@ UNIT_DIR = $(REL_DIR)/checks/unit
 UNIT_TESTS = frame_position ring_node pn_period timebase_reference timebase_release reset_assertion \
              deinterleaver_reset deinterleaver_reset_16 deinterleaver_reset_pair deinterleaver_reset_pair_16 \
              deinterleaver_reset_run deinterleaver_restart deinterleaver_reset_five deinterleaver_reset_seven_16 \
-             deinterleaver_reset_long
+             deinterleaver_reset_long deinterleaver_reset_crowded_16
 
 CLOCK_GATE_MODEL = tb/models/sky130_fd_sc_hd__sdlclkp_2.v rtl/clock_gate.sv
 
@@ -69,6 +69,12 @@ UNIT_TB_deinterleaver_reset_long   = deinterleaver_reset
 UNIT_ARGS_deinterleaver_reset_long = -G BRANCHES=16 -G UNIT_DELAY=8 -G CLOSE_RESETS=5 -G RESET_SPACING=300 \
                                      -G RESET_CYCLES=10000
 
+# Seven resets 8 symbols apart at sixteen branches, where new bursts meet
+# the full pending queue and push the oldest one out as lost
+UNIT_deinterleaver_reset_crowded_16      = $(UNIT_deinterleaver_reset)
+UNIT_TB_deinterleaver_reset_crowded_16   = deinterleaver_reset
+UNIT_ARGS_deinterleaver_reset_crowded_16 = -G BRANCHES=16 -G UNIT_DELAY=8 -G CLOSE_RESETS=7 -G RESET_SPACING=8
+
 # A restart of the symbol index while the AXI reset is asserted, in the
 # cycle of a write start
 UNIT_deinterleaver_restart      = $(UNIT_deinterleaver_reset)
@@ -78,28 +84,32 @@ UNIT_ARGS_deinterleaver_restart = -G BRANCHES=16 -G UNIT_DELAY=8 -G RESTART_IN_R
 # The release whose defect each testbench was written for: release 1.2,
 # except the frame position test of release 1.2, which release 1.1 fails,
 # the close reset and restart tests of release 1.4, which release 1.3
-# fails, and the tests of five or more resets within a span, which release
-# 1.4 fails.
-UNIT_BEFORE                              = $(PREVIOUS_DIR)/src
-UNIT_BEFORE_frame_position               = .
-UNIT_BEFORE_deinterleaver_reset_pair     = $(REL13_DIR)/src
-UNIT_BEFORE_deinterleaver_reset_pair_16  = $(REL13_DIR)/src
-UNIT_BEFORE_deinterleaver_reset_run      = $(REL13_DIR)/src
-UNIT_BEFORE_deinterleaver_restart        = $(REL13_DIR)/src
-UNIT_BEFORE_deinterleaver_reset_five     = $(REL14_DIR)/src
-UNIT_BEFORE_deinterleaver_reset_seven_16 = $(REL14_DIR)/src
-UNIT_BEFORE_deinterleaver_reset_long     = $(REL14_DIR)/src
+# fails, and the tests of five or more resets within a span and of a full
+# pending queue, which release 1.4 fails.
+UNIT_BEFORE                                = $(PREVIOUS_DIR)/src
+UNIT_BEFORE_frame_position                 = .
+UNIT_BEFORE_deinterleaver_reset_pair       = $(REL13_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_pair_16    = $(REL13_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_run        = $(REL13_DIR)/src
+UNIT_BEFORE_deinterleaver_restart          = $(REL13_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_five       = $(REL14_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_seven_16   = $(REL14_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_long       = $(REL14_DIR)/src
+UNIT_BEFORE_deinterleaver_reset_crowded_16 = $(REL14_DIR)/src
 
 # Units of releases 1.1 and 1.2 have no restart input from the fingers and
-# no reset without the scan bypass.
-UNIT_BEFORE_ARGS                              = +define+WITHOUT_TIMING_RESTART +define+WITHOUT_CLOCKED_RESET
-UNIT_BEFORE_ARGS_deinterleaver_reset_pair     =
-UNIT_BEFORE_ARGS_deinterleaver_reset_pair_16  =
-UNIT_BEFORE_ARGS_deinterleaver_reset_run      =
-UNIT_BEFORE_ARGS_deinterleaver_restart        =
-UNIT_BEFORE_ARGS_deinterleaver_reset_five     =
-UNIT_BEFORE_ARGS_deinterleaver_reset_seven_16 =
-UNIT_BEFORE_ARGS_deinterleaver_reset_long     =
+# no reset without the scan bypass, and no deinterleaver before release 1.5
+# writes lost bursts again.
+UNIT_BEFORE_ARGS                                = +define+WITHOUT_TIMING_RESTART +define+WITHOUT_CLOCKED_RESET \
+                                                  +define+WITHOUT_REPAIR
+UNIT_BEFORE_ARGS_deinterleaver_reset_pair       = +define+WITHOUT_REPAIR
+UNIT_BEFORE_ARGS_deinterleaver_reset_pair_16    = +define+WITHOUT_REPAIR
+UNIT_BEFORE_ARGS_deinterleaver_reset_run        = +define+WITHOUT_REPAIR
+UNIT_BEFORE_ARGS_deinterleaver_restart          = +define+WITHOUT_REPAIR
+UNIT_BEFORE_ARGS_deinterleaver_reset_five       = +define+WITHOUT_REPAIR
+UNIT_BEFORE_ARGS_deinterleaver_reset_seven_16   = +define+WITHOUT_REPAIR
+UNIT_BEFORE_ARGS_deinterleaver_reset_long       = +define+WITHOUT_REPAIR
+UNIT_BEFORE_ARGS_deinterleaver_reset_crowded_16 = +define+WITHOUT_REPAIR
 
 # unit-run TEST SOURCE_FOLDER LOG PLUSARGS: a file list (.f) is read with -f
 unit-sources = $(foreach file,$(UNIT_$(1)),$(if $(filter %.f,$(file)),-f $(2)/$(file),$(2)/$(file)))

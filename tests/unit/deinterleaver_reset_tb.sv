@@ -22,7 +22,8 @@
 // the new stream may leave as an erasure with the underrun flag.
 // +damaged_rule expects the word one row later, which must fail.
 // WITHOUT_CLOCKED_RESET builds it against a deinterleaver that has no reset
-// input without the scan bypass.
+// input without the scan bypass, and WITHOUT_REPAIR against one that does
+// not write lost bursts again.
 module deinterleaver_reset_tb #(
   parameter int BRANCHES         = 4,
   parameter int UNIT_DELAY       = 0,
@@ -288,6 +289,7 @@ module deinterleaver_reset_tb #(
   bit          lost_beats[$];
   bit          beats_lost;
   int          rewrites;
+  int          dropped;
   bit          read_cut[logic [31:0]];
   int          acked_after[logic [31:0]];
   int          opened_at_reset[$];
@@ -295,6 +297,7 @@ module deinterleaver_reset_tb #(
   int          lost_reads;
   int          symbol_now;
   logic        axi_rst_seen;
+  logic        first_edge;
 
   initial begin
     lost_reads   = 0;
@@ -302,6 +305,7 @@ module deinterleaver_reset_tb #(
     axi_rst_seen = 1'b0;
     beats_lost   = 1'b1;
     rewrites     = 0;
+    dropped      = 0;
   end
 
   always @(posedge clk) begin
@@ -331,6 +335,7 @@ module deinterleaver_reset_tb #(
       end
       axi_rst_seen = 1'b0;
     end else begin
+      first_edge   = !axi_rst_seen;
       axi_rst_seen = 1'b1;
       if (axi_arvalid === 1'b1 && axi_arready === 1'b1 && lost.exists(axi_araddr)) begin
         fail($sformatf("symbol %0d: read of lost burst 0x%08h", symbol_now, axi_araddr));
@@ -366,10 +371,25 @@ module deinterleaver_reset_tb #(
       if (axi_rvalid === 1'b1 && axi_rready === 1'b1 && axi_rlast === 1'b1 && open_reads.size() != 0) begin
         void'(open_reads.pop_front());
       end
-      if (dut.write_start === 1'b1) begin
+      // A write started on the first edge after the release is lost too
+      if (dut.write_start === 1'b1 && first_edge && started_in_reset.size() != 0) begin
+        lost[dut.write_address] = 1'b1;
+        started_in_reset[$]++;
+        $display("symbol %0d: write of 0x%08h started on the first edge after the reset", symbol_now,
+                 dut.write_address);
+      end else if (dut.write_start === 1'b1) begin
         open_writes.push_back(dut.write_address);
       end
     end
+
+    // A burst pushed out of the full pending queue is lost. Releases before
+    // 1.5 have no such path.
+`ifndef WITHOUT_REPAIR
+    if (dut.head_dropped === 1'b1 && dut.head_current === 1'b1) begin
+      lost[BASE + {dut.pending_branch, dut.pending_group, 6'd0}] = 1'b1;
+      dropped++;
+    end
+`endif
 
     // A read request that meets a full queue is dropped
     if (dut.request_push === 1'b1 && dut.request_full === 1'b1) begin
@@ -629,8 +649,8 @@ module deinterleaver_reset_tb #(
       fail($sformatf("%0d AXI rule errors", axi_rules.errors));
     end
 
-    $display("%0d valid words, %0d erasures, %0d from %0d lost bursts, %0d written again", valid_words,
-             erasures, lost_erasures, lost.size() + rewritten.size(), rewrites);
+    $display("%0d valid words, %0d erasures, %0d from %0d lost bursts, %0d written again, %0d pushed out",
+             valid_words, erasures, lost_erasures, lost.size() + rewritten.size(), rewrites, dropped);
     $display("%0d reads of lost bursts, %0d words decoded from lost bursts, %0d other wrong words",
              lost_reads, lost_decoded, wrong_words);
     $display("%0d erasures from bursts acknowledged after a reset", acked_erased);
