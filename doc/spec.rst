@@ -481,9 +481,10 @@ under way waits for them and counts their time into its write latency. It is
 lost as well, and written again with 0x88888888, when a new burst arrives at
 the full four-entry pending queue or when the write staging macro is about to
 overwrite it, which takes assertions repeated faster than the write latency
-or one held for many symbols. No read leaves the request queue while
-axi_aresetn is asserted or on the first clk_core edge after its release.
-During a long assertion the waiting read requests can fill the four-entry
+or one held for many symbols. A read that leaves the request queue on the
+first clk_core edge at which axi_aresetn is asserted is lost with the reads
+in flight, and no other read leaves it while axi_aresetn is asserted or on
+the first edge after its release. During a long assertion the waiting read requests can fill the four-entry
 request queue, and a request that meets a full queue is dropped, so its
 words leave as erasures with the flag too.
 
