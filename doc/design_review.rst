@@ -18,9 +18,12 @@ sampled on their clocks, lost AXI bursts, ring node gap, PN period, release
 tick and fit restart) by a reader who had no part in the changes. Release
 1.4 adds LR-1 to LR-5, listed in section 4, from a review of its first RTL
 for the bursts lost to axi_aresetn by a reader who had no part in it, who
-simulated each case on the unit testbench of the deinterleaver. Each row
-names the test or run that covers the finding, where bench runs are named as
-in the specification's test plan.
+simulated each case on the unit testbench of the deinterleaver. Release 1.5
+adds WR-1 to WR-5, listed in section 5, from a review of its first RTL for
+the second writes of lost bursts by a reader who had no part in it, who
+simulated each case on a copy of that testbench. Each row names the test or
+run that covers the finding, where bench runs are named as in the
+specification's test plan.
 
 1. Plan and release 1.1
 =======================
@@ -285,13 +288,10 @@ each fix.
 |                        | was acknowledged between the fourth and      |          |                                              |                          |
 |                        | fifth resets.                                |          |                                              |                          |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
-| LR-2                   | Seven resets 256 symbols apart at B = 16, U  | Medium   | None beyond the bound. Every assertion       | None (stated limit)      |
-|                        | = 8 (span 2,208 symbols) need more than four |          | separated from the last by an acknowledged   |                          |
-|                        | ranges at once, and 39 acknowledged bursts   |          | burst needs its own range, and nothing       |                          |
-|                        | leave as erasures.                           |          | limits their rate. Section 2.7 of the        |                          |
-|                        |                                              |          | specification states the four ranges and the |                          |
-|                        |                                              |          | loss beyond them. A capture takes a slot     |                          |
-|                        |                                              |          | freed in the same cycle.                     |                          |
+| LR-2                   | Seven resets 256 symbols apart at B = 16, U  | Medium   | Mended in release 1.5, which keeps no        | The unit test of seven   |
+|                        | = 8 (span 2,208 symbols) need more than four |          | ranges. The lost bursts are written again    | resets at 16 branches    |
+|                        | ranges at once, and 39 acknowledged bursts   |          | with a word that is read back as an erasure  |                          |
+|                        | leave as erasures.                           |          | (section 5).                                 |                          |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
 | LR-3                   | The join test subtracted written_symbol from | Medium   | The join test is a flag set by an            | Sign-off setup of the    |
 |                        | the newest range behind a priority mux, and  |          | acknowledgement and cleared by a capture,    | release 1.4 layout       |
@@ -313,3 +313,48 @@ each fix.
 |                        | never act while retirement followed the read |          | when write responses stop for longer than    |                          |
 |                        | pop.                                         |          | the branch 0 delay.                          |                          |
 +------------------------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+
+5. Release 1.5
+==============
+
+The findings against the first release 1.5 RTL are listed below. Each was
+simulated on a copy of the unit testbench of the deinterleaver with added
+monitors and reset timings (877 cases in all), and the cases of WR-1 to
+WR-3 were simulated again on the final RTL.
+
++------------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| Finding                | Failing case                                 | Severity | Fix or reason for none                       | Covered by                       |
++========================+==============================================+==========+==============================================+==================================+
+| WR-1                   | Three resets 4 symbols apart at B = 16, U =  | High     | Every push into a full pending queue pushes  | deinterleaver_reset_crowded_16,  |
+|                        | 8. A burst that reaches the full pending     |          | the oldest burst out as lost a cycle ahead,  | a unit test                      |
+|                        | queue just after a repair, or while the      |          | whatever the repair and the reset, and the   |                                  |
+|                        | reset is asserted, is dropped without a      |          | copy of that burst is abandoned. It is then  |                                  |
+|                        | record, is never written, and its previous   |          | written again with the lost word.            |                                  |
+|                        | contents are decoded (64 wrong words, and    |          |                                              |                                  |
+|                        | one burst at 406-cycle symbols and 512-cycle |          |                                              |                                  |
+|                        | latency).                                    |          |                                              |                                  |
++------------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| WR-2                   | A symbol index jump of -1,000 at B = 16 in   | Medium   | A restart spoils the copy under way, as the  | The review's cases on            |
+|                        | the middle of a repair copy, then a reset.   |          | AXI reset does.                              | the final RTL, no unit           |
+|                        | The copy still starts and is counted in the  |          |                                              | test                             |
+|                        | new stream, the next reset begins a repair   |          |                                              |                                  |
+|                        | range in the old stream that never ends, and |          |                                              |                                  |
+|                        | every new burst is lost.                     |          |                                              |                                  |
++------------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| WR-3                   | Two restarts one symbol apart while writes   | Medium   | The stream epoch of every queue entry has    | The review's cases on            |
+|                        | are open, then a reset. The one-bit epoch    |          | two bits, enough for four streams, and a     | the final RTL, no unit           |
+|                        | aliases, old acknowledgements count as new,  |          | restart comes at most once a symbol.         | test                             |
+|                        | and the repair range never ends.             |          |                                              |                                  |
++------------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| WR-4                   | A reset asserted just before the edge that   | Low      | None in the RTL, which does the same as      | Specification, section           |
+|                        | pops a read request. The read leaves the     |          | release 1.4. The pop is gated by the         | 2.7                              |
+|                        | queue on the first edge of the assertion and |          | registered reset to keep the AXI input       |                                  |
+|                        | is lost, so the 16 words of a burst          |          | budget off the queue logic, and the          |                                  |
+|                        | acknowledged between two resets leave as     |          | specification states the loss.               |                                  |
+|                        | erasures with the flag.                      |          |                                              |                                  |
++------------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
+| WR-5                   | A reset of one cycle, against the stated     | Low      | None, outside the stated minimum.            | None                             |
+|                        | minimum of three, lets a read start while    |          |                                              |                                  |
+|                        | its destination entry is flushed, and reads  |          |                                              |                                  |
+|                        | land one slot off.                           |          |                                              |                                  |
++------------------------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
