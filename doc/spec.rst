@@ -1085,7 +1085,7 @@ The effect of axi_aresetn alone is listed below.
 Crossing (far side)     What the far side sees and does
 ======================  =================================================================
 AXI (SDRAM)             AWVALID, WVALID and ARVALID fall in the clk_core cycle in which axi_aresetn is asserted, and the ready outputs, outstanding counts and burst state clear on the first clk_core edge at which it is low
-Deinterleaver (core)    Write and read bursts in flight are lost, and their words leave as erasures with deint_underrun set (section 2.7). A drain in progress ends
+Deinterleaver (core)    Write and read bursts in flight are lost, and their words leave as erasures with deint_underrun set. The lost write bursts are written again with 0x88888888 after the release (section 2.7). A drain in progress ends
 Other domains           Unaffected
 ======================  =================================================================
 
