@@ -21,7 +21,11 @@ foreach corner $corners {
   }
 }
 
-read_db $env(FLOW_DIR)/12_route.odb
+# A second pass reads the database of the first, where a reroute of the
+# first left a net over a limit.
+set eco_input  [expr {[info exists env(ECO_INPUT)] ? $env(ECO_INPUT) : "12_route"}]
+set eco_output [expr {[info exists env(ECO_OUTPUT)] ? $env(ECO_OUTPUT) : "13_eco"}]
+read_db $env(FLOW_DIR)/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
@@ -31,8 +35,11 @@ set_dont_use $flow_dont_use
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 set report_dir $env(FLOW_DIR)/reports
-set eco_dir    build/eco
+set eco_dir    $env(FLOW_DIR)/eco
 file mkdir $report_dir $eco_dir
+
+# Reports of a second pass are named after its stage
+set report_name [expr {$eco_output eq "13_eco" ? "eco" : $eco_output}]
 
 # ============================================================================
 # Routed parasitics
@@ -53,13 +60,13 @@ proc extract_corners {rc_rules_dir prefix} {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
 }
-extract_corners $rc_rules_dir $eco_dir/12_route
+extract_corners $rc_rules_dir $eco_dir/$eco_input
 
-report_worst_slack -max                                      > $report_dir/eco_before.rpt
-report_worst_slack -min                                     >> $report_dir/eco_before.rpt
+report_worst_slack -max                                      > $report_dir/${report_name}_before.rpt
+report_worst_slack -min                                     >> $report_dir/${report_name}_before.rpt
 unset_case_analysis [get_ports scan_mode]
-report_check_types -max_slew -max_capacitance -max_fanout   >> $report_dir/eco_before.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/eco_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout   >> $report_dir/${report_name}_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/${report_name}_before.rpt
 set_case_analysis 0 [get_ports scan_mode]
 
 # ============================================================================
@@ -268,7 +275,7 @@ dict for {name net} $touched_nets {
 }
 puts "ECO nets rerouted: [dict size $touched_nets]"
 
-set eco_list [open $eco_dir/changes.txt w]
+set eco_list [open $eco_dir/$eco_output.changes.txt w]
 foreach inst $changed_insts {
   set name [$inst getName]
   if {[dict exists $masters_before $name]} {
@@ -308,7 +315,7 @@ lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route \
   -bottom_routing_layer $bottom_layer \
   -top_routing_layer    $top_layer \
-  -output_drc           $report_dir/eco_drc.rpt \
+  -output_drc           $report_dir/${report_name}_drc.rpt \
   -verbose              1
 
 # ============================================================================
@@ -318,28 +325,28 @@ detailed_route \
 filler_placement sky130_fd_sc_hd__fill_*
 global_connect
 
-check_antennas -report_file $report_dir/eco_antenna.rpt
-drt::check_drc -output_file $report_dir/eco_check_drc.rpt
+check_antennas -report_file $report_dir/${report_name}_antenna.rpt
+drt::check_drc -output_file $report_dir/${report_name}_check_drc.rpt
 
-write_db  $env(FLOW_DIR)/13_eco.odb
-write_def $env(FLOW_DIR)/13_eco.def
+write_db  $env(FLOW_DIR)/$eco_output.odb
+write_def $env(FLOW_DIR)/$eco_output.def
 
 # ============================================================================
 # Timing after repair
 # ============================================================================
 
-extract_corners $rc_rules_dir $env(FLOW_DIR)/13_eco
+extract_corners $rc_rules_dir $env(FLOW_DIR)/$eco_output
 
-report_design_area                                           > $report_dir/eco_slack.rpt
-report_tns                                                  >> $report_dir/eco_slack.rpt
-report_worst_slack -max                                     >> $report_dir/eco_slack.rpt
-report_worst_slack -min                                     >> $report_dir/eco_slack.rpt
-report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {fanout cap slew} -digits 3 > $report_dir/eco_setup.rpt
-report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -fields {fanout cap slew} -digits 3 > $report_dir/eco_hold.rpt
-report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end -slack_max 0 > $report_dir/eco_ends.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
+report_design_area                                           > $report_dir/${report_name}_slack.rpt
+report_tns                                                  >> $report_dir/${report_name}_slack.rpt
+report_worst_slack -max                                     >> $report_dir/${report_name}_slack.rpt
+report_worst_slack -min                                     >> $report_dir/${report_name}_slack.rpt
+report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {fanout cap slew} -digits 3 > $report_dir/${report_name}_setup.rpt
+report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -fields {fanout cap slew} -digits 3 > $report_dir/${report_name}_hold.rpt
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end -slack_max 0 > $report_dir/${report_name}_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${report_name}_electrical.rpt
 
 # Transition on every net, the scan_mode tree included, as sign-off reads it
 unset_case_analysis [get_ports scan_mode]
-report_check_types -max_slew -max_capacitance -max_fanout   > $report_dir/eco_worst_electrical.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/eco_worst_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout   > $report_dir/${report_name}_worst_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/${report_name}_worst_electrical.rpt

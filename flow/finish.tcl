@@ -20,7 +20,7 @@ foreach corner $corners {
   }
 }
 
-read_db $env(FLOW_DIR)/13_eco.odb
+read_db $env(FLOW_DIR)/$env(FINAL_SOURCE).odb
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_propagated_clock [all_clocks]

@@ -85,7 +85,7 @@ sram-slew: $(SRAM_SLEW_LAYOUT)/final.odb $(VIEWS)
 # The routed layout with the flow's parasitics: setup at the slow corner and
 # hold at the fast one, each in a session of its own.
 RESET_DATABASE ?= $(FLOW_DIR)/final.odb
-RESET_SPEF      = $(FLOW_DIR)/13_eco
+RESET_SPEF      = $(FLOW_DIR)/$(FINAL_SOURCE)
 RESET_DIR       = $(CHECK_DIR)/reset_timing
 
 .PHONY: reset-timing

@@ -5,7 +5,7 @@
 .PHONY: clock-report
 
 CLOCK_DIR       ?= $(CHECK_DIR)/clock
-CLOCK_DATABASE  ?= $(FLOW_DIR)/13_eco.odb
+CLOCK_DATABASE  ?= $(FLOW_DIR)/$(FINAL_SOURCE).odb
 CLOCK_CORNERS   ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_MODES     ?= func shift
 

@@ -62,7 +62,7 @@ $(REL14_DIR)/design.json: $(call hash,$(REL14_PATCHES) $(BASE_SOURCES) scripts/e
 REL_HANDOFF_SIGNOFF ?= build/signoff/demod_rel15
 REL_PINS      = $(FLOW_DIR)/3_pins.def
 REL_OVERRIDES = FLOW_DIR=$(REL_FLOW) NETLIST=$(REL_FLOW)/synth/demod.v RTL_LIST=$(REL_SRC)/rtl/files.f \
-                PIN_SOURCE_DEF=$(REL_PINS) \
+                PIN_SOURCE_DEF=$(REL_PINS) ECO_PASSES=2 \
                 SRAM_DATA_AIM=1 CHECK_DIR=$(REL_DIR)/checks XCHECK_FILES=$(REL_SRC)/rtl/files.f \
                 EQUIV_DIR=$(REL_DIR)/equiv EQUIV_LIST=$(REL_SRC)/rtl/files.f \
                 HANDOFF_LAYOUT=$(REL_FLOW) HANDOFF_DIR=$(REL_DIR)/handoff HANDOFF_SIGNOFF=$(REL_HANDOFF_SIGNOFF) \

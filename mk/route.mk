@@ -17,6 +17,21 @@ $(eval $(call stage,11_groute,global_route,$(FLOW_DIR)/10_cts.odb $(SDC_FILES) f
 $(eval $(call stage,12_route,detail_route,$(FLOW_DIR)/11_groute.odb $(SDC_FILES)))
 $(eval $(call stage,13_eco,eco,$(FLOW_DIR)/12_route.odb $(SDC_FILES) flow/padding.tcl))
 
+# ECO_PASSES=2 runs the repair again on its own database, for a layout whose
+# first pass left a rerouted net over a limit (release 1.5). The last pass
+# feeds the finishing stage and the checks.
+ECO_PASSES ?= 1
+ifeq ($(ECO_PASSES),2)
+FINAL_SOURCE = 14_eco
+
+$(FLOW_DIR)/14_eco.odb: $(call hash,flow/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/13_eco.odb $(SDC_FILES) flow/padding.tcl) $(VIEWS)
+	@mkdir -p $(LOG_DIR)
+	ECO_INPUT=13_eco ECO_OUTPUT=14_eco $(PNR) flow/eco.tcl > $(LOG_DIR)/14_eco.log 2>&1 || (tail -30 $(LOG_DIR)/14_eco.log; exit 1)
+else
+FINAL_SOURCE = 13_eco
+endif
+export FINAL_SOURCE
+
 cts: $(FLOW_DIR)/10_cts.odb
 
 groute: $(FLOW_DIR)/11_groute.odb
@@ -45,7 +60,7 @@ eco: $(FLOW_DIR)/13_eco.odb
 # Hand-off views and GDS
 # ============================================================================
 
-$(FLOW_DIR)/final.def: $(call hash,flow/finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/13_eco.odb $(SDC_FILES)) $(VIEWS)
+$(FLOW_DIR)/final.def: $(call hash,flow/finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/$(FINAL_SOURCE).odb $(SDC_FILES)) $(VIEWS)
 	@mkdir -p $(LOG_DIR)
 	$(PNR) flow/finish.tcl > $(LOG_DIR)/finish.log 2>&1 || (tail -30 $(LOG_DIR)/finish.log; exit 1)
 
