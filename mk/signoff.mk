@@ -37,7 +37,10 @@ endef
 
 # Both layouts are built before either level is signed off, because
 # release 1.5 is held to the release 1.1 abstract. The two levels share no
-# build folder, so make -j2 signoff runs them side by side.
+# build folder, so make -j2 signoff runs them side by side, but the two
+# sign-off runs together need more than 48 GB of memory: in run 23 the
+# release 1.5 run was killed for want of it. On such a machine run make
+# signoff, which signs off one level after the other.
 signoff: gds release-gds
 	@status=0; \
 	$(MAKE) -k --no-print-directory signoff-base signoff-release || status=1; \
