@@ -24,9 +24,9 @@ final DEF, and their figures of timing, clocks and rules equal those of run
 11. The port timing tables of section 4 are those of earlier runs, as named
 there. Release 1.1 is signed off by run 13 (and again by run 15), and the
 open items are listed in section 13. Release 1.2 is an ECO of that layout
-(section 1.1), signed off by run 19 at both levels. Releases 1.3 and 1.4
+(section 1.1), signed off by run 19 at both levels. Releases 1.3 to 1.5
 are new layouts of the patched RTL with the pins and outline of release 1.1
-(section 1.2). Release 1.4 is signed off by run 21, which passed every
+(section 1.2). Release 1.5 is signed off by run 23, which passed every
 sign-off check and project script at both levels. The physical figures are
 listed below.
 
@@ -162,9 +162,9 @@ clk_ring    tt_025C_1v80  1.567  1.574  1.586  0.019  0.145
 clk_ring    ff_n40C_1v95  1.040  1.048  1.061  0.021  0.106
 ==========  ============  =====  =====  =====  =====  ==========
 
-On the release 1.4 layout (run 21) clk_core reaches its sinks at ss from
-5.431 to 6.463 ns (mean 6.206 ns, skew 1.031 ns, tree slew 0.208 ns), clk_adc
-at 2.188 to 2.242 ns and clk_ring at 2.444 to 2.468 ns. On the ECO layout of
+On the release 1.5 layout (run 23) clk_core reaches its sinks at ss from
+5.254 to 6.248 ns (mean 6.034 ns, skew 0.994 ns, tree slew 0.211 ns), clk_adc
+at 2.517 to 2.595 ns and clk_ring at 2.223 to 2.254 ns. On the ECO layout of
 release 1.2 (run 19) clk_adc and clk_ring are
 unchanged, and clk_core reaches its sinks at ss from 5.496 to 6.963 ns
 (mean 6.387 ns, skew 1.468 ns, tree slew 0.245 ns), at tt from 3.002 to
@@ -663,10 +663,10 @@ Scan table                     Each chain with its clock, ports, length and flop
 Manifest                       Size, SHA-256, commit and run of every view
 =============================  =================================================================
 
-The views of release 1.4 are built by ``make release-handoff`` from the
-release 1.4 layout (run 21), whose netlist was proved equal to the patched
+The views of release 1.5 are built by ``make release-handoff`` from the
+release 1.5 layout (run 23), whose netlist was proved equal to the patched
 RTL with scan_en held at 0. The SDC views name the reference register of
-each clock as the sign-off of run 21 found it at each corner, so a
+each clock as the sign-off of run 23 found it at each corner, so a
 chip-level run reads them without the sign-off environment, each view at its own corner. The SDC that the flow
 writes with the final netlist is no hand-off view, because it leaves scan_en
 free, as layout does, and its reference registers come from a session with
@@ -693,9 +693,11 @@ below. DR numbers refer to the demod Design Review.
 Item                      Figure                      Cause and remedy
 ========================  ==========================  =======================================================================================================================================================================================================================================================================================
 Delay at an ADC offset    1 cycle, 2 with a chance    Every bench run of release 1.2 holds 1 cycle at an ADC offset and with a dithered reference path (DR-13). Both instants of a delay are counted in whole cycles, so the release position's wander gives a third delay value now and then. Over 10 s at 20 ppm each way the model gives it to 0.024% of bytes at the testbench's clock periods and to none with clk_core at exactly 104 MHz, mostly in the first milliseconds after a reset. These figures are from release 1.2 and have not been measured again with the release tick of this release (demod Specification, section 4.2)
-clk_core insertion delay  6.34 ns at ss               Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
+clk_core insertion delay  6.34 ns at ss               Mean at the sinks, 6.03 ns on the release 1.5 layout (run 23). Over the aim of 3.5 ns. A planned trunk reached 3.36 ns but spread the port registers' clocks by 0.78 ns against the sign-off limit of 0.5 ns, so the layout keeps the builder's tree (DR-17)
 Frame phase after breaks  32,640 symbols              out_frame follows the index across a break of the decoded blocks (ALIGN_SYMBOLS, restart, CONTROL.run stop, a change of D) only while the index moves by less than 32,640 symbols; after a longer break, and after any FRAME_BYTES change, firmware repeats the last alignment step (demod Specification, section 2.10). B must still divide 2^24
 Index moves off 64        D + 161 symbols             After an ALIGN_SYMBOLS move that is not a multiple of 64 symbols, up to 30 combiner entries held at the write are added into the symbols n0 to n0 + 30 at the new index, so bytes up to D + 161 symbols after the write may be wrong (two bytes on every channel in a probe with a move of +2,792 symbols). Firmware waits D + 161 symbols after each step of the alignment search (demod Specification, sections 2.6 and 5). No bench run checks this bound
+Repeated AXI resets       four waiting bursts         While the bursts lost to axi_aresetn are written again, newer bursts wait in the four-entry pending queue. A new burst that meets the full queue pushes the oldest one out as lost, and its words leave as erasures with deint_underrun. It takes assertions repeated faster than the write latency, or one held for many symbols (demod Specification, section 2.7, review finding WR-1)
+Read at an AXI reset      one read burst              A read that leaves the request queue on the first clk_core edge of an axi_aresetn assertion is lost with the reads in flight, so the words of a burst acknowledged before the assertion can leave as erasures (review finding WR-4)
 Restart of the store      design rule                 After a restart the deinterleaver erases every word stored before it, so at a span of several seconds nothing is decoded for the first span, and no simulation reaches the end of the longest span
 Code loop rule            design rule                 The 3:1 early-late rule has no hysteresis and follows only paths about 10 dB over noise in one symbol (demod Specification, section 2.5.6). A reference finger that moves the timebase back and forth keeps the delay within one cycle (dr1_back_forth, section 4.3 there)
 Absolute delay            1/8 sample of tolerance     The bench holds each channel's delay to the formula of the demod Specification, section 4.1, with the release position within 1/8 sample (0.40 cycle). The 20 ppm runs of release 1.2 need a release position about 0.02 sample later than the model's, which is unexplained and has not been measured again for this release
