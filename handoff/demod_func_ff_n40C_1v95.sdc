@@ -62,9 +62,9 @@ set_load 0.020 [all_outputs]
 # arrival at ff_n40C_1v95
 set_propagated_clock [all_clocks]
 
-set core_edge [list -clock clk_core -reference_pin [get_pins {u_combiner.g_entry[3].entry_word[96]$_DFF_P_/CLK}]]
-set adc_edge  [list -clock clk_adc -reference_pin [get_pins {u_adc_fifo.g_entry[15].entry_word[11]$_DFF_P_/CLK}]]
-set ring_edge [list -clock clk_ring -reference_pin [get_pins {u_ring_node.response_data[7]$_DFF_P_/CLK}]]
+set core_edge [list -clock clk_core -reference_pin [get_pins {u_timebase.nudge[9]$_DFF_P_/CLK}]]
+set adc_edge  [list -clock clk_adc -reference_pin [get_pins {u_adc_fifo.g_entry[12].entry_word[12]$_DFF_P_/CLK}]]
+set ring_edge [list -clock clk_ring -reference_pin [get_pins {u_ring_node.buffer_data[1][0]$_DFFE_PP_/CLK}]]
 
 # ADC samples
 set adc_inputs [get_ports {adc_i[*] adc_q[*]}]

@@ -62,9 +62,9 @@ set_load 0.020 [all_outputs]
 # arrival at tt_025C_1v80
 set_propagated_clock [all_clocks]
 
-set core_edge [list -clock clk_core -reference_pin [get_pins {g_finger[2].u_finger.u_correlator.sum_q[4][4]$_DFFE_PP_/CLK}]]
-set adc_edge  [list -clock clk_adc -reference_pin [get_pins {u_adc_fifo.g_entry[10].entry_word[10]$_DFF_P_/CLK}]]
-set ring_edge [list -clock clk_ring -reference_pin [get_pins {u_ring_node.response_data[8]$_DFF_P_/CLK}]]
+set core_edge [list -clock clk_core -reference_pin [get_pins {g_finger[2].u_finger.u_window.slot_data[0][24]$_DFFE_PP_/CLK}]]
+set adc_edge  [list -clock clk_adc -reference_pin [get_pins {u_adc_fifo.g_entry[12].entry_word[14]$_DFF_P_/CLK}]]
+set ring_edge [list -clock clk_ring -reference_pin [get_pins {u_ring_node.buffer_data[3][7]$_DFFE_PP_/CLK}]]
 
 # ADC samples
 set adc_inputs [get_ports {adc_i[*] adc_q[*]}]

@@ -67,9 +67,9 @@ set_load 0.020 [all_outputs]
 # arrival at ss_100C_1v60
 set_propagated_clock [all_clocks]
 
-set core_edge [list -clock clk_core -reference_pin [get_pins {g_finger[3].u_finger.u_window.slot_data[0][88]$_DFFE_PP_/CLK}]]
-set adc_edge  [list -clock clk_adc -reference_pin [get_pins {u_adc_fifo.g_entry[12].entry_word[1]$_DFF_P_/CLK}]]
-set ring_edge [list -clock clk_ring -reference_pin [get_pins {u_ring_node.ring_out_data[13]$_DFF_P_/CLK}]]
+set core_edge [list -clock clk_core -reference_pin [get_pins {g_finger[2].u_finger.u_code_loop.late_total_q[2]$_DFFE_PP_/CLK}]]
+set adc_edge  [list -clock clk_adc -reference_pin [get_pins {u_adc_fifo.g_entry[10].entry_word[12]$_DFF_P_/CLK}]]
+set ring_edge [list -clock clk_ring -reference_pin [get_pins {u_reset_control.u_ring_sync.stage1$_DFF_P_/CLK}]]
 set budget    [expr {0.4 * 40.0}]
 
 # ADC samples

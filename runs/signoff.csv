@@ -63,3 +63,19 @@ demod_rel14,setup_slack_ns,0.24786
 demod_rel14,synth_cells,100485
 demod_rel14,timed_endpoints,108264
 demod_rel14,wire_length_um,5.71718e+06
+demod_rel15,bench_carrier_loop_cycles,4
+demod_rel15,bench_chip_cycles,6
+demod_rel15,bench_delay_spread_cycles,1
+demod_rel15,cell_area_um2,1.29479e+06
+demod_rel15,core_area_um2,6.49568e+06
+demod_rel15,die_area_um2,6.64291e+06
+demod_rel15,excepted_endpoints,82588
+demod_rel15,exceptions,26
+demod_rel15,hold_slack_ns,0.086537
+demod_rel15,max_delays_ns,49.615
+demod_rel15,period_ns,9.615
+demod_rel15,power_mw,174.876
+demod_rel15,setup_slack_ns,0.549949
+demod_rel15,synth_cells,99972
+demod_rel15,timed_endpoints,107930
+demod_rel15,wire_length_um,5.67116e+06
