@@ -39,6 +39,8 @@ Run  Record                      Stage      Fingers  WNS (ns)  TNS (ns)  Hold (n
 19   Release 1.2 ECO sign-off    sign-off   5        +0.07     0         +0.04      \-        0    1.29 mm2
 20   Release 1.3                 sign-off   5        +0.12     0         +0.09      \-        0    1.27 mm2
 21   Release 1.4                 sign-off   5        +0.25     0         +0.10      \-        0    1.30 mm2
+22   Release 1.5                 sign-off   5        \-        \-        \-         \-        0    \-
+23   Release 1.5                 sign-off   5        +0.55     0         +0.09      \-        0    1.29 mm2
 ===  ==========================  =========  =======  ========  ========  =========  ========  ===  ============
 
 The synthesis figures of run 1 come from the synthesis tool's own estimate,
@@ -59,7 +61,12 @@ ECO layout, the first to say SIGNOFF PASS, whose WNS is a recovery check
 and signed it off again, then laid out and signed off release 1.3 from
 synthesis with the release 1.1 pins; its row is the release 1.3 layout. Run
 21 did the same for release 1.4, and said SIGNOFF PASS at both levels; its
-row is the release 1.4 layout. The DRC column of runs 4 and 9 is the kit's deck on
+row is the release 1.4 layout. Run 22 did the same for release 1.5 with the
+two levels side by side and was stopped when the release 1.5 level failed
+its electrical check (two pins over the transition limit), before the
+figures of its row were written. Run 23 built the layout with a second
+repair pass; its row is that layout, signed off in its release level's own
+run after the first was killed for lack of memory (run 23 record). The DRC column of runs 4 and 9 is the kit's deck on
 the GDS, the others the router's check. Cell area counts standard cells
 without taps and fill, and the eleven SRAMs add 2.661 mm2.
 
@@ -135,3 +142,7 @@ A record of its own is kept for each run that decided something:
   ranges of their own, the review of the first RTL and its three mends, the
   frame_wrap run split across two runs, the two layouts, and the
   clean-checkout sign-off that says SIGNOFF PASS at both levels.
+* Release 1.5 (runs 22 and 23): the lost write bursts written again with a
+  word read back as an erasure, the review of the first RTL and its three
+  mends, the transition miss of run 22 and the second repair pass, and the
+  clean-checkout sign-off of run 23.
