@@ -7,23 +7,23 @@ demod Hand-off Views
 ===========================
 
 The demod block is handed to chip integration as one hardened macro of
-3870.44 x 1716.32 um in sky130hd. The views of release 1.4 are built by
-``make release-handoff`` from the routed database of the release 1.4
+3870.44 x 1716.32 um in sky130hd. The views of release 1.5 are built by
+``make release-handoff`` from the routed database of the release 1.5
 layout, and ``make release-handoff-check`` compares them with that layout.
-Release 1.4 keeps the ports, pin shapes, pin order and outline of release
+Release 1.5 keeps the ports, pin shapes, pin order and outline of release
 1.1, so the abstract equals that of release 1.1, and the timing models and
-SDC views are those of the release 1.4 layout. ``make handoff`` builds the
+SDC views are those of the release 1.5 layout. ``make handoff`` builds the
 same views of release 1.1 into its build folder. The small text views are
 kept in ``handoff/``, and the large files are rebuilt into
-``build/rel14/handoff/``, where
+``build/rel15/handoff/``, where
 the manifest names each of them with its size and SHA-256.
 
 1. Views
 ========
 
-The hand-off set is listed below. The views are built from the release 1.4
-layout (run 21). The sizes below are those of the run 9 build, and the
-manifest gives those of run 21. The
+The hand-off set is listed below. The views are built from the release 1.5
+layout (run 23). The sizes below are those of the run 9 build, and the
+manifest gives those of run 23. The
 merged GDS carries no timestamps, so a rebuild of the layout gives the same
 file and the manifest's checksum.
 
@@ -138,20 +138,20 @@ shift mode the resets are held released.
 3.3 Clock insertion
 -------------------
 
-The insertion delays of the functional models of the release 1.4 layout
-(run 21) are given below, for a rising edge at the clock pin with no
+The insertion delays of the functional models of the release 1.5 layout
+(run 23) are given below, for a rising edge at the clock pin with no
 transition.
 
 ==========  ==================  ==================  ==================
 Clock       ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 ==========  ==================  ==================  ==================
-clk_core    4.95 to 5.94        2.68 to 3.22        1.76 to 2.12
-clk_adc     1.88 to 1.93        1.03 to 1.07        0.68 to 0.72
-clk_ring    2.12 to 2.14        1.15 to 1.19        0.77 to 0.80
+clk_core    4.80 to 5.74        2.63 to 3.13        1.75 to 2.08
+clk_adc     2.15 to 2.22        1.19 to 1.21        0.79 to 0.81
+clk_ring    1.89 to 1.92        1.04 to 1.07        0.69 to 0.72
 ==========  ==================  ==================  ==================
 
 The shift models carry the same insertion delays. Input pin capacitance is
-0.1 to 37.0 fF at ss_100C_1v60.
+0.1 to 34.7 fF at ss_100C_1v60.
 
 4. Constraints
 ==============
@@ -195,8 +195,8 @@ parasitics in a session that times the design as the sign-off does.
 5. Scan
 =======
 
-The release 1.4 layout has 16 scan chains, each within one clock domain and
-clocked on the rising edge, with 20,395 flops in all. No chain inverts. The
+The release 1.5 layout has 16 scan chains, each within one clock domain and
+clocked on the rising edge, with 20,330 flops in all. No chain inverts. The
 chains are listed below.
 
 =======  ==========  ===========================  ==============
@@ -204,7 +204,7 @@ Chains   Clock       Ports                        Length (flops)
 =======  ==========  ===========================  ==============
 0        clk_adc     scan_in[0], scan_out[0]      279
 1        clk_ring    scan_in[1], scan_out[1]      188
-2 to 15  clk_core    scan_in[k], scan_out[k]      1,423 or 1,424
+2 to 15  clk_core    scan_in[k], scan_out[k]      1,418 or 1,419
 =======  ==========  ===========================  ==============
 
 During test scan_mode is held at 1, which hands the raw reset pins to the
@@ -245,9 +245,9 @@ SDC views                           read without the sign-off helper, every port
                                     parasitics of the corner
 ==================================  =================================================  ===============================
 
-On the release 1.4 views of run 21 the same checks passed: 388 pins equal,
-1,052 reserved tracks clear where listed, every timing model within 8.1 ps
-(ss), 3.8 ps (tt) and 2.5 ps (ff), and 768 budgets equal in each of the six
+On the release 1.5 views of run 23 the same checks passed: 388 pins equal,
+1,052 reserved tracks clear where listed, every timing model within 7.9 ps
+(ss), 3.8 ps (tt) and 2.2 ps (ff), and 768 budgets equal in each of the six
 SDC views.
 
 The timing check times the routed block, with parasitics extracted afresh at

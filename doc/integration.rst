@@ -673,8 +673,8 @@ free, as layout does, and its reference registers come from a session with
 two corners.
 
 The checks of the hand-off views passed on the release 1.1 layout (runs 11 and
-15), on the ECO layout (runs 18 and 19) and on the release 1.4 layout (run
-21, every timing model within 8.1, 3.8 and 2.5 ps), with every SDC view
+15), on the ECO layout (runs 18 and 19) and on the release 1.5 layout (run
+23, every timing model within 7.9, 3.8 and 2.2 ps), with every SDC view
 equal to the sign-off run's constraints. The LEF, DEF and GDS hold the
 same 388 pins, the obstructions cover all block metal on li1 to met4, and the
 1,052 reserved tracks are clear where listed. Every timing model agrees with
